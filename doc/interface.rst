@@ -1,0 +1,315 @@
+Khunjerab-FXDM interface
+========================
+
+This is what you see at the ports and registers of Khunjerab-FXDM.
+The stream format, the group calendar and the latency are defined in the specification (``plan.rst``).
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Width
+     - Clock
+     - Description
+   * - clk_core
+     - in
+     - 1
+     -
+     - Core clock, 1062.5 MHz
+   * - clk_mgmt
+     - in
+     - 1
+     -
+     - Register port clock, 200 MHz, asynchronous to clk_core
+   * - clk_scan
+     - in
+     - 1
+     -
+     - Scan shift clock, 100 MHz
+   * - rst_core_n
+     - in
+     - 1
+     - async
+     - Core reset, low active, at least 16 clk_core cycles
+   * - rst_mgmt_n
+     - in
+     - 1
+     - async
+     - Register port reset, low active, at least 8 clk_mgmt cycles
+   * - ig0_data, ig1_data
+     - in
+     - 128
+     - clk_core
+     - Payload word of instance port 0 or 1, bit 0 first in time
+   * - ig0_valid, ig1_valid
+     - in
+     - 1
+     - clk_core
+     - The word carries payload
+   * - ig0_fs, ig1_fs
+     - in
+     - 1
+     - clk_core
+     - The word starts an OTN frame
+   * - eg_data
+     - out
+     - 264
+     - clk_core
+     - Four 66b blocks, lane *l* in bits 66 *l* + 65 to 66 *l*
+   * - eg_client
+     - out
+     - 12
+     - clk_core
+     - Client index of each lane, lane *l* in bits 3 *l* + 2 to 3 *l*
+   * - eg_valid
+     - out
+     - 4
+     - clk_core
+     - Lane *l* carries a block
+   * - eg_ready
+     - out
+     - 1
+     - clk_core
+     - The credit counters accept credit
+   * - eg_credit
+     - in
+     - 24
+     - clk_core
+     - Credits for client *c* in bits 3 *c* + 2 to 3 *c*, 0 to 7 per cycle
+   * - reg_req
+     - in
+     - 1
+     - clk_mgmt
+     - Four-phase request
+   * - reg_write
+     - in
+     - 1
+     - clk_mgmt
+     - The request is a write
+   * - reg_addr
+     - in
+     - 16
+     - clk_mgmt
+     - Byte address; bits 1 and 0 are ignored
+   * - reg_wdata
+     - in
+     - 32
+     - clk_mgmt
+     - Write data
+   * - reg_ack
+     - out
+     - 1
+     - clk_mgmt
+     - Four-phase acknowledge
+   * - reg_rdata
+     - out
+     - 32
+     - clk_mgmt
+     - Read data, valid while reg_ack is high after a read
+   * - reg_irq
+     - out
+     - 1
+     - clk_mgmt
+     - Interrupt, high while ``IRQ_STATUS`` and ``IRQ_ENABLE`` share a set bit
+   * - scan_mode
+     - in
+     - 1
+     - static
+     - Shift mode
+   * - scan_en
+     - in
+     - 1
+     - clk_scan
+     - Scan shift enable
+   * - scan_in
+     - in
+     - 16
+     - clk_scan
+     - Scan chain inputs
+   * - scan_out
+     - out
+     - 16
+     - clk_scan
+     - Scan chain outputs, low in the RTL until the chains are stitched
+
+Ingress
+-------
+
+A word is taken in every core cycle in which its valid is high, and ignored otherwise.
+The two instance ports are independent, and either may carry the instance with the lower instance number.
+The skew between the two instances may be up to 570 blocks.
+
+Egress
+------
+
+A lane carries a block in every cycle in which its eg_valid bit is high.
+Valid lanes are packed from lane 0 upward.
+Each client's blocks leave in the group calendar's order, in lane order within a cycle and in cycle order between cycles, with no block repeated or lost while both instances stay locked and the client has credit.
+A block is sent only against a credit.
+
+The rate adapter grants credits on eg_credit only while eg_ready is high.
+When eg_ready falls, all credit that the block had counted is cancelled, and the adapter must treat all of its outstanding credit as cancelled too.
+When eg_ready rises, the adapter grants its free space afresh.
+Credits given in a cycle in which eg_ready is low are ignored.
+
+Register port
+-------------
+
+A transfer is a four-phase handshake on clk_mgmt.
+The master raises reg_req with reg_write, reg_addr and reg_wdata stable, and holds them until reg_ack rises.
+The block raises reg_ack when the access is done, with reg_rdata valid for a read, and lowers it after reg_req falls.
+The master may raise reg_req again only after reg_ack has fallen.
+
+The block accepts a request when reg_req is high, reg_ack is low, its last access is complete, the core side is out of reset, and reg_req has been low since the last request was accepted.
+A request that reg_req holds through a core reset is carried out once, after the reset.
+Once reg_ack has risen it stays high until reg_req falls, even through a core reset.
+
+rst_mgmt_n resets the handshake.
+A write that has already passed to the quarter-rate side when rst_mgmt_n falls completes with its own address and data.
+A request whose internal request has not reached the quarter-rate side may be carried out once or not at all.
+reg_ack stays low after rst_mgmt_n until the internal acknowledge has fallen.
+
+Registers
+---------
+
+Unlisted addresses read 0 and ignore writes, and every access is acknowledged.
+All registers are cleared to their reset values by rst_core_n.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x0000
+     - ID
+     - RO
+     - 0x4658444D
+     - Block identifier
+   * - 0x0004
+     - CAL_REPS
+     - RW
+     - 1023
+     - [9:0] calendar repetitions *N* between overhead blocks; 0 acts as 1
+   * - 0x0008
+     - CONTROL
+     - RW
+     - 0
+     - [0] CLEAR, write 1 to clear every counter and the latency monitor; reads 0
+   * - 0x0010 + 4 *i*
+     - CLIENT_NUM[i]
+     - RW
+     - 0
+     - [15:0] FlexE client number of client *i*, *i* from 0 to 7
+   * - 0x0040
+     - STATUS
+     - RO
+     - 0
+     - [0], [1] block lock of ports 0 and 1; [2], [3] frame lock; [4], [5] multiframe lock; [6], [7] calendars valid; [8] aligned; [9] swapped (port 1 has the lower instance number); [10] group mismatch; [11] equal instance numbers; [12] calendar in use (0 is A); [13] group calendar ready
+   * - 0x0044
+     - GROUP_NUM0
+     - RO
+     - 0
+     - [19:0] group number received on port 0
+   * - 0x0048
+     - GROUP_NUM1
+     - RO
+     - 0
+     - [19:0] group number received on port 1
+   * - 0x004C
+     - INST_NUM
+     - RO
+     - 0
+     - [7:0] instance number on port 0; [15:8] on port 1
+   * - 0x0050
+     - IRQ_STATUS
+     - W1C
+     - 0
+     - [0] a lock was lost; [1] CRC error; [2] parity error; [3] queue overflow; [4] group or instance mismatch; [5] realignment done
+   * - 0x0054
+     - IRQ_ENABLE
+     - RW
+     - 0
+     - [5:0] enables of the ``IRQ_STATUS`` bits
+   * - 0x0060
+     - CRC_ERR0
+     - RO
+     - 0
+     - [15:0] overhead frames with a CRC error on port 0
+   * - 0x0064
+     - CRC_ERR1
+     - RO
+     - 0
+     - [15:0] the same on port 1
+   * - 0x0068
+     - PARITY_ERR
+     - RO
+     - 0
+     - [15:0] blocks sent with a parity error
+   * - 0x006C
+     - LATENCY
+     - RO
+     - 0x00001F00
+     - [4:0] largest and [12:8] smallest latency in core cycles since the last clear; [16] a block has been written since the last clear
+   * - 0x0070
+     - REALIGN_COUNT
+     - RO
+     - 0
+     - [15:0] realignments
+   * - 0x0074
+     - OTN_FRAMES0
+     - RO
+     - 0
+     - [15:0] frame starts on port 0, wrapping
+   * - 0x0078
+     - OTN_FRAMES1
+     - RO
+     - 0
+     - [15:0] frame starts on port 1, wrapping
+   * - 0x0080 + 4 *c*
+     - OVERFLOW[c]
+     - RO
+     - 0
+     - [15:0] blocks of client *c* dropped because its region of a bank was full
+   * - 0x0100 + 4 *s*
+     - CAL_A[s]
+     - RO
+     - 0
+     - [3] valid, [2:0] client of group slot *s* in calendar A, *s* from 0 to 39
+   * - 0x0200 + 4 *s*
+     - CAL_B[s]
+     - RO
+     - 0
+     - The same for calendar B
+
+Counters count up to 0xFFFF and stay there.
+A write to ``CONTROL`` with bit 0 set clears them all in one quarter-rate cycle.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Requests
+     - Outcome
+   * - A counter event in the cycle of a clear
+     - The clear wins, and the event is not counted
+   * - An ``IRQ_STATUS`` event in the cycle of a write that clears the same bit
+     - The bit stays set
+   * - A write to ``CLIENT_NUM`` or ``CAL_REPS`` while traffic flows
+     - Takes effect in the next quarter-rate cycle; blocks already past the calendar lookup keep their client
+   * - A calendar update from the overhead while the group calendar is in use
+     - The calendar in use changes only at a multiframe start; the other one may change at any time
+   * - A bank write and a bank read in one half-rate cycle
+     - Each takes its own core cycle, so they never meet
+   * - Two clients with a block in one bank in one half-rate cycle
+     - One is read, chosen by the rotating order; the other waits
+   * - A block whose region of its bank is full
+     - The block is dropped and counted, and blocks already queued are kept

@@ -1,0 +1,381 @@
+Khunjerab-FXDM specification
+============================
+
+Khunjerab-FXDM demaps one 200G FlexE group, carried as two 100G FlexE instances over OTN, into up to eight client queues.
+The block is flat, in ASAP7, with 22 SRAM macros, and runs at 1062.5 MHz.
+This document is the specification that the RTL, the reference model and the testbench are written from.
+The ports and registers, and what you see at them, are in the interface description (``interface.rst``).
+
+Data flow
+---------
+
+Each instance enters on the west edge as a 128-bit payload word per core cycle, with valid and frame start.
+Its ingress unit finds the 66b block boundaries and delivers up to two blocks per core cycle.
+Its overhead unit marks the overhead blocks and extracts the group and instance numbers and the calendars.
+The two deskew buffers hold each instance's blocks until both instances are locked.
+Realignment then reloads both read pointers in one core cycle, and from then on block *j* of both instances leaves as a pair.
+The pairs are widened to an eight-lane word on the half-rate clock, numbered with their group calendar slots, and given their clients.
+The write crossbar rotates each word onto the eight client-buffer banks, and the read scheduler sends the blocks east on four lanes against per-client credits.
+
+Stream format
+-------------
+
+Bit order
+~~~~~~~~~
+
+Bit 0 of an ingress word is the first bit in time.
+A 66b block is written ``b[65:0]`` with ``b[0]`` first in time.
+The sync header is ``b[1:0]``.
+A value of 2'b01 marks a data block and 2'b10 a control block, and 2'b00 and 2'b11 are invalid headers.
+Egress lanes carry each block in the same form.
+
+Instance stream
+~~~~~~~~~~~~~~~
+
+Each instance carries an overhead block followed by 20 *N* calendar blocks, repeated.
+*N* is the number of calendar repetitions, which the register ``CAL_REPS`` sets (1023 by default, as FlexE uses).
+The calendar blocks run through slots 0 to 19 of the instance, *N* times in turn.
+Eight overhead blocks, at positions 0 to 7, form an overhead frame, and 32 frames form a multiframe.
+
+Overhead blocks
+~~~~~~~~~~~~~~~
+
+Only positions 0, 1 and 2 carry fields.
+Positions 3 to 7 are management channel data blocks, which the block forwards to no client and does not read.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Position
+     - Header
+     - Field
+     - Bits
+   * - 0
+     - control (10)
+     - block type 0x4B
+     - b[9:2]
+   * - 0
+     -
+     - C, calendar in use (0 is A)
+     - b[10]
+   * - 0
+     -
+     - OMF, 0 in frames 0 to 15 and 1 in frames 16 to 31
+     - b[11]
+   * - 0
+     -
+     - group number
+     - b[33:14]
+   * - 0
+     -
+     - O code 0x5
+     - b[37:34]
+   * - 1
+     - data (01)
+     - instance number
+     - b[9:2]
+   * - 1
+     -
+     - C, second copy
+     - b[10]
+   * - 2
+     - data (01)
+     - calendar A client number for slot *f*
+     - b[17:2]
+   * - 2
+     -
+     - calendar B client number for slot *f*
+     - b[33:18]
+   * - 2
+     -
+     - C, third copy
+     - b[34]
+   * - 2
+     -
+     - CRC-16
+     - b[65:50]
+
+All other bits are reserved and sent as 0; the receiver ignores them.
+In frame *f* of a multiframe, with *f* from 0 to 19, position 2 carries the calendar entries of instance slot *f*.
+Frames 20 to 31 carry no calendar entry.
+The C value of a frame is the majority of its three copies.
+
+The CRC-16 covers bits b[65:2] of positions 0, 1 and 2, in that order and in bit order within each block, with the CRC field taken as zero.
+The generator polynomial is x^16 + x^15 + x^2 + 1 (0x8005).
+The register starts at zero, and for each bit *m* it is shifted left by one and XORed with 0x8005 when *m* XOR its old bit 15 is 1.
+The final register value is placed with its bit *k* in b[50 + k].
+
+A client number of 0x0000 marks an unused slot and 0xFFFF an unavailable slot.
+
+Group calendar
+~~~~~~~~~~~~~~
+
+The group calendar has 40 slots.
+Group slot 2 *k* is slot *k* of the instance with the lower instance number, and group slot 2 *k* + 1 is slot *k* of the other instance.
+A calendar round is the 40 group slots 0 to 39 in turn.
+A slot goes to client *i* when its client number equals ``CLIENT_NUM[i]``, the lowest *i* winning when several match.
+An unused or unavailable slot, or one that matches no client, is deleted.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Source
+     - Period
+     - Logic
+   * - clk_core
+     - pin
+     - 941 ps
+     - Ingress, overhead detection, deskew, realignment, widening input, narrowing, client buffer, egress
+   * - clk_half
+     - divide by 2 of clk_core
+     - 1882 ps
+     - Deinterleaver, write crossbar, widening register
+   * - clk_qtr
+     - divide by 4 of clk_core
+     - 3764 ps
+     - Overhead fields and CRC, calendar tables, configuration and status registers
+   * - clk_mgmt
+     - pin
+     - 5 ns
+     - Register port handshake
+   * - clk_scan
+     - pin
+     - 10 ns
+     - Every register in scan shift
+
+The divider is a two-bit core-clock counter next to the clock root.
+The half-rate and quarter-rate clocks are registered from it, so that both rise at the core edge where the counter wraps to zero.
+That edge starts a core cycle of phase 0, and the following cycles have phases 1, 2 and 3.
+A half-rate cycle spans phases 0 and 1, or 2 and 3, and the parity of a core cycle is bit 0 of its phase.
+Each divider output drives a clock buffer wrapper, and the generated clock is defined at that buffer's output.
+
+Both resets are asynchronous low-active inputs with a synchronizer per domain.
+Every other register resets synchronously, since the kit's scan flip-flops have no asynchronous reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum length
+     - Clears
+   * - rst_core_n
+     - 16 clk_core cycles
+     - Core, half and quarter domains, the dividers, configuration and status registers
+   * - rst_mgmt_n
+     - 8 clk_mgmt cycles
+     - The register port's clk_mgmt side
+
+The dividers are cleared in the first two core cycles after the synchronized core reset asserts, and then run while it is held, so the half and quarter domains see at least two quarter-rate edges in reset.
+The core-domain reset is released at a core edge where both divided clocks rise, so the first core cycle out of reset has phase 0.
+The half-rate and quarter-rate resets are released at that same edge, as seen by their own registers.
+After every core reset the rising edges of clk_half and clk_qtr therefore coincide with the first core edge out of reset and with every second and fourth core edge after it.
+
+There are two modes.
+In func, scan_mode and scan_en are 0.
+In shift, scan_mode is 1, the dividers hold their state, and each clock mux selects clk_scan.
+There are 16 scan chains, stitched by location after placement, with a lockup latch wherever a chain changes clock branch.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Module
+     - Clock
+     - Contents
+   * - Ingress, two
+     - fxdm_ingress
+     - core
+     - Ingress register, block lock, gearbox, frame-start counter
+   * - Overhead, two
+     - fxdm_ohlock
+     - core, qtr
+     - Overhead frame and multiframe lock, block tags (core), CRC-16, calendars A and B, C, group and instance numbers (qtr)
+   * - Deskew, two
+     - fxdm_deskew
+     - core
+     - Three-block words with parity and stamps, three 64x256 macros, bypass, unpacking
+   * - Realignment
+     - fxdm_align
+     - core
+     - Group qualification, instance order, write anchors, one-cycle reload of both read pointers, pair release
+   * - Widening
+     - fxdm_widen
+     - core to half
+     - Overhead pair removal, packing of two core cycles of pairs into eight lanes
+   * - Deinterleaver
+     - fxdm_deint
+     - half
+     - Slot numbering, calendar switch, client lookup, deletion, round offset
+   * - Calendar tables
+     - fxdm_caltab
+     - qtr
+     - Group calendars A and B (40 slots each, client index and valid), client number match
+   * - Write crossbar
+     - fxdm_xbar
+     - half
+     - Lane rotation onto banks, queue push order
+   * - Client buffer
+     - fxdm_cbuf, fxdm_cbuf_bank
+     - core
+     - Narrowing register, eight banks, bank-order queues, read scheduler, credits, egress alignment, latency monitor
+   * - Register port
+     - fxdm_regs
+     - mgmt, qtr
+     - Four-phase handshake, register file, counters, interrupt
+   * - Clock and reset
+     - fxdm_clkgen
+     - core
+     - Dividers, clock muxes, reset synchronizers, phase and cycle counters
+
+SRAMs, clock gates, clock muxes, the divider output buffers and synchronizers sit behind the wrappers fxdm_sram_64x256, fxdm_sram_256x34, fxdm_clock_gate, fxdm_clock_mux, fxdm_clock_buffer and fxdm_sync.
+
+Ingress and block lock
+----------------------
+
+The ingress register captures ig_data, ig_valid and ig_fs every core cycle.
+The cycle in which a word is in the ingress register is its ingress cycle.
+A block's stamp is the ingress cycle of the word that holds its last bit, counted modulo 32.
+
+Block lock works on the candidate boundary, one bit position at a time.
+While not locked, every block with an invalid header moves the candidate by one bit (a slip), and 64 valid headers in a row give lock.
+While locked, 16 invalid headers within one window of 64 blocks drop lock, and the search starts again from the next bit position.
+Words with ig_valid low carry no bits and are skipped.
+
+The gearbox keeps the bits that are left over from earlier words and delivers every block whose last bit is in the current word.
+A word completes one or two blocks, so the gearbox delivers at most two per core cycle.
+Each block leaves the gearbox exactly two core cycles after its stamp, whatever the valid pattern, and only while block lock is held.
+Frame starts (ig_fs with ig_valid) are counted in a 16-bit wrapping counter per instance.
+
+Overhead lock
+-------------
+
+The overhead unit looks at every block that the gearbox delivers.
+A candidate frame start is a control block with type 0x4B and O code 0x5.
+While not frame locked, a candidate starts a count, and a second candidate exactly 8 (20 *N* + 1) blocks later gives frame lock.
+Frame lock is lost after five frame starts in a row are missed at their expected position.
+While frame locked, every block at an overhead position is tagged as overhead, and the count gives its position 0 to 7.
+
+Frame 0 of a multiframe is the first frame with OMF at 0 after a frame with OMF at 1.
+Multiframe lock is gained when the next OMF change, from 0 to 1, comes exactly 16 frames after frame 0, and lost when two frames in a row carry the wrong OMF, or with frame lock.
+While multiframe locked, the position 0 block of frame 0 is tagged as the multiframe start.
+
+Positions 0 to 2 of each frame go to the quarter-rate part, which checks the CRC.
+A frame with a CRC error is counted, and none of its fields is used.
+A frame with a good CRC updates the group and instance numbers and the C value, and, in frames 0 to 19, the two calendar entries of its slot.
+The instance's calendars are valid once all 20 slots have been received with a good CRC since multiframe lock was gained, and become invalid when multiframe lock is lost.
+
+Deskew and realignment
+----------------------
+
+Each deskew buffer writes the blocks of its instance, three to a word, into its three 64x256 macros, word *w* in macro *w* mod 3.
+A word holds three blocks of 66 bits, each with two even parity bits (bit 66 over b[32:0] and bit 67 over b[65:33]), its stamp and its tags.
+The buffer holds 192 words, or 576 blocks.
+Every macro alternates write and read cycles, so a write and a read never meet on one macro.
+A block that is read out before its word has reached the macro is taken from the bypass registers.
+
+Realignment needs both instances in multiframe lock with valid calendars, equal group numbers and different instance numbers.
+It then waits for the multiframe start of each instance, takes the buffer address of each as an anchor, and in one core cycle reloads both read pointers to the anchors.
+If the two multiframe starts are more than 570 blocks apart, the later one is used with the next multiframe start of the other instance, and the usable skew between the instances is therefore 570 blocks (about 290 core cycles).
+The swap is set at the reload, so that pair lane 0 always carries the instance with the lower instance number.
+A group or instance mismatch is shown in ``STATUS``, and the block does not realign while it lasts.
+
+From the reload on, pair *j* holds block *j* after each anchor, and leaves exactly *D* = 6 core cycles after the later of its two stamps.
+At most two pairs leave in one core cycle.
+Loss of any lock on either instance stops the release, empties both buffers, and starts realignment again.
+
+Widening, deinterleaving and bank rotation
+------------------------------------------
+
+The widening register gathers the pairs of the two core cycles of a half-rate cycle into eight lanes, in calendar order, with lane 0 first.
+Overhead pairs are removed, so the lanes of one word always hold consecutive group slots.
+Each lane keeps its block's core-cycle parity and stamp, and the lane that follows an overhead pair is marked as slot 0.
+
+The deinterleaver numbers each lane with its group slot, looks up its client in the calendar in use, and marks unused, unavailable and unmatched slots invalid.
+The calendar in use changes only at a multiframe start.
+The C value that the lower instance received in the last good frame before the multiframe start selects the calendar for the whole multiframe that follows.
+
+A block in slot *s* is written to bank (*s* + *r*) mod 8.
+The round offset *r* advances by one at each calendar round and is latched once per half-rate cycle, with the value that holds at the word's first lane.
+The write crossbar is therefore a rotation of the eight lanes by (first slot + *r*) mod 8, and no two blocks of one word meet in a bank.
+
+Client buffer
+-------------
+
+Each bank has two 256x34 macros, which hold a block and its two parity bits, 34 bits in each.
+Client *c* owns entries 32 *c* to 32 *c* + 31 of every bank, and each of its per-bank regions is written and read in order.
+A block whose region in its bank is full is dropped and counted in ``OVERFLOW[c]``.
+Each client keeps a 256-entry queue of 3-bit bank numbers, written in slot order, interleaved over eight 32-entry sub-arrays.
+
+Every bank does one write and one read in each half-rate cycle.
+The narrowing register takes the crossbar's word at phase 0 or 2, and a block is written in the core cycle of its own parity, so every block is written exactly 14 core cycles after its stamp.
+The read takes the other core cycle of the half-rate cycle.
+
+The read window of a client is its next eight queue entries, up to the first bank that repeats and up to its credit.
+For each bank and half-rate cycle the scheduler picks one client whose window holds that bank, in a rotating order that advances each half-rate cycle.
+A client reads the longest prefix of its window whose banks it was given, so its blocks always leave in queue order.
+
+The egress stage takes the blocks read in one half-rate cycle, orders them by client and, within a client, by queue order, and sends them on lanes 0 to 3 over the next two core cycles.
+A client's blocks thus leave in lane order within a cycle and in cycle order between cycles.
+
+Credits
+~~~~~~~
+
+Each client has a credit counter of 10 bits, which saturates at 1023.
+eg_credit adds 0 to 7 credits to each client in every core cycle in which eg_ready is high, and each block sent takes one.
+eg_ready is low from the start of a core reset until the counters accept credit, and the rate adapter must then cancel its outstanding credit and grant its free space afresh when eg_ready rises.
+
+Latency
+-------
+
+Latency is counted from the stamp of the later block of each pair to the core cycle of the bank write.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Core cycles
+   * - Stamp to gearbox output
+     - 2
+   * - Deskew staging and write, or bypass
+     - 2
+   * - Deskew read and pair release (*D* = 6 from the stamp)
+     - 2
+   * - Widening to the half-rate register
+     - 2
+   * - Deinterleave, one half-rate stage
+     - 2
+   * - Write crossbar, one half-rate stage
+     - 2
+   * - Narrowing and bank write
+     - 2
+   * - Total
+     - 14
+
+A pair released in core cycle *t* of half-rate cycle *H*, so that *t* = 2 *H* + *p*, is in the widening register in half-rate cycle *H* + 1, the deinterleaver's in *H* + 2 and the crossbar's in *H* + 3, and is written in core cycle 2 (*H* + 4) + *p* = *t* + 8.
+The latency is 14 cycles for every block, from lock to lock, and four cycles remain against the specification's 18.
+The latency monitor measures it at every bank write and keeps the largest and smallest value in ``LATENCY``.
+
+Parity, overflow and errors
+---------------------------
+
+Parity is generated at the deskew write and checked as each block leaves the egress.
+A block with a parity error is still sent, and counted in ``PARITY_ERR``.
+Counters saturate at 0xFFFF and are cleared together by ``CONTROL.CLEAR``.
+
+Resets
+------
+
+While the core side is in reset, eg_valid and eg_ready are low, ingress words are discarded, and the register port acknowledges no new request.
+A request that the register port has already acknowledged keeps reg_ack high until reg_req falls, even through a core reset, so a master that holds reg_req high never sees it acknowledged twice.
+A request that is in flight when rst_core_n falls is carried out after the core reset ends.
+
+rst_mgmt_n alone resets the clk_mgmt side of the register port.
+The clk_mgmt address, data and write registers have no reset and load only at a new request, so a write that has already been passed to the quarter-rate side completes with its own address and data.
+reg_ack stays low until the internal acknowledge has fallen.
