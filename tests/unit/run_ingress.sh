@@ -1,0 +1,18 @@
+#!/bin/bash
+# Build and run the ingress unit testbench
+
+set -euo pipefail
+root="$(cd "$(dirname "$0")/../.." && pwd)"
+build="${BUILD_DIR:-$root/build/unit/ingress}"
+seed="${SEED:-1}"
+mkdir -p "$build"
+
+echo "ingress: building in $build"
+verilator --binary --timing -O2 -Wall -Wno-fatal --top-module ingress_tb \
+  --Mdir "$build" -o ingress_tb -j 2 \
+  "$root/rtl/fxdm_ingress.sv" "$root/tests/unit/ingress_tb.sv" > "$build/build.log" 2>&1 \
+  || { cat "$build/build.log"; echo "FAIL ingress: build"; exit 1; }
+
+echo "ingress: running with seed $seed"
+"$build/ingress_tb" +seed="$seed" | tee "$build/run.log"
+grep -q "^PASS ingress_tb" "$build/run.log" || { echo "FAIL ingress"; exit 1; }
