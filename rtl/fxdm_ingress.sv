@@ -72,16 +72,14 @@ module fxdm_ingress (
   end
 
   // Check both sync headers
-  logic [7:0] fine;
   logic [1:0] header_ok;
 
-  assign fine         = {5'd0, start[2:0]};
-  assign header_ok[0] = ^coarse[fine +: 2];
-  assign header_ok[1] = ^coarse[fine + 8'd66 +: 2];
+  assign header_ok[0] = ^coarse[{5'd0, start[2:0]} +: 2];
+  assign header_ok[1] = ^coarse[{5'd0, start[2:0]} + 8'd66 +: 2];
 
   // Middle stage
   logic [138:0] mid_coarse;
-  logic [7:0]   mid_fine;
+  logic [2:0]   mid_fine;
   logic         mid_valid;
   logic         mid_two;
   logic         mid_stale;
@@ -91,7 +89,7 @@ module fxdm_ingress (
 
   always_ff @(posedge clk) begin
     mid_coarse    <= coarse;
-    mid_fine      <= fine;
+    mid_fine      <= start[2:0];
     mid_two       <= two_blocks;
     mid_header_ok <= header_ok;
     mid_stamp     <= cycle;
@@ -200,7 +198,7 @@ module fxdm_ingress (
 
   // Output stage
   always_ff @(posedge clk) begin
-    blk_data  <= mid_coarse[mid_fine +: 132];
+    blk_data  <= mid_coarse[{5'd0, mid_fine} +: 132];
     blk_stamp <= {mid_stamp, mid_stamp};
     if (rst)
       blk_valid <= 2'b00;
