@@ -581,21 +581,17 @@ module fxdm_cbuf #(
     if (rst) begin
       for (int j = 0; j < SLOTS; j++) begin
         slot_select[j] <= '0;
+        slot_client[j] <= '0;
       end
       slot_valid <= '0;
       bank_valid <= '0;
     end else if (odd) begin
       slot_select <= slot_select_now;
+      slot_client <= slot_client_now;
       for (int j = 0; j < SLOTS; j++) begin
         slot_valid[j] <= 4'(j) < total;
       end
       bank_valid <= read_valid;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (odd) begin
-      slot_client <= slot_client_now;
     end
   end
 
@@ -619,12 +615,18 @@ module fxdm_cbuf #(
       eg_data    <= '0;
       eg_client  <= '0;
       eg_valid   <= '0;
+      for (int l = 0; l < OUTPUTS; l++) begin
+        hold_data[l]   <= '0;
+        hold_client[l] <= '0;
+      end
       hold_valid <= '0;
     end else if (odd) begin
       for (int l = 0; l < OUTPUTS; l++) begin
         eg_data[66*l +: 66] <= slot_data[l];
         eg_client[3*l +: 3] <= slot_client[l];
         eg_valid[l]         <= slot_valid[l];
+        hold_data[l]        <= slot_data[OUTPUTS+l];
+        hold_client[l]      <= slot_client[OUTPUTS+l];
         hold_valid[l]       <= slot_valid[OUTPUTS+l];
       end
     end else begin
@@ -633,15 +635,6 @@ module fxdm_cbuf #(
         eg_client[3*l +: 3] <= hold_client[l];
       end
       eg_valid <= hold_valid;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (odd) begin
-      for (int l = 0; l < OUTPUTS; l++) begin
-        hold_data[l]   <= slot_data[OUTPUTS+l];
-        hold_client[l] <= slot_client[OUTPUTS+l];
-      end
     end
   end
 
