@@ -195,6 +195,10 @@ module cbuf_tb;
     int          seq;
 
     // The outputs clear one cycle into the synchronous reset
+    if ((rst_held || !rst) && $isunknown({eg_data, eg_client, eg_valid, eg_ready, overflow_count,
+                                          parity_count, lat_max, lat_min, lat_seen})) begin
+      fail("unknown output");
+    end
     if (rst) begin
       if (rst_held && eg_valid != '0) fail("eg_valid high in reset");
     end else begin
