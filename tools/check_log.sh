@@ -1,0 +1,15 @@
+#!/bin/sh
+# Fail on constraints that match nothing and on unclean placement in the router's logs
+status=0
+for log in "$@"; do
+  if grep -E "\[WARNING STA-[0-9]+\] .* not found\.|\[ERROR " "$log"; then
+    echo "log check: FAIL in $log"
+    status=1
+  fi
+  if grep -E "\[WARNING DPL-[0-9]+\]" "$log"; then
+    echo "log check: FAIL, detailed placement warnings in $log"
+    status=1
+  fi
+done
+[ $status -eq 0 ] && echo "log check: pass, no unmatched constraint in $*"
+exit $status
