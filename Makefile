@@ -1,0 +1,130 @@
+# Khunjerab-FXDM build
+
+DESIGN       := fxdm
+THREADS      ?= 8
+BUILD_DIR    ?= build/$(DESIGN)
+RTL_FILES    ?= $(sort $(wildcard rtl/*.sv))
+SDC_FUNC     := constraints/fxdm_func.sdc
+SDC_SHIFT    := constraints/fxdm_shift.sdc
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+PYTHON       ?= python3
+
+include tools/tools.mk
+
+# Kit views, slow corner, all three thresholds
+LIB_DIR    := $(PLATFORM_DIR)/lib/NLDM
+VTS        := L R SL
+SLOW_LIBS  := $(foreach vt,$(VTS), \
+                $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)VT_SS_nldm_220123.lib \
+                $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)VT_SS_nldm_220122.lib.gz \
+                $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)VT_SS_nldm_211120.lib.gz \
+                $(LIB_DIR)/asap7sc7p5t_AO_$(vt)VT_SS_nldm_211120.lib.gz \
+                $(LIB_DIR)/asap7sc7p5t_OA_$(vt)VT_SS_nldm_211120.lib.gz)
+MACRO_LIBS := $(LIB_DIR)/fakeram7_64x256.lib $(LIB_DIR)/fakeram7_256x34.lib
+TECH_LEF   := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+CELL_LEFS  := $(foreach vt,$(VTS),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+MACRO_LEFS := $(PLATFORM_DIR)/lef/fakeram7_64x256.lef $(PLATFORM_DIR)/lef/fakeram7_256x34.lef
+DONT_USE   := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*
+
+SYNTH_DIR     := $(BUILD_DIR)/synth
+FLOORPLAN_DIR := $(BUILD_DIR)/floorplan
+PLACE_DIR     := $(BUILD_DIR)/place
+EQUIV_DIR     := $(BUILD_DIR)/equiv
+KEY_DIR       := $(BUILD_DIR)/keys
+
+export DESIGN THREADS PLATFORM_DIR SDC_FUNC SDC_SHIFT TECH_LEF CELL_LEFS MACRO_LEFS MACRO_LIBS
+export SLOW_LIBS SYNTH_DIR RTL_FILES
+export SYNTH_LIBS := $(SLOW_LIBS)
+export LEF_FILES := $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)
+export DONT_USE_CELLS := $(DONT_USE)
+export SDC_HELPER_DIR := /opt/signoff
+
+FLOW_COMMON    := flow/settings.tcl flow/setup.tcl tools/hooks/pnr_setup.tcl
+FLOORPLAN_TCL  := flow/floorplan.tcl flow/macros.tcl flow/scan_swap.tcl \
+                  flow/pins.tcl flow/pdn.tcl
+PLACE_TCL      := flow/place.tcl flow/scan_stitch.tcl flow/report.tcl
+
+.PHONY: all synth floorplan place checks equiv check-floorplan ci-flow image test clean FORCE
+all: place
+
+# A stage is keyed on the content of its inputs. The key file is rewritten only
+# when that content changes, so an unchanged rebuild upstream leaves it alone.
+define content_key
+	@mkdir -p $(@D)
+	@{ sha256sum $(filter-out FORCE,$^); echo '$(1)'; } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; echo "inputs changed: $(@F)"; fi
+endef
+
+# Synthesis
+$(KEY_DIR)/synth.key: $(RTL_FILES) $(SDC_FUNC) tools/synth.tcl FORCE
+	$(call content_key,$(SYNTH_VERSION) $(DONT_USE) $(SLOW_LIBS) $(MACRO_LIBS))
+
+$(SYNTH_DIR)/$(DESIGN).v: $(KEY_DIR)/synth.key
+	@rm -rf $(SYNTH_DIR) && mkdir -p $(SYNTH_DIR)
+	@echo "synthesis: $(words $(RTL_FILES)) files"
+	@$(SYNTH_RUN) > $(SYNTH_DIR)/synth.log 2>&1 || { tail -30 $(SYNTH_DIR)/synth.log; exit 1; }
+	@$(PYTHON) tools/unit_counts.py $@ $(SYNTH_DIR)/cells.rpt > $(SYNTH_DIR)/units.rpt
+	@cat $(SYNTH_DIR)/units.rpt
+
+synth: $(SYNTH_DIR)/$(DESIGN).v
+
+# Floorplan, scan swap, pins and power grid
+$(KEY_DIR)/floorplan.key: $(SYNTH_DIR)/$(DESIGN).v $(SDC_FUNC) $(FLOW_COMMON) $(FLOORPLAN_TCL) FORCE
+	$(call content_key,$(PNR_VERSION))
+
+$(FLOORPLAN_DIR)/2_floorplan.odb: $(KEY_DIR)/floorplan.key
+	@rm -rf $(FLOORPLAN_DIR) && mkdir -p $(FLOORPLAN_DIR)
+	@echo "floorplan"
+	@NETLIST=$(SYNTH_DIR)/$(DESIGN).v STAGE_DIR=$(FLOORPLAN_DIR) \
+	  $(PNR_RUN) -log $(FLOORPLAN_DIR)/floorplan.log flow/floorplan.tcl > /dev/null \
+	  || { tail -30 $(FLOORPLAN_DIR)/floorplan.log; exit 1; }
+
+floorplan: $(FLOORPLAN_DIR)/2_floorplan.odb
+
+# Placement, scan stitching and repair
+$(KEY_DIR)/place.key: $(FLOORPLAN_DIR)/2_floorplan.odb $(SDC_FUNC) $(FLOW_COMMON) $(PLACE_TCL) FORCE
+	$(call content_key,$(PNR_VERSION))
+
+$(PLACE_DIR)/3_place.odb: $(KEY_DIR)/place.key
+	@rm -rf $(PLACE_DIR) && mkdir -p $(PLACE_DIR)
+	@echo "placement"
+	@INPUT_DB=$(FLOORPLAN_DIR)/2_floorplan.odb STAGE_DIR=$(PLACE_DIR) \
+	  $(PNR_RUN) -log $(PLACE_DIR)/place.log flow/place.tcl > /dev/null \
+	  || { tail -30 $(PLACE_DIR)/place.log; exit 1; }
+	@cat $(PLACE_DIR)/summary.rpt
+
+place: $(PLACE_DIR)/3_place.odb
+
+# Flow checks on the placed design
+checks: $(PLACE_DIR)/3_place.odb
+	@echo "flow checks"
+	@$(LOG_CHECK) $(FLOORPLAN_DIR)/floorplan.log $(PLACE_DIR)/place.log
+	@INPUT_DB=$(PLACE_DIR)/3_place.odb STAGE_DIR=$(PLACE_DIR) \
+	  $(PNR_RUN) -log $(PLACE_DIR)/checks.log flow/checks.tcl > /dev/null \
+	  || { tail -30 $(PLACE_DIR)/checks.log; exit 1; }
+	@cat $(PLACE_DIR)/checks.rpt
+
+# Equivalence of the placed netlist with the RTL
+equiv: $(PLACE_DIR)/3_place.odb
+	@echo "equivalence"
+	@$(EQUIV_RUN) $(EQUIV_DIR) $(PLACE_DIR)/3_place.v
+
+# Floorplan and scan targets
+check-floorplan: $(PLACE_DIR)/3_place.odb
+	@$(PYTHON) scripts/check_floorplan.py --def $(PLACE_DIR)/3_place.def \
+	  --start-def $(FLOORPLAN_DIR)/2_floorplan.def --settings flow/settings.tcl \
+	  $(foreach lef,$(CELL_LEFS) $(MACRO_LEFS),--lef $(lef))
+
+ci-flow: checks equiv check-floorplan
+
+# Picture of the placed layout
+image: $(PLACE_DIR)/3_place.odb
+	@$(VIEWER_RUN) flow/image.tcl > $(PLACE_DIR)/image.log 2>&1 || { tail -20 $(PLACE_DIR)/image.log; exit 1; }
+
+test:
+	@$(PYTHON) -m pytest -q tests/test_check_floorplan.py
+
+clean:
+	rm -rf $(BUILD_DIR)
+
+FORCE:

@@ -1,0 +1,50 @@
+# Flow settings by stage
+
+# Kit
+set platform_dir $::env(PLATFORM_DIR)
+set site asap7sc7p5t
+set tap_master TAPCELL_ASAP7_75t_R
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*}
+set signal_layers M2-M7
+set clock_layers M4-M7
+
+# Floorplan
+# The core sizes are derived in the floorplan guide: a 2:1 rectangle holding the
+# first synthesis, its scan flops and the 22 macros at 52% utilization. Both are
+# multiples of 2.16 um, the common pitch of rows and M4 tracks, so that macros flush
+# with either edge keep their pins on track.
+set core_width 315.36
+set core_height 157.68
+set core_margin 2.16
+set target_utilization 0.52
+
+# Regions
+# The macro regions follow from the macros and their channels. What is left of the
+# width is shared by the west band, the control column and the egress column.
+set deskew_macro fakeram7_64x256
+set deskew_channel 6.0
+set cbuf_macro fakeram7_256x34
+set cbuf_channel 4.8
+set column_shares {west 36 control 24 egress 28}
+set macro_halo 1.08
+set cbuf_bank_pattern {bank\D*(\d+)}
+set cbuf_low_pattern {\.u_low\.}
+set cbuf_high_pattern {\.u_high\.}
+
+# Pins
+set pin_layer_horizontal M4
+set pin_layer_vertical M5
+
+# Power grid
+set rail_pitch 0.54
+set strap_pitch 5.4
+set top_strap_pitch 21.6
+set top_strap_width 1.6
+
+# Scan
+set scan_chains 16
+set scan_exclude {*.g_plain.u_first *.g_plain.u_second}
+
+# Placement
+set place_density 0.62
+set place_pad 0

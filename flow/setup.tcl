@@ -1,0 +1,36 @@
+# Design setup
+
+set flow_dir [file dirname [file normalize [info script]]]
+source $flow_dir/settings.tcl
+
+# Read the kit and the macros
+if {[info exists ::env(INPUT_DB)]} {
+  read_db $::env(INPUT_DB)
+} else {
+  read_lef $::env(TECH_LEF)
+  foreach lef $::env(CELL_LEFS) {
+    read_lef $lef
+  }
+  foreach lef $::env(MACRO_LEFS) {
+    read_lef $lef
+  }
+}
+foreach lib [concat $::env(SLOW_LIBS) $::env(MACRO_LIBS)] {
+  read_liberty $lib
+}
+
+# Read the netlist
+if {![info exists ::env(INPUT_DB)]} {
+  read_verilog $::env(NETLIST)
+  link_design $::env(DESIGN)
+}
+
+# Read the constraints and wire values
+read_sdc $::env(SDC_FUNC)
+source $platform_dir/setRC.tcl
+set_dont_use $dont_use
+
+# Run the router's own settings
+if {[info exists ::env(PNR_HOOK_SETUP)]} {
+  source $::env(PNR_HOOK_SETUP)
+}
