@@ -286,8 +286,11 @@ module align_tb;
       reloads_seen++;
       if (reload_lead < 0)
         reload_lead = -reload_lead;
-      $display("align_tb: cycle %0d reload, anchors %0d and %0d, skew %0d blocks", t, anchor[0], anchor[1],
-               reload_lead);
+      if (has_mfs[0] && has_mfs[1])
+        $display("align_tb: cycle %0d reload on both starts, anchors %0d and %0d", t, anchor[0], anchor[1]);
+      else
+        $display("align_tb: cycle %0d reload, anchors %0d and %0d, skew %0d blocks", t, anchor[0], anchor[1],
+                 reload_lead);
     end
 
     // Registered results for the next cycle
@@ -452,6 +455,9 @@ module align_tb;
     restart("zero skew", 0, 300, 78, 2);
     expect_alignment(3000, 3000);
 
+    restart("zero skew, equal patterns", 0, 101, 100, 0);
+    expect_alignment(3000, 500);
+
     inst_num[0] <= 8'd12;
     inst_num[1] <= 8'd3;
     restart("small skew, port 1 lower", 7, 200, 90, 3);
@@ -527,6 +533,43 @@ module align_tb;
     inst_num[1] <= 8'd200;
     expect_alignment(3000, 500);
 
+    // Drop one lock or calendar valid at random times, in the search and
+    // while aligned. A calendar valid that falls leaves the alignment alone.
+    inst_num[1] <= 8'd4;
+    restart("random lock losses", 450, 100, 80, 2);
+    for (int n = 0; n < 12; n++) begin
+      int which;
+      int port;
+      int length;
+      string name;
+      run($urandom_range(2500, 50));
+      which = $urandom_range(3);
+      port = $urandom_range(1);
+      length = $urandom_range(60, 1);
+      case (which)
+        0: begin
+          name = "block lock";
+          block_lock[port] <= 1'b0;
+        end
+        1: begin
+          name = "frame lock";
+          oh_lock[port] <= 1'b0;
+        end
+        2: begin
+          name = "multiframe lock";
+          mf_lock[port] <= 1'b0;
+        end
+        default: begin
+          name = "calendar valid";
+          cal_valid[port] <= 1'b0;
+        end
+      endcase
+      $display("align_tb: %s of port %0d low for %0d cycles, aligned %b", name, port, length, aligned);
+      run(length);
+      set_locks(1'b1);
+    end
+    expect_alignment(3000, 500);
+
     // Clear the reload counter
     $display("align_tb: clear with %0d reloads counted", realign_count);
     clear <= 1'b1;
@@ -538,8 +581,8 @@ module align_tb;
 
     $display("align_tb: %0d pairs checked, %0d reloads, largest lead %0d blocks", pairs_checked, reloads_seen,
              largest_lead);
-    if (reloads_seen != 11)
-      fail($sformatf("%0d reloads, expected 11", reloads_seen));
+    if (reloads_seen < 13)
+      fail($sformatf("%0d reloads, expected at least 13", reloads_seen));
     if (errors == 0) begin
       $display("align_tb: PASS");
       $finish;
