@@ -137,7 +137,6 @@ module align_tb;
   logic pairs_active = 1'b0;
   int   anchor [2];
   int   next_pair = 0;
-  int   reload_cycle = -1;
   int   reload_lead = 0;
 
   // Statistics
@@ -282,7 +281,6 @@ module align_tb;
       candidate_valid = 1'b0;
       pairs_active = 1'b1;
       next_pair = 0;
-      reload_cycle = t;
       reloads_seen++;
       if (reload_lead < 0)
         reload_lead = -reload_lead;
