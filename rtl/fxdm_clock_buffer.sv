@@ -1,0 +1,14 @@
+// Divider output buffer
+
+module fxdm_clock_buffer (
+  input  logic clk_in,
+  output logic clk_out
+);
+
+  // The generated clocks are defined on this cell's output pin
+  BUFx4_ASAP7_75t_R u_buffer (
+    .A (clk_in),
+    .Y (clk_out)
+  );
+
+endmodule
