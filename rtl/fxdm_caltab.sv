@@ -1,0 +1,149 @@
+// Group calendar tables
+
+module fxdm_caltab (
+  input  logic         clk,
+  input  logic         rst,
+  input  logic [319:0] cal_a0,
+  input  logic [319:0] cal_b0,
+  input  logic [319:0] cal_a1,
+  input  logic [319:0] cal_b1,
+  input  logic         cal_valid0,
+  input  logic         cal_valid1,
+  input  logic         c_bit0,
+  input  logic         c_bit1,
+  input  logic [7:0]   inst_num0,
+  input  logic [7:0]   inst_num1,
+  input  logic [127:0] client_num,
+  output logic [39:0]  gcal_a_valid,
+  output logic [119:0] gcal_a_client,
+  output logic [39:0]  gcal_b_valid,
+  output logic [119:0] gcal_b_client,
+  output logic         gcal_sel,
+  output logic         gcal_ready
+);
+
+  // The tables are rebuilt in five parts of four instance slots each, one part per cycle. This keeps 128
+  // comparators instead of 640, and a change reaches the tables within six cycles.
+  localparam int PARTS = 5;
+  localparam int PART_SLOTS = 4;
+
+  logic [2:0] part;
+
+  always_ff @(posedge clk) begin
+    if (rst || part == 3'(PARTS - 1)) begin
+      part <= '0;
+    end else begin
+      part <= part + 3'd1;
+    end
+  end
+
+  // Find the client of one calendar entry, {valid, index}
+  function automatic logic [3:0] client_of(input logic [15:0] number, input logic [127:0] numbers);
+    logic [3:0] found;
+    found = 4'b0000;
+    for (int i = 7; i >= 0; i--) begin
+      if (numbers[16*i +: 16] == number) begin
+        found = {1'b1, 3'(i)};
+      end
+    end
+    if (number == 16'h0000 || number == 16'hFFFF) begin
+      found = 4'b0000;
+    end
+    return found;
+  endfunction
+
+  // Order the instances by instance number
+  logic lower1;
+
+  assign lower1 = inst_num1 < inst_num0;
+
+  // Match the entries of this part
+  logic [15:0] entry_a0 [PART_SLOTS];
+  logic [15:0] entry_b0 [PART_SLOTS];
+  logic [15:0] entry_a1 [PART_SLOTS];
+  logic [15:0] entry_b1 [PART_SLOTS];
+  logic [3:0]  group_a [2*PART_SLOTS];
+  logic [3:0]  group_b [2*PART_SLOTS];
+
+  always_comb begin
+    for (int m = 0; m < PART_SLOTS; m++) begin
+      entry_a0[m] = '0;
+      entry_b0[m] = '0;
+      entry_a1[m] = '0;
+      entry_b1[m] = '0;
+      for (int p = 0; p < PARTS; p++) begin
+        if (part == 3'(p)) begin
+          entry_a0[m] = cal_a0[16*(PART_SLOTS*p+m) +: 16];
+          entry_b0[m] = cal_b0[16*(PART_SLOTS*p+m) +: 16];
+          entry_a1[m] = cal_a1[16*(PART_SLOTS*p+m) +: 16];
+          entry_b1[m] = cal_b1[16*(PART_SLOTS*p+m) +: 16];
+        end
+      end
+    end
+
+    for (int m = 0; m < PART_SLOTS; m++) begin
+      group_a[2*m] = client_of(lower1 ? entry_a1[m] : entry_a0[m], client_num);
+      group_a[2*m+1] = client_of(lower1 ? entry_a0[m] : entry_a1[m], client_num);
+      group_b[2*m] = client_of(lower1 ? entry_b1[m] : entry_b0[m], client_num);
+      group_b[2*m+1] = client_of(lower1 ? entry_b0[m] : entry_b1[m], client_num);
+    end
+  end
+
+  // Write the eight group slots of this part
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      gcal_a_valid <= '0;
+      gcal_a_client <= '0;
+      gcal_b_valid <= '0;
+      gcal_b_client <= '0;
+    end else begin
+      for (int s = 0; s < 40; s++) begin
+        if (part == 3'(s / (2*PART_SLOTS))) begin
+          gcal_a_valid[s] <= group_a[s % (2*PART_SLOTS)][3];
+          gcal_a_client[3*s +: 3] <= group_a[s % (2*PART_SLOTS)][2:0];
+          gcal_b_valid[s] <= group_b[s % (2*PART_SLOTS)][3];
+          gcal_b_client[3*s +: 3] <= group_b[s % (2*PART_SLOTS)][2:0];
+        end
+      end
+    end
+  end
+
+  // Select the calendar named by the lower instance
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      gcal_sel <= 1'b0;
+    end else begin
+      gcal_sel <= lower1 ? c_bit1 : c_bit0;
+    end
+  end
+
+  // Report ready after one whole rebuild with valid calendars and a fixed instance order
+  logic usable;
+  logic lower1_last;
+  logic rebuilding;
+
+  assign usable = cal_valid0 & cal_valid1 & (inst_num0 != inst_num1) & (lower1 == lower1_last);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      lower1_last <= 1'b0;
+    end else begin
+      lower1_last <= lower1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst || !usable) begin
+      rebuilding <= 1'b0;
+      gcal_ready <= 1'b0;
+    end else begin
+      if (part == 3'd0) begin
+        rebuilding <= 1'b1;
+      end
+      if (rebuilding && part == 3'(PARTS - 1)) begin
+        gcal_ready <= 1'b1;
+      end
+    end
+  end
+
+endmodule
