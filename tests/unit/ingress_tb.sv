@@ -45,15 +45,16 @@ module ingress_tb;
   int          valid_percent;
   int          gap_left;
 
-  // Checker state
-  longint      now;
+  // Checker state. The counters start at zero in their declarations, as
+  // the simulator carried a zero set in the initial block past later waits.
+  longint      now = 0;
   longint      next_block;
   bit          tracking;
   bit          checking;
   longint      delivered;
   longint      first_block;
-  longint      lock_changes;
-  int          errors;
+  longint      lock_changes = 0;
+  int          errors = 0;
   int          expected_frames;
 
   function automatic logic [65:0] make_block(longint index);
@@ -170,13 +171,14 @@ module ingress_tb;
   // Drive the word for the next ingress cycle
   bit reset_request;
   bit quiet_reset;
+  bit idle_request;
   bit last_lock;
 
   function automatic void drive();
     logic [127:0] data;
     bit           valid;
     bit           fs;
-    valid = next_valid() && !(reset_request && quiet_reset);
+    valid = next_valid() && !(reset_request && quiet_reset) && !idle_request;
     fs    = $urandom_range(0, 15) == 0;
     data  = {$urandom, $urandom, $urandom, $urandom};
     if (valid) begin
@@ -312,8 +314,10 @@ module ingress_tb;
     wait_lock("relock after reset", 3000);
     run_cycles(500, 1'b0);
 
-    // Frame starts counted since the reset
-    run_cycles(3, 1'b0);
+    // Frame starts counted since the reset, once the last word is in
+    idle_request = 1'b1;
+    run_cycles(4, 1'b0);
+    idle_request = 1'b0;
     if (frame_count != 16'(expected_frames))
       fail($sformatf("frame_count %0d, expected %0d", frame_count, expected_frames));
 
@@ -321,21 +325,19 @@ module ingress_tb;
   endtask
 
   initial begin
-    int runs;
-    if (!$value$plusargs("seed=%d", runs))
-      runs = 1;
-    void'($urandom(runs));
-    errors        = 0;
-    now           = 0;
+    int seed;
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    void'($urandom(seed));
     last_lock     = 1'b0;
     reset_request = 1'b1;
+    idle_request  = 1'b0;
     checking      = 1'b0;
     rst           = 1'b1;
     ig_valid      = 1'b0;
     ig_fs         = 1'b0;
     ig_data       = '0;
     cycle         = '0;
-    lock_changes  = 0;
 
     quiet_reset = 1'b1;
     run_one(0, 0, 0);

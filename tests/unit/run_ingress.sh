@@ -7,9 +7,13 @@ build="${BUILD_DIR:-$root/build/unit/ingress}"
 seed="${SEED:-1}"
 mkdir -p "$build"
 
+echo "ingress: lint"
+verilator --lint-only -Wall "$root/rtl/fxdm_ingress.sv" > "$build/lint.log" 2>&1 \
+  || { cat "$build/lint.log"; echo "FAIL ingress: lint"; exit 1; }
+
 echo "ingress: building in $build"
-verilator --binary --timing -O2 -Wall -Wno-fatal --top-module ingress_tb \
-  --Mdir "$build" -o ingress_tb -j 2 \
+verilator --binary --timing -O2 -Wno-fatal --top-module ingress_tb \
+  --Mdir "$build" -o ingress_tb -j 2 -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" \
   "$root/rtl/fxdm_ingress.sv" "$root/tests/unit/ingress_tb.sv" > "$build/build.log" 2>&1 \
   || { cat "$build/build.log"; echo "FAIL ingress: build"; exit 1; }
 
