@@ -14,7 +14,7 @@ module fxdm_ingress (
   output logic [15:0]  frame_count
 );
 
-  // Ingress register
+  // Register the ingress word
   logic [127:0] word;
   logic         word_valid;
   logic         word_fs;
@@ -77,7 +77,7 @@ module fxdm_ingress (
   assign header_ok[0] = ^coarse[{5'd0, start[2:0]} +: 2];
   assign header_ok[1] = ^coarse[{5'd0, start[2:0]} + 8'd66 +: 2];
 
-  // Middle stage
+  // Carry the word to the middle stage
   logic [138:0] mid_coarse;
   logic [2:0]   mid_fine;
   logic         mid_valid;
@@ -102,7 +102,7 @@ module fxdm_ingress (
     end
   end
 
-  // Block lock
+  // Track block lock
   logic       locked;
   logic [5:0] good_count;
   logic [5:0] window_count;
@@ -196,7 +196,7 @@ module fxdm_ingress (
     end
   end
 
-  // Output stage
+  // Register the blocks
   always_ff @(posedge clk) begin
     blk_data  <= mid_coarse[{5'd0, mid_fine} +: 132];
     blk_stamp <= {mid_stamp, mid_stamp};

@@ -34,7 +34,7 @@ module fxdm_ohlock (
     MF_LOCK
   } mf_state_t;
 
-  // Calendar blocks between overhead blocks
+  // Derive the calendar blocks between overhead blocks
   logic [14:0] calendar_blocks;
   logic [14:0] calendar_blocks_less_one;
   logic [14:0] calendar_product;
@@ -152,7 +152,7 @@ module fxdm_ohlock (
       remain_next = count_down;
   end
 
-  // Next frame state
+  // Step the frame state
   frame_state_t frame_state_next;
   logic [1:0]   at_overhead_next;
   logic [2:0]   position_next;
@@ -205,7 +205,7 @@ module fxdm_ohlock (
     end
   end
 
-  // Next multiframe state
+  // Step the multiframe state
   mf_state_t  mf_state_next;
   logic [4:0] frame_number_next;
   logic       omf_last_next;
@@ -261,16 +261,16 @@ module fxdm_ohlock (
         // right nor wrong while locked
         default: begin
           frame_number_next = frame_number_step;
-          if (!overhead_candidate) begin
-            omf_wrong_next = omf_wrong;
-          end else if (omf == frame_number_step[4]) begin
-            omf_wrong_next = 1'b0;
-          end else if (!omf_wrong) begin
-            omf_wrong_next = 1'b1;
-          end else begin
-            mf_state_next  = MF_HUNT;
-            omf_last_next  = omf;
-            omf_known_next = 1'b1;
+          if (overhead_candidate) begin
+            if (omf == frame_number_step[4]) begin
+              omf_wrong_next = 1'b0;
+            end else if (!omf_wrong) begin
+              omf_wrong_next = 1'b1;
+            end else begin
+              mf_state_next  = MF_HUNT;
+              omf_last_next  = omf;
+              omf_known_next = 1'b1;
+            end
           end
         end
       endcase
@@ -387,7 +387,7 @@ module fxdm_ohlock (
 
   assign crc_good = crc_value == frame_words[191:176];
 
-  // Frame fields
+  // Take the fields of a good frame
   logic [63:0] field_word [3];
   logic        good_frame;
   logic        bad_frame;
