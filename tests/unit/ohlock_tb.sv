@@ -74,12 +74,18 @@ module ohlock_tb;
   bit          bad_crc [longint];
   int          flip_c [longint];
 
+  // Loop bounds are variables so that the simulator keeps the loops rolled,
+  // which keeps the build short
+  int block_bits = 66;
+  int lanes = 2;
+  int slots = 20;
+
   function automatic logic [15:0] crc16(logic [65:0] word [3]);
     logic [15:0] value;
     logic        feedback;
     value = '0;
     for (int position = 0; position < 3; position++) begin
-      for (int k = 2; k < 66; k++) begin
+      for (int k = 2; k < block_bits; k++) begin
         feedback = (position == 2 && k >= 50) ? value[15] : word[position][k] ^ value[15];
         value = {value[14:0], 1'b0} ^ (feedback ? 16'h8005 : 16'h0000);
       end
@@ -163,7 +169,7 @@ module ohlock_tb;
     model_state = HUNT;
     model_mf    = HUNT;
     model_omf_known = 1'b0;
-    for (int slot = 0; slot < 20; slot++)
+    for (int slot = 0; slot < slots; slot++)
       model_seen[slot] = 1'b0;
   endfunction
 
@@ -231,7 +237,7 @@ module ohlock_tb;
       end
     endcase
     if (model_mf != LOCK)
-      for (int slot = 0; slot < 20; slot++)
+      for (int slot = 0; slot < slots; slot++)
         model_seen[slot] = 1'b0;
   endfunction
 
@@ -282,7 +288,7 @@ module ohlock_tb;
       end else begin
         model_mf        = HUNT;
         model_omf_known = 1'b0;
-        for (int slot = 0; slot < 20; slot++)
+        for (int slot = 0; slot < slots; slot++)
           model_seen[slot] = 1'b0;
       end
     end else if (model_state == LOCK && position == 1) begin
@@ -297,7 +303,7 @@ module ohlock_tb;
   function automatic bit model_cal_valid();
     if (model_mf != LOCK)
       return 1'b0;
-    for (int slot = 0; slot < 20; slot++)
+    for (int slot = 0; slot < slots; slot++)
       if (!model_seen[slot])
         return 1'b0;
     return 1'b1;
@@ -337,7 +343,7 @@ module ohlock_tb;
       fail($sformatf("crc_err %0d, expected %0d", crc_err, model_crc_err));
     if (cal_valid != model_cal_valid())
       fail($sformatf("cal_valid %b, expected %b", cal_valid, model_cal_valid()));
-    for (int slot = 0; slot < 20; slot++) begin
+    for (int slot = 0; slot < slots; slot++) begin
       if (cal_a[16 * slot +: 16] != model_cal_a[slot] || cal_b[16 * slot +: 16] != model_cal_b[slot])
         fail($sformatf("calendar slot %0d: %h %h, expected %h %h", slot, cal_a[16 * slot +: 16],
                        cal_b[16 * slot +: 16], model_cal_a[slot], model_cal_b[slot]));
@@ -396,7 +402,7 @@ module ohlock_tb;
         check_fields();
 
       // Tags of the blocks on the bus
-      for (int k = 0; k < 2; k++) begin
+      for (int k = 0; k < lanes; k++) begin
         tag = 2'b00;
         if (blk_valid[k])
           tag = model_block(bus_block[k]);
@@ -460,7 +466,7 @@ module ohlock_tb;
     period         = 20 * reps + 1;
     group_value    = 20'($urandom);
     instance_value = 8'($urandom);
-    for (int slot = 0; slot < 20; slot++) begin
+    for (int slot = 0; slot < slots; slot++) begin
       entry_a[slot] = 16'($urandom);
       entry_b[slot] = 16'($urandom);
     end
@@ -487,7 +493,7 @@ module ohlock_tb;
     model_instance = '0;
     model_c        = 1'b0;
     model_crc_err  = 0;
-    for (int slot = 0; slot < 20; slot++) begin
+    for (int slot = 0; slot < slots; slot++) begin
       model_cal_a[slot] = '0;
       model_cal_b[slot] = '0;
     end

@@ -12,7 +12,7 @@ verilator --lint-only -Wall "$root/rtl/fxdm_ingress.sv" > "$build/lint.log" 2>&1
   || { cat "$build/lint.log"; echo "FAIL ingress: lint"; exit 1; }
 
 echo "ingress: building in $build"
-verilator --binary --timing -O2 -Wno-fatal --top-module ingress_tb \
+verilator --binary --timing --assert -O2 -Wno-fatal --top-module ingress_tb \
   --Mdir "$build" -o ingress_tb -j 2 -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" \
   "$root/rtl/fxdm_ingress.sv" "$root/tests/unit/ingress_tb.sv" > "$build/build.log" 2>&1 \
   || { cat "$build/build.log"; echo "FAIL ingress: build"; exit 1; }

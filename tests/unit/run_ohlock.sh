@@ -12,7 +12,7 @@ verilator --lint-only -Wall "$root/rtl/fxdm_ohlock.sv" > "$build/lint.log" 2>&1 
   || { cat "$build/lint.log"; echo "FAIL ohlock: lint"; exit 1; }
 
 echo "ohlock: building in $build"
-verilator --binary --timing -O2 -Wno-fatal --top-module ohlock_tb \
+verilator --binary --timing --assert -O2 -Wno-fatal --top-module ohlock_tb \
   --Mdir "$build" -o ohlock_tb -j 2 -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" \
   "$root/rtl/fxdm_ohlock.sv" "$root/tests/unit/ohlock_tb.sv" > "$build/build.log" 2>&1 \
   || { cat "$build/build.log"; echo "FAIL ohlock: build"; exit 1; }
