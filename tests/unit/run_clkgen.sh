@@ -7,8 +7,9 @@ build="${BUILD_DIR:-$root/build/unit/clkgen}"
 seeds="${SEEDS:-1 2 3 4 5 6}"
 mkdir -p "$build"
 
+# Compile the simulator's runtime library at -O1, which takes half the time of its default
 echo "clkgen: building in $build"
-verilator --binary --timing -O2 -Wall -Wno-fatal --x-initial unique --top-module clkgen_tb \
+verilator --binary --timing -O2 -Wall -Wno-fatal --x-initial unique -MAKEFLAGS OPT_GLOBAL=-O1 --top-module clkgen_tb \
   --Mdir "$build" -o clkgen_tb -j 2 \
   "$root/sim/asap7_cells.sv" "$root/rtl/fxdm_clock_mux.sv" "$root/rtl/fxdm_clock_buffer.sv" \
   "$root/rtl/fxdm_sync.sv" "$root/rtl/fxdm_clkgen.sv" "$root/tests/unit/clkgen_tb.sv" \
