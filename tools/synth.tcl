@@ -23,6 +23,9 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 
+# Leave room for the derates and the wires of the placed design
+set_layout_estimate -figures {derate 0.1}
+
 # Group cells into their units for the per-unit counts
 set_keep_hierarchy -all -across
 
