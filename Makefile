@@ -24,7 +24,7 @@ MACRO_LIBS := $(LIB_DIR)/fakeram7_64x256.lib $(LIB_DIR)/fakeram7_256x34.lib
 TECH_LEF   := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 CELL_LEFS  := $(foreach vt,$(VTS),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 MACRO_LEFS := $(PLATFORM_DIR)/lef/fakeram7_64x256.lef $(PLATFORM_DIR)/lef/fakeram7_256x34.lef
-DONT_USE   := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*
+DONT_USE   := $(shell sed -n 's/^set dont_use {\(.*\)}$$/\1/p' flow/settings.tcl)
 
 SYNTH_DIR     := $(BUILD_DIR)/synth
 FLOORPLAN_DIR := $(BUILD_DIR)/floorplan
@@ -56,7 +56,7 @@ define content_key
 endef
 
 # Synthesis
-$(KEY_DIR)/synth.key: $(RTL_FILES) $(SDC_FUNC) tools/synth.tcl FORCE
+$(KEY_DIR)/synth.key: $(RTL_FILES) $(SDC_FUNC) tools/synth.tcl flow/settings.tcl FORCE
 	$(call content_key,$(SYNTH_VERSION) $(DONT_USE) $(SLOW_LIBS) $(MACRO_LIBS))
 
 $(SYNTH_DIR)/$(DESIGN).v: $(KEY_DIR)/synth.key

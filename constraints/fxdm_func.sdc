@@ -81,13 +81,25 @@ set_input_delay {*}$mgmt_outside -min 0 [get_ports {reg_req reg_write reg_addr* 
 set_output_delay {*}$mgmt_outside -max 2500 [get_ports {reg_ack reg_rdata* reg_irq}]
 set_output_delay {*}$mgmt_outside -min 0 [get_ports {reg_ack reg_rdata* reg_irq}]
 
-# Resets and scan ports, at half the period of their clock
-set_input_delay {*}$core_outside -max 470.5 [get_ports {rst_core_n scan_in*}]
-set_input_delay {*}$core_outside -min 0 [get_ports {rst_core_n scan_in*}]
-set_output_delay {*}$core_outside -max 470.5 [get_ports scan_out*]
-set_output_delay {*}$core_outside -min 0 [get_ports scan_out*]
+# Resets, at half the period of their clock
+set_input_delay {*}$core_outside -max 470.5 [get_ports rst_core_n]
+set_input_delay {*}$core_outside -min 0 [get_ports rst_core_n]
 set_input_delay {*}$mgmt_outside -max 2500 [get_ports rst_mgmt_n]
 set_input_delay {*}$mgmt_outside -min 0 [get_ports rst_mgmt_n]
+
+# Scan ports, at half the period of the clock of their chain. Chains 0 to 14 run
+# on the core, half-rate and quarter-rate branches, chain 15 on the management branch.
+set core_chains {0 1 2 3 4 5 6 7 8 9 10 11 12 13 14}
+set core_scan_in [get_ports [lmap chain $core_chains {format {scan_in[%d]} $chain}]]
+set core_scan_out [get_ports [lmap chain $core_chains {format {scan_out[%d]} $chain}]]
+set_input_delay {*}$core_outside -max 470.5 $core_scan_in
+set_input_delay {*}$core_outside -min 0 $core_scan_in
+set_output_delay {*}$core_outside -max 470.5 $core_scan_out
+set_output_delay {*}$core_outside -min 0 $core_scan_out
+set_input_delay {*}$mgmt_outside -max 2500 [get_ports {scan_in[15]}]
+set_input_delay {*}$mgmt_outside -min 0 [get_ports {scan_in[15]}]
+set_output_delay {*}$mgmt_outside -max 2500 [get_ports {scan_out[15]}]
+set_output_delay {*}$mgmt_outside -min 0 [get_ports {scan_out[15]}]
 
 # Register port crossings
 # The management side holds address, data and write stable from the request until

@@ -12,9 +12,10 @@ write_db $stage_dir/3_1_global.odb
 source $flow_dir/scan_stitch.tcl
 write_db $stage_dir/3_2_scan.odb
 
-# Electrical repair
+# Electrical and setup repair
 estimate_parasitics -placement
 repair_design
+repair_timing -setup -setup_margin $setup_margin
 write_db $stage_dir/3_3_repair.odb
 
 # Detailed placement

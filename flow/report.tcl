@@ -33,10 +33,19 @@ close $out
 # Summary
 set out [open $reports/summary.rpt w]
 puts $out [format "setup WNS %.1f ps, TNS %.1f ps" [worst_slack -max] [total_negative_slack -max]]
+set by_clock [dict create]
+foreach path [find_timing_paths -path_delay max -group_path_count 20000 -endpoint_path_count 1 -slack_max 0] {
+  set clock [get_property $path endpoint_clock]
+  set name [expr {$clock eq "" ? "unclocked" : [get_name $clock]}]
+  dict lappend by_clock $name [get_property $path slack]
+}
 foreach clock {clk_core clk_half clk_qtr clk_mgmt} {
-  set paths [find_timing_paths -path_delay max -group_path_count 1 -to [get_clocks $clock]]
-  if {[llength $paths]} {
-    puts $out [format "  worst into %-9s %8.1f ps" $clock [get_property [lindex $paths 0] slack]]
+  if {[dict exists $by_clock $clock]} {
+    set slacks [dict get $by_clock $clock]
+    puts $out [format "  %-9s WNS %8.1f ps, TNS %10.1f ps, %d failing endpoints" $clock \
+      [tcl::mathfunc::min {*}$slacks] [tcl::mathop::+ {*}$slacks] [llength $slacks]]
+  } else {
+    puts $out [format "  %-9s met" $clock]
   }
 }
 set block [ord::get_db_block]

@@ -3,8 +3,8 @@
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# Find the net that heads the clock branch of a clock pin. Buffers, inverters and
-# clock gates are passed; the scan clock mux or a port ends the walk.
+# Name the cell or port that heads the clock branch of a clock pin. Buffers,
+# inverters and clock gates are passed; the scan clock mux or a port ends the walk.
 proc clock_branch {iterm} {
   set net [$iterm getNet]
   while {1} {
@@ -24,9 +24,22 @@ proc clock_branch {iterm} {
     } elseif {[regexp {^(BUF|INV|HB|CKINV)} $master]} {
       set net [[$inst findITerm A] getNet]
     } else {
-      return [$net getName]
+      return [$inst getName]
     }
   }
+}
+
+# Rank a branch by the order of the scan clock muxes in the settings
+proc branch_rank {branch} {
+  global scan_branch_order
+  set rank 0
+  foreach pattern $scan_branch_order {
+    if {[string match $pattern $branch]} {
+      return $rank
+    }
+    incr rank
+  }
+  return $rank
 }
 
 # Return the net on a pin, and make one if the pin is open
@@ -48,6 +61,11 @@ foreach inst [$block getInsts] {
   }
   dict lappend branches [clock_branch [$inst findITerm CLK]] $inst
 }
+set ordered_branches [dict create]
+foreach branch [lsort -command {apply {{a b} {expr {[branch_rank $a] - [branch_rank $b]}}}} [dict keys $branches]] {
+  dict set ordered_branches $branch [dict get $branches $branch]
+}
+set branches $ordered_branches
 set total 0
 dict for {branch flops} $branches {
   incr total [llength $flops]

@@ -4,7 +4,9 @@
 set platform_dir $::env(PLATFORM_DIR)
 set site asap7sc7p5t
 set tap_master TAPCELL_ASAP7_75t_R
-set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*}
+# Scan twins come in after synthesis, and the full adder's ripple carry is slow at
+# the slow corner, so neither is mapped.
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* FAx1*}
 set signal_layers M2-M7
 set clock_layers M4-M7
 
@@ -13,8 +15,8 @@ set clock_layers M4-M7
 # first synthesis, its scan flops and the 22 macros at 52% utilization. Both are
 # multiples of 2.16 um, the common pitch of rows and M4 tracks, so that macros flush
 # with either edge keep their pins on track.
-set core_width 315.36
-set core_height 157.68
+set core_width 349.92
+set core_height 174.96
 set core_margin 2.16
 set target_utilization 0.52
 
@@ -43,8 +45,12 @@ set top_strap_width 1.6
 
 # Scan
 set scan_chains 16
+# Chains are numbered by clock branch in this order, so the management branch,
+# which takes one chain, always ends on scan_out[15].
+set scan_branch_order {*u_core_mux* *u_half_mux* *u_qtr_mux* *u_mgmt_mux*}
 set scan_exclude {*.g_plain.u_first *.g_plain.u_second}
 
 # Placement
 set place_density 0.62
 set place_pad 0
+set setup_margin 0
