@@ -98,7 +98,7 @@ module fxdm_regs (
   logic        finish;
   logic        reissue;
   logic [13:0] hold_addr;
-  logic [31:0] hold_wdata;
+  logic [15:0] hold_wdata;
   logic        hold_write;
   logic        ack_level;
   logic        irq_level;
@@ -168,7 +168,7 @@ module fxdm_regs (
   always_ff @(posedge clk_mgmt) begin
     if (accept) begin
       hold_addr <= reg_addr[15:2];
-      hold_wdata <= reg_wdata;
+      hold_wdata <= reg_wdata[15:0];
       hold_write <= reg_write;
     end
   end
