@@ -63,7 +63,7 @@ module ICGx1_ASAP7_75t_R (
 
   always_latch begin
     if (!CLK) begin
-      open <= ENA | SE;
+      open = ENA | SE;
     end
   end
 
