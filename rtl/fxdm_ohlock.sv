@@ -308,6 +308,16 @@ module fxdm_ohlock (
     end
   end
 
+  // Mark each multiframe start for the quarter-rate side
+  logic mf_toggle;
+
+  always_ff @(posedge clk_core) begin
+    if (rst_core)
+      mf_toggle <= 1'b0;
+    else if (|(blk_valid & tag_mfs))
+      mf_toggle <= !mf_toggle;
+  end
+
   // Hold positions 0 to 2 for the quarter-rate side, and hand the frame over
   // at position 2 with a toggle. The next overhead block comes at least ten
   // core cycles later, so the words stay put until a quarter-rate edge has
@@ -401,17 +411,35 @@ module fxdm_ohlock (
   assign bad_frame      = frame_ready && !crc_good;
   assign calendar_frame = good_frame && frame_mf && mf_lock && frame_slot < 5'd20;
 
+  logic c_received;
+
   always_ff @(posedge clk_qtr) begin
     if (rst_qtr) begin
-      group_num <= '0;
-      inst_num  <= '0;
-      c_bit     <= 1'b0;
+      group_num  <= '0;
+      inst_num   <= '0;
+      c_received <= 1'b0;
     end else if (good_frame) begin
-      group_num <= field_word[0][31:12];
-      inst_num  <= field_word[1][7:0];
-      c_bit     <= (field_word[0][8] && field_word[1][8]) ||
-                   (field_word[0][8] && field_word[2][32]) ||
-                   (field_word[1][8] && field_word[2][32]);
+      group_num  <= field_word[0][31:12];
+      inst_num   <= field_word[1][7:0];
+      c_received <= (field_word[0][8] && field_word[1][8]) ||
+                    (field_word[0][8] && field_word[2][32]) ||
+                    (field_word[1][8] && field_word[2][32]);
+    end
+  end
+
+  // Latch C at each multiframe start. The skew between the instances can hold
+  // the start back by up to 290 core cycles before the deinterleaver sees it,
+  // by which time frame 0 may have replaced the C of the last frame before it.
+  logic mf_taken;
+
+  always_ff @(posedge clk_qtr) begin
+    if (rst_qtr) begin
+      mf_taken <= 1'b0;
+      c_bit    <= 1'b0;
+    end else begin
+      mf_taken <= mf_toggle;
+      if (mf_toggle != mf_taken)
+        c_bit <= c_received;
     end
   end
 
