@@ -303,8 +303,10 @@ Where requests meet
      - The clear wins, and the event is not counted
    * - An ``IRQ_STATUS`` event in the cycle of a write that clears the same bit
      - The bit stays set
-   * - A write to ``CLIENT_NUM`` or ``CAL_REPS`` while traffic flows
-     - Takes effect in the next quarter-rate cycle; blocks already past the calendar lookup keep their client
+   * - A write to ``CLIENT_NUM`` while traffic flows
+     - ``CAL_A`` and ``CAL_B`` follow within six quarter-rate cycles, and the data follows at the next multiframe start
+   * - A write to ``CAL_REPS`` while traffic flows
+     - Takes effect at the next overhead block, and frame lock is normally lost and regained
    * - A calendar update from the overhead while the group calendar is in use
      - The calendar in use changes only at a multiframe start; the other one may change at any time
    * - A bank write and a bank read in one half-rate cycle

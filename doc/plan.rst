@@ -170,7 +170,8 @@ Every other register resets synchronously, since the kit's scan flip-flops have 
      - The register port's clk_mgmt side
 
 The dividers are cleared in the first two core cycles after the synchronized core reset asserts, and then run while it is held, so the half and quarter domains see at least two quarter-rate edges in reset.
-The core-domain reset is released at a core edge where both divided clocks rise, so the first core cycle out of reset has phase 0.
+They are cleared again for two cycles after the synchronized reset releases, because a four-state simulation from power-up would otherwise never give them a known value.
+The core-domain reset is released at a core edge where both divided clocks rise, at most 17 core edges after rst_core_n rises, so the first core cycle out of reset has phase 0.
 The half-rate and quarter-rate resets are released at that same edge, as seen by their own registers.
 After every core reset the rising edges of clk_half and clk_qtr therefore coincide with the first core edge out of reset and with every second and fourth core edge after it.
 
@@ -244,7 +245,8 @@ The cycle in which a word is in the ingress register is its ingress cycle.
 A block's stamp is the ingress cycle of the word that holds its last bit, counted modulo 32.
 
 Block lock works on the candidate boundary, one bit position at a time.
-While not locked, every block with an invalid header moves the candidate by one bit (a slip), and 64 valid headers in a row give lock.
+While not locked, a block with an invalid header moves the candidate by one bit (a slip), at most once per word, and 64 valid headers in a row give lock.
+The headers that follow a slip in the same word and in the next word were cut at the old boundary, so they are not counted.
 While locked, 16 invalid headers within one window of 64 blocks drop lock, and the search starts again from the next bit position.
 Words with ig_valid low carry no bits and are skipped.
 
@@ -289,6 +291,8 @@ A group or instance mismatch is shown in ``STATUS``, and the block does not real
 From the reload on, pair *j* holds block *j* after each anchor, and leaves exactly *D* = 6 core cycles after the later of its two stamps.
 At most two pairs leave in one core cycle.
 Loss of any lock on either instance stops the release, empties both buffers, and starts realignment again.
+A group or instance mismatch, or a calendar that becomes invalid, does not stop a release that is running.
+The buffer holds a lead of up to 578 blocks, the 570 blocks of skew accepted at the reload and 8 blocks of drift between the two valid patterns, and an assertion fires beyond it.
 
 Widening, deinterleaving and bank rotation
 ------------------------------------------
@@ -298,8 +302,10 @@ Overhead pairs are removed, so the lanes of one word always hold consecutive gro
 Each lane keeps its block's core-cycle parity and stamp, and the lane that follows an overhead pair is marked as slot 0.
 
 The deinterleaver numbers each lane with its group slot, looks up its client in the calendar in use, and marks unused, unavailable and unmatched slots invalid.
-The calendar in use changes only at a multiframe start.
+The calendar in use changes only at a multiframe start, when the deinterleaver copies the selected group calendar into its own table.
 The C value that the lower instance received in the last good frame before the multiframe start selects the calendar for the whole multiframe that follows.
+The overhead unit latches that value as the multiframe start passes it, because the lower instance can lead the pair release by up to 290 core cycles, and frame 0 of the new multiframe would otherwise replace it first.
+A change of ``CLIENT_NUM`` reaches the group calendars within six quarter-rate cycles and the data at the next multiframe start.
 
 A block in slot *s* is written to bank (*s* + *r*) mod 8.
 The round offset *r* advances by one at each calendar round and is latched once per half-rate cycle, with the value that holds at the word's first lane.
