@@ -12,10 +12,6 @@ PNR_RUN        = $(PNR) -exit -no_splash -no_init -threads $(THREADS)
 PNR_VERSION   := $(shell $(PNR) --version 2>/dev/null | head -1)
 export PNR_HOOK_SETUP := $(CURDIR)/tools/hooks/pnr_setup.tcl
 
-# Pictures and DEF reading by the open tools
-VIEWER        := openroad
-VIEWER_RUN     = QT_QPA_PLATFORM=offscreen $(VIEWER) -exit -no_splash -no_init -threads $(THREADS)
-
 # Equivalence
 EQUIV         := eqcheck
 EQUIV_RUN      = tools/equiv.sh
