@@ -11,6 +11,9 @@ PYTHON       ?= python3
 
 include tools/tools.mk
 
+# Pictures by the open tools
+VIEWER_RUN  = QT_QPA_PLATFORM=offscreen openroad -exit -no_splash -no_init -threads $(THREADS)
+
 # Kit views, slow corner, all three thresholds
 LIB_DIR    := $(PLATFORM_DIR)/lib/NLDM
 VTS        := L R SL
@@ -119,7 +122,10 @@ ci-flow: checks equiv check-floorplan
 
 # Picture of the placed layout
 image: $(PLACE_DIR)/3_place.odb
-	@$(VIEWER_RUN) flow/image.tcl > $(PLACE_DIR)/image.log 2>&1 || { tail -20 $(PLACE_DIR)/image.log; exit 1; }
+	@IMAGE_DEF=$(PLACE_DIR)/3_place.def IMAGE_PNG=$(abspath $(PLACE_DIR))/3_place.png \
+	  $(VIEWER_RUN) flow/image.tcl > $(PLACE_DIR)/image.log 2>&1 || { tail -20 $(PLACE_DIR)/image.log; exit 1; }
+	@convert $(PLACE_DIR)/3_place.png -resize 900x -colors 16 -strip $(PLACE_DIR)/3_place_small.png
+	@echo "picture: $(PLACE_DIR)/3_place.png, small copy $(PLACE_DIR)/3_place_small.png"
 
 test:
 	@$(PYTHON) -m pytest -q tests/test_check_floorplan.py

@@ -1,0 +1,15 @@
+# Layout picture
+
+# Read the placed design
+read_lef $::env(TECH_LEF)
+foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] {
+  read_lef $lef
+}
+read_def $::env(IMAGE_DEF)
+
+# Draw cells, macros and pins, without the supply wiring
+set options {}
+foreach layer {M1 M2 M3 M5 M6 M7 M8 M9 V1 V2 V3 V4 V5 V6 V7 V8} {
+  lappend options -display_option [list Layers/$layer false]
+}
+save_image -width 2400 {*}$options $::env(IMAGE_PNG)
