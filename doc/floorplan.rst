@@ -1,0 +1,215 @@
+Khunjerab-FXDM floorplan
+========================
+
+The block is a flat ASAP7 layout with 22 SRAM macros on the north and south core edges and the datapath in the band between them.
+Data enter on the west edge, pass the deskew macros, turn to the half-rate clock in the control column, and leave through the client-buffer macros on the east edge.
+The 528-bit widening and narrowing buses therefore stay in the band and never cross a macro.
+The scripts in ``flow/`` build this floorplan by query from the synthesized netlist, and ``flow/settings.tcl`` holds every size used below.
+
+Outline
+-------
+
+The core is a 2:1 rectangle, long side west to east, sized for 52% utilization counting macros, scan flops and tap cells.
+The figures come from the first synthesis of the complete RTL.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Contents
+     - Area (um2)
+   * - Standard cells after synthesis (109,937 cells)
+     - 14,942
+   * - Scan twins of 20,664 flops, 0.0729 um2 each
+     - 1,506
+   * - Tap and end cells (about 11,400)
+     - 333
+   * - Six fakeram7_64x256 macros, 33.25 um by 46.80 um
+     - 9,337
+   * - Sixteen fakeram7_256x34 macros, 8.93 um by 42.00 um
+     - 6,001
+   * - Total
+     - 32,119
+
+At 52% this asks for 61,770 um2, or 351.5 um by 175.7 um.
+Both sides are rounded down to a multiple of 2.16 um, the common pitch of the 0.27 um rows and the 0.048 um M4 tracks, so that a macro flush with either core edge keeps its pins on track.
+The core is 349.92 um by 174.96 um (61,222 um2, 52.5%), with a 2.16 um margin to the die on every side.
+``scripts/check_floorplan.py`` holds the starting utilization to 52% within two points, so you must derive the outline again if a later synthesis moves the area by more than about 4%.
+
+Regions
+-------
+
+The macro regions are as wide as their macros and pin channels, rounded up to whole sites.
+The rest of the width is shared by the three logic columns in the proportion 36 : 24 : 28.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - From west (um)
+     - Contents
+   * - West band
+     - 0 to 49.8
+     - Ingress and block lock, instance 0 north and instance 1 south, overhead detection
+   * - Deskew
+     - 49.8 to 167.8
+     - Three 64x256 macros of instance 0 on the north edge and three of instance 1 on the south edge, deskew logic and widening in the band
+   * - Control column
+     - 167.8 to 201.0
+     - Clock root and dividers at the south edge, register port at the north edge, calendar tables, overhead processing, deinterleaver
+   * - Client buffer
+     - 201.0 to 311.2
+     - Bank *b* in the *b*-th slot from the west, its low macro on the north edge and its high macro on the south edge, write crossbar in the band
+   * - Egress column
+     - 311.2 to 349.9
+     - Bank-order queues, read scheduler, credits and egress registers along the east edge
+
+Macros
+------
+
+``flow/macros.tcl`` finds the macros by master and sorts them by name.
+A deskew macro belongs to the instance named in ``u_deskew0`` or ``u_deskew1``, and a client-buffer macro to the bank and half named in ``g_bank[b]`` and ``u_low`` or ``u_high``.
+The script stops if it finds anything but 6 and 16 macros.
+
+Every macro lies flush with the north or south core edge and is fixed.
+All signal pins of both macros are on M4 at the left edge of the LEF view, so the orientation decides which way they face:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Orientation
+     - Pins face
+     - Pin channel
+   * - fakeram7_64x256 (deskew)
+     - R0
+     - West, towards the ingress side
+     - 6.0 um (6.048 um in sites), west of each macro
+   * - fakeram7_256x34 (client buffer)
+     - MY
+     - East, towards the egress column
+     - 4.8 um (4.806 um in sites), east of each macro
+
+Each channel carries a soft placement blockage, so global placement leaves it to the pin wiring, while repair may still put the hold buffers of the macro inputs there later.
+Each macro has a 1.08 um halo, within which the rows are cut.
+The tap inserter places end cells at both ends of every row, so the short rows of the channels have taps too.
+
+Pins
+----
+
+Signal pins are on M4 on the west and east edges and on M5 on the north and south edges.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Ports
+     - Edge
+   * - Ingress, instance 0
+     - ig0_data, ig0_valid, ig0_fs
+     - West, north half
+   * - Ingress, instance 1
+     - ig1_data, ig1_valid, ig1_fs
+     - West, south half
+   * - Egress
+     - eg_data, eg_client, eg_valid, eg_ready, eg_credit
+     - East
+   * - Register port
+     - reg_*
+     - North, over the control column
+   * - Clocks and resets
+     - clk_core, clk_mgmt, clk_scan, rst_core_n, rst_mgmt_n
+     - South, middle of the control column
+   * - Test
+     - scan_in on the west side of the clocks, scan_out, scan_en and scan_mode on the east side
+     - South, control column
+
+Power grid
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Use
+     - Width (um)
+     - Pitch (um)
+   * - M1, M2
+     - Rails on the rows
+     - 0.018
+     - 0.54
+   * - M5
+     - Vertical straps
+     - 0.12
+     - 5.4
+   * - M6
+     - Horizontal straps
+     - 0.288
+     - 5.4
+   * - M8
+     - Horizontal straps, between the M6 pairs
+     - 1.6
+     - 21.6
+   * - M9
+     - Vertical straps and the block's supply pins
+     - 1.6
+     - 21.6
+
+The M8 straps run parallel to M6, so they connect down to the M5 straps by via stacks, which sit in the gaps between M6 pairs.
+The stacks from M5 to M8 use a cut pitch of 0.078 um and the vias from M8 to M9 a cut pitch of 0.114 um, as the kit's spacing rules above M6 need.
+The SRAM supply pins are M4 bars across the whole macro, which a macro grid of M5 straps (2.16 um pitch) joins to the M6 straps above it.
+M7 carries no supply wiring and is left to signals, which use M1 to M7.
+
+Scan
+----
+
+Synthesis maps every flop to a plain cell, and ``flow/scan_swap.tcl`` replaces each one that has a scan twin by that twin, under the same name, right after the macros are placed.
+The asynchronous set and reset flops of the reset synchronizers have no twin, and the plain synchronizer flops are kept out of the chains, so no chain starts or ends on a synchronizer stage.
+
+``flow/scan_stitch.tcl`` stitches 16 chains after the first global placement.
+It groups the scan flops by the clock mux that heads their clock branch, and every chain stays on one branch, so no chain needs a lockup latch.
+Each branch starts with one chain, and each further chain goes to the branch with the longest chains.
+A branch is cut into vertical strips of equal count, and each chain snakes through its strip in 5 um bands, ending at the south edge where the scan outputs are.
+Chains are numbered core, half-rate, quarter-rate and management in that order, so the management chain is always chain 15, which the functional constraints time against clk_mgmt.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Clock branch
+     - Flops per chain
+   * - 0 to 10
+     - clk_core
+     - 1,455 to 1,461
+   * - 11, 12
+     - clk_half
+     - 1,068 to 1,069
+   * - 13, 14
+     - clk_qtr
+     - 1,196 to 1,197
+   * - 15
+     - clk_mgmt
+     - 69
+
+Running the flow
+----------------
+
+You build each stage with make, and a stage is redone only when the content of its inputs changes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Result in ``build/fxdm``
+   * - ``make synth``
+     - ``synth/fxdm.v``, the netlist, with ``units.rpt`` listing cells and area per unit
+   * - ``make floorplan``
+     - ``floorplan/2_1_macros.odb`` before the grid and ``2_floorplan.odb`` and ``.def`` after it
+   * - ``make place``
+     - ``place/3_1_global.odb``, ``3_2_scan.odb``, ``3_3_repair.odb`` and ``3_place.odb``, with ``3_place.def`` and ``3_place.v``, the timing reports and ``summary.rpt``
+   * - ``make ci-flow``
+     - All of the above, then the flow checks, the equivalence of ``3_place.v`` with the RTL and the floorplan check
+   * - ``make image``
+     - ``place/3_place.png`` and a small copy
+
+The flow checks fail on an unconstrained endpoint or input, a constraint that matches nothing, a macro that is not fixed, not R0 or MY, outside the core or overlapping another, and a supply pin that is not on its net.
+The floorplan check holds the placed DEF and the settings to the starting utilization, the macro edges, orientations, halos and pin channels, the pin edges above, the M1 to M7 signal layers with supply pins on M9, and the 16 chains from ``scan_in[i]`` to ``scan_out[i]`` through every scan flop.
