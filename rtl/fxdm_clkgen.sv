@@ -97,16 +97,23 @@ module fxdm_clkgen (
     divider <= divider_next;
   end
 
-  // The divided clock registers use blocking assignments. Their edges then reach the
-  // half and quarter registers in the same simulation step as the core edge, and those
-  // registers sample core signals from before it, as the balanced clock tree makes them do.
+  // Register the divided clocks in a cell type of their own. Its simulation model
+  // lets the half and quarter registers sample core signals from before the core
+  // edge, in the RTL and in every netlist, as the balanced clock trees make them do.
   logic half_clock;
   logic qtr_clock;
 
-  always_ff @(posedge clk_core_i) begin
-    half_clock = !divider_next[0];
-    qtr_clock = !divider_next[1];
-  end
+  fxdm_clock_register u_half_register (
+    .clk (clk_core_i),
+    .d   (!divider_next[0]),
+    .q   (half_clock)
+  );
+
+  fxdm_clock_register u_qtr_register (
+    .clk (clk_core_i),
+    .d   (!divider_next[1]),
+    .q   (qtr_clock)
+  );
 
   // Buffer and mux the divided clocks
   logic half_buffered;

@@ -11,8 +11,9 @@ mkdir -p "$build"
 echo "clkgen: building in $build"
 verilator --binary --timing -O2 -Wall -Wno-fatal --x-initial unique -MAKEFLAGS OPT_GLOBAL=-O1 --top-module clkgen_tb \
   --Mdir "$build" -o clkgen_tb -j 2 \
-  "$root/sim/asap7_cells.sv" "$root/rtl/fxdm_clock_mux.sv" "$root/rtl/fxdm_clock_buffer.sv" \
-  "$root/rtl/fxdm_sync.sv" "$root/rtl/fxdm_clkgen.sv" "$root/tests/unit/clkgen_tb.sv" \
+  "$root/sim/asap7_cells.sv" "$root/sim/asap7_clock_register.sv" "$root/rtl/fxdm_clock_mux.sv" \
+  "$root/rtl/fxdm_clock_buffer.sv" "$root/rtl/fxdm_clock_register.sv" "$root/rtl/fxdm_sync.sv" \
+  "$root/rtl/fxdm_clkgen.sv" "$root/tests/unit/clkgen_tb.sv" \
   > "$build/build.log" 2>&1 \
   || { cat "$build/build.log"; echo "FAIL clkgen: build"; exit 1; }
 
