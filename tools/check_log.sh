@@ -1,5 +1,5 @@
 #!/bin/sh
-# Fail on constraints that match nothing and on unclean placement in the router's logs
+# Router log check
 status=0
 for log in "$@"; do
   if grep -E "\[WARNING STA-[0-9]+\] .* not found\.|\[ERROR " "$log"; then

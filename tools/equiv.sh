@@ -1,6 +1,5 @@
 #!/bin/sh
 # Equivalence of a flow netlist with the RTL
-#   tools/equiv.sh OUT_DIR NETLIST
 set -e
 out=$1
 netlist=$(realpath "$2")
