@@ -179,13 +179,13 @@ Chains are numbered core, half-rate, quarter-rate and management in that order, 
      - Flops per chain
    * - 0 to 10
      - clk_core
-     - 1,455 to 1,461
+     - about 1,460
    * - 11, 12
      - clk_half
-     - 1,068 to 1,069
+     - about 1,070
    * - 13, 14
      - clk_qtr
-     - 1,196 to 1,197
+     - about 1,200
    * - 15
      - clk_mgmt
      - 69

@@ -24,6 +24,7 @@ tapcell -distance 25 -tapcell_master $tap_master -endcap_master $tap_master \
 # Pins
 source $flow_dir/pins.tcl
 
+# Save before the grid
 write_db $stage_dir/2_1_macros.odb
 
 # Power grid
@@ -31,7 +32,6 @@ source $flow_dir/pdn.tcl
 
 # Report the starting utilization
 report_design_area
-set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # Save
 write_db $stage_dir/2_floorplan.odb

@@ -23,7 +23,8 @@ proc macros_of {master} {
       lappend found $inst
     }
   }
-  lsort -dictionary -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $found
+  set named [lmap inst $found {list [$inst getName] $inst}]
+  lmap entry [lsort -dictionary -index 0 $named] {lindex $entry 1}
 }
 
 # Place one macro, fixed, with its halo

@@ -5,7 +5,7 @@ set stage_dir $::env(STAGE_DIR)
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # Global placement
-global_placement -timing_driven -density $place_density -pad_left $place_pad -pad_right $place_pad
+global_placement -timing_driven -density $place_density
 write_db $stage_dir/3_1_global.odb
 
 # Scan chains

@@ -52,5 +52,4 @@ set scan_exclude {*.g_plain.u_first *.g_plain.u_second}
 
 # Placement
 set place_density 0.62
-set place_pad 0
 set setup_margin 0

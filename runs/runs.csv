@@ -1,0 +1,8 @@
+run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cells,cell_area_um2,utilization_pct,record
+first_synthesis,synthesis,,,,,,109937,14942,,01_first_synthesis.rst
+grid_vss,floorplan,,,,,,,,,02_grid_vss.rst
+place_scan_port,placement,-865.0,-4514.3,,,,131045,17532,53.7,03_place_scan_port.rst
+place_adders,placement,-218.7,-5508.7,,,,130971,17478,53.6,04_place_adders.rst
+place_chain_end,placement,-76.8,-1710.3,,,,132442,17676,53.9,05_place_repair.rst
+place_repair,placement,34.7,0.0,,,,132790,17720,54.0,05_place_repair.rst
+ci_clean_checkout,placement,31.9,0.0,,,,133728,17768,54.1,06_ci_flow.rst
