@@ -71,6 +71,22 @@ foreach inst [$block getInsts] {
 }
 verdict "connected supplies" $problems
 
+# Check the SLVT share of the cells
+set cells 0
+set fast 0
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[string match *_ASAP7_75t_* $master]} {
+    incr cells
+    if {[string match *_ASAP7_75t_SL $master]} {
+      incr fast
+    }
+  }
+}
+set share [expr {100.0 * $fast / $cells}]
+puts $report [format "      SLVT cells %d of %d (%.1f%%), limit %.0f%%" $fast $cells $share $slvt_limit]
+verdict "SLVT share" [expr {$share > $slvt_limit ? [list "SLVT share $share% above $slvt_limit%"] : {}}]
+
 # Check the grid
 set problems {}
 foreach net {VDD VSS} {

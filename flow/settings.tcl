@@ -9,6 +9,7 @@ set tap_master TAPCELL_ASAP7_75t_R
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* FAx1*}
 set signal_layers M2-M7
 set clock_layers M4-M7
+set slvt_limit 35
 
 # Floorplan
 # The core sizes are derived in the floorplan guide: a 2:1 rectangle holding the
