@@ -44,4 +44,4 @@ The worst slack of the other groups was 195.0 ps on clk_qtr (u_cbuf.overflow int
 A second ``make place`` redid nothing, and neither did one after the RTL and scripts were touched without a change of content.
 
 Not checked here: hold, which needs the clock tree, the shift mode, routing and the static drop of the grid.
-The constraints and taps of this placement passed a separate early sign-off run in 8 min 45 s.
+The constraints, exceptions and taps of this placement passed the early sign-off run in both modes, in 10 min 52 s, outside the flow (the clone had no lock folder to compare).
