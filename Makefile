@@ -47,7 +47,7 @@ FLOORPLAN_TCL  := flow/floorplan.tcl flow/macros.tcl flow/scan_swap.tcl \
                   flow/pins.tcl flow/pdn.tcl
 PLACE_TCL      := flow/place.tcl flow/scan_stitch.tcl flow/report.tcl
 
-.PHONY: all synth floorplan place checks equiv check-floorplan ci-flow image test clean FORCE
+.PHONY: all synth floorplan place checks equiv check-floorplan ci-flow ci image test clean FORCE
 all: place
 
 # A stage is keyed on the content of its inputs. The key file is rewritten only
@@ -129,6 +129,10 @@ image: $(PLACE_DIR)/3_place.odb
 
 test:
 	@$(PYTHON) -m pytest -q tests/test_check_floorplan.py
+
+# Continuous integration
+ci:
+	@scripts/ci.sh
 
 clean:
 	rm -rf $(BUILD_DIR)

@@ -41,7 +41,7 @@ step pytest python3 -m pytest -q tests
 step flow make ci-flow
 
 # Hold the constraints and taps to the limits on the placed design
-step signoff-early signoff run signoff/fxdm.toml -j 8 --early build/place/fxdm_placed.def --out build/signoff/ci-early
+step signoff-early signoff run signoff/fxdm.toml -j 8 --early build/fxdm/place/3_place.def --out build/signoff/ci-early
 
 echo
 if [ "$failed" -gt 0 ]; then
