@@ -1,0 +1,182 @@
+# Clock trees
+
+source [file join [file dirname [info script]] setup.tcl]
+set stage_dir $::env(STAGE_DIR)
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# Load the fast corner beside the slow one
+set fast_libs [string map {_SS_ _FF_} $::env(SLOW_LIBS)]
+foreach lib $fast_libs {
+  read_liberty $lib
+}
+define_scene ss -liberty [concat $::env(SLOW_LIBS) $::env(MACRO_LIBS)]
+define_scene ff -liberty [concat $fast_libs $::env(MACRO_LIBS)]
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# Move the dividers next to the root
+# The divided clocks start at the divider registers, so their output buffers and
+# scan muxes sit beside the core clock mux at the pins, and the core tree and the
+# divided trees leave from one place. The reset synchronizers of the pins go
+# there too, since rst_core_n has one core period to reach the management side.
+set root [$block findInst u_clkgen.u_core_mux.u_mux]
+lassign [$root getLocation] root_x root_y
+set root_cells {}
+foreach inst [$block getInsts] {
+  if {[regexp {^u_clkgen\.(divider\\\[\d\\\]|u_half_register\.|u_qtr_register\.|u_half_buffer\.|u_qtr_buffer\.|u_half_mux\.|u_qtr_mux\.|u_core_mgmt_sync\.|u_core_sync\.|u_mgmt_sync\.)} [$inst getName]]} {
+    lappend root_cells $inst
+  }
+}
+set step [expr {round(1.0 * $dbu)}]
+set index 0
+foreach inst $root_cells {
+  set x [expr {$root_x - 8 * $step + ($index % 8) * 2 * $step}]
+  set y [expr {$root_y + ($index / 8 + 1) * round(0.27 * $dbu)}]
+  $inst setLocation $x $y
+  incr index
+}
+puts "cells moved next to the clock root: [llength $root_cells]"
+
+# Speed up the divider path
+# The divided clocks lose a register delay and two gates against the core tree,
+# so these cells take the fast threshold. The nets between them get no tree
+# buffers, which would only add delay ahead of the divided trees.
+proc fast_threshold {inst} {
+  set master [regsub {_ASAP7_75t_[A-Z]+$} [[$inst getMaster] getName] {_ASAP7_75t_L}]
+  $inst swapMaster [[ord::get_db] findMaster $master]
+  set_dont_touch [get_cells [$inst getName]]
+}
+set divider_nets {}
+foreach name {half qtr} {
+  set buffer [$block findInst u_clkgen.u_${name}_buffer.u_buffer]
+  set register_net [[$buffer findITerm A] getNet]
+  set buffer_net [[$buffer findITerm Y] getNet]
+  fast_threshold [[$register_net getFirstOutput] getInst]
+  fast_threshold $buffer
+  fast_threshold [$block findInst u_clkgen.u_${name}_mux.u_mux]
+  lappend divider_nets [$register_net getName] [$buffer_net getName]
+}
+puts "divider nets kept out of the tree: $divider_nets"
+detailed_placement
+
+# Take the macro clock pins off the tree
+# The tree builder gives macros a branch of their own, which clocks them well
+# ahead of their registers. Their clock pins are hung on the nearest register
+# leaf after the tree is built.
+set macro_clock_pins {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set pin [$inst findITerm clk]
+    lappend macro_clock_pins [list $pin [[$pin getNet] getName]]
+    $pin disconnect
+  }
+}
+puts "macro clock pins taken off: [llength $macro_clock_pins]"
+
+# Build the trees
+# Clock wires are estimated on M5, where the trunks are routed, rather than with
+# the platform's average of the lower layers.
+set_wire_rc -clock -layer M5
+set cts_max_skew 40
+set cts_max_slew 55
+set clock_buffers {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+set_cts_config -skip_nets $divider_nets
+clock_tree_synthesis -buf_list $clock_buffers -root_buf BUFx24_ASAP7_75t_L \
+  -sink_clustering_size 48 -sink_clustering_max_diameter 60 -max_slew $cts_max_slew \
+  -max_skew $cts_max_skew -apply_ndr half -no_gate_clones
+write_db $stage_dir/4_1_tree.odb
+
+# Hang the macros on the register tree
+# Each macro gets a buffer of its own, driven from the net above the nearest leaf
+# of its clock, so that it is clocked at the depth of the registers around it.
+proc clock_root_of {net} {
+  while {1} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || $driver eq ""} {
+      return $net
+    }
+    set inst [$driver getInst]
+    if {![string match clkbuf* [$inst getName]]} {
+      return $net
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+}
+set leaves {}
+foreach inst [$block getInsts] {
+  if {[string match clkbuf_leaf* [$inst getName]]} {
+    lappend leaves [list $inst [[clock_root_of [[$inst findITerm A] getNet]] getName]]
+  }
+}
+set macro_buffer [[ord::get_db] findMaster BUFx6f_ASAP7_75t_L]
+foreach entry $macro_clock_pins {
+  lassign $entry pin root_name
+  lassign [$pin getAvgXY] found pin_x pin_y
+  set best ""
+  set best_distance 1e30
+  foreach leaf $leaves {
+    lassign $leaf inst leaf_root
+    if {$leaf_root ne $root_name} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$distance < $best_distance} {
+      set best $inst
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    error "no leaf of $root_name for [[$pin getInst] getName]"
+  }
+  set name [[$pin getInst] getName]
+  set buffer [odb::dbInst_create $block $macro_buffer "clkbuf_macro_[regsub -all {[^A-Za-z0-9]} $name _]"]
+  set net [odb::dbNet_create $block "clknet_macro_[regsub -all {[^A-Za-z0-9]} $name _]"]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect [[$best findITerm A] getNet]
+  [$buffer findITerm Y] connect $net
+  $pin connect $net
+  $buffer setLocation [expr {round($pin_x)}] [expr {round($pin_y)}]
+  $buffer setPlacementStatus PLACED
+  puts [format "macro %s clocked beside %s, %.1f um away" $name [$best getName] [expr {$best_distance / double($dbu)}]]
+}
+global_connect
+detailed_placement
+write_db $stage_dir/4_2_macros.odb
+
+# Time against the built tree
+# The constraints are read again so that port delays take the mean arrival of
+# the port registers through the tree.
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FUNC)
+set_propagated_clock [all_clocks]
+if {[info exists ::env(PNR_HOOK_SETUP)]} {
+  source $::env(PNR_HOOK_SETUP)
+}
+estimate_parasitics -placement
+report_clock_latency > $stage_dir/latency_tree.rpt
+
+# Repair setup and hold at both corners
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+set cts_hold_margin 5
+repair_timing -hold -hold_margin $cts_hold_margin
+repair_timing -setup -setup_margin $setup_margin
+detailed_placement
+check_placement -verbose
+write_db $stage_dir/4_cts.odb
+write_def $stage_dir/4_cts.def
+
+# Reports
+estimate_parasitics -placement
+set summary [open $stage_dir/summary.rpt w]
+foreach scene {ss ff} {
+  puts $summary [format "%s setup WNS %.1f ps TNS %.1f ps, hold WNS %.1f ps TNS %.1f ps" $scene \
+    [worst_slack -max -scene $scene] [total_negative_slack -max -scene $scene] \
+    [worst_slack -min -scene $scene] [total_negative_slack -min -scene $scene]]
+}
+close $summary
+report_clock_latency > $stage_dir/latency.rpt
+report_checks -path_delay max -group_path_count 10 -format end > $stage_dir/setup_ends.rpt
+report_checks -path_delay min -group_path_count 10 -format end > $stage_dir/hold_ends.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $stage_dir/electrical.rpt
