@@ -1,0 +1,54 @@
+# Routed repair
+
+set ::clock_tree_built 1
+source [file join [file dirname [info script]] setup.tcl]
+set stage_dir $::env(STAGE_DIR)
+
+# Load the fast corner beside the slow one
+set fast_libs [string map {_SS_ _FF_} $::env(SLOW_LIBS)]
+foreach lib $fast_libs {
+  read_liberty $lib
+}
+define_scene ss -liberty [concat $::env(SLOW_LIBS) $::env(MACRO_LIBS)]
+define_scene ff -liberty [concat $fast_libs $::env(MACRO_LIBS)]
+set_propagated_clock [all_clocks]
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# Time the extracted routes
+extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
+set before [open $stage_dir/before.rpt w]
+foreach scene {ss ff} {
+  puts $before [format "%s setup WNS %.1f ps TNS %.1f ps, hold WNS %.1f ps TNS %.1f ps" $scene \
+    [worst_slack -max -scene $scene] [total_negative_slack -max -scene $scene] \
+    [worst_slack -min -scene $scene] [total_negative_slack -min -scene $scene]]
+}
+close $before
+report_checks -path_delay max -group_path_count 20 -format end > $stage_dir/before_setup_ends.rpt
+
+# Repair the failing ends
+# Only the cells of failing paths change, so the routes of the rest stay, and
+# every net whose pins moved is routed again below.
+global_route -start_incremental
+repair_timing -setup -setup_margin $setup_margin -few_cells
+set eco_hold_margin 0
+repair_timing -hold -hold_margin $eco_hold_margin -hold_missed_only
+detailed_placement
+global_route -end_incremental
+detailed_route -output_drc $stage_dir/route_drc.rpt \
+  -bottom_routing_layer M2 -top_routing_layer M7 -droute_end_iter 64 -verbose 1
+check_antennas -report_file $stage_dir/antenna.rpt
+write_db $stage_dir/6_eco.odb
+
+# Reports
+extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
+set summary [open $stage_dir/summary.rpt w]
+foreach scene {ss ff} {
+  puts $summary [format "%s setup WNS %.1f ps TNS %.1f ps, hold WNS %.1f ps TNS %.1f ps" $scene \
+    [worst_slack -max -scene $scene] [total_negative_slack -max -scene $scene] \
+    [worst_slack -min -scene $scene] [total_negative_slack -min -scene $scene]]
+}
+close $summary
+report_clock_latency > $stage_dir/latency.rpt
+report_checks -path_delay max -group_path_count 20 -format end > $stage_dir/setup_ends.rpt
+report_checks -path_delay min -group_path_count 20 -format end > $stage_dir/hold_ends.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $stage_dir/electrical.rpt
