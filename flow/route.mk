@@ -72,11 +72,12 @@ $(FINAL_DIR)/$(DESIGN).gds: $(KEY_DIR)/final.key
 	done
 	@sed 's|<lef-files>.*</lef-files>|$(foreach lef,$(LEF_FILES),<lef-files>$(lef)</lef-files>)|' \
 	  $(PLATFORM_DIR)/KLayout/asap7.lyt > $(FINAL_DIR)/$(DESIGN).lyt
-	@klayout -zz -rd design_name=$(DESIGN) -rd in_def=$(FINAL_DIR)/$(DESIGN)_final.def \
-	  -rd in_files="$(CELL_GDS)" -rd seal_file= -rd allow_empty='fakeram.*' \
+	@GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=$(DESIGN) -rd in_def=$(FINAL_DIR)/$(DESIGN)_final.def \
+	  -rd in_files="$(CELL_GDS)" -rd seal_file= \
 	  -rd tech_file=$(FINAL_DIR)/$(DESIGN).lyt -rd layer_map= -rd config_file= \
-	  -rd out_file=$@ -r $(FLOW_HOME)/util/def2stream.py > $(FINAL_DIR)/gds.log 2>&1 \
+	  -rd out_file=$@.part -r $(FLOW_HOME)/util/def2stream.py > $(FINAL_DIR)/gds.log 2>&1 \
 	  || { tail -30 $(FINAL_DIR)/gds.log; exit 1; }
+	@mv $@.part $@
 	@cp $(SDC_FUNC) $(SDC_SHIFT) $(FINAL_DIR)/
 	@ls $(FINAL_DIR) | grep -E '\.(def|gds|v|spef|lef|lib|sdc)$$'
 
@@ -84,7 +85,7 @@ final: $(FINAL_DIR)/$(DESIGN).gds
 
 # Clock figures on the final layout, at both corners in both modes
 clock-report: $(FINAL_DIR)/$(DESIGN).gds
-	@TIMER="$(VIEWER)" THREADS=$(THREADS) $(PYTHON) scripts/clock_report.py \
+	@TIMER="$(PNR)" THREADS=$(THREADS) $(PYTHON) scripts/clock_report.py \
 	  --def $(FINAL_DIR)/$(DESIGN)_final.def --spef $(FINAL_DIR)/$(DESIGN).spef \
 	  --out $(FINAL_DIR)/clocks
 
