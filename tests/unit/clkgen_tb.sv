@@ -54,6 +54,17 @@ module clkgen_tb;
     $display("ERROR at %0.3f ns: %s", $realtime, text);
   endtask
 
+  // Sample a core register on each divided clock
+  logic [7:0] core_count = 8'd0;
+  logic [7:0] half_count;
+  logic [7:0] qtr_count;
+
+  always @(posedge clk_core_i) core_count <= core_count + 8'd1;
+
+  always @(posedge clk_half_i) half_count <= core_count;
+
+  always @(posedge clk_qtr_i) qtr_count <= core_count;
+
   // Watch every core edge
   bit  watching = 1'b1;
   bit  short_pulse = 1'b0;
@@ -103,6 +114,11 @@ module clkgen_tb;
     half_rise = !half_was && clk_half_i;
     qtr_rise = !qtr_was && clk_qtr_i;
     core_release = rst_core_was && !rst_core;
+
+    // A divided edge must come before the core registers change
+    if ((half_rise && half_count != core_count - 8'd1) || (qtr_rise && qtr_count != core_count - 8'd1)) begin
+      fail("a divided clock rose after the core registers took the edge");
+    end
 
     // Count the divided edges that the registers take in reset
     if (half_rise && rst_half_was) begin
