@@ -10,6 +10,7 @@
     "rtl/fxdm_clock_buffer.sv",
     "rtl/fxdm_clock_gate.sv",
     "rtl/fxdm_clock_mux.sv",
+    "rtl/fxdm_clock_register.sv",
     "rtl/fxdm_deint.sv",
     "rtl/fxdm_deskew.sv",
     "rtl/fxdm_ingress.sv",

@@ -28,3 +28,6 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops are swapped in and stitched into chains after placement"
+
+[sim]
+models = ["sim/asap7_clock_register.sv"]
