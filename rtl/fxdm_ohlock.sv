@@ -308,16 +308,6 @@ module fxdm_ohlock (
     end
   end
 
-  // Mark each multiframe start for the quarter-rate side
-  logic mf_toggle;
-
-  always_ff @(posedge clk_core) begin
-    if (rst_core)
-      mf_toggle <= 1'b0;
-    else if (|(blk_valid & tag_mfs))
-      mf_toggle <= !mf_toggle;
-  end
-
   // Hold positions 0 to 2 for the quarter-rate side, and hand the frame over
   // at position 2 with a toggle. The next overhead block comes at least ten
   // core cycles later, so the words stay put until a quarter-rate edge has
@@ -413,34 +403,30 @@ module fxdm_ohlock (
 
   logic c_received;
 
+  // Take the majority of the three C copies
+  assign c_received = (field_word[0][8] && field_word[1][8]) ||
+                      (field_word[0][8] && field_word[2][32]) ||
+                      (field_word[1][8] && field_word[2][32]);
+
   always_ff @(posedge clk_qtr) begin
     if (rst_qtr) begin
-      group_num  <= '0;
-      inst_num   <= '0;
-      c_received <= 1'b0;
+      group_num <= '0;
+      inst_num  <= '0;
     end else if (good_frame) begin
-      group_num  <= field_word[0][31:12];
-      inst_num   <= field_word[1][7:0];
-      c_received <= (field_word[0][8] && field_word[1][8]) ||
-                    (field_word[0][8] && field_word[2][32]) ||
-                    (field_word[1][8] && field_word[2][32]);
+      group_num <= field_word[0][31:12];
+      inst_num  <= field_word[1][7:0];
     end
   end
 
-  // Latch C at each multiframe start. The skew between the instances can hold
-  // the start back by up to 290 core cycles before the deinterleaver sees it,
-  // by which time frame 0 may have replaced the C of the last frame before it.
-  logic mf_taken;
-
+  // Take C only from frames 16 to 31. The deinterleaver reads it up to 290
+  // core cycles after a multiframe start has passed here, and this keeps the
+  // value of the last frame before the start until the middle of the next
+  // multiframe, whatever the skew or the valid pattern.
   always_ff @(posedge clk_qtr) begin
-    if (rst_qtr) begin
-      mf_taken <= 1'b0;
-      c_bit    <= 1'b0;
-    end else begin
-      mf_taken <= mf_toggle;
-      if (mf_toggle != mf_taken)
-        c_bit <= c_received;
-    end
+    if (rst_qtr)
+      c_bit <= 1'b0;
+    else if (good_frame && frame_mf && frame_slot >= 5'd16)
+      c_bit <= c_received;
   end
 
   // Update the calendar slot of the frame

@@ -159,7 +159,6 @@ module ohlock_tb;
   logic [19:0] model_group;
   logic [7:0]  model_instance;
   bit          model_c;
-  bit          model_c_received;
   logic [15:0] model_cal_a [20];
   logic [15:0] model_cal_b [20];
   bit          model_seen [20];
@@ -184,7 +183,8 @@ module ohlock_tb;
     end
     model_group    = model_word[0][33:14];
     model_instance = model_word[1][9:2];
-    model_c_received = (model_word[0][10] + model_word[1][10] + model_word[2][34]) >= 2;
+    if (model_held_mf && model_mf == LOCK && model_held_frame >= 16)
+      model_c = (model_word[0][10] + model_word[1][10] + model_word[2][34]) >= 2;
     if (model_held_mf && model_mf == LOCK && model_held_frame < 20) begin
       model_cal_a[model_held_frame] = model_word[2][17:2];
       model_cal_b[model_held_frame] = model_word[2][33:18];
@@ -411,8 +411,7 @@ module ohlock_tb;
           fail($sformatf("block %0d tag %b, expected %b", bus_index[k], blk_tag[2 * k +: 2], tag));
         tagged_overhead += tag[0];
         tagged_mfs      += tag[1];
-        if (tag[1])
-          model_c = model_c_received;
+
       end
     end
     if (!block_lock)
@@ -495,7 +494,6 @@ module ohlock_tb;
     model_group    = '0;
     model_instance = '0;
     model_c        = 1'b0;
-    model_c_received = 1'b0;
     model_crc_err  = 0;
     for (int slot = 0; slot < slots; slot++) begin
       model_cal_a[slot] = '0;
