@@ -211,7 +211,7 @@ All registers are cleared to their reset values by rst_core_n.
      - STATUS
      - RO
      - 0
-     - [0], [1] block lock of ports 0 and 1; [2], [3] frame lock; [4], [5] multiframe lock; [6], [7] calendars valid; [8] aligned; [9] swapped (port 1 has the lower instance number); [10] group mismatch; [11] equal instance numbers; [12] calendar in use (0 is A); [13] group calendar ready
+     - [0], [1] block lock of ports 0 and 1; [2], [3] frame lock; [4], [5] multiframe lock; [6], [7] calendars valid; [8] aligned; [9] swapped (port 1 has the lower instance number); [10] group mismatch and [11] equal instance numbers, both judged only while both instances are frame locked with valid calendars; [12] calendar in use (0 is A); [13] group calendar ready
    * - 0x0044
      - GROUP_NUM0
      - RO

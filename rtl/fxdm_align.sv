@@ -41,7 +41,9 @@ module fxdm_align (
   assign locked = &block_lock && &oh_lock && &mf_lock;
   assign flush  = !locked;
 
-  // Group qualification
+  // Group qualification. The numbers are compared only once both calendars
+  // are valid, since each instance's numbers arrive with its own first good
+  // frame and would show a false mismatch during a normal start.
   logic ready;
   logic lower_on_port1;
 
@@ -53,8 +55,8 @@ module fxdm_align (
       lower_on_port1 <= 1'b0;
     end else begin
       ready          <= locked && &cal_valid && group_num0 == group_num1 && inst_num0 != inst_num1;
-      group_mismatch <= &oh_lock && group_num0 != group_num1;
-      inst_mismatch  <= &oh_lock && inst_num0 == inst_num1;
+      group_mismatch <= &oh_lock && &cal_valid && group_num0 != group_num1;
+      inst_mismatch  <= &oh_lock && &cal_valid && inst_num0 == inst_num1;
       lower_on_port1 <= inst_num1 < inst_num0;
     end
   end

@@ -304,8 +304,8 @@ module align_tb;
       model_count = 0;
     else if (realign && model_count < 65535)
       model_count++;
-    model_group_mismatch = &oh_lock && group_num[0] != group_num[1];
-    model_inst_mismatch = &oh_lock && inst_num[0] == inst_num[1];
+    model_group_mismatch = &oh_lock && &cal_valid && group_num[0] != group_num[1];
+    model_inst_mismatch = &oh_lock && &cal_valid && inst_num[0] == inst_num[1];
 
     // Largest lead of either instance while pairs leave
     if (pairs_active && !realign) begin
