@@ -152,6 +152,7 @@ Each client's blocks leave in the group calendar's order, in lane order within a
 A block is sent only against a credit.
 
 The rate adapter grants credits on eg_credit only while eg_ready is high.
+A credit given in core cycle *t* can send a block at the earliest in cycle *t* + 11, so the adapter's buffer must hold the blocks of that loop as well as its own margin.
 When eg_ready falls, all credit that the block had counted is cancelled, and the adapter must treat all of its outstanding credit as cancelled too.
 When eg_ready rises, the adapter grants its free space afresh.
 Credits given in a cycle in which eg_ready is low are ignored.
@@ -201,7 +202,7 @@ All registers are cleared to their reset values by rst_core_n.
      - CONTROL
      - RW
      - 0
-     - [0] CLEAR, write 1 to clear every counter and the latency monitor; reads 0
+     - [0] CLEAR, write 1 to clear every saturating counter and the latency monitor; reads 0
    * - 0x0010 + 4 *i*
      - CLIENT_NUM[i]
      - RW

@@ -248,6 +248,7 @@ Block lock works on the candidate boundary, one bit position at a time.
 While not locked, a block with an invalid header moves the candidate by one bit (a slip), at most once per word, and 64 valid headers in a row give lock.
 The headers that follow a slip in the same word and in the next word were cut at the old boundary, so they are not counted.
 While locked, 16 invalid headers within one window of 64 blocks drop lock, and the search starts again from the next bit position.
+The windows are fixed, one after another, and the first starts at lock.
 Words with ig_valid low carry no bits and are skipped.
 
 The gearbox keeps the bits that are left over from earlier words and delivers every block whose last bit is in the current word.
