@@ -326,16 +326,8 @@ The narrowing register takes the crossbar's word at phase 0 or 2, and a block is
 The read takes the other core cycle of the half-rate cycle.
 
 The read window of a client is its next eight queue entries, up to the first bank that repeats and up to its credit.
-For each bank and half-rate cycle the scheduler picks, among the clients whose window holds that bank, the one with the longest queue.
-Queues of equal length are taken in a rotating order that advances each half-rate cycle.
-The lengths are ranked in the core cycle before the grant, so the ranking lags the queues by one half-rate cycle, and every bank uses the same ranking.
+For each bank and half-rate cycle the scheduler picks one client whose window holds that bank, in a rotating order that advances each half-rate cycle.
 A client reads the longest prefix of its window whose banks it was given, so its blocks always leave in queue order.
-
-The ranking by length is what lets a client recover from a credit stall.
-A client on slots *c*, *c* + 8, *c* + 16, *c* + 24 and *c* + 32 puts the five blocks of a round into one bank, and after a stall of one round its oldest blocks lie in the bank that another client is filling.
-Under a rotating order alone the two clients would share that bank half and half, and the backlog of the whole buffer would settle at two to four times its level before the stall.
-With the longer queue first, the client that fell behind wins every bank of its window until it has caught up, and a client that loses a bank waits only until its own queue is the longer one.
-Ordering by the age of each block would give the same recovery, but it needs a write time for each of the 2,048 queue entries.
 
 The egress stage takes the blocks read in one half-rate cycle, orders them by client and, within a client, by queue order, and sends them on lanes 0 to 3 over the next two core cycles.
 A client's blocks thus leave in lane order within a cycle and in cycle order between cycles.
