@@ -21,12 +21,12 @@ First review
      - One client on all 40 slots needs 2.94 blocks per core cycle, and one credit bit per client gives at most one, so two of every three blocks are lost.
      - high
      - eg_credit carries a 3-bit count per client.
-     - ``test=client40`` (one client on all 40 slots, with a credit pause) and the 14-slot client run, no loss.
+     - ``test=one_client`` (one client on all 40 slots with a credit pause, then a 14-slot client), no loss.
    * - DR-2
      - A lane rotation that follows time lets a 40-slot client's read windows repeat its write groups, and locks onto a three-in-four valid pattern, overflowing one bank early.
      - high
      - Bank (*s* + *r*) mod 8, with the round offset *r* advancing each calendar round and latched per half-rate cycle.
-     - ``test=fullqueue`` (credits withheld under three-in-four and random valid) and ``test=client40`` with its credit pause.
+     - ``test=full_queue`` (credits withheld under three-in-four and random valid) and ``test=one_client`` with its credit pause. The full-queue runs fail on a client whose slots share one bank, which is case R2-2 below.
    * - DR-3
      - Lanes from both core-cycle parities rotated onto single-port banks make a bank write in two cycles in a row and lose read slots.
      - high
@@ -41,7 +41,7 @@ First review
      - A deskew read paced by one instance underruns when the leading instance changes at near-zero skew.
      - high
      - Pair *j* leaves exactly six cycles after the later of its two stamps, at most two pairs per cycle.
-     - ``test=relock`` at near-zero skew and ``test=maxskew`` at 570 blocks.
+     - ``test=relock`` at near-zero skew and ``test=skew`` at 570 blocks each way.
    * - DR-6
      - The calendar is ordered by instance number, so a port-based order sends blocks to the wrong queues when the chip swaps the instances.
      - medium
@@ -51,7 +51,7 @@ First review
      - With the dividers held in reset, the half and quarter domains never see a clock in reset and reg_ack can come out unknown.
      - high
      - The dividers are cleared for two cycles and then run through the reset, the core reset releases at an edge where both divided clocks rise, and a clk_mgmt copy of the core reset holds reg_ack and reg_irq low.
-     - ``test=resets``, the four-state reset simulation and the divider edge simulation.
+     - ``test=resets``, the four-state reset check (``tests/gates/reset_check.py``) and the divider edge check (``tests/gates/edge_check.py``) on the RTL and the synthesized netlist.
    * - DR-8
      - rst_mgmt_n alone during a write clears the address while the quarter-rate side still samples it, so another register is written.
      - high
@@ -88,13 +88,13 @@ Second review
    * - R2-1
      - A client on slots 0 to 3, 8 to 11 and so on puts five blocks a round into each of four banks, so with credits withheld one 32-entry region fills at the 209th block although the queue should hold 256.
      - high
-     - Open. Exactly 256 entries per client need a shared pool per bank and a spill store, which the specification does not yet have.
-     - Listed as an open item with its failing test.
+     - Open. Exactly 256 entries per client need a shared pool per bank and a spill store, estimated at over 16,000 more registers, which the specification does not yet have.
+     - ``tests/unit/run_cbuf_cases.sh`` reports it as a listed miss: the first drop comes at block 205 to 210 for this calendar and at 217 to 243 for a client on every even slot.
    * - R2-2
      - After a short credit stall two clients can meet on one bank and move together under round-robin grants, each draining slower than it fills.
      - high
-     - Open. Age-ordered grants would drain at least one whole word per half-rate cycle.
-     - Listed as an open item.
+     - Open. No block is lost after a one-round stall, but the backlog rises from 60 to between 131 and 224 blocks and is never worked off. Longest-queue-first and estimated-age grants were tried and made the full-queue runs worse.
+     - ``tests/unit/run_cbuf_cases.sh`` reports it as a listed miss, and the ``test=full_queue`` runs of the testbench fail on it.
    * - R2-3
      - Credits granted in the first cycles after a core reset are ignored, and the rate adapter never grants them again.
      - high
