@@ -37,6 +37,36 @@ foreach inst $root_cells {
 }
 puts "cells moved next to the clock root: [llength $root_cells]"
 
+# Drop the buffers that placement laid on the reset pins
+# They ran to where the synchronizers stood before the move, and would now
+# carry the asynchronous resets there and back.
+foreach port {rst_core_n rst_mgmt_n} {
+  set net [[$block findBTerm $port] getNet]
+  set removed 0
+  set found 1
+  while {$found} {
+    set found 0
+    foreach term [$net getITerms] {
+      set inst [$term getInst]
+      if {[$term isInputSignal] && [regexp {^BUF} [[$inst getMaster] getName]] && ![string match u_* [$inst getName]]} {
+        set output [[$inst findITerm Y] getNet]
+        foreach load [$output getITerms] {
+          if {[$load getInst] ne $inst} {
+            $load disconnect
+            $load connect $net
+          }
+        }
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $output
+        incr removed
+        set found 1
+        break
+      }
+    }
+  }
+  puts "buffers removed from $port: $removed"
+}
+
 # Speed up the divider path
 # The divided clocks lose a register delay and two gates against the core tree,
 # so these cells take the fast threshold. The nets between them get no tree

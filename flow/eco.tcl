@@ -26,21 +26,30 @@ close $before
 report_checks -path_delay max -group_path_count 20 -format end > $stage_dir/before_setup_ends.rpt
 
 # Repair the failing ends
-# Only the cells of failing paths change, so the routes of the rest stay, and
-# every net whose pins moved is routed again below.
-global_route -start_incremental
-repair_timing -setup -setup_margin $setup_margin -few_cells
+# The routes of unchanged nets stay, and every net whose pins moved is routed
+# again. A second round runs only where the first left setup misses, since each
+# round costs a detailed route.
 set eco_hold_margin 0
-repair_timing -hold -hold_margin $eco_hold_margin -hold_missed_only
-detailed_placement
-global_route -end_incremental
-detailed_route -output_drc $stage_dir/route_drc.rpt \
-  -bottom_routing_layer M2 -top_routing_layer M7 -droute_end_iter 64 -verbose 1
+set eco_rounds 2
+for {set round 1} {$round <= $eco_rounds} {incr round} {
+  global_route -start_incremental
+  repair_timing -setup -setup_margin $setup_margin
+  repair_timing -hold -hold_margin $eco_hold_margin -hold_missed_only
+  detailed_placement
+  global_route -end_incremental
+  detailed_route -output_drc $stage_dir/route_drc.rpt \
+    -bottom_routing_layer M2 -top_routing_layer M7 -droute_end_iter 64 -verbose 1
+  extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
+  set setup_wns [worst_slack -max -scene ss]
+  puts [format "routed repair round %d: setup WNS %.1f ps" $round $setup_wns]
+  if {$setup_wns >= 0} {
+    break
+  }
+}
 check_antennas -report_file $stage_dir/antenna.rpt
 write_db $stage_dir/6_eco.odb
 
 # Reports
-extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
 set summary [open $stage_dir/summary.rpt w]
 foreach scene {ss ff} {
   puts $summary [format "%s setup WNS %.1f ps TNS %.1f ps, hold WNS %.1f ps TNS %.1f ps" $scene \

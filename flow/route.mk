@@ -75,9 +75,9 @@ $(FINAL_DIR)/$(DESIGN).gds: $(KEY_DIR)/final.key
 	@GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=$(DESIGN) -rd in_def=$(FINAL_DIR)/$(DESIGN)_final.def \
 	  -rd in_files="$(CELL_GDS)" -rd seal_file= \
 	  -rd tech_file=$(FINAL_DIR)/$(DESIGN).lyt -rd layer_map= -rd config_file= \
-	  -rd out_file=$@.part -r $(FLOW_HOME)/util/def2stream.py > $(FINAL_DIR)/gds.log 2>&1 \
+	  -rd out_file=$(FINAL_DIR)/$(DESIGN).part.gds -r $(FLOW_HOME)/util/def2stream.py > $(FINAL_DIR)/gds.log 2>&1 \
 	  || { tail -30 $(FINAL_DIR)/gds.log; exit 1; }
-	@mv $@.part $@
+	@mv $(FINAL_DIR)/$(DESIGN).part.gds $@
 	@cp $(SDC_FUNC) $(SDC_SHIFT) $(FINAL_DIR)/
 	@ls $(FINAL_DIR) | grep -E '\.(def|gds|v|spef|lef|lib|sdc)$$'
 
