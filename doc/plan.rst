@@ -235,7 +235,9 @@ Units
      - core
      - Dividers, clock muxes, reset synchronizers, phase and cycle counters
 
-SRAMs, clock gates, clock muxes, the divider output buffers and synchronizers sit behind the wrappers fxdm_sram_64x256, fxdm_sram_256x34, fxdm_clock_gate, fxdm_clock_mux, fxdm_clock_buffer and fxdm_sync.
+SRAMs, clock gates, clock muxes, the divider registers and output buffers and synchronizers sit behind the wrappers fxdm_sram_64x256, fxdm_sram_256x34, fxdm_clock_gate, fxdm_clock_mux, fxdm_clock_register, fxdm_clock_buffer and fxdm_sync.
+The divider registers are one kit flip-flop type that synthesis uses nowhere else.
+Its simulation model updates the output in the same simulation step as the core edge, so that a zero-delay gate-level simulation samples the crossings from core to half and quarter rate as the balanced clock trees do.
 
 Ingress and block lock
 ----------------------
