@@ -2,10 +2,13 @@ include = "signoff/fxdm.limits.toml"
 design = "design.json"
 patience = 3
 
+[vars]
+flow = "build/fxdm"
+
 [files]
-synth = "build/fxdm/synth/fxdm.v"
-def = "build/fxdm/final/fxdm_final.def"
-gds = "build/fxdm/final/fxdm.gds"
+synth = "$flow/synth/fxdm.v"
+def = "$flow/final/fxdm_final.def"
+gds = "$flow/final/fxdm.gds"
 
 [[mode]]
 name = "func"
@@ -31,3 +34,37 @@ reason = "scan flip-flops are swapped in and stitched into chains after placemen
 
 [sim]
 models = ["sim/asap7_clock_register.sv"]
+
+[[allow]]
+what = "unread_input"
+names = ["reg_addr[0]", "reg_addr[1]", "reg_wdata[16]", "reg_wdata[17]", "reg_wdata[18]", "reg_wdata[19]", "reg_wdata[20]", "reg_wdata[21]", "reg_wdata[22]", "reg_wdata[23]", "reg_wdata[24]", "reg_wdata[25]", "reg_wdata[26]", "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
+reason = "registers are word aligned, so the two low address bits are ignored, and no register has a writable field above bit 15"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n"]
+to = ["u_clkgen.u_core_mgmt_sync.g_reset.u_first", "u_clkgen.u_core_mgmt_sync.g_reset.u_second"]
+reason = "the register port sees the core reset at once through its own reset synchronizer on clk_mgmt"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_clkgen.rst_core", "u_regs.ack_level", "u_regs.irq_level", "u_regs.req_level"]
+reason = "clk_mgmt is asynchronous to the core clocks; the core reset state, the register handshake levels and the interrupt level each pass a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.rdata_qtr"]
+to = ["u_regs.reg_rdata"]
+reason = "read data is held in a quarter-rate register from the access until the acknowledge falls, and clk_mgmt takes it only once the synchronized acknowledge is seen"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.hold_addr", "u_regs.hold_write", "u_regs.hold_wdata"]
+reason = "address, write and data are held in clk_mgmt registers from the request until its acknowledge falls, and the quarter-rate side uses them only once the synchronized request is seen"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n"]
+to = ["u_clkgen.u_core_sync.g_reset.u_first", "u_clkgen.u_core_sync.g_reset.u_second"]
+modes = ["shift"]
+reason = "in shift mode the core reset synchronizer runs on clk_scan and still takes the asynchronous core reset"
