@@ -67,6 +67,30 @@ foreach port {rst_core_n rst_mgmt_n} {
   puts "buffers removed from $port: $removed"
 }
 
+# Buffer the inputs that drive logic directly
+# Repair folded some port buffers into the gates behind them. Every input that
+# switches gets a buffer of its own again, placed at its pin.
+foreach port [$block getBTerms] {
+  set net [$port getNet]
+  if {$net eq "NULL" || [$port getIoType] ne "INPUT" || [string match clk_core [$port getName]] || [string match clk_mgmt [$port getName]]} {
+    continue
+  }
+  set direct 0
+  foreach term [$net getITerms] {
+    if {![regexp {^(BUF|HB|INV)} [[[$term getInst] getMaster] getName]]} {
+      set direct 1
+    }
+  }
+  if {$direct} {
+    lassign [$port getFirstPinLocation] found pin_x pin_y
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_SL -net [get_nets [string map {[ \\[ ] \\]} [$net getName]]] \
+      -location [list [expr {$pin_x / double($dbu)}] [expr {$pin_y / double($dbu)}]] \
+      -buffer_name port_[regsub -all {[^A-Za-z0-9]} [$port getName] _] \
+      -net_name port_[regsub -all {[^A-Za-z0-9]} [$port getName] _]
+    puts "buffer added at input [$port getName]"
+  }
+}
+
 # Speed up the divider path
 # The divided clocks lose a register delay and two gates against the core tree,
 # so these cells take the fast threshold. The nets between them get no tree

@@ -4,20 +4,29 @@ set ::clock_tree_built 1
 source [file join [file dirname [info script]] setup.tcl]
 set stage_dir $::env(STAGE_DIR)
 
-# Load the fast corner beside the slow one
+# Load both modes at both corners
+# Shift mode brings the scan enable and the scan clock through every mux, so its
+# hold checks are repaired here with the functional ones.
 set fast_libs [string map {_SS_ _FF_} $::env(SLOW_LIBS)]
 foreach lib $fast_libs {
   read_liberty $lib
 }
-define_scene ss -liberty [concat $::env(SLOW_LIBS) $::env(MACRO_LIBS)]
-define_scene ff -liberty [concat $fast_libs $::env(MACRO_LIBS)]
+set_mode func
+read_sdc -mode func $::env(SDC_FUNC)
+read_sdc -mode shift $::env(SDC_SHIFT)
+define_scene ss -mode func -liberty [concat $::env(SLOW_LIBS) $::env(MACRO_LIBS)]
+define_scene ff -mode func -liberty [concat $fast_libs $::env(MACRO_LIBS)]
+define_scene shift_ss -mode shift -liberty [concat $::env(SLOW_LIBS) $::env(MACRO_LIBS)]
+define_scene shift_ff -mode shift -liberty [concat $fast_libs $::env(MACRO_LIBS)]
+set scenes {ss ff shift_ss shift_ff}
+source $::env(PNR_HOOK_SETUP)
 set_propagated_clock [all_clocks]
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # Time the extracted routes
 extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
 set before [open $stage_dir/before.rpt w]
-foreach scene {ss ff} {
+foreach scene $scenes {
   puts $before [format "%s setup WNS %.1f ps TNS %.1f ps, hold WNS %.1f ps TNS %.1f ps" $scene \
     [worst_slack -max -scene $scene] [total_negative_slack -max -scene $scene] \
     [worst_slack -min -scene $scene] [total_negative_slack -min -scene $scene]]
@@ -51,7 +60,7 @@ write_db $stage_dir/6_eco.odb
 
 # Reports
 set summary [open $stage_dir/summary.rpt w]
-foreach scene {ss ff} {
+foreach scene $scenes {
   puts $summary [format "%s setup WNS %.1f ps TNS %.1f ps, hold WNS %.1f ps TNS %.1f ps" $scene \
     [worst_slack -max -scene $scene] [total_negative_slack -max -scene $scene] \
     [worst_slack -min -scene $scene] [total_negative_slack -min -scene $scene]]

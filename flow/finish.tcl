@@ -8,11 +8,7 @@ if {[info exists ::env(IMAGE)]} {
     read_lef $lef
   }
   read_def $::env(INPUT_DEF)
-  gui::set_display_controls "Instances/StdCells/*" visible false
-  gui::set_display_controls "Misc/Fills" visible false
-  gui::set_display_controls "Nets/Power" visible false
-  gui::set_display_controls "Nets/Ground" visible false
-  save_image -width 1200 $::env(IMAGE)
+  save_image -width 800 -display_option {Nets/Power false} -display_option {Nets/Ground false} $::env(IMAGE)
   exit
 }
 

@@ -47,6 +47,18 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $stage_dir/congestion_repair.rpt
 write_db $stage_dir/5_2_repair.odb
 
+# Stop before detailed routing if setup is far from met
+# Global routing has already stopped on overflow. The router's own timing reads
+# about 40 ps below sign-off on the routed design, so the floor is 10% of the
+# core period, which leaves sign-off about 5% to close in the routed repair.
+estimate_parasitics -global_routing
+set route_setup_floor [expr {-0.10 * [get_property [get_clocks clk_core] period]}]
+set global_wns [worst_slack -max -scene ss]
+puts [format "setup WNS after repair on the global routes: %.1f ps" $global_wns]
+if {$global_wns < $route_setup_floor} {
+  error [format "setup WNS %.1f ps is below %.1f ps, detailed routing not started" $global_wns $route_setup_floor]
+}
+
 # Antennas
 check_antennas -report_file $stage_dir/antenna_global.rpt
 
