@@ -6,3 +6,9 @@ place_adders,placement,-218.7,-5508.7,,,,130971,17478,53.6,04_place_adders.rst
 place_chain_end,placement,-76.8,-1710.3,,,,132442,17676,53.9,05_place_repair.rst
 place_repair,placement,34.7,0.0,,,,132790,17720,54.0,05_place_repair.rst
 ci_clean_checkout,placement,31.9,0.0,,,,133728,17768,54.1,06_ci_flow.rst
+clock_tree_first,clock tree,-91.8,-3719.2,1.0,,,,,,07_clock_tree.rst
+route_first,detailed route,-67.1,-1282.1,-1.3,0,0,,,,08_routing.rst
+eco_first,routed repair,-35.4,-591.9,2.1,0,0,,,,08_routing.rst
+clock_tree,clock tree,-75.5,-2995.8,3.1,,,149347,19161,56.4,07_clock_tree.rst
+route,detailed route,-27.1,-158.1,2.9,0,0,151732,19389,56.7,08_routing.rst
+eco,routed repair,-31.0,-281.4,4.7,0,0,154311,19610,57.1,08_routing.rst
