@@ -138,3 +138,12 @@ clean:
 	rm -rf $(BUILD_DIR)
 
 FORCE:
+
+# Clock trees, routing and hand-off
+include flow/route.mk
+
+# Slack of the path groups between clock domains
+domain-slack: $(FINAL_DIR)/$(DESIGN).gds
+	@TIMER="$(PNR)" THREADS=$(THREADS) $(PYTHON) scripts/domain_slack.py \
+	  --def $(FINAL_DIR)/$(DESIGN)_final.def --spef $(FINAL_DIR)/$(DESIGN).spef \
+	  --out $(FINAL_DIR)/domains
