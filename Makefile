@@ -47,7 +47,7 @@ FLOORPLAN_TCL  := flow/floorplan.tcl flow/macros.tcl flow/scan_swap.tcl \
                   flow/pins.tcl flow/pdn.tcl
 PLACE_TCL      := flow/place.tcl flow/scan_stitch.tcl flow/report.tcl
 
-.PHONY: all synth floorplan place checks equiv check-floorplan ci-flow ci image test clean FORCE
+.PHONY: all synth floorplan place checks equiv check-floorplan ci-flow ci image test clean domain-slack gate-checks signoff FORCE
 all: place
 
 # A stage is keyed on the content of its inputs. The key file is rewritten only
@@ -147,3 +147,14 @@ domain-slack: $(FINAL_DIR)/$(DESIGN).gds
 	@TIMER="$(PNR)" THREADS=$(THREADS) $(PYTHON) scripts/domain_slack.py \
 	  --def $(FINAL_DIR)/$(DESIGN)_final.def --spef $(FINAL_DIR)/$(DESIGN).spef \
 	  --out $(FINAL_DIR)/domains
+
+# Four-state reset check and divider edge check on the final netlist
+gate-checks: $(FINAL_DIR)/$(DESIGN).gds
+	@$(PYTHON) tests/gates/reset_check.py --netlist $(FINAL_DIR)/$(DESIGN).v --build $(FINAL_DIR)/reset_check
+	@$(PYTHON) tests/gates/edge_check.py --rtl --netlist $(FINAL_DIR)/$(DESIGN).v --build $(FINAL_DIR)/edge_check
+
+# Whole sign-off from a clean build, then the project's own checks
+signoff: $(FINAL_DIR)/$(DESIGN).gds
+	signoff run signoff/fxdm.toml -j 4 -D flow=$(BUILD_DIR)
+	$(MAKE) clock-report domain-slack gate-checks
+
