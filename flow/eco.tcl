@@ -34,6 +34,49 @@ foreach scene $scenes {
 close $before
 report_checks -path_delay max -group_path_count 20 -format end > $stage_dir/before_setup_ends.rpt
 
+# Align the scan clock branches
+# In shift mode clk_scan passes every mux, and the trees behind the half-rate
+# and quarter-rate muxes are shorter than the core tree by the divider path. A
+# buffer chain on the scan input of each of those muxes delays clk_scan until
+# its registers meet the core registers. The management branch stays short,
+# because rst_core_n reaches its synchronizer from a pin timed against the
+# mean arrival of clk_scan, and a later branch fails that removal check.
+proc shift_mean_arrival {clock} {
+  set pins [all_registers -clock [get_clocks $clock] -clock_pins]
+  set step [expr {max(1, [llength $pins] / 200)}]
+  set total 0.0
+  set count 0
+  for {set index 0} {$index < [llength $pins]} {incr index $step} {
+    set pin [lindex $pins $index]
+    with_output_to_variable text [list report_arrival -scene shift_ss -digits 3 $pin]
+    set at [string first "(clk_scan ^) r " $text]
+    if {$at >= 0 && [scan [string range $text [expr {$at + 15}] end] %f:%f early late] == 2} {
+      set total [expr {$total + ($early + $late) / 2}]
+      incr count
+    }
+  }
+  expr {$total / $count}
+}
+set core_mean [shift_mean_arrival clk_core]
+foreach {clock name} {clk_half half clk_qtr qtr} {
+  set mux u_clkgen.u_${name}_mux.u_mux
+  set location [lmap value [[[ord::get_db_block] findInst $mux] getLocation] {expr {$value / 1000.0}}]
+  set mean [shift_mean_arrival $clock]
+  set step 0.0
+  set added 0
+  unset_dont_touch [get_cells $mux]
+  while {$core_mean - $mean > $step / 2 && $added < 24} {
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins [get_pins $mux/B1] -location $location \
+      -buffer_name scan_delay_${name} -net_name scan_delay_${name}
+    incr added
+    set later [shift_mean_arrival $clock]
+    set step [expr {$later - $mean}]
+    set mean $later
+  }
+  set_dont_touch [get_cells $mux]
+  puts [format "scan clock into %s: %d buffers, %.1f ps behind the core registers" $name $added [expr {$core_mean - $mean}]]
+}
+
 # Repair the failing ends
 # The routes of unchanged nets stay, and every net whose pins moved is routed
 # again. A second round runs only where the first left setup misses, since each

@@ -19,11 +19,24 @@ set_propagated_clock [all_clocks]
 
 # Write the timing view of one corner
 # Each corner gets a session of its own, with only its libraries loaded, so that
-# no arc of the view takes another corner's delay. The ports drive with no
-# resistance, because the chip top times its own drivers into the block.
+# no arc of the view takes another corner's delay. The constraints are read
+# again without the port driving cells, because the chip top times its own
+# drivers into the block.
 if {[info exists ::env(VIEW_CORNER)]} {
+  set source [open $::env(SDC_FUNC)]
+  set view_sdc $stage_dir/view_$::env(VIEW_CORNER).sdc
+  set copy [open $view_sdc w]
+  foreach line [split [read $source] "\n"] {
+    if {![string match set_driving_cell* $line]} {
+      puts $copy $line
+    }
+  }
+  close $source
+  close $copy
+  set_mode view
+  read_sdc -mode view $view_sdc
+  set_propagated_clock [all_clocks]
   read_spef $stage_dir/$::env(DESIGN).spef
-  set_drive 0 [all_inputs]
   write_timing_model -library_name $::env(DESIGN)_$::env(VIEW_CORNER) -cell_name $::env(DESIGN) \
     $stage_dir/$::env(DESIGN)_$::env(VIEW_CORNER).lib
   exit
