@@ -71,7 +71,7 @@ The clk_core insertion target of 350 ps is missed by 70 ps at SS.
 The divided clocks meet 420 ps, and the crossing skew of 30.0 ps leaves room, so a faster core tree would not break the balance between the domains.
 A trunk of its own (a few large buffers in an H shape from the root, with the tree builder working only below them) is the next step and was not tried.
 
-In shift mode every mux passes clk_scan, and the trees behind the half-rate, quarter-rate and management muxes are shorter than the core tree by the divider path or by their own smaller size.
-The clock report therefore reads 332 ps of skew on clk_scan at SS, with the management registers 167 ps ahead of the mean arrival.
-The routed repair holds shift mode to its hold checks (see the routing record), but the 80 ps skew target is missed in shift mode.
-The cure is a buffer chain on the clk_scan input of each of those three muxes, sized to the difference, and it was not built in this run.
+In shift mode every mux passes clk_scan, and the trees behind the half-rate and quarter-rate muxes are shorter than the core tree by the divider path.
+The routed repair therefore puts a chain of LVT buffers on the clk_scan input of each of those two muxes, six for clk_half and five for clk_qtr, which brings their registers within 12 ps of the core registers in shift mode.
+The management tree stays about 200 ps shorter: delayed by nine buffers, it failed the removal check from rst_core_n to its reset synchronizer by 110 ps, because that pin is timed against the mean arrival of clk_scan.
+The clock report therefore still reads 333 ps of skew on clk_scan at SS, all of it between the 77 management registers and the rest, and the 80 ps skew target is missed in shift mode.

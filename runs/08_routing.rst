@@ -56,13 +56,13 @@ Setup repair on the global routes and two rounds of routed repair, each followed
      - 0
      - 151,732
    * - Routed repair, two rounds
-     - -31.0
-     - -281
+     - -30.2
+     - -195
      - +20.2
-     - +179.1
+     - +179.0
      - +4.7
      - 0
-     - 154,311
+     - 152,231
    * - Shift mode, before routed repair
      - 
      - 
@@ -74,9 +74,9 @@ Setup repair on the global routes and two rounds of routed repair, each followed
    * - Shift mode, after routed repair
      - 
      - 
-     - +11.8
+     - +11.5
      - 
-     - -9.6
+     - +0.4
      - 0
      - 
 
@@ -86,8 +86,9 @@ The first build, before the input buffers and the shift-mode repair, went from -
 
 The routed repair loads the shift constraints as a second mode.
 Shift mode had never been repaired before, because the functional constraints hold scan_en and the muxes by case analysis.
-Its hold checks failed on scan_en into the scan enables near the pin, on the register port outputs, whose management tree is 200 ps shorter than the core tree under clk_scan, and on core paths between the branches of the scan clock.
-The repair added 2,579 hold buffers for them and left two ends at FF, the scan outputs of chains 12 and 11, 9.6 ps and 3.3 ps short by the router's timing.
+Its hold checks failed on scan_en into the scan enables near the pin, on the register port outputs, whose management tree is 200 ps shorter than the core tree under clk_scan, and on core paths into the half-rate and quarter-rate branches, which clk_scan reaches without the divider delay.
+Hold repair alone mended them with 2,579 buffers and left the scan outputs of chains 12 and 11 short by 9.6 ps and 3.3 ps at FF.
+The routed repair now first delays clk_scan into the half-rate and quarter-rate muxes (see the clock tree record), and then needed 488 hold buffers, with every hold check met in both modes.
 
 The router's timing adds its own allowance for crosstalk, reset pins and slew marks on top of the constraints, and reads worse than the sign-off timer.
 Sign-off read the first build's routed repair (-35.4 ps here) as met in functional mode at SS, FF and TT, with +6.6 ps on its worst path at SS (see the sign-off record).

@@ -11,4 +11,4 @@ route_first,detailed route,-67.1,-1282.1,-1.3,0,0,,,,08_routing.rst
 eco_first,routed repair,-35.4,-591.9,2.1,0,0,,,,08_routing.rst
 clock_tree,clock tree,-75.5,-2995.8,3.1,,,149347,19161,56.4,07_clock_tree.rst
 route,detailed route,-27.1,-158.1,2.9,0,0,151732,19389,56.7,08_routing.rst
-eco,routed repair,-31.0,-281.4,4.7,0,0,154311,19610,57.1,08_routing.rst
+eco,routed repair,-30.2,-195.3,4.7,0,0,152231,19436,56.8,08_routing.rst
