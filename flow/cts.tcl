@@ -199,8 +199,8 @@ detailed_placement
 write_db $stage_dir/4_2_macros.odb
 
 # Time against the built tree
-# The constraints are read again so that port delays take the mean arrival of
-# the port registers through the tree.
+# The constraints are read again so that port delays count from the mean clock
+# arrival at the registers through the tree.
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FUNC)
 set_propagated_clock [all_clocks]
