@@ -328,8 +328,14 @@ The narrowing register takes the crossbar's word at phase 0 or 2, and a block is
 The read takes the other core cycle of the half-rate cycle.
 
 The read window of a client is its next eight queue entries, up to the first bank that repeats and up to its credit.
-For each bank and half-rate cycle the scheduler picks one client whose window holds that bank, in a rotating order that advances each half-rate cycle.
+For each bank and half-rate cycle the scheduler grants the request that lies nearest the head of its window.
+A block at window position *k* can leave only together with the *k* blocks before it, so a nearer request is never the less useful one, and a request at the head always makes progress.
+Requests at equal positions go to the client with the oldest queue, and the remaining ties go in a rotating order that advances each half-rate cycle.
 A client reads the longest prefix of its window whose banks it was given, so its blocks always leave in queue order.
+
+The age of a queue is estimated as its length divided by the client's arrival rate, the number of blocks that it received in the last complete window of 64 half-rate cycles.
+The division is done on base-2 logarithms with three fraction bits, and every pair of clients is ranked one core cycle ahead of the grant, so that the grant itself compares single bits.
+Age is used rather than length because a one-slot client that is as far behind as a four-slot client holds only a quarter as many blocks, and ranked by length it keeps losing its head bank to the larger clients.
 
 The egress stage takes the blocks read in one half-rate cycle, orders them by client and, within a client, by queue order, and sends them on lanes 0 to 3 over the next two core cycles.
 A client's blocks thus leave in lane order within a cycle and in cycle order between cycles.

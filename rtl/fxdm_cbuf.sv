@@ -189,11 +189,12 @@ module fxdm_cbuf #(
   end
 
   // Scheduler signals between clients
-  logic [BANKS-1:0] request [CLIENTS];
   logic [BANKS-1:0] grant_now [CLIENTS];
   logic [BANKS-1:0] grant [CLIENTS];
   logic [2:0]       position [CLIENTS][BANKS];
   logic [3:0]       taken [CLIENTS];
+  logic [WINDOW-1:0] request_hit [CLIENTS][BANKS];
+  logic [8:0]       queue_length [CLIENTS];
   logic [2:0]       order;
 
   // Bank-order queue, read window and credit of each client. The sub-arrays
@@ -216,7 +217,6 @@ module fxdm_cbuf #(
     logic [10:0]       credit_total;
 
     logic [WINDOW-1:0] window_mask;
-    logic [BANKS-1:0]  window_request;
     logic [2:0]        prefetch_entry [WINDOW];
     logic [2:0]        prefetch_read [WINDOW];
     logic [2*WINDOW-1:0] insert_valid;
@@ -246,20 +246,18 @@ module fxdm_cbuf #(
     logic [WINDOW-1:0] credit_limit_next;
     logic [2:0]        window_position [BANKS];
 
-    // Limit the window by its fill, its credit and the first repeated bank
+    // Limit the window by its fill, its credit and the first repeated bank,
+    // and mark where each bank lies in it
     always_comb begin
       for (int k = 0; k < WINDOW; k++) begin
         window_mask[k] = distinct[k] && credit_limit[k] && 5'(k) < fill;
       end
       for (int b = 0; b < BANKS; b++) begin
-        window_request[b] = 1'b0;
         for (int k = 0; k < WINDOW; k++) begin
-          window_request[b] = window_request[b] || (window_mask[k] && window[k] == 3'(b));
+          request_hit[c][b][k] = window_mask[k] && window[k] == 3'(b);
         end
       end
     end
-
-    assign request[c] = window_request;
 
     // Read the eight entries that follow the window
     always_comb begin
@@ -392,6 +390,8 @@ module fxdm_cbuf #(
 
     assign position[c] = window_position;
 
+    assign queue_length[c] = count;
+
     // Scheduler state
     always_ff @(posedge clk) begin
       if (rst) begin
@@ -446,19 +446,143 @@ module fxdm_cbuf #(
     assert property (@(posedge clk) disable iff (rst) count <= 9'd256);
   end
 
-  // Grant each bank to one requesting client in rotating order
-  logic blocked;
+  // Count the arrivals of each client over 64 half-rate cycles
+  logic [5:0] rate_time;
+  logic [3:0] arrivals [CLIENTS];
+  logic [9:0] arrival_sum [CLIENTS];
+  logic [9:0] rate [CLIENTS];
 
   always_comb begin
+    for (int c = 0; c < CLIENTS; c++) begin
+      arrivals[c] = '0;
+      for (int l = 0; l < LANES; l++) begin
+        arrivals[c] = arrivals[c] + 4'(lane_valid_written[l] && lane_client_written[l] == 3'(c));
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      rate_time <= '0;
+      for (int c = 0; c < CLIENTS; c++) begin
+        arrival_sum[c] <= '0;
+        rate[c]        <= '0;
+      end
+    end else if (!odd) begin
+      rate_time <= rate_time + 6'd1;
+      for (int c = 0; c < CLIENTS; c++) begin
+        if (rate_time == '1) begin
+          rate[c]        <= arrival_sum[c] + 10'(arrivals[c]);
+          arrival_sum[c] <= '0;
+        end else begin
+          arrival_sum[c] <= arrival_sum[c] + 10'(arrivals[c]);
+        end
+      end
+    end
+  end
+
+  // Estimate the age of each queue as its length over its arrival rate. The
+  // division is done on logarithms, the position of the leading one and the
+  // three bits below it, which is close enough to order the clients.
+  function automatic logic [6:0] log_estimate(input logic [9:0] value);
+    logic [3:0] exponent;
+    logic [9:0] mantissa;
+    exponent = '0;
+    for (int i = 1; i < 10; i++) begin
+      if (value[i]) begin
+        exponent = 4'(i);
+      end
+    end
+    mantissa = value << (4'd9 - exponent);
+    return {exponent, mantissa[8:6]};
+  endfunction
+
+  logic [6:0] rate_log [CLIENTS];
+  logic [7:0] age [CLIENTS];
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      for (int c = 0; c < CLIENTS; c++) begin
+        rate_log[c] <= '0;
+        age[c]      <= '0;
+      end
+    end else begin
+      for (int c = 0; c < CLIENTS; c++) begin
+        rate_log[c] <= log_estimate(rate[c]);
+        age[c]      <= {1'b0, log_estimate(10'(queue_length[c]))} + {1'b0, ~rate_log[c]};
+      end
+    end
+  end
+
+  // Rank the clients by age, ties in rotating order. The ranking is
+  // registered in the even cycle, so that the grant compares single bits.
+  // Only one order of each pair is kept, since the other is its inverse.
+  logic [CLIENTS-1:0] leads_now [CLIENTS];
+  logic [CLIENTS-1:0] leads [CLIENTS];
+  logic [CLIENTS-1:0] ahead [CLIENTS];
+
+  always_comb begin
+    for (int j = 0; j < CLIENTS; j++) begin
+      for (int c = 0; c < CLIENTS; c++) begin
+        leads_now[j][c] = age[j] > age[c] || (age[j] == age[c] && 3'(3'(j) - order) < 3'(3'(c) - order));
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int j = 0; j < CLIENTS; j++) begin
+      for (int c = j + 1; c < CLIENTS; c++) begin
+        if (rst) begin
+          leads[j][c] <= 1'b0;
+        end else if (!odd) begin
+          leads[j][c] <= leads_now[j][c];
+        end
+      end
+    end
+  end
+
+  always_comb begin
+    for (int j = 0; j < CLIENTS; j++) begin
+      for (int c = 0; c < CLIENTS; c++) begin
+        if (j < c) begin
+          ahead[j][c] = leads[j][c];
+        end else if (j > c) begin
+          ahead[j][c] = !leads[c][j];
+        end else begin
+          ahead[j][c] = 1'b0;
+        end
+      end
+    end
+  end
+
+  // Grant each bank to the request nearest its window head. A block at window
+  // position k leaves only with the k blocks before it, so a nearer request
+  // is never less useful. Equal positions go to the oldest queue.
+  logic [WINDOW-1:0] level_used [BANKS];
+  logic [WINDOW-1:0] nearest [BANKS];
+  logic [BANKS-1:0]  eligible [CLIENTS];
+  logic              blocked;
+
+  always_comb begin
+    for (int b = 0; b < BANKS; b++) begin
+      level_used[b] = '0;
+      for (int c = 0; c < CLIENTS; c++) begin
+        level_used[b] = level_used[b] | request_hit[c][b];
+      end
+      nearest[b] = level_used[b] & ~(level_used[b] - WINDOW'(1));
+      for (int c = 0; c < CLIENTS; c++) begin
+        eligible[c][b] = |(request_hit[c][b] & nearest[b]);
+      end
+    end
     for (int b = 0; b < BANKS; b++) begin
       for (int c = 0; c < CLIENTS; c++) begin
         blocked = 1'b0;
         for (int j = 0; j < CLIENTS; j++) begin
-          if (j != c && 3'(3'(j) - order) < 3'(3'(c) - order)) begin
-            blocked = blocked || request[j][b];
+          if (j != c) begin
+            blocked = blocked || (eligible[j][b] && ahead[j][c]);
           end
         end
-        grant_now[c][b] = request[c][b] && !blocked;
+        grant_now[c][b] = eligible[c][b] && !blocked;
       end
     end
   end

@@ -10,7 +10,7 @@ mkdir -p "$build"
 # Cases that the design is known to miss, by case or by case and name. A miss
 # on this list is reported and passes, and a pass on it fails, so that the
 # list is kept true.
-known_misses="R2-1 R2-2/recovery"
+known_misses="R2-1"
 
 echo "run_cbuf_cases: building in $build"
 verilator --binary --timing --assert -j 2 --unroll-count 4 \
