@@ -26,7 +26,7 @@ First review
      - A lane rotation that follows time lets a 40-slot client's read windows repeat its write groups, and locks onto a three-in-four valid pattern, overflowing one bank early.
      - high
      - Bank (*s* + *r*) mod 8, with the round offset *r* advancing each calendar round and latched per half-rate cycle.
-     - ``test=full_queue`` (credits withheld under three-in-four and random valid) and ``test=one_client`` with its credit pause. The full-queue runs fail on a client whose slots share one bank, which is case R2-2 below.
+     - ``test=full_queue`` (credits withheld under three-in-four and random valid) and ``test=one_client`` with its credit pause.
    * - DR-3
      - Lanes from both core-cycle parities rotated onto single-port banks make a bank write in two cycles in a row and lose read slots.
      - high
@@ -93,8 +93,8 @@ Second review
    * - R2-2
      - After a short credit stall two clients can meet on one bank and move together under round-robin grants, each draining slower than it fills.
      - high
-     - Open. No block is lost after a one-round stall, but the backlog rises from 60 to between 131 and 224 blocks and is never worked off. Longest-queue-first and estimated-age grants were tried and made the full-queue runs worse.
-     - ``tests/unit/run_cbuf_cases.sh`` reports it as a listed miss, and the ``test=full_queue`` runs of the testbench fail on it.
+     - Under rotating grants no block was lost after the stall, but the backlog rose from 60 to between 131 and 224 blocks and was never worked off, and a client whose four slots share one bank stayed about 100 rounds behind after a credit pause. A bank now grants the request nearest its window head, then the client with the oldest queue (its length over its recent arrival rate), then the rotating order. The backlog returns to 58 blocks, and the lagging client catches up to within 6 rounds.
+     - ``tests/unit/run_cbuf_cases.sh`` (the stall case) and the ``test=full_queue`` runs of the testbench.
    * - R2-3
      - Credits granted in the first cycles after a core reset are ignored, and the rate adapter never grants them again.
      - high

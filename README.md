@@ -29,14 +29,14 @@ The design is **not signed off**: the whole sign-off has not yet passed, and the
 Closed:
 - The specification (`doc/plan.rst`), the interface description (`doc/interface.rst`) and the review table (`doc/design_review.rst`).
 - The full-size RTL in `rtl/`, with a unit testbench for every unit in `tests/unit/` and a Python reference model in `model/`.
-- The self-checking top-level testbench in `tb/`: 9 of its 11 runs pass, including the workload and relock figures above.
+- The self-checking top-level testbench in `tb/`: all 11 runs pass, including the workload and relock figures above.
 - Synthesis, floorplan, power grid, scan swap and 16 stitched chains, and placement, with equivalence of the placed netlist to the RTL proved.
+- Clock trees, routing with no router violation, fill, GDS and the hand-off views (`runs/07_clock_tree.rst`, `runs/08_routing.rst`, `runs/09_route_check.rst`).
 
 Open:
-- Two runs of the testbench (`test=full_queue`) fail: a client whose slots all share one bank does not work off its backlog after a credit stall. The second review found this (case R2-2), and the rotating grant order does not cure it.
-- A client's queue holds fewer than 256 blocks for some calendars, because slot-based banking fills its bank shares unevenly (case R2-1).
-- Clock trees, routing, GDS and the whole sign-off run are in progress; their figures are not in this table yet.
-- Mutants and coverage are not yet judged, since the testbench does not pass every run.
+- A client's queue holds fewer than 256 blocks for some calendars, because slot-based banking fills its bank shares unevenly (second review case R2-1).
+- The core clock's insertion delay is 420 ps at SS against 350 ps (`runs/07_clock_tree.rst`).
+- The whole sign-off run has not yet passed; `signoff/pending` lists what is open.
 
 ## Building and testing
 
