@@ -40,7 +40,7 @@ $(ROUTE_DIR)/5_route.odb: $(KEY_DIR)/route.key
 route: $(ROUTE_DIR)/5_route.odb
 
 # Scripted repair of the last violations on the routed database
-$(KEY_DIR)/eco.key: $(ROUTE_DIR)/5_route.odb $(SDC_FUNC) $(FLOW_COMMON) flow/eco.tcl FORCE
+$(KEY_DIR)/eco.key: $(ROUTE_DIR)/5_route.odb $(SDC_FUNC) $(SDC_SHIFT) $(FLOW_COMMON) flow/eco.tcl FORCE
 	$(call content_key,$(PNR_VERSION) $(FAST_LIBS))
 
 $(ECO_DIR)/6_eco.odb: $(KEY_DIR)/eco.key
