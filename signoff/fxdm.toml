@@ -68,3 +68,7 @@ from = ["rst_core_n"]
 to = ["u_clkgen.u_core_sync.g_reset.u_first", "u_clkgen.u_core_sync.g_reset.u_second"]
 modes = ["shift"]
 reason = "in shift mode the core reset synchronizer runs on clk_scan and still takes the asynchronous core reset"
+
+[[mutants.keep]]
+module = "fxdm_clock_register"
+reason = "the divided clocks must rise in the simulation step of the core edge, which the cell's own model gives and a flop rewritten from the RTL does not"
