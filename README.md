@@ -4,9 +4,9 @@ Khunjerab-FXDM is a FlexE-over-OTN group demapper.
 It takes one 200G FlexE group, carried as two 100G instances in two 128-bit OTN payload streams, locks to the 66b blocks and the FlexE overhead, deskews the two instances, and sorts the 40 calendar slots into eight client queues that a rate adapter drains against credits.
 It is one flat ASAP7 block with 22 SRAM macros, clocked at 1062.5 MHz, with half-rate and quarter-rate clocks divided on the block.
 
-![Placed layout](runs/fxdm_placed.png)
+![Routed layout](doc/layout.png)
 
-The picture shows the placed design: deskew macros in the west half and client-buffer macros in the east half, on the north and south edges, with the datapath in the band between them.
+The picture shows the routed design: deskew macros in the west half and client-buffer macros in the east half, on the north and south edges, with the datapath in the band between them.
 
 ## Targets and results
 
