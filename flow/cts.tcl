@@ -69,7 +69,8 @@ foreach port {rst_core_n rst_mgmt_n} {
 
 # Buffer the inputs that drive logic directly
 # Repair folded some port buffers into the gates behind them. Every input that
-# switches gets a buffer of its own again, placed at its pin.
+# switches gets a buffer of its own again, placed at its pin, and the buffer is
+# kept out of later repairs, which would fold it in again.
 foreach port [$block getBTerms] {
   set net [$port getNet]
   if {$net eq "NULL" || [$port getIoType] ne "INPUT" || [string match clk_core [$port getName]] || [string match clk_mgmt [$port getName]]} {
@@ -83,10 +84,11 @@ foreach port [$block getBTerms] {
   }
   if {$direct} {
     lassign [$port getFirstPinLocation] found pin_x pin_y
-    insert_buffer -buffer_cell BUFx4_ASAP7_75t_SL -net [get_nets [string map {[ \\[ ] \\]} [$net getName]]] \
+    set port_buffer [insert_buffer -buffer_cell BUFx4_ASAP7_75t_SL -net [get_nets [string map {[ \\[ ] \\]} [$net getName]]] \
       -location [list [expr {$pin_x / double($dbu)}] [expr {$pin_y / double($dbu)}]] \
       -buffer_name port_[regsub -all {[^A-Za-z0-9]} [$port getName] _] \
-      -net_name port_[regsub -all {[^A-Za-z0-9]} [$port getName] _]
+      -net_name port_[regsub -all {[^A-Za-z0-9]} [$port getName] _]]
+    set_dont_touch $port_buffer
     puts "buffer added at input [$port getName]"
   }
 }
