@@ -435,8 +435,14 @@ module fxdm_ohlock (
       cal_a <= '0;
       cal_b <= '0;
     end else if (calendar_frame) begin
-      cal_a[16 * frame_slot +: 16] <= field_word[2][15:0];
-      cal_b[16 * frame_slot +: 16] <= field_word[2][31:16];
+      // Write each slot at a fixed offset. Synthesis turns a write at a variable offset into a shift by a
+      // negative amount, which the simulator of the netlist does not evaluate as the RTL does.
+      for (int f = 0; f < 20; f++) begin
+        if (frame_slot == 5'(f)) begin
+          cal_a[16 * f +: 16] <= field_word[2][15:0];
+          cal_b[16 * f +: 16] <= field_word[2][31:16];
+        end
+      end
     end
   end
 

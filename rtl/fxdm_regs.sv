@@ -277,8 +277,11 @@ module fxdm_regs (
       if (write && hold_addr == ADDR_CAL_REPS) begin
         cal_reps <= hold_wdata[9:0];
       end
-      if (write && at_client) begin
-        client_num[16*client +: 16] <= hold_wdata[15:0];
+      // Write each client number at a fixed offset, as for the calendar slots in the overhead lock
+      for (int c = 0; c < 8; c++) begin
+        if (write && at_client && client == 3'(c)) begin
+          client_num[16*c +: 16] <= hold_wdata[15:0];
+        end
       end
       if (write && hold_addr == ADDR_IRQ_ENABLE) begin
         irq_enable <= hold_wdata[5:0];
