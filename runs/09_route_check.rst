@@ -85,8 +85,8 @@ The macro paths rest on the typical-only SRAM views, so their slack is an estima
 The credit inputs lost their new buffers again, because the setup repair after the tree folds buffers on its worst paths into the gates behind them.
 The clock stage now keeps those buffers out of later repairs, and the credit paths had 62 ps of setup slack at SS to pay for them.
 
-A last build ran that change from synthesis on the current RTL, which has the new read scheduler of the client buffer.
+A last build ran that change from synthesis on the current RTL (with the new read scheduler and the fixed calendar offsets).
 No sign-off check has been run on it.
-By the router's own timing it ended at -11.7 ps of setup at SS (TNS -77 ps), with hold met in both modes at both corners and no router violation, and every input that drives logic now drives a buffer or an inverter first.
+By the router's own timing it ended at -9.1 ps of setup at SS (TNS -62.5 ps), with hold met in both modes at both corners and no router violation, and every input that drives logic now drives a buffer or an inverter first.
 Its clock report gives 421.5 ps of insertion on clk_core at SS (against 350 ps), 415.9 and 418.3 ps on clk_half and clk_qtr, at most 34.7 ps of skew within a functional domain, 20.6 ps at the worst crossing and 17.2 ps between a port register and the mean arrival.
 In shift mode the management branch is still 200 ps early, and clk_scan reads 340 ps of skew.

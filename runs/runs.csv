@@ -13,6 +13,5 @@ clock_tree,clock tree,-75.5,-2995.8,3.1,,,149347,19161,56.4,07_clock_tree.rst
 route,detailed route,-27.1,-158.1,2.9,0,0,151732,19389,56.7,08_routing.rst
 eco,routed repair,-30.2,-195.3,4.7,0,0,152231,19436,56.8,08_routing.rst
 route_check,sign-off,59.9,0.0,10.9,0,0,,19103,,09_route_check.rst
-last_clock_tree,clock tree,-54.9,-2713.6,5.1,,,,,,09_route_check.rst
-last_route,detailed route,-6.8,-10.8,3.7,0,0,,,,09_route_check.rst
-last_eco,routed repair,-11.7,-77.1,3.7,0,0,155451,19843,57.5,09_route_check.rst
+last_route,detailed route,-18.1,-627.7,4.6,0,0,,,,09_route_check.rst
+last_eco,routed repair,-9.1,-62.5,2.0,0,0,,,,09_route_check.rst
