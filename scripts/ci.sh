@@ -27,7 +27,7 @@ step() {
 }
 
 # Check the locked limits, design description and testbench
-step signoff-function signoff run signoff/fxdm.toml -j 8 --only lock,design,bench --out build/signoff/ci-function
+step signoff-function signoff run signoff/fxdm.toml -j 8 --only lock,design,bench,mutants --out build/signoff/ci-function
 
 # Run the unit testbenches
 for script in tests/unit/run_*.sh; do
