@@ -23,6 +23,12 @@ The design is **not signed off**: the whole sign-off has not yet passed, and the
 | Setup at placement, SS, func | WNS no worse than -47 ps | +31.9 ps | `runs/06_ci_flow.rst` |
 | Starting utilization | 52% | 52.9% | `runs/06_ci_flow.rst` |
 | SLVT share | at most 35% of cells | 4.3% | `runs/06_ci_flow.rst` |
+| Setup and hold after routing, func and shift, SS, TT and FF | no negative slack | met (func setup +59.9 ps at SS) | sign-off slack, `runs/09_route_check.rst` and `runs/10_signoff_full.rst`, layout of commit 3bc4d3f |
+| Insertion delay, clk_core / divided clocks | 350 / 420 ps | 420.2 / 413.2 ps at SS | `runs/07_clock_tree.rst` |
+| Skew within a domain and at crossings | 80 ps | 39.6 and 30.1 ps at SS | `runs/07_clock_tree.rst` |
+| Static IR drop | 3% per rail | VDD 4.85%, VSS 347% | `runs/10_signoff_full.rst` |
+| Line and branch coverage | 90% | met | `runs/10_signoff_full.rst` |
+| Mutants caught, all modules / control | 85% / 70% | 80% / met | `runs/10_signoff_full.rst`, RTL of commit 22f3d7e |
 
 ## What is closed and what is open
 
@@ -35,8 +41,12 @@ Closed:
 
 Open:
 - A client's queue holds fewer than 256 blocks for some calendars, because slot-based banking fills its bank shares unevenly (second review case R2-1).
-- The core clock's insertion delay is 420 ps at SS against 350 ps (`runs/07_clock_tree.rst`).
-- The whole sign-off run has not yet passed; `signoff/pending` lists what is open.
+- The core clock's insertion delay is 420 ps at SS against 350 ps, and clk_scan has 333 ps of skew in shift mode (`runs/07_clock_tree.rst`).
+- The static drop misses 3% on both rails at the client-buffer macros.
+- Six mutant survivors need better tests (24 of 30 caught against 26).
+- The eg_credit input buffers are kept in the current flow, but that layout has not been signed off.
+- The scan shift simulation through every chain is not yet written, and the RTL is not frozen.
+- The first whole sign-off run did not pass; `signoff/pending` lists every open item with its figure.
 
 ## Building and testing
 
