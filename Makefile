@@ -148,10 +148,12 @@ domain-slack: $(FINAL_DIR)/$(DESIGN).gds
 	  --def $(FINAL_DIR)/$(DESIGN)_final.def --spef $(FINAL_DIR)/$(DESIGN).spef \
 	  --out $(FINAL_DIR)/domains
 
-# Four-state reset check and divider edge check on the final netlist
+# Four-state reset check, divider edge check and scan shift on the final netlist
 gate-checks: $(FINAL_DIR)/$(DESIGN).gds
 	@$(PYTHON) tests/gates/reset_check.py --netlist $(FINAL_DIR)/$(DESIGN).v --build $(FINAL_DIR)/reset_check
 	@$(PYTHON) tests/gates/edge_check.py --rtl --netlist $(FINAL_DIR)/$(DESIGN).v --build $(FINAL_DIR)/edge_check
+	@$(PYTHON) tests/scan/shift_check.py --netlist $(FINAL_DIR)/$(DESIGN).v \
+	  --chains $(PLACE_DIR)/scan_chains.txt --build $(FINAL_DIR)/shift_check
 
 # Whole sign-off from a clean build, then the project's own checks
 signoff: $(FINAL_DIR)/$(DESIGN).gds

@@ -40,6 +40,9 @@ step pytest python3 -m pytest -q tests
 # Synthesize and place, then prove the placed netlist and check the floorplan
 step flow make ci-flow
 
+# Shift a pattern through every scan chain of the placed netlist
+step scan-shift python3 tests/scan/shift_check.py --netlist build/fxdm/place/3_place.v --chains build/fxdm/place/scan_chains.txt --build build/ci/scan_shift
+
 # Hold the constraints and taps to the limits on the placed design
 step signoff-early signoff run signoff/fxdm.toml -j 8 --early build/fxdm/place/3_place.def --out build/signoff/ci-early
 
