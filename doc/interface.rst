@@ -163,6 +163,7 @@ Register port
 A transfer is a four-phase handshake on clk_mgmt.
 The master raises reg_req with reg_write, reg_addr and reg_wdata stable, and holds them until reg_ack rises.
 The block raises reg_ack when the access is done, with reg_rdata valid for a read, and lowers it after reg_req falls.
+The request and the acknowledge each pass a two-flop synchronizer, so reg_ack rises at the earliest on the fourth clk_mgmt edge after the one that first samples reg_req high.
 The master may raise reg_req again only after reg_ack has fallen.
 
 The block accepts a request when reg_req is high, reg_ack is low, its last access is complete, the core side is out of reset, and reg_req has been low since the last request was accepted.
