@@ -265,6 +265,7 @@ The overhead unit looks at every block that the gearbox delivers.
 A candidate frame start is a control block with type 0x4B and O code 0x5.
 While not frame locked, a candidate starts a count, and a second candidate exactly 8 (20 *N* + 1) blocks later gives frame lock.
 Frame lock is lost after five frame starts in a row are missed at their expected position.
+Only one count runs at a time, and when a missed frame start ends a count or frame lock, a candidate that follows it in the same core cycle starts a new count at once.
 While frame locked, every block at an overhead position is tagged as overhead, and the count gives its position 0 to 7.
 
 Frame 0 of a multiframe is the first frame with OMF at 0 after a frame with OMF at 1.
