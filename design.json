@@ -77,7 +77,8 @@
       "+test=calendar_switch +seed=8",
       "+test=lock_loss +seed=9",
       "+test=resets +seed=10",
-      "+test=registers +seed=11"
+      "+test=registers +seed=11",
+      "+test=credit +seed=12"
     ]
   },
   "spec": "doc/plan.rst",
