@@ -2,6 +2,11 @@
 # Router log check
 status=0
 for log in "$@"; do
+  if [ ! -s "$log" ]; then
+    echo "log check: FAIL, no log at $log"
+    status=1
+    continue
+  fi
   if grep -E "\[WARNING STA-[0-9]+\] .* not found\.|\[ERROR " "$log"; then
     echo "log check: FAIL in $log"
     status=1
