@@ -105,6 +105,7 @@ checks: $(PLACE_DIR)/3_place.odb
 	@INPUT_DB=$(PLACE_DIR)/3_place.odb STAGE_DIR=$(PLACE_DIR) \
 	  $(PNR_RUN) -log $(PLACE_DIR)/checks.log flow/checks.tcl > /dev/null \
 	  || { tail -30 $(PLACE_DIR)/checks.log; exit 1; }
+	@$(LOG_CHECK) $(PLACE_DIR)/checks.log
 	@cat $(PLACE_DIR)/checks.rpt
 
 # Equivalence of the placed netlist with the RTL
