@@ -20,6 +20,7 @@ runs=(
   "+test=lock_loss +seed=9"
   "+test=resets +seed=10"
   "+test=registers +seed=11"
+  "+test=credit +seed=12"
 )
 
 # Build the bench with the design and the macro models
