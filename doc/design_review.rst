@@ -89,7 +89,7 @@ Second review
      - A client on slots 0 to 3, 8 to 11 and so on puts five blocks a round into each of four banks, so with credits withheld one 32-entry region fills at the 209th block although the queue should hold 256.
      - high
      - Open. Exactly 256 entries per client need a shared pool per bank and a spill store, estimated at over 16,000 more registers, which the specification does not yet have.
-     - ``tests/unit/run_cbuf_cases.sh`` reports it as a listed miss: the first drop comes at block 205 to 210 for this calendar and at 217 to 243 for a client on every even slot.
+     - ``tests/unit/run_cbuf_cases.sh`` reports it as a listed miss: the first drop comes at block 205 to 210 for this calendar and at 217 to 243 for a client on every even slot. A client on ten consecutive slots is worse, since two of its banks take two blocks a round and fill their regions after 16 rounds: in a trial of the top-level testbench, not kept as a run, it lost 16 blocks with about 150 queued.
    * - R2-2
      - After a short credit stall two clients can meet on one bank and move together under round-robin grants, each draining slower than it fills.
      - high
