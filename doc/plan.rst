@@ -396,3 +396,11 @@ A request that is in flight when rst_core_n falls is carried out after the core 
 rst_mgmt_n alone resets the clk_mgmt side of the register port.
 The clk_mgmt address, data and write registers have no reset and load only at a new request, so a write that has already been passed to the quarter-rate side completes with its own address and data.
 reg_ack stays low until the internal acknowledge has fallen.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 22f3d7e, the last change to ``rtl/``.
+Its testbench passes every run, it reaches the coverage target, and the mutant check catches 28 of 30 mutants.
+A later change to ``rtl/`` needs a reason from a report, a review finding or a failing test, named in its commit message.
+The queue depth of the second review case R2-1 is a known shortfall of the frozen RTL.
