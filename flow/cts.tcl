@@ -95,24 +95,20 @@ foreach port [$block getBTerms] {
 
 # Speed up the divider path
 # The divided clocks lose a register delay and two gates against the core tree,
-# so these cells take the fast threshold. The nets between them get no tree
-# buffers, which would only add delay ahead of the divided trees.
+# so these cells and the pin muxes take the fastest threshold.
 proc fast_threshold {inst} {
-  set master [regsub {_ASAP7_75t_[A-Z]+$} [[$inst getMaster] getName] {_ASAP7_75t_L}]
+  set master [regsub {_ASAP7_75t_[A-Z]+$} [[$inst getMaster] getName] {_ASAP7_75t_SL}]
   $inst swapMaster [[ord::get_db] findMaster $master]
   set_dont_touch [get_cells [$inst getName]]
 }
-set divider_nets {}
 foreach name {half qtr} {
   set buffer [$block findInst u_clkgen.u_${name}_buffer.u_buffer]
-  set register_net [[$buffer findITerm A] getNet]
-  set buffer_net [[$buffer findITerm Y] getNet]
-  fast_threshold [[$register_net getFirstOutput] getInst]
+  fast_threshold [[[[$buffer findITerm A] getNet] getFirstOutput] getInst]
   fast_threshold $buffer
-  fast_threshold [$block findInst u_clkgen.u_${name}_mux.u_mux]
-  lappend divider_nets [$register_net getName] [$buffer_net getName]
 }
-puts "divider nets kept out of the tree: $divider_nets"
+foreach name {core half qtr mgmt} {
+  fast_threshold [$block findInst u_clkgen.u_${name}_mux.u_mux]
+}
 detailed_placement
 
 # Take the macro clock pins off the tree
@@ -129,16 +125,56 @@ foreach inst [$block getInsts] {
 }
 puts "macro clock pins taken off: [llength $macro_clock_pins]"
 
+# Buffer the clock pins
+# A small buffer at each clock pin loads the port's driver less than the tree's
+# own root buffer would, which saves about 15 ps on every tree.
+foreach port {clk_core clk_mgmt} {
+  lassign [[$block findBTerm $port] getFirstPinLocation] found pin_x pin_y
+  set port_buffer [insert_buffer -buffer_cell BUFx4f_ASAP7_75t_SL -net [get_nets $port] \
+    -location [list [expr {$pin_x / double($dbu)}] [expr {$pin_y / double($dbu)}]] \
+    -buffer_name port_$port -net_name port_$port]
+  set_dont_touch $port_buffer
+}
+
+# Give the core registers a root of their own
+# Built from the core mux, the tree balances the branches behind the divider
+# registers against the core registers and pads the whole core tree to the
+# depth of the divided trees. The divider registers therefore stay alone on the
+# core mux, and every other core sink moves behind a root buffer beside it.
+set core_net [[$root findITerm Y] getNet]
+set core_root [odb::dbInst_create $block [[ord::get_db] findMaster BUFx24_ASAP7_75t_SL] clkbuf_core_root]
+set core_tree_net [odb::dbNet_create $block clknet_core_root]
+$core_tree_net setSigType CLOCK
+foreach term [$core_net getITerms] {
+  if {[$term getIoType] eq "INPUT" && ![string match u_clkgen.u_*_register.* [[$term getInst] getName]]} {
+    $term disconnect
+    $term connect $core_tree_net
+  }
+}
+[$core_root findITerm A] connect $core_net
+[$core_root findITerm Y] connect $core_tree_net
+$core_root setLocation $root_x [expr {$root_y + round(0.27 * $dbu)}]
+$core_root setPlacementStatus PLACED
+global_connect
+detailed_placement
+
 # Build the trees
-# Clock wires are estimated on M5, where the trunks are routed, rather than with
-# the platform's average of the lower layers.
+# Each tree is built from its own root net: the core root, and the outputs of
+# the half-rate, quarter-rate and management muxes. The nets from the divider
+# registers to the muxes get no tree buffers. Clock wires are estimated on M5,
+# where the trunks are routed, rather than with the platform's average of the
+# lower layers.
+set tree_nets [list [$core_tree_net getName]]
+foreach name {half qtr mgmt} {
+  lappend tree_nets [[[[$block findInst u_clkgen.u_${name}_mux.u_mux] findITerm Y] getNet] getName]
+}
+puts "clock tree roots: $tree_nets"
 set_wire_rc -clock -layer M5
 set cts_max_skew 40
 set cts_max_slew 55
-set clock_buffers {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
-set_cts_config -skip_nets $divider_nets
-clock_tree_synthesis -buf_list $clock_buffers -root_buf BUFx24_ASAP7_75t_L \
-  -sink_clustering_size 48 -sink_clustering_max_diameter 60 -max_slew $cts_max_slew \
+set clock_buffers {BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
+clock_tree_synthesis -clk_nets $tree_nets -buf_list $clock_buffers -root_buf BUFx24_ASAP7_75t_SL \
+  -sink_clustering_size 24 -sink_clustering_max_diameter 40 -max_slew $cts_max_slew \
   -max_skew $cts_max_skew -apply_ndr half -no_gate_clones
 write_db $stage_dir/4_1_tree.odb
 
@@ -164,7 +200,7 @@ foreach inst [$block getInsts] {
     lappend leaves [list $inst [[clock_root_of [[$inst findITerm A] getNet]] getName]]
   }
 }
-set macro_buffer [[ord::get_db] findMaster BUFx6f_ASAP7_75t_L]
+set macro_buffer [[ord::get_db] findMaster BUFx6f_ASAP7_75t_SL]
 foreach entry $macro_clock_pins {
   lassign $entry pin root_name
   lassign [$pin getAvgXY] found pin_x pin_y
@@ -197,6 +233,44 @@ foreach entry $macro_clock_pins {
   puts [format "macro %s clocked beside %s, %.1f um away" $name [$best getName] [expr {$best_distance / double($dbu)}]]
 }
 global_connect
+detailed_placement
+
+# Balance the core tree against the divided trees
+# The divided trees start about 120 ps after the core tree, behind the divider
+# register and two gates, and cover nearly as much of the core, so they end
+# later. Buffers at the core root bring the latest core register to 40 ps ahead
+# of the latest divided register, which keeps both the insertion delay of the
+# core tree and the skew at the crossings within their limits.
+proc latest_arrival {clock} {
+  set latest 0.0
+  foreach pin [all_registers -clock [get_clocks $clock] -rise_clock [get_clocks $clock] -clock_pins] {
+    set arrival [get_property $pin arrival_max_rise]
+    if {$arrival ne "" && $arrival > $latest} {
+      set latest $arrival
+    }
+  }
+  return $latest
+}
+estimate_parasitics -placement
+set core_lead 40.0
+set divided_latest [expr {max([latest_arrival clk_half], [latest_arrival clk_qtr])}]
+set core_latest [latest_arrival clk_core]
+set step 0.0
+set core_delays {}
+while {$divided_latest - $core_latest - $core_lead > $step / 2 && [llength $core_delays] < 8} {
+  lappend core_delays [insert_buffer -buffer_cell BUFx4f_ASAP7_75t_SL -load_pins [get_pins clkbuf_core_root/A] \
+    -location [list [expr {$root_x / double($dbu)}] [expr {$root_y / double($dbu)}]] \
+    -buffer_name clkbuf_core_delay -net_name clknet_core_delay]
+  estimate_parasitics -placement
+  set later [latest_arrival clk_core]
+  set step [expr {$later - $core_latest}]
+  set core_latest $later
+}
+puts [format "core tree delayed by %d buffers: latest core register %.1f ps, latest divided register %.1f ps" \
+  [llength $core_delays] $core_latest $divided_latest]
+foreach delay [concat [get_cells clkbuf_core_root] $core_delays] {
+  set_dont_touch $delay
+}
 detailed_placement
 write_db $stage_dir/4_2_macros.odb
 
