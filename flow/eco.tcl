@@ -35,12 +35,14 @@ close $before
 report_checks -path_delay max -group_path_count 20 -format end > $stage_dir/before_setup_ends.rpt
 
 # Align the scan clock branches
-# In shift mode clk_scan passes every mux, and the trees behind the half-rate
-# and quarter-rate muxes are shorter than the core tree by the divider path. A
-# buffer chain on the scan input of each of those muxes delays clk_scan until
-# its registers meet the core registers. The management branch stays short,
-# because rst_core_n reaches its synchronizer from a pin timed against the
-# mean arrival of clk_scan, and a later branch fails that removal check.
+# In shift mode clk_scan passes every mux, and the trees behind the half-rate,
+# quarter-rate and management muxes are shorter than the core tree. A buffer
+# chain on the scan input of each of those muxes delays clk_scan until its
+# registers meet the core registers, and the last buffer of each chain takes
+# the size that meets them best. The management branch stops 15 ps ahead of
+# the core registers, close enough for its port registers and early enough
+# for the removal checks of its reset synchronizers, which count from the mean
+# arrival of clk_scan.
 proc shift_mean_arrival {clock} {
   set pins [all_registers -clock [get_clocks $clock] -clock_pins]
   set step [expr {max(1, [llength $pins] / 200)}]
@@ -58,24 +60,68 @@ proc shift_mean_arrival {clock} {
   expr {$total / $count}
 }
 set core_mean [shift_mean_arrival clk_core]
-foreach {clock name} {clk_half half clk_qtr qtr} {
+set trim_cells {BUFx3_ASAP7_75t_SL BUFx2_ASAP7_75t_SL BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_R BUFx4_ASAP7_75t_L}
+foreach {clock name lead cell} {clk_half half 0 BUFx4_ASAP7_75t_L clk_qtr qtr 0 BUFx4_ASAP7_75t_L clk_mgmt mgmt 15 BUFx2_ASAP7_75t_SL} {
   set mux u_clkgen.u_${name}_mux.u_mux
   set location [lmap value [[[ord::get_db_block] findInst $mux] getLocation] {expr {$value / 1000.0}}]
   set mean [shift_mean_arrival $clock]
   set step 0.0
   set added 0
   unset_dont_touch [get_cells $mux]
-  while {$core_mean - $mean > $step / 2 && $added < 24} {
-    insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins [get_pins $mux/B1] -location $location \
-      -buffer_name scan_delay_${name} -net_name scan_delay_${name}
+  while {$core_mean - $lead - $mean > $step / 2 && $added < 24} {
+    set last [insert_buffer -buffer_cell $cell -load_pins [get_pins $mux/B1] -location $location \
+      -buffer_name scan_delay_${name} -net_name scan_delay_${name}]
     incr added
     set later [shift_mean_arrival $clock]
     set step [expr {$later - $mean}]
     set mean $later
   }
+  if {$added > 0} {
+    set best $cell
+    foreach trial $trim_cells {
+      replace_cell $last $trial
+      set trial_mean [shift_mean_arrival $clock]
+      if {abs($core_mean - $lead - $trial_mean) < abs($core_mean - $lead - $mean)} {
+        set best $trial
+        set mean $trial_mean
+      }
+    }
+    replace_cell $last $best
+  }
   set_dont_touch [get_cells $mux]
   puts [format "scan clock into %s: %d buffers, %.1f ps behind the core registers" $name $added [expr {$core_mean - $mean}]]
 }
+
+# Delay the core reset into the management synchronizer
+# Its removal check in shift mode counts from the mean arrival of clk_scan, only
+# 15 ps after its clock, while its recovery check in functional mode allows one
+# core period from the same pin. The synchronizer takes LVT, whose removal time
+# is shorter, and small buffers on its reset pins alone give the removal check
+# room as far as the recovery check can pay for them.
+set sync_pins [get_pins {u_clkgen.u_core_mgmt_sync.g_reset.u_first/SETN u_clkgen.u_core_mgmt_sync.g_reset.u_second/RESETN}]
+foreach stage {u_first u_second} {
+  [[ord::get_db_block] findInst u_clkgen.u_core_mgmt_sync.g_reset.$stage] swapMaster \
+    [[ord::get_db] findMaster DFFASRHQNx1_ASAP7_75t_L]
+}
+set sync_location [lmap value [[[ord::get_db_block] findInst u_clkgen.u_core_mgmt_sync.g_reset.u_first] getLocation] {expr {$value / 1000.0}}]
+set reset_margin 10.0
+set reset_step 15.0
+set reset_delays {}
+proc reset_slack {pins kind} {
+  expr {min([get_property [lindex $pins 0] $kind], [get_property [lindex $pins 1] $kind])}
+}
+while {[reset_slack $sync_pins slack_min] < $reset_margin && [reset_slack $sync_pins slack_max] - $reset_step > 0
+       && [llength $reset_delays] < 8} {
+  set recovery [reset_slack $sync_pins slack_max]
+  lappend reset_delays [insert_buffer -buffer_cell BUFx2_ASAP7_75t_SL -load_pins $sync_pins -location $sync_location \
+    -buffer_name reset_delay_mgmt -net_name reset_delay_mgmt]
+  set reset_step [expr {$recovery - [reset_slack $sync_pins slack_max]}]
+}
+foreach inst [concat [get_cells u_clkgen.u_core_mgmt_sync.g_reset.*] $reset_delays] {
+  set_dont_touch $inst
+}
+puts [format "core reset into the management synchronizer: %d buffers, removal slack %.1f ps, recovery slack %.1f ps" \
+  [llength $reset_delays] [reset_slack $sync_pins slack_min] [reset_slack $sync_pins slack_max]]
 
 # Repair the failing ends
 # The routes of unchanged nets stay, and every net whose pins moved is routed
