@@ -138,6 +138,18 @@ The new build ran the scripts of this change through routing and the final views
      - +11.4 and +0.5
      - 156,618
 
+The slack check of the sign-off command, run alone on the new build's final layout, passed all 48 items in both modes at SS, TT and FF:
+
+.. code-block:: text
+
+   PASS  slack        48 of 48 items passed, 2163 s
+           pass recovery/func/SS: 0.072495 ns (at least 0), rst_core_n to u_clkgen.u_core_mgmt_sync.g_reset.u_first/SETN
+           pass setup/func/SS: 0.067316 ns (at least 0), eg_credit[15] to u_cbuf.g_client[5].credit_limit[0]$_DFFE_PP_/D
+           pass hold/func/FF: 0.009294 ns (at least 0), u_clkgen.u_core_mgmt_sync.g_reset.u_first/QN to u_clkgen.u_core_mgmt_sync.g_reset.u_second/D
+           pass removal/shift/SS: 0.030446 ns (at least 0), rst_core_n to u_clkgen.u_core_mgmt_sync.g_reset.u_first/SETN
+           pass removal/shift/FF: 0.018903 ns (at least 0), rst_core_n to u_clkgen.u_core_mgmt_sync.g_reset.u_first/SETN
+           pass hold/shift/FF: 0.009115 ns (at least 0), u_regs.req_level$_DFFE_PP_/QN to u_regs.u_req_sync.g_plain.u_first/D
+
 The worst setup paths are still the credit inputs into ``credit_limit``, as before.
 The detailed route and the routed repair ended with no router violation, and the global route with 105 tracks over the adjusted capacity on 99 edges, all with free tracks (160 on 154 edges in the earlier build).
 After the clock stage SLVT cells are 5.3% of all cells, against 3.8% in ``build/fxdm``.
@@ -192,5 +204,5 @@ The clock report counts the two divider registers as clk_scan registers in shift
 They are clocked straight off the core mux (52 ps at SS), hold their value in shift mode and belong to no chain, and without them clk_scan has 33.8 ps of skew at SS.
 The report therefore still reads 245.0 ps in shift mode until it leaves them out there too.
 
-The recovery and removal checks at ``u_core_mgmt_sync`` were read in a plain timing session on the extracted layout, not by the sign-off command, which was not run on this build.
+Of the sign-off command only the slack check was run on the new build, and its clocks, electrical and routing checks are still to be run.
 The README still gives the earlier figures, and the signoff/pending entries for the clock targets were not changed.
