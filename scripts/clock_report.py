@@ -100,6 +100,17 @@ foreach clock [all_clocks] {
   }
 }
 
+# The divider registers run on clk_scan in shift mode, where no generated clock
+# names them. They hold their state, join no chain and drive only clock pins, so
+# they are kept apart from the registers there too.
+foreach name $::env(DIVIDER_CELLS) {
+  set cell [get_cells -quiet $name]
+  if {[llength $cell] != 1} {
+    error "no divider register $name"
+  }
+  dict set dividers [get_full_name $cell] 1
+}
+
 # Register and macro clock pins
 foreach clock [all_clocks] {
   if {[get_property $clock is_virtual]} continue
@@ -161,9 +172,16 @@ def measure(args, out_dir):
         for corner in CORNERS:
             dump = out_dir / f"{mode}_{corner}.tsv"
             print(f"clock report: measuring {mode} at {corner}", flush=True)
+            dividers = []
+            if mode != "func":
+                dividers = [row["pin"].rsplit("/", 1)[0] for row in read_dump(out_dir / f"func_{corner}.tsv")
+                            if row["kind"] == "divider"]
+                if not dividers:
+                    sys.exit(f"clock report: no divider register found in the functional mode at {corner}")
             env = dict(os.environ)
             env.update(CORNER_LIBS=" ".join(libs[corner]), CLOCK_DEF=args.def_file,
-                       CLOCK_SPEF=args.spef or "", MODE_SDC=sdcs[mode], CLOCK_DUMP=str(dump))
+                       CLOCK_SPEF=args.spef or "", MODE_SDC=sdcs[mode], CLOCK_DUMP=str(dump),
+                       DIVIDER_CELLS=" ".join(dividers))
             log = out_dir / f"{mode}_{corner}.log"
             with open(log, "w") as handle:
                 result = subprocess.run([timer, "-exit", "-no_splash", "-threads", threads, script.name],
@@ -179,7 +197,7 @@ def read_dump(path):
     for line in path.read_text().splitlines():
         fields = line.split("\t")
         if len(fields) != 8:
-            continue
+            sys.exit(f"clock report: unreadable line in {path}: {line!r}")
         kind, clock, pin, early, late, slew, limit, port = fields
         rows.append({"kind": kind, "clock": clock, "pin": pin, "early": early, "late": late,
                      "slew": slew, "limit": limit, "port": port})

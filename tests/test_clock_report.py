@@ -48,3 +48,12 @@ def test_slow_clock_edge_fails(tmp_path):
     result = run_check(tmp_path)
     assert result.returncode == 1
     assert "clock slew 400.0 ps at clkbuf_1/Y" in result.stdout
+
+
+def test_unreadable_line_fails(tmp_path):
+    write_measurements(tmp_path)
+    dump = tmp_path / "shift_ff.tsv"
+    dump.write_text(dump.read_text() + "sink clk_core u_d/CLK 300.0\n")
+    result = run_check(tmp_path)
+    assert result.returncode != 0
+    assert "unreadable line" in result.stdout + result.stderr
