@@ -147,14 +147,16 @@ Power grid
      - 5.4
    * - M8
      - Horizontal straps, between the M6 pairs
-     - 1.6
-     - 21.6
+     - 1.2
+     - 10.8
    * - M9
      - Vertical straps and the block's supply pins
      - 1.6
      - 21.6
 
 The M8 straps run parallel to M6, so they connect down to the M5 straps by via stacks, which sit in the gaps between M6 pairs.
+Each M8 pair is centred in the 4.7 um gap between two M6 pairs, 0.26 um clear of both, since a stack that meets an M6 strap of the other net is left out.
+The pairs take every second gap, starting with the second from the south edge, so the outer rows of the macro rows on both edges lie within 8 um of an M8 pair.
 The stacks from M5 to M8 use a cut pitch of 0.078 um and the vias from M8 to M9 a cut pitch of 0.114 um, as the kit's spacing rules above M6 need.
 The SRAM supply pins are M4 bars across the whole macro, which a macro grid of M5 straps (2.16 um pitch) joins to the M6 straps above it.
 M7 carries no supply wiring and is left to signals, which use M1 to M7.

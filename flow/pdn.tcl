@@ -14,9 +14,9 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch $rail_pitch -offset 0 -f
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch $rail_pitch -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $strap_pitch -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch $strap_pitch -offset 0.513
-# The M8 pairs sit in the 4.7 um gaps between M6 pairs, so that their via stacks
-# reach M5 without landing on an M6 strap of the other net.
-add_pdn_stripe -grid core -layer M8 -width $top_strap_width -spacing 1.0 -pitch $top_strap_pitch -offset 1.3
+# The M8 pairs sit in the gaps between M6 pairs, so that their via stacks reach
+# M5 without landing on an M6 strap. The offset is to the centre of the first strap.
+add_pdn_stripe -grid core -layer M8 -width $m8_width -spacing $m8_spacing -pitch $m8_pitch -offset $m8_offset
 add_pdn_stripe -grid core -layer M9 -width $top_strap_width -spacing 1.0 -pitch $top_strap_pitch -offset 5.4
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}

@@ -43,6 +43,14 @@ set rail_pitch 0.54
 set strap_pitch 5.4
 set top_strap_pitch 21.6
 set top_strap_width 1.6
+# M8 pairs stand in every second gap between M6 pairs, starting with the second,
+# so that the top and bottom macro rows have a pair within 8 um of their outer
+# rows. Each pair is centred in its 4.7 um gap, clear of the M6 straps that its
+# via stacks pass.
+set m8_width 1.2
+set m8_spacing 1.0
+set m8_pitch 10.8
+set m8_offset 7.705
 
 # Scan
 set scan_chains 16
