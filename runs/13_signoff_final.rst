@@ -2,7 +2,8 @@ Whole sign-off of the rebuilt layout
 ====================================
 
 The whole sign-off ran with 3 jobs and ``--record`` on the layout that ``make final`` built from a clean build folder at commit 4eeb0b9, with the RTL frozen at 22f3d7e, the clock stage of commit 213134f and the grid of ``runs/12_power_grid.rst``.
-The build took 17 minutes on 8 threads, and the sign-off run 2 h 30 min and more, most of it in the timing sessions, the static drop and the DRC deck on 130 windows of the die.
+The build took 17 minutes on 8 threads, and the sign-off run 2 h 42 min, most of it in the timing sessions, the static drop, the DRC deck on 130 windows of the die and the router's checker.
+The verdict was SIGNOFF FAIL, with 27 checks passed, DRC failed, and frozen, antenna, rebuilt, levels, faults and record not applicable.
 
 .. list-table::
    :header-rows: 1
@@ -18,11 +19,13 @@ The build took 17 minutes on 8 threads, and the sign-off run 2 h 30 min and more
    * - power, parasitics, corners, ir
      - pass; static drop 2.53% on VDD and 2.28% on VSS, at the south client-buffer macros
    * - slack (48 items), electrical (13 items), clocks, sdc, constrained
-     - pass
+     - pass; worst setup +60.6 ps and worst hold +8.7 ps over both modes and three corners
    * - drc
      - fail: rule M6.W.2, 443 markers
-   * - routing, exceptions, mutants, goals, levels, faults, record
-     - had not ended when this record was written
+   * - routing, exceptions, mutants, goals
+     - pass; mutants 28 of 30 over all modules and 17 of 20 in control logic
+   * - frozen, antenna, rebuilt, levels, faults, record
+     - not applicable; record wrote 17 figures to ``runs/signoff.csv``
 
 The DRC deck found one rule beyond those that stock blocks break:
 

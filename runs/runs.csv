@@ -20,4 +20,4 @@ clock_root_route,detailed route,-23.2,-199.6,5.4,0,0,156597,19965,57.7,11_clock_
 clock_root_eco,routed repair,-2.5,-2.5,4.8,0,0,156618,19967,57.7,11_clock_trunk.rst
 clock_root_signoff,sign-off,67.3,0.0,9.1,,,,,,11_clock_trunk.rst
 grid_m8,routed repair,-7.7,-44.9,0.3,0,0,,,,12_power_grid.rst
-signoff_final,sign-off,,,,,443,145272,,,13_signoff_final.rst
+signoff_final,sign-off,60.6,0.0,8.7,,443,,19672,,13_signoff_final.rst

@@ -12,7 +12,7 @@ The picture shows the routed design: deskew macros in the west half and client-b
 
 Figures are from the commit named in each row, and the run records in `runs/` say how each was made.
 The layout is the one that `make final` built at commit 4eeb0b9 from the RTL of commit 22f3d7e, where the RTL is frozen (see the specification, section RTL freeze).
-The design is **not signed off**. The whole sign-off of this layout (`runs/13_signoff_final.rst`) failed on one DRC rule, M6.W.2, whose 443 markers are the M6 pads of the power grid's via stacks; that rule and the queue depth finding are open in `signoff/pending`, and every other check of that run that had ended when this was written passed.
+The design is **not signed off**. The whole sign-off of this layout (`runs/13_signoff_final.rst`) failed on one DRC rule, M6.W.2, whose 443 markers are the M6 pads of the power grid's via stacks; that rule and the queue depth finding are open in `signoff/pending`. The other 27 checks passed, and six had nothing to judge.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -24,7 +24,7 @@ The design is **not signed off**. The whole sign-off of this layout (`runs/13_si
 | Setup at placement, SS, func | WNS no worse than -47 ps | +44.0 ps | placement of commit 4eeb0b9 |
 | Starting utilization | 52% | 53.4% | floorplan check, commit 4eeb0b9 |
 | SLVT share | at most 35% of cells | 4.7% placed, 9.1% routed (fill and taps left out) | flow checks and the final DEF, commit 4eeb0b9 |
-| Setup and hold after routing, func and shift, SS, TT and FF | no negative slack | met | sign-off slack, `runs/13_signoff_final.rst` |
+| Setup and hold after routing, func and shift, SS, TT and FF | no negative slack | setup +60.6 ps, hold +8.7 ps | sign-off slack, `runs/13_signoff_final.rst` |
 | Insertion delay, clk_core / clk_half / clk_qtr | 350 / 420 / 420 ps | 313.8 / 343.8 / 354.4 ps at SS | clock report, `runs/11_clock_trunk.rst` and `runs/13_signoff_final.rst` |
 | Skew within a domain, at crossings, clk_scan in shift mode | 80 ps | 27.3, 61.9 and 31.8 ps at SS | clock report, `runs/13_signoff_final.rst` |
 | Port registers from their mean clock arrival | 25 ps | 11.9 ps (func), 14.7 ps (shift) at SS | clock report, `runs/13_signoff_final.rst` |
@@ -40,7 +40,7 @@ Closed:
 - The full-size RTL in `rtl/`, frozen at commit 22f3d7e, with a unit testbench for every unit in `tests/unit/` and a Python reference model in `model/`.
 - The self-checking top-level testbench in `tb/`: all 12 runs pass, including the workload and relock figures above.
 - Synthesis, floorplan, power grid, scan swap and 16 stitched chains, placement, clock trees, routing with no router violation, fill, GDS and the hand-off views.
-- The whole sign-off on that layout in both modes at SS, TT and FF (`runs/13_signoff_final.rst`).
+- Every check of the whole sign-off on that layout but DRC, in both modes at SS, TT and FF (`runs/13_signoff_final.rst`), and its figures in `runs/signoff.csv`.
 - The project's own checks on the final netlist: the four-state reset check, the divider edge check, the scan shift check, the clock report and the slack report between domains.
 
 Open:
