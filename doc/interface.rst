@@ -278,7 +278,7 @@ All registers are cleared to their reset values by rst_core_n.
      - OVERFLOW[c]
      - RO
      - 0
-     - [15:0] blocks of client *c* dropped because its region of a bank was full
+     - [15:0] blocks of client *c* dropped, because the client already held 256 blocks or its bank gave it no chunk, saturating
    * - 0x0100 + 4 *s*
      - CAL_A[s]
      - RO
@@ -315,5 +315,9 @@ Where requests meet
      - Each takes its own core cycle, so they never meet
    * - Two clients with a block in one bank in one half-rate cycle
      - One is read, chosen by the rotating order; the other waits
-   * - A block whose region of its bank is full
-     - The block is dropped and counted, and blocks already queued are kept
+   * - A block of a client that holds 256 blocks, counting the blocks of its own crossbar word ahead of it
+     - The block is dropped and counted in ``OVERFLOW[c]``, and blocks already queued are kept
+   * - A block that needs a new chunk of its bank while its client holds three or more chunks there and the free chunks do not outnumber the unused floors
+     - The block is dropped and counted in ``OVERFLOW[c]``, and blocks already queued are kept
+   * - A client whose credit keeps pace with its slots
+     - Loses no block, whatever the other clients hold, since each client can always take three chunks in every bank

@@ -320,9 +320,89 @@ Client buffer
 -------------
 
 Each bank has two 256x34 macros, which hold a block and its two parity bits, 34 bits in each.
-Client *c* owns entries 32 *c* to 32 *c* + 31 of every bank, and each of its per-bank regions is written and read in order.
-A block whose region in its bank is full is dropped and counted in ``OVERFLOW[c]``.
 Each client keeps a 256-entry queue of 3-bit bank numbers, written in slot order, interleaved over eight 32-entry sub-arrays.
+
+Chunk allocation
+~~~~~~~~~~~~~~~~
+
+The 256 entries of a bank form 32 chunks of eight entries, chunk *k* holding entries 8 *k* to 8 *k* + 7.
+Entries are shared between the clients, because the bank follows the slot and not the client's own count, so a client's blocks do not fill the eight banks evenly.
+In every bank, each client keeps a list of the chunks that it holds there, and the bank keeps the state in the table below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - State
+     - Per
+     - Bits
+     - Meaning
+   * - Free mask
+     - bank
+     - 32
+     - Chunks that no client holds
+   * - Next chunk
+     - chunk
+     - 5
+     - The chunk that follows it in its client's list
+   * - Head
+     - client and bank
+     - 5 + 3
+     - Chunk and offset of the client's oldest block in the bank
+   * - Tail
+     - client and bank
+     - 5 + 4
+     - Chunk and offset of the client's next write, offset 8 when the tail chunk is full
+   * - Chunk count
+     - client and bank
+     - 4
+     - Chunks that the client holds in the bank, its tail chunk included
+
+This is 376 flip-flops a bank, 3,008 for the eight banks, against 512 for the 32-entry regions of the first plan.
+
+Each client has a floor of three chunks in every bank, which it can always take.
+The chunks that a client holds count towards its floor, the tail chunk included, so its unused floor is 3 minus its chunk count, or 0 when it holds three or more.
+The floors reserve 24 of the 32 chunks of a bank, and the other 8 are shared.
+
+Within a half-rate cycle, a bank does at most one read and one write, each in its own core cycle.
+The allocation always takes the read first and the write second, in whichever core cycle each is done, so a chunk freed by the read can be taken by the write of the same half-rate cycle.
+
+* A read takes the entry at the client's head and advances the head offset.
+  When it reads offset 7, the chunk returns to the free mask, the client's chunk count falls by one, and the head moves to the next chunk of the list.
+  When that chunk was also the tail, the list is empty.
+* A tail chunk that is not yet full is kept, even when every block written to it has been read, so a client keeps at least one chunk in a bank once it has written there, until that chunk is full and read out.
+* A write first checks the queue limit.
+  The client's blocks in the buffer are counted at the start of the half-rate cycle, over every bank, as the blocks written before it and not read before it.
+  To that count are added the blocks of the same client that lie ahead of this block in the same crossbar word, that is in earlier slots of the same half-rate cycle, whether or not they are written.
+  When the sum is 256 or more, the block is dropped.
+* A write that passes the queue limit goes to the tail, at the tail offset, when the client has a tail chunk that is not full.
+* Otherwise the write needs a chunk.
+  It is given one when the client holds fewer than three chunks in the bank after the read, or when the free chunks after the read outnumber the unused floors of all eight clients after the read.
+  The chunk given is the lowest-numbered free chunk, after the read.
+  It becomes the client's tail, linked behind the old tail, or becomes head and tail when the list is empty, and the block is written at its offset 0.
+* A write that is given no chunk is dropped.
+
+A dropped block is counted in ``OVERFLOW[c]``, is never written and never enters the client's queue, and blocks already queued are kept.
+The free chunks never number fewer than the unused floors, because a chunk beyond the floor is given only while they outnumber them, so a client below its floor always finds a free chunk.
+A core reset empties every list and frees every chunk.
+
+The write still takes place exactly 14 core cycles after the block's stamp.
+The bank decides both the read and the write in the first core cycle of the half-rate cycle, from the read and the narrowing register that were loaded at its start, and updates its state once, at the end of that core cycle.
+A write in the second core cycle uses the address decided in the first.
+
+Queue depth
+~~~~~~~~~~~
+
+The floor gives three guarantees, which hold for every calendar and round offset.
+
+* A client never loses a block while it holds no more than 16 blocks in a bank when a block arrives there, since the 17 blocks then span at most three chunks from any head offset.
+  A client whose credit keeps pace with its slots has its blocks read a few half-rate cycles after their write, far below that, so it never loses a block, whatever the other clients hold.
+* A client whose credit is withheld reaches 256 blocks, with its first drop at block 257, while at most one other client holds more than three chunks in any bank.
+  Its fullest bank holds at most 42 of its 256 blocks, which is six chunks, three of them shared, and the two clients then need at most six of the eight shared chunks.
+* With every client withheld, each client fills its three floor chunks in its fullest bank before its first drop.
+  Its first drop therefore comes no earlier than the block that would be the 25th in one of its banks, which for the worst calendar is block 161.
+  Eight full queues cannot fit together under slot banking, whatever the allocation, since 8 x 256 blocks is the whole buffer.
+
+The figures 42 and 161 come from the depth table below.
 
 Every bank does one write and one read in each half-rate cycle.
 The narrowing register takes the crossbar's word at phase 0 or 2, and a block is written in the core cycle of its own parity, so every block is written exactly 14 core cycles after its stamp.
