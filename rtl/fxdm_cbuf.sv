@@ -46,37 +46,99 @@ module fxdm_cbuf #(
   assert property (@(posedge clk) disable iff (rst)
     !odd || (x_valid == $past(x_valid) && x_par == $past(x_par) && x_stamp == $past(x_stamp)));
 
+  // Blocks of the same client ahead of each bank's block in the crossbar word
+  logic [2:0] lane_ahead [LANES];
+  logic [2:0] bank_ahead [BANKS];
+
+  always_comb begin
+    for (int l = 0; l < LANES; l++) begin
+      lane_ahead[l] = '0;
+      for (int i = 0; i < l; i++) begin
+        lane_ahead[l] = lane_ahead[l]
+                      + 3'(x_lane_valid[i] && x_lane_client[3*i +: 3] == x_lane_client[3*l +: 3]);
+      end
+    end
+    for (int b = 0; b < BANKS; b++) begin
+      bank_ahead[b] = '0;
+      for (int l = 0; l < LANES; l++) begin
+        bank_ahead[b] = bank_ahead[b] | ({3{x_lane_valid[l] && x_lane_bank[3*l +: 3] == 3'(b)}} & lane_ahead[l]);
+      end
+    end
+  end
+
   // Banks
-  logic [BANKS-1:0] read_valid;
-  logic [2:0]       read_client [BANKS];
-  logic [2:0]       read_rank [BANKS];
-  logic [67:0]      bank_data [BANKS];
-  logic [BANKS-1:0] bank_written;
-  logic [BANKS-1:0] write_valid;
-  logic [4:0]       write_latency [BANKS];
-  logic [BANKS-1:0] drop_valid;
-  logic [2:0]       drop_client [BANKS];
+  logic [BANKS-1:0]     read_valid;
+  logic [2:0]           read_client [BANKS];
+  logic [2:0]           read_rank [BANKS];
+  logic [67:0]          bank_data [BANKS];
+  logic [BANKS-1:0]     bank_written;
+  logic [BANKS-1:0]     bank_accepted;
+  logic [2:0]           accepted_client [BANKS];
+  logic [BANKS-1:0]     write_valid;
+  logic [4:0]           write_latency [BANKS];
+  logic [BANKS-1:0]     drop_valid;
+  logic [2:0]           drop_client [BANKS];
+  logic [8:0]           client_blocks [CLIENTS];
+  logic [9*CLIENTS-1:0] client_blocks_flat;
+
+  for (genvar c = 0; c < CLIENTS; c++) begin : g_blocks_flat
+    assign client_blocks_flat[9*c +: 9] = client_blocks[c];
+  end
 
   for (genvar b = 0; b < BANKS; b++) begin : g_bank
     fxdm_cbuf_bank u_bank (
-      .clk           (clk),
-      .rst           (rst),
-      .odd_cycle     (odd),
-      .cycle         (cycle),
-      .x_valid       (x_valid[b]),
-      .x_client      (x_client[3*b +: 3]),
-      .x_data        (x_data[68*b +: 68]),
-      .x_par         (x_par[b]),
-      .x_stamp       (x_stamp[5*b +: 5]),
-      .read_valid    (read_valid[b]),
-      .read_client   (read_client[b]),
-      .read_data     (bank_data[b]),
-      .written       (bank_written[b]),
-      .write_valid   (write_valid[b]),
-      .write_latency (write_latency[b]),
-      .drop_valid    (drop_valid[b]),
-      .drop_client   (drop_client[b])
+      .clk             (clk),
+      .rst             (rst),
+      .odd_cycle       (odd),
+      .cycle           (cycle),
+      .x_valid         (x_valid[b]),
+      .x_client        (x_client[3*b +: 3]),
+      .x_data          (x_data[68*b +: 68]),
+      .x_par           (x_par[b]),
+      .x_stamp         (x_stamp[5*b +: 5]),
+      .x_ahead         (bank_ahead[b]),
+      .client_blocks   (client_blocks_flat),
+      .read_valid      (read_valid[b]),
+      .read_client     (read_client[b]),
+      .read_data       (bank_data[b]),
+      .written         (bank_written[b]),
+      .accepted        (bank_accepted[b]),
+      .accepted_client (accepted_client[b]),
+      .write_valid     (write_valid[b]),
+      .write_latency   (write_latency[b]),
+      .drop_valid      (drop_valid[b]),
+      .drop_client     (drop_client[b])
     );
+  end
+
+  // Count each client's blocks in the banks at the start of every half-rate
+  // cycle, from the writes that the banks accepted and the reads of the last one
+  logic [3:0] blocks_in [CLIENTS];
+  logic [3:0] blocks_out [CLIENTS];
+
+  always_comb begin
+    for (int c = 0; c < CLIENTS; c++) begin
+      blocks_in[c]  = '0;
+      blocks_out[c] = '0;
+      for (int b = 0; b < BANKS; b++) begin
+        blocks_in[c]  = blocks_in[c] + 4'(bank_accepted[b] && accepted_client[b] == 3'(c));
+        blocks_out[c] = blocks_out[c] + 4'(read_valid[b] && read_client[b] == 3'(c));
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int c = 0; c < CLIENTS; c++) begin
+      if (rst) begin
+        client_blocks[c] <= '0;
+      end else if (odd) begin
+        client_blocks[c] <= client_blocks[c] + 9'(blocks_in[c]) - 9'(blocks_out[c]);
+      end
+    end
+  end
+
+  for (genvar c = 0; c < CLIENTS; c++) begin : g_blocks_check
+    assert property (@(posedge clk) disable iff (rst) client_blocks[c] <= 9'd256);
   end
 
   // Queue push pipeline
