@@ -256,6 +256,7 @@ module fxdm_cbuf #(
   logic [2:0]       position [CLIENTS][BANKS];
   logic [3:0]       taken [CLIENTS];
   logic [WINDOW-1:0] request_hit [CLIENTS][BANKS];
+  logic [WINDOW-1:0] window_open [CLIENTS];
   logic [8:0]       queue_length [CLIENTS];
   logic [2:0]       order;
 
@@ -314,6 +315,7 @@ module fxdm_cbuf #(
       for (int k = 0; k < WINDOW; k++) begin
         window_mask[k] = distinct[k] && credit_limit[k] && 5'(k) < fill;
       end
+      window_open[c] = window_mask;
       for (int b = 0; b < BANKS; b++) begin
         for (int k = 0; k < WINDOW; k++) begin
           request_hit[c][b][k] = window_mask[k] && window[k] == 3'(b);
@@ -619,13 +621,22 @@ module fxdm_cbuf #(
 
   // Grant each bank to the request nearest its window head. A block at window
   // position k leaves only with the k blocks before it, so a nearer request
-  // is never less useful. Equal positions go to the oldest queue.
-  logic [WINDOW-1:0] level_used [BANKS];
-  logic [WINDOW-1:0] nearest [BANKS];
-  logic [BANKS-1:0]  eligible [CLIENTS];
-  logic              blocked;
+  // is never less useful. Equal positions go first to a window of five or
+  // more positions, which a busy client reaches when it falls behind, then
+  // to the oldest queue. Windows are prefixes, so position 4 marks them.
+  logic [CLIENTS-1:0] first [CLIENTS];
+  logic [WINDOW-1:0]  level_used [BANKS];
+  logic [WINDOW-1:0]  nearest [BANKS];
+  logic [BANKS-1:0]   eligible [CLIENTS];
+  logic               blocked;
 
   always_comb begin
+    for (int j = 0; j < CLIENTS; j++) begin
+      for (int c = 0; c < CLIENTS; c++) begin
+        first[j][c] = window_open[j][4] && !window_open[c][4]
+                   || window_open[j][4] == window_open[c][4] && ahead[j][c];
+      end
+    end
     for (int b = 0; b < BANKS; b++) begin
       level_used[b] = '0;
       for (int c = 0; c < CLIENTS; c++) begin
@@ -641,7 +652,7 @@ module fxdm_cbuf #(
         blocked = 1'b0;
         for (int j = 0; j < CLIENTS; j++) begin
           if (j != c) begin
-            blocked = blocked || (eligible[j][b] && ahead[j][c]);
+            blocked = blocked || (eligible[j][b] && first[j][c]);
           end
         end
         grant_now[c][b] = eligible[c][b] && !blocked;
