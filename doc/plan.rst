@@ -357,7 +357,7 @@ In every bank, each client keeps a list of the chunks that it holds there, and t
      - 4
      - Chunks that the client holds in the bank, its tail chunk included
 
-This is 376 flip-flops a bank, 3,008 for the eight banks, against 512 for the 32-entry regions of the first plan.
+The list state takes 360 flip-flops a bank, or 2,880 for the eight banks, against 768 for the read and write pointers of the 32-entry regions of the first plan.
 
 Each client has a floor of three chunks in every bank, which it can always take.
 The chunks that a client holds count towards its floor, the tail chunk included, so its unused floor is 3 minus its chunk count, or 0 when it holds three or more.
@@ -384,6 +384,7 @@ The allocation always takes the read first and the write second, in whichever co
 A dropped block is counted in ``OVERFLOW[c]``, is never written and never enters the client's queue, and blocks already queued are kept.
 The free chunks never number fewer than the unused floors, because a chunk beyond the floor is given only while they outnumber them, so a client below its floor always finds a free chunk.
 A core reset empties every list and frees every chunk.
+A block enters its client's queue only once its bank has written it, so it can be granted no earlier than the half-rate cycle after its write.
 
 The write still takes place exactly 14 core cycles after the block's stamp.
 The bank decides both the read and the write in the first core cycle of the half-rate cycle, from the read and the narrowing register that were loaded at its start, and updates its state once, at the end of that core cycle.
@@ -392,17 +393,55 @@ A write in the second core cycle uses the address decided in the first.
 Queue depth
 ~~~~~~~~~~~
 
-The floor gives three guarantees, which hold for every calendar and round offset.
+The floor gives three guarantees, which hold for every calendar, round offset and valid pattern.
 
 * A client never loses a block while it holds no more than 16 blocks in a bank when a block arrives there, since the 17 blocks then span at most three chunks from any head offset.
   A client whose credit keeps pace with its slots has its blocks read a few half-rate cycles after their write, far below that, so it never loses a block, whatever the other clients hold.
-* A client whose credit is withheld reaches 256 blocks, with its first drop at block 257, while at most one other client holds more than three chunks in any bank.
-  Its fullest bank holds at most 42 of its 256 blocks, which is six chunks, three of them shared, and the two clients then need at most six of the eight shared chunks.
-* With every client withheld, each client fills its three floor chunks in its fullest bank before its first drop.
-  Its first drop therefore comes no earlier than the block that would be the 25th in one of its banks, which for the worst calendar is block 161.
+* A client whose credit is withheld reaches 256 blocks, with its first drop at block 257, while no other client holds more than three chunks in any bank.
+  Its fullest bank holds at most 66 of its 256 blocks, which span at most ten chunks from any head offset, and the seven beyond its floor fit in the eight shared chunks.
+* With every client withheld from an empty buffer, each client fills its three floor chunks in its fullest bank before its first drop.
+  Its first drop therefore comes no earlier than the block that would be the 25th in one of its banks, which for the worst calendar is block 97.
+  A client that is withheld while it keeps a part-read tail chunk has at least 17 entries left in its floor, so its first drop comes no earlier than its 18th new block in one bank.
   Eight full queues cannot fit together under slot banking, whatever the allocation, since 8 x 256 blocks is the whole buffer.
 
-The figures 42 and 161 come from the depth table below.
+The figures come from the generator ``scripts/cbuf_depth.py``, which searches every calendar, round offset and starting slot of a fill, and checks its search against a block-by-block count.
+While a client is withheld, its slots fix the bank of each of its blocks, except at the start of a round.
+A word that holds the end of one round and the start of the next is rotated with the old round offset, so the first 0, 2, 4 or 6 slots of a round keep the previous offset, as the valid pattern decides.
+The table gives the worst case over these choices, which is why a calendar that uses slots 0 to 5 can fill one bank faster.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Calendar
+     - Most blocks in one bank among 256
+     - First block that is the 25th in a bank
+   * - All 40 slots
+     - 33
+     - 188
+   * - Slots 0 to 3 of every eight
+     - 42
+     - 172
+   * - Every even slot
+     - 40
+     - 165
+   * - Slots 0 to 9
+     - 37
+     - 169
+   * - One slot from 0 to 5
+     - 64
+     - 97
+   * - One slot from 6 to 39
+     - 32
+     - 193
+   * - Slots *c*, *c* + 8, *c* + 16, *c* + 24 and *c* + 32, *c* from 0 to 5
+     - 42
+     - 161
+   * - The same, *c* = 6 or 7
+     - 35
+     - 165
+   * - Worst calendar
+     - 66 (slots 0, 2 and 4)
+     - 97 (one slot from 0 to 5)
 
 Every bank does one write and one read in each half-rate cycle.
 The narrowing register takes the crossbar's word at phase 0 or 2, and a block is written in the core cycle of its own parity, so every block is written exactly 14 core cycles after its stamp.
@@ -411,12 +450,20 @@ The read takes the other core cycle of the half-rate cycle.
 The read window of a client is its next eight queue entries, up to the first bank that repeats and up to its credit.
 For each bank and half-rate cycle the scheduler grants the request that lies nearest the head of its window.
 A block at window position *k* can leave only together with the *k* blocks before it, so a nearer request is never the less useful one, and a request at the head always makes progress.
-Requests at equal positions go to the client with the oldest queue, and the remaining ties go in a rotating order that advances each half-rate cycle.
+Requests at equal positions go first to a client whose window holds five or more positions, then to the client with the oldest queue, and the remaining ties go in a rotating order that advances each half-rate cycle.
+A busy client's window grows to five positions as soon as it falls behind, so a client with a long backlog cannot hold it off a bank for long.
 A client reads the longest prefix of its window whose banks it was given, so its blocks always leave in queue order.
 
 The age of a queue is estimated as its length divided by the client's arrival rate, the number of blocks that it received in the last complete window of 64 half-rate cycles.
 The division is done on base-2 logarithms with three fraction bits, and every pair of clients is ranked one core cycle ahead of the grant, so that the grant itself compares single bits.
+A client that received no block in the last window counts as a rate of one.
 Age is used rather than length because a one-slot client that is as far behind as a four-slot client holds only a quarter as many blocks, and ranked by length it keeps losing its head bank to the larger clients.
+
+A client whose backlog lags far behind competes for its head bank with the current blocks of the others, and the banks have only a quarter of their reads to spare at the full rate.
+Take one client on the 35 slots outside slots 0, 8, 16, 24 and 32 and a second client on those five.
+When the second is withheld to 256 blocks and then given credit, ranking by age alone gives it every bank that both want, so the first reads about one block a cycle and loses a third of its blocks.
+With a window of five positions first, the first client loses nothing, and the second cannot drain its backlog while the first runs at its full rate, so it holds about 256 blocks and loses the blocks that arrive beyond them.
+A client's stall therefore never costs another client a block, and the stalled client drains as far as the banks have reads to spare.
 
 The egress stage takes the blocks read in one half-rate cycle, orders them by client and, within a client, by queue order, and sends them on lanes 0 to 3 over the next two core cycles.
 A client's blocks thus leave in lane order within a cycle and in cycle order between cycles.
