@@ -10,30 +10,31 @@ Outline
 -------
 
 The core is a 2:1 rectangle, long side west to east, sized for 52% utilization counting macros, scan flops and tap cells.
-The figures come from the first synthesis of the complete RTL.
+The figures come from the synthesis of the RTL frozen after the client buffer's change to pooled chunks.
 
 .. list-table::
    :header-rows: 1
 
    * - Contents
      - Area (um2)
-   * - Standard cells after synthesis (109,937 cells)
-     - 14,942
-   * - Scan twins of 20,664 flops, 0.0729 um2 each
-     - 1,506
-   * - Tap and end cells (about 11,400)
-     - 333
+   * - Standard cells after synthesis (132,543 cells)
+     - 17,666
+   * - Scan twins of 23,621 flops, 0.0729 um2 each
+     - 1,722
+   * - Tap and end cells (11,711)
+     - 342
    * - Six fakeram7_64x256 macros, 33.25 um by 46.80 um
      - 9,337
    * - Sixteen fakeram7_256x34 macros, 8.93 um by 42.00 um
      - 6,001
    * - Total
-     - 32,119
+     - 35,068
 
-At 52% this asks for 61,770 um2, or 351.5 um by 175.7 um.
+At 52% this asks for 67,438 um2, or 367.3 um by 183.6 um.
 Both sides are rounded down to a multiple of 2.16 um, the common pitch of the 0.27 um rows and the 0.048 um M4 tracks, so that a macro flush with either core edge keeps its pins on track.
-The core is 349.92 um by 174.96 um (61,222 um2, 52.5%), with a 2.16 um margin to the die on every side.
+The core is 367.20 um by 183.60 um (67,418 um2, 52.0%), with a 2.16 um margin to the die on every side, so the die is 371.52 um by 187.92 um (69,816 um2).
 ``scripts/check_floorplan.py`` holds the starting utilization to 52% within two points, so you must derive the outline again if a later synthesis moves the area by more than about 4%.
+The first outline, 349.92 um by 174.96 um, held the synthesis before that change (114,336 cells, 15,463 um2) and read 57.3% with the pooled client buffer.
 
 Regions
 -------
@@ -48,19 +49,19 @@ The rest of the width is shared by the three logic columns in the proportion 36 
      - From west (um)
      - Contents
    * - West band
-     - 0 to 49.8
+     - 0 to 56.9
      - Ingress and block lock, instance 0 north and instance 1 south, overhead detection
    * - Deskew
-     - 49.8 to 167.8
+     - 56.9 to 174.9
      - Three 64x256 macros of instance 0 on the north edge and three of instance 1 on the south edge, deskew logic and widening in the band
    * - Control column
-     - 167.8 to 201.0
+     - 174.9 to 212.8
      - Clock root and dividers at the south edge, register port at the north edge, calendar tables, overhead processing, deinterleaver
    * - Client buffer
-     - 201.0 to 311.2
+     - 212.8 to 323.0
      - Bank *b* in the *b*-th slot from the west, its low macro on the north edge and its high macro on the south edge, write crossbar in the band
    * - Egress column
-     - 311.2 to 349.9
+     - 323.0 to 367.2
      - Bank-order queues, read scheduler, credits and egress registers along the east edge
 
 Macros

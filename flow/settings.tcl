@@ -16,8 +16,8 @@ set slvt_limit 35
 # first synthesis, its scan flops and the 22 macros at 52% utilization. Both are
 # multiples of 2.16 um, the common pitch of rows and M4 tracks, so that macros flush
 # with either edge keep their pins on track.
-set core_width 349.92
-set core_height 174.96
+set core_width 367.20
+set core_height 183.60
 set core_margin 2.16
 set target_utilization 0.52
 

@@ -7,7 +7,7 @@ import sys
 from collections import defaultdict
 
 LAYER_ORDER = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "Pad"]
-BUFFER = re.compile(r"^(BUF|HB|INV)")
+BUFFER = re.compile(r"^(BUF|HB|INV|CKINV|CKBUF)")
 
 
 def read_settings(path):
