@@ -71,20 +71,23 @@ foreach inst [$block getInsts] {
 }
 verdict "connected supplies" $problems
 
-# Check the SLVT share of the cells
+# Check the SLVT share of the standard cells
+# Tap and fill cells carry no logic, so they are left out of both counts.
 set cells 0
 set fast 0
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
-  if {[string match *_ASAP7_75t_* $master]} {
-    incr cells
-    if {[string match *_ASAP7_75t_SL $master]} {
-      incr fast
-    }
+  if {![string match *_ASAP7_75t_* $master] || [regexp {^(TAPCELL|FILLER|DECAP)} $master]} {
+    continue
+  }
+  incr cells
+  if {[string match *_ASAP7_75t_SL $master]} {
+    incr fast
   }
 }
 set share [expr {100.0 * $fast / $cells}]
-puts $report [format "      SLVT cells %d of %d (%.1f%%), limit %.0f%%" $fast $cells $share $slvt_limit]
+puts $report [format "      SLVT cells %d of %d standard cells without taps and fill (%.1f%%), limit %.0f%%" \
+  $fast $cells $share $slvt_limit]
 verdict "SLVT share" [expr {$share > $slvt_limit ? [list "SLVT share $share% above $slvt_limit%"] : {}}]
 
 # Check the grid

@@ -16,7 +16,7 @@ The credit paths start at a 425 ps input budget and go through the credit adder 
 
 Placement now runs setup repair after electrical repair, before detailed placement.
 It took 20 s and met every path group.
-It swapped the threshold of 38,301 cells, yet SLVT stayed at 4% of all cells, far below the 35% allowed.
+It swapped the threshold of 38,301 cells, yet SLVT stayed at 4.5% of the standard cells without taps, far below the 35% allowed.
 
 .. list-table::
    :header-rows: 1
@@ -35,7 +35,8 @@ It swapped the threshold of 38,301 cells, yet SLVT stayed at 4% of all cells, fa
      - +34.7
      - 0
      - 132,790
-     - 5,459 (4.1%)
+     - 5,459 (4.5%)
 
 The placed timing uses ideal clocks.
+The cell counts include the 11,423 tap cells of this floorplan, and the SLVT share leaves them out.
 The credit inputs and the client buffer's counters remain the paths with least slack, and they will lose margin once the clock tree adds skew.

@@ -152,7 +152,7 @@ The slack check of the sign-off command, run alone on the new build's final layo
 
 The worst setup paths are still the credit inputs into ``credit_limit``, as before.
 The detailed route and the routed repair ended with no router violation, and the global route with 105 tracks over the adjusted capacity on 99 edges, all with free tracks (160 on 154 edges in the earlier build).
-After the clock stage SLVT cells are 5.3% of all cells, against 3.8% in ``build/fxdm``.
+After the clock stage SLVT cells are 5.8% of the standard cells without taps (8,210 of 142,095), against 4.1% in ``build/fxdm`` (5,660 of 137,924).
 The trees have 986 clock buffers against 527 there, since the leaves are half as large, and the clock stage added 14,929 hold buffers against 14,192.
 
 Other trials

@@ -56,4 +56,4 @@ The project's own checks on the same final netlist and DEF all passed:
    PASS scan shift check: 16 chains, 21015 flops, 25 s
 
 The slack report between domains covers the functional mode, where the core, half, quarter and management clocks meet; in shift mode every register runs on clk_scan, so it has no group between domains.
-The SLVT share is 4.7% of the placed cells and 9.1% of the routed logic cells, with fill and tap cells left out.
+SLVT cells are 5.2% of the standard cells in the placed design (6,486 of 125,368) and 9.1% in the final DEF (13,151 of 145,272), with tap and fill cells left out of both counts.

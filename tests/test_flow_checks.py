@@ -30,12 +30,14 @@ proc changed {case text} {
   puts "$case: $text"
 }
 
-# Swap cells to their SLVT twins until they are 60% of all cells
+# Swap cells to their SLVT twins until they are 36% of the standard cells
+# without taps. With the taps counted as well the share would stay near 33%,
+# under the limit, so this case also fails a check that counts them.
 set cells {}
 set fast 0
 foreach inst [$block getInsts] {
   set name [[$inst getMaster] getName]
-  if {[string match *_ASAP7_75t_* $name]} {
+  if {[string match *_ASAP7_75t_* $name] && ![regexp {^(TAPCELL|FILLER|DECAP)} $name]} {
     lappend cells $inst
     if {[string match *_SL $name]} {
       incr fast
@@ -44,7 +46,7 @@ foreach inst [$block getInsts] {
 }
 set swapped {}
 foreach inst $cells {
-  if {$fast >= 0.6 * [llength $cells]} {
+  if {$fast >= 0.36 * [llength $cells]} {
     break
   }
   set master [$inst getMaster]
@@ -59,7 +61,7 @@ foreach inst $cells {
   lappend swapped [list $inst $master]
   incr fast
 }
-changed slvt "[llength $swapped] cells swapped, SLVT $fast of [llength $cells]"
+changed slvt "[llength $swapped] cells swapped, SLVT cells $fast of [llength $cells] standard cells without taps and fill"
 write_db $out/slvt/3_place.odb
 foreach pair $swapped {
   [lindex $pair 0] swapMaster [lindex $pair 1]
@@ -219,7 +221,8 @@ def test_slvt_share_fails(bad_databases):
     status, _, report = run_checks("slvt")
     assert status != 0
     assert failed_checks(report) == ["SLVT share"]
-    assert "(60.0%), limit 35%" in report
+    counted = bad_databases("slvt").split(", ", 1)[1]
+    assert f"{counted} (36.0%), limit 35%" in report
 
 
 def test_macro_orientation_fails(bad_databases):

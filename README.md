@@ -23,7 +23,7 @@ The design is **not signed off**. The whole sign-off of this layout (`runs/13_si
 | Cells at synthesis | 96,000 planned, 144,000 at most | 114,336 (21,029 registers) | synthesis of commit 4eeb0b9 |
 | Setup at placement, SS, func | WNS no worse than -47 ps | +44.0 ps | placement of commit 4eeb0b9 |
 | Starting utilization | 52% | 53.4% | floorplan check, commit 4eeb0b9 |
-| SLVT share | at most 35% of cells | 4.7% placed, 9.1% routed (fill and taps left out) | flow checks and the final DEF, commit 4eeb0b9 |
+| SLVT share of the standard cells, tap and fill cells left out | at most 35% | 5.2% placed (6,486 of 125,368), 9.1% routed (13,151 of 145,272) | flow checks on the placed design and a count of the final DEF, layout of commit 4eeb0b9 |
 | Setup and hold after routing, func and shift, SS, TT and FF | no negative slack | setup +60.6 ps, hold +8.7 ps | sign-off slack, `runs/13_signoff_final.rst` |
 | Insertion delay, clk_core / clk_half / clk_qtr | 350 / 420 / 420 ps | 313.8 / 343.8 / 354.4 ps at SS | clock report, `runs/11_clock_trunk.rst` and `runs/13_signoff_final.rst` |
 | Skew within a domain, at crossings, clk_scan in shift mode | 80 ps | 27.3, 61.9 and 31.8 ps at SS | clock report, `runs/13_signoff_final.rst` |
