@@ -1,4 +1,4 @@
-// Client buffer review cases
+// Client buffer allocation cases
 
 `timescale 1ns / 1ps
 
@@ -9,7 +9,15 @@ module cbuf_cases_tb;
   localparam int SLOTS = 40;
   localparam int LATENCY = 14;
   localparam int QUEUE = 256;
+  localparam int CHUNKS = 32;
+  localparam int CHUNK_SIZE = 8;
+  localparam int FLOOR = 3;
   localparam int UNLIMITED = 1 << 30;
+  localparam int MAX_BLOCKS = 1 << 17;
+  localparam int HISTORY = 32;
+
+  // OVERFLOW may follow the allocation by up to this many core cycles
+  localparam int COUNT_LAG = 8;
 
   // The source delivers 25 blocks per instance in 17 core cycles (3,125 M blocks/s
   // for the group), through a 128-bit gearbox whose words are valid 1650 times in 2176.
@@ -21,6 +29,11 @@ module cbuf_cases_tb;
   localparam int DRAIN_PER_SLOT = 255;
   localparam int DRAIN_UNIT = 3400;
   localparam int ADAPTER_SPACE = 64;
+
+  // Fate of a block in the reference model
+  localparam byte KEPT = 1;
+  localparam byte LIMIT_DROP = 2;
+  localparam byte CHUNK_DROP = 3;
 
   logic         clk = 1'b0;
   logic         rst = 1'b1;
@@ -84,39 +97,100 @@ module cbuf_cases_tb;
     end
   end
 
+  // Core cycles since the start, never reset
+  int now = 0;
+
+  always @(posedge clk) now <= now + 1;
+
+  // One crossbar word as the model sees it, lane by lane
+  typedef struct packed {
+    logic [7:0]   valid;
+    logic [23:0]  client;
+    logic [23:0]  bank;
+    logic [191:0] number;
+  } word_t;
+
   // Source, adapter and checker state
-  int  calendar [SLOTS];
-  int  slot;
-  int  round;
-  int  slots_sent;
-  bit  traffic;
-  int  gearbox_bits;
-  int  valid_error;
-  int  pairs_even;
-  int  limit [CLIENTS];
-  int  slots_of [CLIENTS];
-  bit  adapter_on [CLIENTS];
-  bit  stalled [CLIENTS];
-  int  occupancy [CLIENTS];
-  int  drain [CLIENTS];
-  int  mirror [CLIENTS];
-  int  sent [CLIENTS];
-  int  received [CLIENTS];
-  int  last_seq [CLIENTS];
-  int  first_lost [CLIENTS];
-  int  lost_seen [CLIENTS];
-  int  watched;
-  int  held [BANKS];
-  int  expected_first;
-  int  expected_drops;
-  int  largest_share;
-  int  errors;
+  int    calendar [SLOTS];
+  int    slot;
+  int    round;
+  int    slots_sent;
+  bit    traffic;
+  int    epoch;
+  int    gearbox_bits;
+  int    valid_error;
+  int    pairs_even;
+  word_t presented;
+  word_t narrowed;
+  int    limit [CLIENTS];
+  int    slots_of [CLIENTS];
+  bit    adapter_on [CLIENTS];
+  bit    stalled [CLIENTS];
+  int    occupancy [CLIENTS];
+  int    drain [CLIENTS];
+  int    drain_percent [CLIENTS];
+  int    mirror [CLIENTS];
+  int    sent [CLIENTS];
+  int    received [CLIENTS];
+  int    last_seq [CLIENTS];
+  int    first_lost [CLIENTS];
+  int    lost_seen [CLIENTS];
+  int    history_start;
+  int    case_errors;
+  int    errors;
+
+  // Reference model state, per bank
+  bit    free_chunk [BANKS][CHUNKS];
+  int    next_chunk [BANKS][CHUNKS];
+  int    head_chunk [BANKS][CLIENTS];
+  int    head_offset [BANKS][CLIENTS];
+  int    tail_chunk [BANKS][CLIENTS];
+  int    tail_offset [BANKS][CLIENTS];
+  int    chunks_held [BANKS][CLIENTS];
+  int    entry_block [BANKS][CHUNKS * CHUNK_SIZE];
+  int    blocks_in_bank [BANKS][CLIENTS];
+
+  // Reference model state, per client and per block
+  int    buffered [CLIENTS];
+  int    decided [CLIENTS];
+  int    model_drops [CLIENTS];
+  int    model_first_drop [CLIENTS];
+  int    bank_share [CLIENTS][BANKS];
+  int    floor_bound [CLIENTS];
+  int    largest_share [CLIENTS];
+  byte   fate [CLIENTS][MAX_BLOCKS];
+  byte   fate_bank [CLIENTS][MAX_BLOCKS];
+  int    fate_cycle [CLIENTS][MAX_BLOCKS];
+  int    fate_detail [CLIENTS][MAX_BLOCKS];
+  int    read_cycle [CLIENTS][MAX_BLOCKS];
+
+  // Reads and state of the half-rate cycle being modelled
+  int    step_start_count [CLIENTS];
+  int    step_reads [CLIENTS];
+  int    step_freed [BANKS];
+  int    step_reader [BANKS];
+  int    step_free_before [BANKS];
+  int    step_unused_before [BANKS];
+  int    step_held_before [BANKS][CLIENTS];
+
+  // Allocation events and checker history
+  int    reuse_events;
+  int    ahead_limit_events;
+  int    read_limit_events;
+  int    needed_read_events;
+  int    emptied_events;
+  int    egress_delay_min;
+  int    egress_delay_max;
+  bit    delay_flagged;
+  int    model_history [CLIENTS][HISTORY];
+  int    count_history [CLIENTS][HISTORY];
+  bit    count_flagged [CLIENTS];
 
   task automatic fail(input string message);
     errors++;
-    $display("cbuf_cases_tb: ERROR at %0t: %s", $time, message);
-    if (errors > 20) begin
-      $fatal(1, "cbuf_cases_tb: FAIL, too many errors");
+    case_errors++;
+    if (case_errors <= 12) begin
+      $display("cbuf_cases_tb: ERROR at cycle %0d: %s", now, message);
     end
   endtask
 
@@ -127,6 +201,239 @@ module cbuf_cases_tb;
   function automatic int backlog_of(input int c);
     return sent[c] - received[c] - overflow_of(c);
   endfunction
+
+  // Reference model helpers
+  function automatic int free_count(input int b);
+    int count;
+    count = 0;
+    for (int k = 0; k < CHUNKS; k++) count += int'(free_chunk[b][k]);
+    return count;
+  endfunction
+
+  function automatic int unused_floors(input int b);
+    int count;
+    count = 0;
+    for (int c = 0; c < CLIENTS; c++) begin
+      if (chunks_held[b][c] < FLOOR) count += FLOOR - chunks_held[b][c];
+    end
+    return count;
+  endfunction
+
+  function automatic int lowest_free(input int b);
+    for (int k = 0; k < CHUNKS; k++) begin
+      if (free_chunk[b][k]) return k;
+    end
+    return -1;
+  endfunction
+
+  // Describe the model's fate of one block for an error message
+  function automatic string describe(input int c, input int number);
+    int detail;
+    if (number < 0 || number >= decided[c]) begin
+      return $sformatf("block %0d of client %0d, not yet written or dropped in the model", number, c);
+    end
+    detail = fate_detail[c][number];
+    case (fate[c][number])
+      KEPT: return $sformatf("block %0d of client %0d, kept by the model in bank %0d chunk %0d offset %0d in the half-rate cycle from cycle %0d",
+                             number, c, fate_bank[c][number], detail / CHUNK_SIZE, detail % CHUNK_SIZE,
+                             fate_cycle[c][number]);
+      LIMIT_DROP: return $sformatf("block %0d of client %0d, dropped by the model at the queue limit (%0d queued and ahead) in bank %0d in the half-rate cycle from cycle %0d",
+                                   number, c, detail, fate_bank[c][number], fate_cycle[c][number]);
+      default: return $sformatf("block %0d of client %0d, dropped by the model for want of a chunk in bank %0d in the half-rate cycle from cycle %0d (it held %0d chunks there, %0d free, %0d unused floors)",
+                                number, c, fate_bank[c][number], fate_cycle[c][number], detail / 10000,
+                                detail / 100 % 100, detail % 100);
+    endcase
+  endfunction
+
+  // Empty every list and free every chunk, as a core reset does
+  task automatic model_reset();
+    for (int b = 0; b < BANKS; b++) begin
+      for (int k = 0; k < CHUNKS; k++) begin
+        free_chunk[b][k] = 1'b1;
+        next_chunk[b][k] = 0;
+      end
+      for (int c = 0; c < CLIENTS; c++) begin
+        head_chunk[b][c] = 0;
+        head_offset[b][c] = 0;
+        tail_chunk[b][c] = 0;
+        tail_offset[b][c] = 0;
+        chunks_held[b][c] = 0;
+        blocks_in_bank[b][c] = 0;
+      end
+    end
+    for (int c = 0; c < CLIENTS; c++) begin
+      buffered[c] = 0;
+      decided[c] = 0;
+      model_drops[c] = 0;
+      model_first_drop[c] = -1;
+      floor_bound[c] = -1;
+      largest_share[c] = 0;
+      for (int b = 0; b < BANKS; b++) bank_share[c][b] = 0;
+    end
+  endtask
+
+  // Read the head entry of a client's list in one bank
+  task automatic model_read(input int b, input int c);
+    int entry;
+    int number;
+    if (chunks_held[b][c] == 0 || (head_chunk[b][c] == tail_chunk[b][c] && head_offset[b][c] == tail_offset[b][c])) begin
+      fail($sformatf("bank %0d reads client %0d in the half-rate cycle from cycle %0d, where the model holds none of its blocks",
+                     b, c, now));
+      return;
+    end
+    entry = CHUNK_SIZE * head_chunk[b][c] + head_offset[b][c];
+    number = entry_block[b][entry];
+    read_cycle[c][number] = now;
+    buffered[c]--;
+    blocks_in_bank[b][c]--;
+    head_offset[b][c]++;
+    if (head_offset[b][c] == CHUNK_SIZE) begin
+      step_freed[b] = head_chunk[b][c];
+      free_chunk[b][head_chunk[b][c]] = 1'b1;
+      chunks_held[b][c]--;
+      if (head_chunk[b][c] != tail_chunk[b][c]) begin
+        head_chunk[b][c] = next_chunk[b][head_chunk[b][c]];
+        head_offset[b][c] = 0;
+      end
+    end
+  endtask
+
+  // Write or drop one block. The count is the client's blocks in the buffer
+  // at the start of the half-rate cycle plus those ahead in the same word.
+  task automatic model_write(input int b, input int c, input int number, input int count);
+    int chunk;
+    int entry;
+    int free_now;
+    int unused_now;
+
+    if (number != decided[c] || number >= MAX_BLOCKS) begin
+      $fatal(1, "cbuf_cases_tb: model got block %0d of client %0d out of order", number, c);
+    end
+    decided[c]++;
+    fate_bank[c][number] = 8'(b);
+    fate_cycle[c][number] = now;
+    read_cycle[c][number] = -1;
+    bank_share[c][b]++;
+    if (bank_share[c][b] == FLOOR * CHUNK_SIZE + 1 && floor_bound[c] < 0) floor_bound[c] = number + 1;
+    if (number < QUEUE && bank_share[c][b] > largest_share[c]) largest_share[c] = bank_share[c][b];
+
+    // Apply the queue limit, noting drops that only the blocks ahead in the
+    // word cause, and those that a count after this cycle's reads would pass
+    if (count >= QUEUE) begin
+      if (step_start_count[c] < QUEUE) ahead_limit_events++;
+      if (count - step_reads[c] < QUEUE) read_limit_events++;
+      fate[c][number] = LIMIT_DROP;
+      fate_detail[c][number] = count;
+      model_drops[c]++;
+      if (model_first_drop[c] < 0) model_first_drop[c] = number + 1;
+      return;
+    end
+
+    // Take a chunk when the tail is missing or full
+    if (chunks_held[b][c] == 0 || tail_offset[b][c] == CHUNK_SIZE) begin
+      free_now = free_count(b);
+      unused_now = unused_floors(b);
+      if (chunks_held[b][c] >= FLOOR && free_now <= unused_now) begin
+        // A client with 16 blocks or fewer in the bank never lacks a chunk
+        if (blocks_in_bank[b][c] <= 2 * CHUNK_SIZE) begin
+          fail($sformatf("the model drops block %0d of client %0d in bank %0d, where it holds only %0d blocks",
+                         number, c, b, blocks_in_bank[b][c]));
+        end
+        fate[c][number] = CHUNK_DROP;
+        fate_detail[c][number] = 10000 * chunks_held[b][c] + 100 * free_now + unused_now;
+        model_drops[c]++;
+        if (model_first_drop[c] < 0) model_first_drop[c] = number + 1;
+        return;
+      end
+      chunk = lowest_free(b);
+      if (chunk < 0) begin
+        $fatal(1, "cbuf_cases_tb: model found no free chunk in bank %0d for client %0d", b, c);
+      end
+
+      // Note the chunks that only the read of this half-rate cycle made available
+      if (chunk == step_freed[b]) reuse_events++;
+      if (step_held_before[b][c] >= FLOOR && step_free_before[b] <= step_unused_before[b]) needed_read_events++;
+      if (step_reader[b] == c && step_freed[b] >= 0 && chunks_held[b][c] == 0) emptied_events++;
+
+      free_chunk[b][chunk] = 1'b0;
+      if (chunks_held[b][c] == 0) begin
+        head_chunk[b][c] = chunk;
+        head_offset[b][c] = 0;
+      end else begin
+        next_chunk[b][tail_chunk[b][c]] = chunk;
+      end
+      tail_chunk[b][c] = chunk;
+      tail_offset[b][c] = 0;
+      chunks_held[b][c]++;
+    end
+
+    // Write at the tail
+    entry = CHUNK_SIZE * tail_chunk[b][c] + tail_offset[b][c];
+    entry_block[b][entry] = number;
+    tail_offset[b][c]++;
+    buffered[c]++;
+    blocks_in_bank[b][c]++;
+    fate[c][number] = KEPT;
+    fate_detail[c][number] = entry;
+  endtask
+
+  // Model one half-rate cycle: every read first, then the writes in lane order.
+  // The reads are the scheduler's, taken from dut.read_valid and dut.read_client,
+  // which are loaded together with the narrowing register at the end of the
+  // odd core cycle and hold the read of each bank for this half-rate cycle.
+  task automatic model_step();
+    int ahead [CLIENTS];
+    int c;
+    int b;
+
+    for (int k = 0; k < CLIENTS; k++) begin
+      step_start_count[k] = buffered[k];
+      step_reads[k] = 0;
+      ahead[k] = 0;
+    end
+    for (int k = 0; k < BANKS; k++) begin
+      step_freed[k] = -1;
+      step_reader[k] = -1;
+      step_free_before[k] = free_count(k);
+      step_unused_before[k] = unused_floors(k);
+      for (int j = 0; j < CLIENTS; j++) step_held_before[k][j] = chunks_held[k][j];
+    end
+
+    // Read first
+    for (int k = 0; k < BANKS; k++) begin
+      if (dut.read_valid[k]) begin
+        step_reader[k] = int'(dut.read_client[k]);
+        step_reads[step_reader[k]]++;
+        model_read(k, step_reader[k]);
+      end
+    end
+
+    // Write in slot order
+    for (int l = 0; l < BANKS; l++) begin
+      if (narrowed.valid[l]) begin
+        c = int'(narrowed.client[3*l +: 3]);
+        b = int'(narrowed.bank[3*l +: 3]);
+        model_write(b, c, int'(narrowed.number[24*l +: 24]), step_start_count[c] + ahead[c]);
+        ahead[c]++;
+      end
+    end
+
+    // Check that the floors stay covered
+    for (int k = 0; k < BANKS; k++) begin
+      if (free_count(k) < unused_floors(k)) begin
+        $fatal(1, "cbuf_cases_tb: model bank %0d has %0d free chunks for %0d unused floors", k, free_count(k),
+               unused_floors(k));
+      end
+    end
+  endtask
+
+  always @(negedge clk) begin
+    if (rst) begin
+      model_reset();
+    end else if (!phase[0]) begin
+      model_step();
+    end
+  end
 
   // Deliver the blocks of one core cycle from a 128-bit gearbox. The valid
   // pattern is dithered, but its error stays bounded, so the rate is exact.
@@ -144,19 +451,18 @@ module cbuf_cases_tb;
     return pairs;
   endfunction
 
-  // Drive one crossbar word per half-rate cycle, changing at phases 0 and 2.
-  // Lane l holds slot (slot + l) mod 40 and goes to bank (slot + l + round) mod 8,
-  // with the round taken at lane 0.
+  // Drive one crossbar word per half-rate cycle, changing at the end of each
+  // odd core cycle. Lane l holds slot (slot + l) mod 40 and goes to bank
+  // (slot + l + round) mod 8, with the round taken at lane 0. The narrowing
+  // register takes the word one half-rate cycle later, so it is kept for the model.
   always @(posedge clk) begin
     logic [7:0]   valid;
     logic [23:0]  client;
     logic [543:0] data;
     logic [7:0]   par;
     logic [39:0]  stamp;
-    logic [7:0]   lane_valid;
-    logic [23:0]  lane_client;
-    logic [23:0]  lane_bank;
     logic [65:0]  block;
+    word_t        word;
     int           pairs;
     int           count;
     int           bank;
@@ -172,6 +478,8 @@ module cbuf_cases_tb;
       x_lane_valid  <= '0;
       x_lane_client <= '0;
       x_lane_bank   <= '0;
+      presented = '0;
+      narrowed = '0;
       pairs_even = 0;
     end else begin
       pairs = traffic ? gearbox_pairs() : 0;
@@ -183,36 +491,24 @@ module cbuf_cases_tb;
         data = '0;
         par = '0;
         stamp = '0;
-        lane_valid = '0;
-        lane_client = '0;
-        lane_bank = '0;
+        word = '0;
         count = 2 * (pairs_even + pairs);
         for (int l = 0; l < count; l++) begin
           owner = calendar[(slot + l) % SLOTS];
           bank = (slot + l + round) % BANKS;
           odd_lane = l >= 2 * pairs_even;
           if (owner >= 0 && sent[owner] < limit[owner]) begin
-            block = {32'($urandom()), 4'd0, 24'(sent[owner]), 1'b0, 3'(owner), 2'b01};
-            // Count the watched client's share of each bank. Nothing is read
-            // from it while its credit is withheld.
-            if (owner == watched) begin
-              if (held[bank] == QUEUE / BANKS) begin
-                expected_drops++;
-                if (expected_first < 0) expected_first = sent[owner];
-              end else begin
-                held[bank]++;
-                if (held[bank] > largest_share) largest_share = held[bank];
-              end
-            end
-            sent[owner]++;
+            block = {32'($urandom()), 4'(epoch), 24'(sent[owner]), 1'b0, 3'(owner), 2'b01};
             valid[bank] = 1'b1;
             client[3*bank +: 3] = 3'(owner);
             data[68*bank +: 68] = {^block[65:33], ^block[32:0], block};
             par[bank] = odd_lane;
             stamp[5*bank +: 5] = 5'(int'(cycle) + 3 + int'(odd_lane) - LATENCY);
-            lane_valid[l] = 1'b1;
-            lane_client[3*l +: 3] = 3'(owner);
-            lane_bank[3*l +: 3] = 3'(bank);
+            word.valid[l] = 1'b1;
+            word.client[3*l +: 3] = 3'(owner);
+            word.bank[3*l +: 3] = 3'(bank);
+            word.number[24*l +: 24] = 24'(sent[owner]);
+            sent[owner]++;
           end
         end
         if (slot + count >= SLOTS) begin
@@ -225,21 +521,36 @@ module cbuf_cases_tb;
         x_data        <= data;
         x_par         <= par;
         x_stamp       <= stamp;
-        x_lane_valid  <= lane_valid;
-        x_lane_client <= lane_client;
-        x_lane_bank   <= lane_bank;
+        x_lane_valid  <= word.valid;
+        x_lane_client <= word.client;
+        x_lane_bank   <= word.bank;
+        narrowed = presented;
+        presented = word;
       end
     end
   end
 
-  // Check the egress lanes, run the rate adapters and grant their free space
+  // Find the next block of a client that the model kept, or -1
+  function automatic int next_kept(input int c, input int from);
+    for (int n = from; n < decided[c]; n++) begin
+      if (fate[c][n] == KEPT) return n;
+    end
+    return -1;
+  endfunction
+
+  // Check the egress lanes against the model, run the rate adapters and
+  // grant their free space
   always @(posedge clk) begin
     logic [65:0] block;
     logic [23:0] grant;
     int          owner;
-    int          seq;
+    int          number;
+    int          expected;
+    int          delay;
     int          space;
+    int          then;
 
+    if (rst) history_start = now + 1;
     if (!rst && $isunknown({eg_data, eg_client, eg_valid, eg_ready, overflow_count})) begin
       fail("unknown output");
     end
@@ -248,21 +559,59 @@ module cbuf_cases_tb;
         if (eg_valid[l]) begin
           block = eg_data[66*l +: 66];
           owner = int'(block[4:2]);
-          seq = int'(block[29:6]);
+          number = int'(block[29:6]);
           if (block[1:0] != 2'b01 || 3'(owner) != eg_client[3*l +: 3]) begin
             fail($sformatf("lane %0d carries a block of client %0d as client %0d", l, owner, eg_client[3*l +: 3]));
+          end else if (int'(block[33:30]) != epoch % 16) begin
+            fail($sformatf("lane %0d carries block %0d of client %0d from before the last reset", l, number, owner));
           end else begin
-            if (seq <= last_seq[owner]) begin
-              fail($sformatf("client %0d block %0d after %0d", owner, seq, last_seq[owner]));
-            end else if (seq != last_seq[owner] + 1) begin
-              lost_seen[owner] += seq - last_seq[owner] - 1;
+            // Every kept block arrives in order, and no dropped block arrives
+            expected = next_kept(owner, last_seq[owner] + 1);
+            if (number != expected) begin
+              fail($sformatf("client %0d: egress sends %s, where the model next expects %s", owner,
+                             describe(owner, number), describe(owner, expected)));
+            end else begin
+              // Check that the model read this block from its bank
+              delay = now - read_cycle[owner][number];
+              if (read_cycle[owner][number] < 0) begin
+                fail($sformatf("client %0d: egress sends %s, which the model never read", owner,
+                               describe(owner, number)));
+              end else begin
+                if (delay < egress_delay_min) egress_delay_min = delay;
+                if (delay > egress_delay_max) egress_delay_max = delay;
+                if (egress_delay_max - egress_delay_min > 1 && !delay_flagged) begin
+                  delay_flagged = 1'b1;
+                  fail($sformatf("client %0d block %0d leaves %0d cycles after the model's read, outside %0d to %0d",
+                                 owner, number, delay, egress_delay_min, egress_delay_max));
+                end
+              end
+            end
+            if (number <= last_seq[owner]) begin
+              fail($sformatf("client %0d block %0d after %0d", owner, number, last_seq[owner]));
+            end else if (number != last_seq[owner] + 1) begin
+              lost_seen[owner] += number - last_seq[owner] - 1;
               if (first_lost[owner] < 0) first_lost[owner] = last_seq[owner] + 1;
             end
-            last_seq[owner] = seq;
+            last_seq[owner] = number;
             received[owner]++;
             occupancy[owner]++;
             mirror[owner]--;
             if (mirror[owner] < 0) fail($sformatf("client %0d sent beyond its credit", owner));
+          end
+        end
+      end
+
+      // Compare OVERFLOW with the model's drops, allowing the counter its lag
+      for (int c = 0; c < CLIENTS; c++) begin
+        model_history[c][now % HISTORY] = model_drops[c];
+        count_history[c][now % HISTORY] = overflow_of(c);
+        if (now - history_start >= 2 * COUNT_LAG && !count_flagged[c]) begin
+          then = count_history[c][(now - COUNT_LAG) % HISTORY];
+          if (then < model_history[c][(now - 2 * COUNT_LAG) % HISTORY] || then > model_history[c][now % HISTORY]) begin
+            count_flagged[c] = 1'b1;
+            fail($sformatf("client %0d: OVERFLOW is %0d at cycle %0d, where the model has %0d to %0d; its last drop is %s",
+                           c, then, now - COUNT_LAG, model_history[c][(now - 2 * COUNT_LAG) % HISTORY],
+                           model_history[c][now % HISTORY], describe(c, model_first_drop[c] < 0 ? -1 : last_drop(c))));
           end
         end
       end
@@ -277,7 +626,7 @@ module cbuf_cases_tb;
 
     grant = '0;
     for (int c = 0; c < CLIENTS; c++) begin
-      drain[c] += DRAIN_PER_SLOT * slots_of[c];
+      drain[c] += DRAIN_PER_SLOT * slots_of[c] * drain_percent[c] / 100;
       while (drain[c] >= DRAIN_UNIT) begin
         drain[c] -= DRAIN_UNIT;
         if (occupancy[c] > 0) occupancy[c]--;
@@ -290,66 +639,130 @@ module cbuf_cases_tb;
     eg_credit <= grant;
   end
 
+  // Find the model's latest drop of a client
+  function automatic int last_drop(input int c);
+    for (int n = decided[c] - 1; n >= 0; n--) begin
+      if (fate[c][n] != KEPT) return n;
+    end
+    return -1;
+  endfunction
+
   // Test steps
   task automatic wait_cycles(input int count);
     repeat (count) @(posedge clk);
   endtask
 
-  // Fill the calendar with one of the case patterns
-  task automatic set_calendar(input string pattern);
+  // Fill the calendar with one of the case patterns. The target client, and
+  // the second one where given, take the pattern's slots, and the other
+  // clients share the rest in turn.
+  task automatic set_calendar(input string pattern, input int target, input int second);
+    int next;
     for (int s = 0; s < SLOTS; s++) begin
+      calendar[s] = -2;
       case (pattern)
-        "four-in-eight": calendar[s] = s % 8 < 4 ? 1 : 2 + (s / 8 + s % 8) % 6;
-        "even-slots":    calendar[s] = s % 2 == 0 ? 3 : 4 + (s / 2) % 4;
+        "four-in-eight": if (s % 8 < 4) calendar[s] = target;
+        "even-slots":    if (s % 2 == 0) calendar[s] = target;
+        "ten-slots":     if (s < 10) calendar[s] = target;
+        "all-slots":     calendar[s] = target;
+        "worst": begin
+          if ((s % 8 >= 3 && s % 8 <= 6) || s == 31 || s == 39) begin
+            calendar[s] = target;
+          end else if (s % 8 < 3 && second >= 0) begin
+            calendar[s] = second;
+          end
+        end
+        "one-slot":      calendar[s] = s == 0 ? 0 : (s % 8 == 0 ? -1 : s % 8);
+        "reuse":         if (s == 7 || s == 15 || s == 16) calendar[s] = target;
         default:         calendar[s] = s % 8;
       endcase
     end
+    next = 0;
+    for (int s = 0; s < SLOTS; s++) begin
+      if (calendar[s] == -2) begin
+        while (next % CLIENTS == target || next % CLIENTS == second) next++;
+        calendar[s] = next % CLIENTS;
+        next++;
+      end
+    end
+    for (int c = 0; c < CLIENTS; c++) slots_of[c] = 0;
+    for (int s = 0; s < SLOTS; s++) begin
+      if (calendar[s] >= 0) slots_of[calendar[s]]++;
+    end
   endtask
 
-  // Reset the block and the source, so that the round offset starts at 0.
-  // The target client gets no credit until the case grants it.
-  task automatic restart(input string pattern, input int target);
-    traffic = 1'b0;
+  // Reset the block, the model and the source, with the round offset at a
+  // random start. Clients in the withheld mask get no credit.
+  task automatic restart(input string pattern, input int target, input int second, input int withheld,
+                         input int reset_cycles, input bit keep_traffic);
+    if (!keep_traffic) traffic = 1'b0;
     rst <= 1'b1;
-    wait_cycles(20);
+    wait_cycles(reset_cycles);
+    epoch++;
     slot = 0;
-    round = 0;
+    round = $urandom_range(0, BANKS - 1);
     slots_sent = 0;
     gearbox_bits = $urandom_range(0, 65);
     valid_error = -int'($urandom_range(0, VALID_DENOMINATOR - 1));
-    set_calendar(pattern);
+    set_calendar(pattern, target, second);
     for (int c = 0; c < CLIENTS; c++) begin
       limit[c] = UNLIMITED;
-      slots_of[c] = 0;
-      adapter_on[c] = c != target;
+      adapter_on[c] = !withheld[c];
       stalled[c] = 1'b0;
       occupancy[c] = 0;
       drain[c] = 0;
+      drain_percent[c] = 100;
       mirror[c] = 0;
       sent[c] = 0;
       received[c] = 0;
       last_seq[c] = -1;
       first_lost[c] = -1;
       lost_seen[c] = 0;
+      count_flagged[c] = 1'b0;
     end
-    for (int s = 0; s < SLOTS; s++) begin
-      if (calendar[s] >= 0) slots_of[calendar[s]]++;
-    end
-    watched = target;
-    for (int b = 0; b < BANKS; b++) held[b] = 0;
-    expected_first = -1;
-    expected_drops = 0;
-    largest_share = 0;
+    reuse_events = 0;
+    ahead_limit_events = 0;
+    read_limit_events = 0;
+    needed_read_events = 0;
+    emptied_events = 0;
     rst <= 1'b0;
     wait_cycles(2);
   endtask
 
-  // Stop traffic, wait until every block is out or dropped, and count the
-  // blocks missing at the egress, those after the last one received included
+  // Start a case
+  task automatic begin_case(input string title);
+    $display("cbuf_cases_tb: %s", title);
+    case_errors = 0;
+    egress_delay_min = UNLIMITED;
+    egress_delay_max = -UNLIMITED;
+    delay_flagged = 1'b0;
+  endtask
+
+  // Print one case result
+  task automatic report(input string name, input string text);
+    $display("RESULT %s %s: %s", name, case_errors == 0 ? "PASS" : "MISS", text);
+  endtask
+
+  // Wait until a client has sent a number of blocks
+  task automatic wait_sent(input int c, input int count, input int timeout);
+    int start;
+    start = now;
+    while (sent[c] < count) begin
+      if (now - start > timeout) begin
+        fail($sformatf("client %0d sent only %0d of %0d blocks in %0d cycles", c, sent[c], count, timeout));
+        return;
+      end
+      wait_cycles(1);
+    end
+  endtask
+
+  // Stop traffic, wait until every block is out or dropped, and check the
+  // egress and OVERFLOW against the model
   task automatic drain_all(input string name, input int timeout);
     bit busy;
     int missing;
+    int expected;
     traffic = 1'b0;
+    for (int c = 0; c < CLIENTS; c++) adapter_on[c] = 1'b1;
     wait_cycles(40);
     for (int t = 0; t < timeout; t += 10) begin
       busy = 1'b0;
@@ -357,9 +770,23 @@ module cbuf_cases_tb;
       if (!busy) break;
       wait_cycles(10);
     end
+    wait_cycles(20);
+    $display("cbuf_cases_tb: %s: drained, blocks leave %0d to %0d cycles after the bank read", name, egress_delay_min,
+             egress_delay_max);
     for (int c = 0; c < CLIENTS; c++) begin
       missing = lost_seen[c] + sent[c] - 1 - last_seq[c];
       if (first_lost[c] < 0 && last_seq[c] < sent[c] - 1) first_lost[c] = last_seq[c] + 1;
+      if (decided[c] != sent[c]) begin
+        fail($sformatf("%s: client %0d sent %0d blocks, and the model saw %0d", name, c, sent[c], decided[c]));
+      end
+      expected = next_kept(c, last_seq[c] + 1);
+      if (expected >= 0) begin
+        fail($sformatf("%s: client %0d never sends %s", name, c, describe(c, expected)));
+      end
+      if (overflow_of(c) != model_drops[c]) begin
+        fail($sformatf("%s: client %0d has OVERFLOW %0d, where the model dropped %0d (first at block %0d)", name, c,
+                       overflow_of(c), model_drops[c], model_first_drop[c]));
+      end
       if (received[c] + overflow_of(c) != sent[c] || missing != overflow_of(c)) begin
         fail($sformatf("%s: client %0d received %0d of %0d, %0d dropped, %0d missing", name, c,
                        received[c], sent[c], overflow_of(c), missing));
@@ -367,55 +794,276 @@ module cbuf_cases_tb;
     end
   endtask
 
-  // Fill one client's queue with its credit withheld, then drain it. The
-  // result is the index of the first block dropped, or -1.
-  task automatic fill_queue(input string pattern, input int target, input int attempt, output int first);
-    int dropped;
-
-    restart(pattern, target);
-    limit[target] = QUEUE;
-    traffic = 1'b1;
-    while (sent[target] < QUEUE) wait_cycles(1);
-    wait_cycles(60);
-    dropped = overflow_of(target);
-    $display("cbuf_cases_tb: %s %0d: client %0d holds %0d of %0d blocks, %0d dropped, largest bank share %0d",
-             pattern, attempt, target, backlog_of(target), sent[target], dropped, largest_share);
-
-    adapter_on[target] = 1'b1;
-    drain_all(pattern, 4000);
-    for (int c = 0; c < CLIENTS; c++) begin
-      if (c != target && overflow_of(c) != 0) begin
-        fail($sformatf("%s: client %0d with credit dropped %0d blocks", pattern, c, overflow_of(c)));
-      end
+  // Check a client's first drop against the block that the specification gives
+  task automatic expect_first_drop(input string name, input int c, input int block);
+    if (model_first_drop[c] != block) begin
+      fail($sformatf("%s: the model drops client %0d first at block %0d, where the specification gives %0d", name, c,
+                     model_first_drop[c], block));
     end
-    if (first_lost[target] != expected_first || dropped != expected_drops) begin
-      fail($sformatf("%s: first drop at block %0d and %0d dropped, where the bank shares give %0d and %0d",
-                     pattern, first_lost[target] + 1, dropped, expected_first + 1, expected_drops));
-    end
-    first = first_lost[target];
   endtask
 
-  // Fill a queue from several start phases and report the earliest drop
-  task automatic full_queue_case(input string pattern, input int target, input int attempts);
-    int first;
-    int earliest;
-    int missed;
-    $display("cbuf_cases_tb: R2-1, client %0d on the %s calendar, credit withheld", target, pattern);
-    earliest = QUEUE;
-    missed = 0;
-    for (int a = 1; a <= attempts; a++) begin
-      fill_queue(pattern, target, a, first);
-      if (first >= 0) begin
-        missed++;
-        if (first < earliest) earliest = first;
+  // Check that a client filled its floor in a bank before its first drop
+  task automatic expect_floor_bound(input string name, input int c);
+    if (model_first_drop[c] >= 0 && (floor_bound[c] < 0 || model_first_drop[c] < floor_bound[c])) begin
+      fail($sformatf("%s: the model drops client %0d first at block %0d, before its floor bound at block %0d", name, c,
+                     model_first_drop[c], floor_bound[c]));
+    end
+  endtask
+
+  // Print the model's first drops and floor bounds
+  function automatic string drop_list();
+    string line;
+    line = "";
+    for (int c = 0; c < CLIENTS; c++) begin
+      if (slots_of[c] > 0) begin
+        line = {line, $sformatf(" %0d:%0d/%0d", c, model_first_drop[c], floor_bound[c])};
       end
     end
-    if (missed == 0) begin
-      $display("RESULT R2-1 %s PASS: %0d blocks queued with no drop in %0d fills", pattern, QUEUE, attempts);
-    end else begin
-      $display("RESULT R2-1 %s MISS: %0d of %0d fills dropped, the earliest at block %0d of %0d",
-               pattern, missed, attempts, earliest + 1, QUEUE);
+    return line;
+  endfunction
+
+  // Fill one client's queue past 256 with its credit withheld while the
+  // others flow, then drain it
+  task automatic fill_queue(input string pattern, input int target, input int attempt, output int first,
+                            output int share);
+    restart(pattern, target, -1, 1 << target, 20, 1'b0);
+    limit[target] = QUEUE + 14;
+    traffic = 1'b1;
+    wait_sent(target, limit[target], 20000);
+    wait_cycles(60);
+    $display("cbuf_cases_tb: %s %0d: client %0d holds %0d of %0d blocks, %0d dropped, first at block %0d, largest bank share %0d",
+             pattern, attempt, target, backlog_of(target), sent[target], overflow_of(target),
+             model_first_drop[target], largest_share[target]);
+    first = model_first_drop[target];
+    share = largest_share[target];
+    expect_first_drop(pattern, target, QUEUE + 1);
+    if (largest_share[target] > 66) begin
+      fail($sformatf("%s: client %0d has %0d of its first 256 blocks in one bank, over 66", pattern, target,
+                     largest_share[target]));
     end
+    for (int c = 0; c < CLIENTS; c++) begin
+      if (c != target && model_drops[c] != 0) begin
+        fail($sformatf("%s: client %0d with credit loses block %0d", pattern, c, model_first_drop[c]));
+      end
+    end
+    drain_all(pattern, 4000);
+  endtask
+
+  // Fill a queue from several start phases and round offsets
+  task automatic full_queue_case(input string pattern, input int target, input int attempts);
+    int first;
+    int share;
+    int largest;
+    int earliest;
+    int latest;
+    begin_case($sformatf("R2-1, client %0d on the %s calendar, credit withheld", target, pattern));
+    largest = 0;
+    earliest = UNLIMITED;
+    latest = -1;
+    for (int a = 1; a <= attempts; a++) begin
+      fill_queue(pattern, target, a, first, share);
+      if (share > largest) largest = share;
+      if (first < earliest) earliest = first;
+      if (first > latest) latest = first;
+    end
+    report($sformatf("R2-1 %s", pattern), $sformatf("first drop at blocks %0d to %0d in %0d fills, largest bank share %0d",
+                                                    earliest, latest, attempts, largest));
+  endtask
+
+  // One client on all 40 slots, credit withheld, and then given credit at
+  // half its rate, so that it stays at 256 blocks while it is read
+  task automatic all_slots_case();
+    int first;
+    int share;
+    int ahead;
+    int read;
+    begin_case("R2-1, client 0 on all 40 slots, credit withheld, then half its credit");
+    fill_queue("all-slots", 0, 1, first, share);
+    ahead = ahead_limit_events;
+
+    restart("all-slots", 0, -1, 0, 20, 1'b0);
+    drain_percent[0] = 50;
+    traffic = 1'b1;
+    wait_cycles(2000);
+    ahead += ahead_limit_events;
+    read = read_limit_events;
+    $display("cbuf_cases_tb: all-slots at half credit: client 0 holds %0d blocks, %0d dropped at the queue limit",
+             backlog_of(0), model_drops[0]);
+    if (ahead == 0) fail("all-slots: no drop at the queue limit came from the blocks ahead in the word");
+    if (read == 0) fail("all-slots: no drop at the queue limit came in a half-rate cycle that reads the client");
+    drain_all("all-slots at half credit", 4000);
+    report("R2-1 all-slots", $sformatf("first drop at block %0d, largest bank share %0d, %0d drops due to blocks ahead, %0d in cycles with reads",
+                                       first, share, ahead, read));
+  endtask
+
+  // Two clients withheld together on the calendar with the fullest bank
+  task automatic two_withheld_case();
+    string name;
+    name = "two-withheld";
+    begin_case("DR-13, clients 1 (slots 3 to 6 of every eight, 31 and 39) and 2 (slots 0 to 2 of every eight) withheld");
+    restart("worst", 1, 2, 6, 20, 1'b0);
+    limit[1] = QUEUE + 14;
+    limit[2] = QUEUE + 14;
+    traffic = 1'b1;
+    wait_sent(1, limit[1], 20000);
+    wait_sent(2, limit[2], 20000);
+    wait_cycles(60);
+    $display("cbuf_cases_tb: %s: first drops (client:block/floor bound)%s, largest bank shares %0d and %0d", name,
+             drop_list(), largest_share[1], largest_share[2]);
+    expect_first_drop(name, 1, QUEUE + 1);
+    expect_first_drop(name, 2, QUEUE + 1);
+    for (int c = 3; c < CLIENTS; c++) begin
+      if (model_drops[c] != 0) fail($sformatf("%s: client %0d with credit loses block %0d", name, c, model_first_drop[c]));
+    end
+    drain_all(name, 4000);
+    report($sformatf("DR-13 %s", name), $sformatf("first drops at blocks %0d and %0d, largest bank shares %0d and %0d",
+                                                  model_first_drop[1], model_first_drop[2], largest_share[1],
+                                                  largest_share[2]));
+  endtask
+
+  // Seven clients withheld past 256 while client 0 has credit
+  task automatic seven_withheld_case();
+    string name;
+    name = "seven-withheld";
+    begin_case("DR-12, client c on slots c, c+8, c+16, c+24 and c+32, clients 1 to 7 withheld, client 0 with credit");
+    restart("interleaved", -1, -1, 32'hFE, 20, 1'b0);
+    traffic = 1'b1;
+    wait_sent(0, 1000, 20000);
+    $display("cbuf_cases_tb: %s: first drops (client:block/floor bound)%s, model events %0d reused, %0d needing the read",
+             name, drop_list(), reuse_events, needed_read_events);
+    if (model_drops[0] != 0) fail($sformatf("%s: client 0 with credit loses block %0d", name, model_first_drop[0]));
+    drain_all(name, 6000);
+    report($sformatf("DR-12 %s", name), $sformatf("client 0 sends %0d blocks, %0d dropped, first drops (client:block/floor bound)%s",
+                                                  sent[0], model_drops[0], drop_list()));
+  endtask
+
+  // Every client withheld until each has dropped or sent enough blocks
+  task automatic all_withheld(input string name, input string pattern, input int target, input int cap);
+    bit busy;
+    int start;
+    restart(pattern, target, -1, 32'hFF, 20, 1'b0);
+    traffic = 1'b1;
+    start = now;
+    do begin
+      wait_cycles(10);
+      busy = 1'b0;
+      for (int c = 0; c < CLIENTS; c++) busy |= slots_of[c] > 0 && model_first_drop[c] < 0 && sent[c] < cap;
+    end while (busy && now - start < 20000);
+    wait_cycles(60);
+    $display("cbuf_cases_tb: %s: first drops (client:block/floor bound)%s", name, drop_list());
+    for (int c = 0; c < CLIENTS; c++) begin
+      if (slots_of[c] > 0) begin
+        if (model_first_drop[c] < 0) fail($sformatf("%s: client %0d never drops", name, c));
+        expect_floor_bound(name, c);
+      end
+    end
+  endtask
+
+  // Client 0 on slot 0 alone and the other clients on five slots, all withheld
+  task automatic one_slot_case();
+    begin_case("DR-13, client 0 on slot 0 only, clients 1 to 7 on slots c, c+8, c+16, c+24 and c+32, all withheld");
+    all_withheld("one-slot", "one-slot", -1, 400);
+    drain_all("one-slot", 6000);
+    report("DR-13 one-slot", $sformatf("client 0 first drop at block %0d, floor bound %0d", model_first_drop[0],
+                                       floor_bound[0]));
+  endtask
+
+  // Every client withheld on two calendars
+  task automatic every_withheld_case();
+    string line;
+    begin_case("DR-13, every client withheld on the interleaved and the four-in-eight calendars");
+    all_withheld("interleaved", "interleaved", -1, 400);
+    line = drop_list();
+    drain_all("interleaved", 6000);
+    all_withheld("four-in-eight", "four-in-eight", 1, 600);
+    line = {line, ";", drop_list()};
+    drain_all("four-in-eight", 6000);
+    report("DR-13 every-withheld", $sformatf("first drops (client:block/floor bound)%s", line));
+  endtask
+
+  // Free and take chunks in one half-rate cycle. With credit, a block is
+  // read five half-rate cycles after its write, so client 0 on slots 7, 15
+  // and 16 often reads out its full tail chunk while it writes to the same
+  // bank. Then, with every client short of chunks, client 0 drains at 60% of
+  // its rate, so that it stays at its floor and its reads free chunks that
+  // its own and the others' writes take at once.
+  task automatic reuse_case();
+    int reused;
+    int needed;
+    int emptied;
+    begin_case("Chunks freed and taken in one half-rate cycle, client 0 on slots 7, 15 and 16, then every client short of chunks");
+    restart("reuse", 0, -1, 0, 20, 1'b0);
+    traffic = 1'b1;
+    wait_cycles(1500);
+    reused = reuse_events;
+    emptied = emptied_events;
+    $display("cbuf_cases_tb: reuse, client 0 on slots 7, 15 and 16: %0d chunks freed and taken, %0d after a read that emptied the list",
+             reused, emptied);
+    if (reused == 0) fail("reuse: no chunk was freed and taken in one half-rate cycle");
+    if (emptied == 0) fail("reuse: no read emptied a list in the half-rate cycle of its client's write");
+    drain_all("reuse own list", 4000);
+
+    all_withheld("reuse", "interleaved", -1, 300);
+    adapter_on[0] = 1'b1;
+    drain_percent[0] = 60;
+    needed = needed_read_events;
+    wait_cycles(4000);
+    needed = needed_read_events - needed;
+    $display("cbuf_cases_tb: reuse, every client short of chunks: %0d chunks given that only the read of their half-rate cycle freed",
+             needed);
+    if (needed == 0) fail("reuse: no chunk was given that only the read of its half-rate cycle freed");
+    drain_all("reuse others", 6000);
+    report("chunk same-cycle", $sformatf("%0d chunks freed and taken, %0d after the list was emptied, %0d given only after the read",
+                                         reused, emptied, needed));
+  endtask
+
+  // Reset the core with every bank partly full, then fill one queue afresh
+  task automatic reset_case();
+    int used;
+    string name;
+    name = "partly-full";
+    begin_case("Core reset with every bank partly full, then a fresh fill");
+    restart("interleaved", -1, -1, 32'h3F, 20, 1'b0);
+    traffic = 1'b1;
+    wait_cycles(300 + $urandom_range(0, 3));
+    for (int b = 0; b < BANKS; b++) begin
+      used = CHUNKS - free_count(b);
+      if (used == 0 || used == CHUNKS) fail($sformatf("%s: bank %0d holds %0d chunks before the reset", name, b, used));
+    end
+    $display("cbuf_cases_tb: %s: core reset at cycle %0d, bank 0 holds %0d chunks, client 0 %0d blocks", name, now,
+             CHUNKS - free_count(0), backlog_of(0));
+    restart("four-in-eight", 1, -1, 2, 16, 1'b1);
+    limit[1] = QUEUE + 14;
+    wait_sent(1, limit[1], 20000);
+    wait_cycles(60);
+    expect_first_drop(name, 1, QUEUE + 1);
+    for (int c = 0; c < CLIENTS; c++) begin
+      if (c != 1 && model_drops[c] != 0) fail($sformatf("%s: client %0d loses block %0d", name, c, model_first_drop[c]));
+    end
+    drain_all(name, 4000);
+    report($sformatf("reset %s", name), $sformatf("client 1 first drop at block %0d after the reset",
+                                                  model_first_drop[1]));
+  endtask
+
+  // Change the calendar while a withheld client holds 200 blocks
+  task automatic switch_case();
+    string name;
+    name = "four-in-eight-to-ten-slots";
+    begin_case("Calendar switch from four-in-eight to ten-slots with client 1 withheld at 200 blocks");
+    restart("four-in-eight", 1, -1, 2, 20, 1'b0);
+    limit[1] = QUEUE + 14;
+    traffic = 1'b1;
+    wait_sent(1, 200, 20000);
+    set_calendar("ten-slots", 1, -1);
+    $display("cbuf_cases_tb: %s: calendar switched at cycle %0d, client 1 holds %0d blocks", name, now, backlog_of(1));
+    wait_sent(1, limit[1], 20000);
+    wait_cycles(60);
+    expect_first_drop(name, 1, QUEUE + 1);
+    for (int c = 0; c < CLIENTS; c++) begin
+      if (c != 1 && model_drops[c] != 0) fail($sformatf("%s: client %0d loses block %0d", name, c, model_first_drop[c]));
+    end
+    drain_all(name, 4000);
+    report($sformatf("switch %s", name), $sformatf("client 1 first drop at block %0d", model_first_drop[1]));
   endtask
 
   // Print the backlog of every client
@@ -460,12 +1108,12 @@ module cbuf_cases_tb;
     int at_stall;
     int final_largest;
     int dropped;
+    int model_errors;
     string name;
 
     name = stalls == 1 ? "stall" : $sformatf("%0d-stalls", stalls);
-    $display("cbuf_cases_tb: R2-2, eight clients on slots c, c+8, c+16, c+24 and c+32, %0d one-round stalls",
-             stalls);
-    restart("interleaved", -1);
+    begin_case($sformatf("R2-2, eight clients on slots c, c+8, c+16, c+24 and c+32, %0d one-round stalls", stalls));
+    restart("interleaved", -1, -1, 0, 20, 1'b0);
     traffic = 1'b1;
     largest = 0;
     for (int t = 0; t < 4000; t++) begin
@@ -494,21 +1142,16 @@ module cbuf_cases_tb;
     dropped = 0;
     for (int c = 0; c < CLIENTS; c++) dropped += overflow_of(c);
     drain_all(name, 4000);
+    model_errors = case_errors;
 
     // The stall case passes when nothing was dropped. Recovery passes when the largest
     // backlog of the last eighth of the run is back within 8 blocks of that before the stalls.
-    if (dropped == 0) begin
-      $display("RESULT R2-2 %s PASS: no drop in %0d cycles", name, run_cycles);
-    end else begin
-      $display("RESULT R2-2 %s MISS: %0d dropped in %0d cycles", name, dropped, run_cycles);
-    end
-    if (final_largest <= before_stall + 8) begin
-      $display("RESULT R2-2 recovery PASS: backlog %0d before, %0d after the stall, %0d at the end",
-               before_stall, at_stall, final_largest);
-    end else begin
-      $display("RESULT R2-2 recovery MISS: backlog %0d before, %0d after the stall, %0d at the end",
-               before_stall, at_stall, final_largest);
-    end
+    if (dropped != 0) fail($sformatf("%s: %0d dropped in %0d cycles", name, dropped, run_cycles));
+    report($sformatf("R2-2 %s", name), $sformatf("%0d dropped in %0d cycles", dropped, run_cycles));
+    case_errors = model_errors;
+    if (final_largest > before_stall + 8) fail("recovery: the backlog stays above that before the stall");
+    report("R2-2 recovery", $sformatf("backlog %0d before, %0d after the stall, %0d at the end",
+                                      before_stall, at_stall, final_largest));
   endtask
 
   // Run the cases
@@ -525,18 +1168,24 @@ module cbuf_cases_tb;
     void'($urandom(seed));
     $display("cbuf_cases_tb: seed %0d", seed);
     errors = 0;
+    epoch = 0;
     eg_credit = '0;
 
     full_queue_case("four-in-eight", 1, fills);
     full_queue_case("even-slots", 3, fills);
+    full_queue_case("ten-slots", 5, fills);
+    all_slots_case();
+    two_withheld_case();
+    seven_withheld_case();
+    one_slot_case();
+    every_withheld_case();
+    reuse_case();
+    reset_case();
+    switch_case();
     stall_case(run_cycles, stalls);
 
-    if (errors == 0) begin
-      $display("cbuf_cases_tb: DONE");
-      $finish;
-    end else begin
-      $fatal(1, "cbuf_cases_tb: FAIL, %0d errors", errors);
-    end
+    $display("cbuf_cases_tb: DONE with %0d errors", errors);
+    $finish;
   end
 
 endmodule

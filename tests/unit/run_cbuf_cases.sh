@@ -1,6 +1,7 @@
 #!/usr/bin/env bash
-# Client buffer review cases
+# Client buffer allocation cases
 set -euo pipefail
+start=$SECONDS
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
 build=${BUILD_DIR:-$root/build/unit/cbuf_cases}
@@ -10,7 +11,7 @@ mkdir -p "$build"
 # Cases that the design is known to miss, by case or by case and name. A miss
 # on this list is reported and passes, and a pass on it fails, so that the
 # list is kept true.
-known_misses="R2-1"
+known_misses=""
 
 echo "run_cbuf_cases: building in $build"
 verilator --binary --timing --assert -j 2 --unroll-count 4 \
@@ -30,8 +31,12 @@ echo "run_cbuf_cases: running with seed $seed"
 status=0
 "$build/cbuf_cases_tb" "+seed=$seed" | tee "$build/run.log" || status=1
 if ! grep -q "cbuf_cases_tb: DONE" "$build/run.log"; then
-  echo "run_cbuf_cases: FAIL (the testbench stopped with errors)"
-  exit 1
+  echo "run_cbuf_cases: the testbench stopped before the end"
+  status=1
+fi
+if ! grep -q "^RESULT " "$build/run.log"; then
+  echo "run_cbuf_cases: no result was printed"
+  status=1
 fi
 
 # Judge each result against the list of known misses
@@ -56,8 +61,8 @@ while read -r _ case name verdict figure; do
 done < <(grep "^RESULT " "$build/run.log")
 
 if [ "$status" -eq 0 ]; then
-  echo "run_cbuf_cases: PASS (known misses: $known_misses)"
+  echo "run_cbuf_cases: PASS in $((SECONDS - start)) s (known misses: ${known_misses:-none})"
 else
-  echo "run_cbuf_cases: FAIL"
+  echo "run_cbuf_cases: FAIL in $((SECONDS - start)) s"
 fi
 exit "$status"
