@@ -116,7 +116,11 @@ set_max_delay -ignore_clock_latency -from [get_clocks clk_qtr] -to [get_clocks c
 # Asynchronous crossing into clk_mgmt, so no hold check.
 set_false_path -hold -from [get_clocks clk_qtr] -to [get_clocks clk_mgmt]
 # The core reset level and the reset pin reach the management-side synchronizer
-# that tells the register port the core is in reset. One core period bounds them.
-set_max_delay -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_mgmt] 941
+# that tells the register port the core is in reset. Its release is seen two
+# clk_mgmt periods later at the earliest, long after the core side has left
+# reset, so one quarter-rate period bounds them, as for the register port. A
+# bound of one core period left no room for the delay that the removal check of
+# the same pins needs in shift mode.
+set_max_delay -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_mgmt] 3764
 # Asynchronous crossing into clk_mgmt, so no hold check.
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_mgmt]

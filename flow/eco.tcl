@@ -95,16 +95,16 @@ foreach {clock name lead cell} {clk_half half 0 BUFx4_ASAP7_75t_L clk_qtr qtr 0 
 # Delay the core reset into the management synchronizer
 # Its removal check in shift mode counts from the mean arrival of clk_scan, only
 # 15 ps after its clock, while its recovery check in functional mode allows one
-# core period from the same pin. The synchronizer takes LVT, whose removal time
-# is shorter, and small buffers on its reset pins alone give the removal check
-# room as far as the recovery check can pay for them.
+# quarter-rate period from the same pin. The synchronizer takes LVT, whose removal
+# time is shorter, and small buffers on its reset pins alone give the removal
+# check its margin.
 set sync_pins [get_pins {u_clkgen.u_core_mgmt_sync.g_reset.u_first/SETN u_clkgen.u_core_mgmt_sync.g_reset.u_second/RESETN}]
 foreach stage {u_first u_second} {
   [[ord::get_db_block] findInst u_clkgen.u_core_mgmt_sync.g_reset.$stage] swapMaster \
     [[ord::get_db] findMaster DFFASRHQNx1_ASAP7_75t_L]
 }
 set sync_location [lmap value [[[ord::get_db_block] findInst u_clkgen.u_core_mgmt_sync.g_reset.u_first] getLocation] {expr {$value / 1000.0}}]
-set reset_margin 10.0
+set reset_margin 20.0
 set reset_step 15.0
 set reset_delays {}
 proc reset_slack {pins kind} {
