@@ -88,8 +88,8 @@ Second review
    * - R2-1
      - A client on slots 0 to 3, 8 to 11 and so on puts five blocks a round into each of four banks, so with credits withheld one 32-entry region fills at the 209th block although the queue should hold 256.
      - high
-     - Open. Exactly 256 entries per client need a shared pool per bank and a spill store, estimated at over 16,000 more registers, which the specification does not yet have.
-     - ``tests/unit/run_cbuf_cases.sh`` reports it as a listed miss: the first drop comes at block 205 to 210 for this calendar and at 217 to 243 for a client on every even slot. A client on ten consecutive slots is worse, since two of its banks take two blocks a round and fill their regions after 16 rounds: in a trial of the top-level testbench, not kept as a run, it lost 16 blocks with about 150 queued.
+     - Each bank's entries are pooled in 32 chunks of eight, held in per-client lists with a floor of three chunks per client and bank (specification, section "Client buffer"). Before the change the first drop came at block 205 to 210 for this calendar, at 217 to 243 for a client on every even slot, and a client on ten consecutive slots lost 16 blocks with about 150 queued.
+     - ``tests/unit/run_cbuf_cases.sh``, cases R2-1 (each calendar with one client withheld while the others flow, first drop at block 257).
    * - R2-2
      - After a short credit stall two clients can meet on one bank and move together under round-robin grants, each draining slower than it fills.
      - high
@@ -105,3 +105,79 @@ Second review
      - high
      - Once reg_ack has risen it stays high until reg_req falls, and a request needs reg_req low since the last one was accepted.
      - ``test=resets`` holds a request through a core reset, and the register port's unit test.
+
+Review of the chunk allocation
+------------------------------
+
+The pooled allocation of the plan was reviewed once against the requirements and the plan, and the specification's own rule, which differs in its queue limit and in the order of a read and a write within one half-rate cycle, was reviewed again by a reviewer who saw only the requirements and the specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-12
+     - Client *c* on slots *c*, *c* + 8, *c* + 16, *c* + 24 and *c* + 32. With clients 1 to 7 withheld and client 0 at full credit, the withheld clients take every chunk of some banks, and client 0 loses blocks while it holds four.
+     - high
+     - A floor of three chunks per client and bank, the kept tail counting towards it. A chunk beyond the floor is given only while the free chunks outnumber the unused floors, and the drop rule covers a write with no tail chunk.
+     - ``tests/unit/run_cbuf_cases.sh``, case DR-12 (seven clients withheld to 256 blocks, the eighth with credit loses nothing).
+   * - DR-13
+     - Client 0 on slot 0 only and clients 1 to 7 as above, all withheld. Without a floor client 0 first drops at block 67.
+     - high
+     - The floor of three gives each client its three chunks in its fullest bank, and the specification derives the depth that this guarantees.
+     - ``tests/unit/run_cbuf_cases.sh``, cases DR-13 (the one-slot client with the others full) and all-withheld, each asserting the first drop that the reference model gives and the specification's bound.
+   * - R3-1
+     - One client on the 35 slots outside slots 0, 8, 16, 24 and 32, a second on those five. The second is withheld to 256 blocks and then given credit. Ranked by age, it wins every bank that both want at equal positions, and the first client, whose credit keeps pace, lost 3,783 blocks in 8,000 cycles.
+     - high
+     - At equal positions a window of five or more positions goes first, then the oldest queue. The first client loses nothing. The second cannot drain while the first runs at its full rate, since the banks then have only a quarter of their reads to spare, and it loses the blocks that arrive beyond its 256 (specification, section "Client buffer").
+     - ``tests/unit/run_cbuf_cases.sh``, case R3-1.
+   * - R3-2
+     - A word that holds the end of one round and the start of the next is rotated with the old round offset. With client 0 on slot 0 and client 1 on slot 2, both withheld, and words of 4, 4, 4, 4, 2 pairs repeating, each puts 64 of its blocks into each of four banks and both first drop at block 225. The plan's worst bank share of 42 does not hold.
+     - medium
+     - The depths are derived with the old offset at the start of a round: at most 66 blocks of one client in one bank (slots 0, 2 and 4). A withheld client reaches 256 while no other client is past its floor.
+     - ``tests/test_cbuf_depth.py`` and the depth table of the specification.
+   * - R3-3
+     - The all-withheld bound of block 161 is wrong, and a client withheld with a part-read tail chunk has fewer than 24 entries in its floor.
+     - medium
+     - The bound is block 97 from an empty buffer, and the 18th new block in one bank for a client that keeps a part-read tail.
+     - ``tests/test_cbuf_depth.py``, and the all-withheld case of ``tests/unit/run_cbuf_cases.sh``.
+   * - R3-4
+     - The specification did not say when a written block can first be read, so a read could be granted in the half-rate cycle of its own write.
+     - low
+     - A block enters its client's queue once its bank has written it and can be granted no earlier than the next half-rate cycle.
+     - The bank's assertion that every read finds a written entry, in every run.
+   * - R3-5
+     - The age of a client with no arrivals in the last window was undefined.
+     - low
+     - A rate of zero counts as one.
+     - ``test=ties``, whose trials leave two clients with no arrivals in the last window.
+   * - R3-6
+     - The state table of the bank summed to 360 flip-flops, not the 376 stated.
+     - low
+     - The figure is 360 a bank, 2,880 in all.
+     - None, a documentation figure.
+
+Mutants that survive
+--------------------
+
+The sign-off command's mutant check runs the testbench on one altered copy of the RTL at a time.
+The mutants below survived the last check and stay listed as survivors, each for the reason given.
+Their numbers are those of that check's mutant list.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 28 64
+
+   * - Mutant
+     - Change
+     - Reason
+   * - 92
+     - In macro 1 of the port 0 deskew buffer, ``write_next`` takes ``stage_written_base`` as 0, so a full staging word is written again in every write turn until the next word starts.
+     - No output can change. The staging register takes ``stage_written_base`` or ``write_next``, which is the same value with or without the term, so every register but the macro's enable and write enable is unchanged, and the mutant only adds macro writes. While a written word waits for the next word's slot 0, no slot is loaded, so the added write puts the same word into the same row. After a flush or a core reset the added writes put the old staging word into its old row and then into row 63, until the first word of the new lap reaches the macro. Reads after a flush go only to words that the write pointer has passed since it, and the write pointer writes each of those rows again before any read reaches them, so stale data is never read. Writes keep to the write turns, and a read's data are taken at the edge of the next access, so an added write never displaces or corrupts a read.
+   * - 98
+     - The pairwise client ranking ``leads`` is registered at the end of the odd core cycle instead of the even one.
+     - The grant reads the ranking only in the odd cycle, so the mutant gives it the ranking of one half-rate cycle earlier. The ages are equal in both cycles: the queue lengths change only at the end of odd cycles and the arrival counts only at the end of even cycles, and each age is registered one cycle after its inputs. Only the rotating order differs, by one step, so the mutant is the design with its rotation one half-rate cycle later. The egress differs only where the rotating order decides a grant, and the specification leaves the rotation's phase free (interface description, section Egress), so no check written from it can tell the two apart.

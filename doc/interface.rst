@@ -151,6 +151,13 @@ Valid lanes are packed from lane 0 upward.
 Each client's blocks leave in the group calendar's order, in lane order within a cycle and in cycle order between cycles, with no block repeated or lost while both instances stay locked and the client has credit.
 A block is sent only against a credit.
 
+The blocks of different clients interleave as the read scheduler of the specification's client buffer grants the banks.
+Where two clients request one bank in one half-rate cycle, the request nearer the head of its client's read window is read.
+At equal positions a client whose read window holds five or more positions is read first, then the client with the larger age estimate, and at equal estimates the client that comes first in a rotating order of the eight clients, whose first client advances by one every half-rate cycle.
+The age estimate of a client is L(*n*) - L(*a*), where *n* is the number of its blocks in the buffer and *a* the number of its blocks that reached the buffer, written or dropped, in the last complete window of 64 half-rate cycles.
+L(0) = 0, and for *x* of 1 or more, L(*x*) = 8 *e* + *f*, where *e* is the position of the leading one of *x* and *f* the three bits below it, read as a number from 0 to 7 with bits below bit 0 taken as 0.
+Two clients with windows of fewer than five positions, equal lengths and equal arrival counts therefore tie, also when neither received a block in the window, and the rotating order decides.
+
 The rate adapter grants credits on eg_credit only while eg_ready is high.
 A credit given in core cycle *t* can send a block at the earliest in cycle *t* + 11, so the adapter's buffer must hold the blocks of that loop as well as its own margin.
 When eg_ready falls, all credit that the block had counted is cancelled, and the adapter must treat all of its outstanding credit as cancelled too.
@@ -213,7 +220,7 @@ All registers are cleared to their reset values by rst_core_n.
      - STATUS
      - RO
      - 0
-     - [0], [1] block lock of ports 0 and 1; [2], [3] frame lock; [4], [5] multiframe lock; [6], [7] calendars valid; [8] aligned; [9] swapped (port 1 has the lower instance number); [10] group mismatch and [11] equal instance numbers, both judged only while both instances are frame locked with valid calendars; [12] calendar in use (0 is A); [13] group calendar ready
+     - [0], [1] block lock of ports 0 and 1; [2], [3] frame lock; [4], [5] multiframe lock; [6], [7] calendars valid; [8] aligned; [9] swapped (port 1 had the lower instance number at the last realignment); [10] group mismatch and [11] equal instance numbers, both judged only while both instances are frame locked with valid calendars; [12] calendar in use (0 is A); [13] group calendar ready
    * - 0x0044
      - GROUP_NUM0
      - RO
@@ -293,6 +300,11 @@ All registers are cleared to their reset values by rst_core_n.
 Counters count up to 0xFFFF and stay there.
 A write to ``CONTROL`` with bit 0 set clears them all in one quarter-rate cycle.
 
+The register file takes ``STATUS`` and the interrupt events at quarter-rate edges.
+``STATUS[10]`` and ``STATUS[11]`` hold the comparison made in the core cycle before, so they fall one core cycle after either instance loses frame lock, ahead of its calendars valid bit, which falls at the next quarter-rate edge.
+A group or instance number that appears in ``GROUP_NUM0``, ``GROUP_NUM1`` or ``INST_NUM`` is therefore shown as a mismatch only if both instances keep frame lock for three core cycles from the quarter-rate edge at which it appears.
+``IRQ_STATUS[4]`` is set at a quarter-rate edge where ``STATUS[10]`` or ``STATUS[11]`` is 1 and was 0 at the edge before.
+
 Where requests meet
 -------------------
 
@@ -314,7 +326,7 @@ Where requests meet
    * - A bank write and a bank read in one half-rate cycle
      - Each takes its own core cycle, so they never meet
    * - Two clients with a block in one bank in one half-rate cycle
-     - One is read, chosen by the rotating order; the other waits
+     - One is read, chosen by window position, window length, age estimate and rotating order as given under Egress; the other waits
    * - A block of a client that holds 256 blocks, counting the blocks of its own crossbar word ahead of it
      - The block is dropped and counted in ``OVERFLOW[c]``, and blocks already queued are kept
    * - A block that needs a new chunk of its bank while its client holds three or more chunks there and the free chunks do not outnumber the unused floors

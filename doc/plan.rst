@@ -239,6 +239,35 @@ SRAMs, clock gates, clock muxes, the divider registers and output buffers and sy
 The divider registers are one kit flip-flop type that synthesis uses nowhere else.
 Its simulation model updates the output in the same simulation step as the core edge, so that a zero-delay gate-level simulation samples the crossings from core to half and quarter rate as the balanced clock trees do.
 
+Size
+~~~~
+
+The client buffer has eight banks (the parameter BANKS).
+The crossbar can deliver a word of eight blocks in one half-rate cycle, and a bank writes one block a half-rate cycle, so six or seven banks would have to hold some blocks back for a later cycle.
+That would break the constant latency of 14 core cycles, which the timestamp unit relies on, so eight banks were kept.
+
+The first estimate was about 48,000 cells.
+Synthesis of the RTL with the pooled client buffer gives 132,543 cells and 23,621 registers, of which 84,843 cells and 13,623 registers are in the client buffer.
+Most of the difference is per register, since the kit's flip-flop has only an inverted output and no enable:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cells
+     - Count
+   * - Flip-flops
+     - 23,621
+   * - Inverters, mostly one on each flip-flop output
+     - 30,530
+   * - AO32 cells, the enable and reset multiplexer in front of a flip-flop
+     - 25,428
+   * - Other logic
+     - 52,964
+   * - Total
+     - 132,543
+
+The bank-order queues alone hold 6,144 of the registers, and the chunk lists 2,880.
+
 Ingress and block lock
 ----------------------
 
@@ -250,6 +279,7 @@ Block lock works on the candidate boundary, one bit position at a time.
 While not locked, a block with an invalid header moves the candidate by one bit (a slip), at most once per word, and 64 valid headers in a row give lock.
 The headers that follow a slip in the same word and in the next word were cut at the old boundary, so they are not counted.
 While locked, 16 invalid headers within one window of 64 blocks drop lock, and the search starts again from the next bit position.
+Lock is low from the core cycle in which the blocks of the word that holds the 16th would leave the gearbox, and none of that word's blocks is delivered.
 The windows are fixed, one after another, and the first starts at lock.
 Words with ig_valid low carry no bits and are skipped.
 
@@ -264,7 +294,7 @@ Overhead lock
 The overhead unit looks at every block that the gearbox delivers.
 A candidate frame start is a control block with type 0x4B and O code 0x5.
 While not frame locked, a candidate starts a count, and a second candidate exactly 8 (20 *N* + 1) blocks later gives frame lock.
-Frame lock is lost after five frame starts in a row are missed at their expected position.
+Frame lock is lost after five frame starts in a row are missed at their expected position, and one core cycle after block lock is lost.
 Only one count runs at a time, and when a missed frame start ends a count or frame lock, a candidate that follows it in the same core cycle starts a new count at once.
 While frame locked, every block at an overhead position is tagged as overhead, and the count gives its position 0 to 7.
 
@@ -273,6 +303,8 @@ Multiframe lock is gained when the next OMF change, from 0 to 1, comes exactly 1
 While multiframe locked, the position 0 block of frame 0 is tagged as the multiframe start.
 
 Positions 0 to 2 of each frame go to the quarter-rate part, which checks the CRC.
+A frame goes there only if its position 2 block leaves the gearbox while frame lock is held.
+The quarter-rate part takes it at the first quarter-rate edge that comes two or more core cycles after the start of the core cycle in which that block leaves the gearbox, and a good frame's fields are in the registers from the next quarter-rate edge, 6 to 9 core cycles after the start of that core cycle.
 A frame with a CRC error is counted, and none of its fields is used.
 A frame with a good CRC updates the group and instance numbers and the C value, and, in frames 0 to 19, the two calendar entries of its slot.
 The instance's calendars are valid once all 20 slots have been received with a good CRC since multiframe lock was gained, and become invalid when multiframe lock is lost.
@@ -290,6 +322,7 @@ Realignment needs both instances in multiframe lock with valid calendars, equal 
 It then waits for the multiframe start of each instance, takes the buffer address of each as an anchor, and in one core cycle reloads both read pointers to the anchors.
 If the two multiframe starts are more than 570 blocks apart, the later one is used with the next multiframe start of the other instance, and the usable skew between the instances is therefore 570 blocks (about 290 core cycles).
 The swap is set at the reload, so that pair lane 0 always carries the instance with the lower instance number.
+It holds until the next reload, so instance numbers that change while the group stays aligned change neither the lane order nor ``STATUS[9]``.
 A group or instance mismatch is shown in ``STATUS``, and the block does not realign while it lasts.
 
 From the reload on, pair *j* holds block *j* after each anchor, and leaves exactly *D* = 6 core cycles after the later of its two stamps.
