@@ -78,7 +78,9 @@
       "+test=lock_loss +seed=9",
       "+test=resets +seed=10",
       "+test=registers +seed=11",
-      "+test=credit +seed=12"
+      "+test=credit +seed=12",
+      "+test=mismatch +seed=13",
+      "+test=ties +seed=14"
     ]
   },
   "spec": "doc/plan.rst",

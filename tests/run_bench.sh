@@ -21,6 +21,8 @@ runs=(
   "+test=resets +seed=10"
   "+test=registers +seed=11"
   "+test=credit +seed=12"
+  "+test=mismatch +seed=13"
+  "+test=ties +seed=14"
 )
 
 # Build the bench with the design and the macro models
