@@ -173,6 +173,15 @@ module cbuf_cases_tb;
   int    step_unused_before [BANKS];
   int    step_held_before [BANKS][CLIENTS];
 
+  // Write of each bank in the half-rate cycle, as the model decides it and as
+  // the bank makes it. The model's entry is -1 for a dropped block.
+  int    expect_client [BANKS];
+  int    expect_number [BANKS];
+  int    expect_entry [BANKS];
+  int    seen_entry [BANKS];
+  int    seen_cycle [BANKS];
+  int    address_checks;
+
   // Allocation events and checker history
   int    reuse_events;
   int    ahead_limit_events;
@@ -185,6 +194,16 @@ module cbuf_cases_tb;
   int    model_history [CLIENTS][HISTORY];
   int    count_history [CLIENTS][HISTORY];
   bit    count_flagged [CLIENTS];
+
+  // The entry that each write uses is not seen at the ports, so it is taken
+  // from the bank's own memory enable and address inside the design.
+  logic [BANKS-1:0] bank_write;
+  logic [7:0]       bank_address [BANKS];
+
+  for (genvar b = 0; b < BANKS; b++) begin : g_tap
+    assign bank_write[b]   = dut.g_bank[b].u_bank.write_now;
+    assign bank_address[b] = dut.g_bank[b].u_bank.address;
+  end
 
   task automatic fail(input string message);
     errors++;
@@ -260,6 +279,10 @@ module cbuf_cases_tb;
         chunks_held[b][c] = 0;
         blocks_in_bank[b][c] = 0;
       end
+    end
+    for (int b = 0; b < BANKS; b++) begin
+      expect_client[b] = -1;
+      seen_entry[b] = -1;
     end
     for (int c = 0; c < CLIENTS; c++) begin
       buffered[c] = 0;
@@ -394,6 +417,7 @@ module cbuf_cases_tb;
     for (int k = 0; k < BANKS; k++) begin
       step_freed[k] = -1;
       step_reader[k] = -1;
+      expect_client[k] = -1;
       step_free_before[k] = free_count(k);
       step_unused_before[k] = unused_floors(k);
       for (int j = 0; j < CLIENTS; j++) step_held_before[k][j] = chunks_held[k][j];
@@ -415,6 +439,9 @@ module cbuf_cases_tb;
         b = int'(narrowed.bank[3*l +: 3]);
         model_write(b, c, int'(narrowed.number[24*l +: 24]), step_start_count[c] + ahead[c]);
         ahead[c]++;
+        expect_client[b] = c;
+        expect_number[b] = int'(narrowed.number[24*l +: 24]);
+        expect_entry[b] = fate[c][expect_number[b]] == KEPT ? fate_detail[c][expect_number[b]] : -1;
       end
     end
 
@@ -427,11 +454,50 @@ module cbuf_cases_tb;
     end
   endtask
 
+  function automatic string entry_text(input int entry);
+    if (entry < 0) return "none";
+    return $sformatf("chunk %0d offset %0d", entry / CHUNK_SIZE, entry % CHUNK_SIZE);
+  endfunction
+
+  // Note the write that each bank makes in this core cycle
+  task automatic observe_writes();
+    for (int b = 0; b < BANKS; b++) begin
+      if (bank_write[b]) begin
+        if (seen_entry[b] >= 0) fail($sformatf("bank %0d writes twice in one half-rate cycle", b));
+        seen_entry[b] = int'(bank_address[b]);
+        seen_cycle[b] = now;
+      end
+    end
+  endtask
+
+  // Compare the entry of every write of the half-rate cycle with the model's
+  task automatic check_addresses();
+    string client;
+    for (int b = 0; b < BANKS; b++) begin
+      if (expect_client[b] >= 0 || seen_entry[b] >= 0) begin
+        client = expect_client[b] >= 0 ? $sformatf("client %0d block %0d", expect_client[b], expect_number[b])
+                                       : "no block";
+        if (expect_client[b] < 0 || seen_entry[b] != expect_entry[b]) begin
+          fail($sformatf("bank %0d, %s: write expected at %s, seen at %s%s", b, client,
+                         entry_text(expect_client[b] < 0 ? -1 : expect_entry[b]), entry_text(seen_entry[b]),
+                         seen_entry[b] >= 0 ? $sformatf(" in cycle %0d", seen_cycle[b]) : ""));
+        end else if (seen_entry[b] >= 0) begin
+          address_checks++;
+        end
+      end
+      seen_entry[b] = -1;
+    end
+  endtask
+
+  // Model each half-rate cycle at its even cycle, and check its writes at
+  // the odd one, after the write of either parity has been made
   always @(negedge clk) begin
     if (rst) begin
       model_reset();
-    end else if (!phase[0]) begin
-      model_step();
+    end else begin
+      if (!phase[0]) model_step();
+      observe_writes();
+      if (phase[0]) check_addresses();
     end
   end
 
@@ -673,6 +739,7 @@ module cbuf_cases_tb;
         end
         "one-slot":      calendar[s] = s == 0 ? 0 : (s % 8 == 0 ? -1 : s % 8);
         "reuse":         if (s == 7 || s == 15 || s == 16) calendar[s] = target;
+        "split":         calendar[s] = s % 8 == 0 ? second : target;
         default:         calendar[s] = s % 8;
       endcase
     end
@@ -1066,6 +1133,40 @@ module cbuf_cases_tb;
     report($sformatf("switch %s", name), $sformatf("client 1 first drop at block %0d", model_first_drop[1]));
   endtask
 
+  // Withhold client 1 on slots 0, 8, 16, 24 and 32 until it holds 256 blocks,
+  // then give it credit while client 0 runs at its full rate on the other 35
+  task automatic backlog_case(input int run_cycles);
+    string name;
+    int start;
+    int held;
+    int dropped;
+    name = "split";
+    begin_case("R3-1, client 0 on the 35 slots outside slots 0, 8, 16, 24 and 32, client 1 on those five, withheld to 256 blocks and then given credit");
+    restart("split", 0, 1, 2, 20, 1'b0);
+    traffic = 1'b1;
+    start = now;
+    while (buffered[1] < QUEUE && now - start < 20000) wait_cycles(1);
+    if (buffered[1] < QUEUE) fail($sformatf("%s: client 1 holds only %0d blocks", name, buffered[1]));
+    adapter_on[1] = 1'b1;
+    $display("cbuf_cases_tb: %s: client 1 holds %0d blocks at cycle %0d and gets credit", name, buffered[1], now);
+
+    for (int t = 1; t <= run_cycles; t++) begin
+      wait_cycles(1);
+      if (t % 2000 == 0) begin
+        $display("cbuf_cases_tb: %s: after %0d cycles, client 0 holds %0d and dropped %0d, client 1 holds %0d and dropped %0d",
+                 name, t, backlog_of(0), model_drops[0], backlog_of(1), model_drops[1]);
+      end
+    end
+    held = backlog_of(1);
+    if (model_drops[0] != 0) fail($sformatf("%s: client 0 with credit loses %0d blocks, the first at block %0d", name,
+                                            model_drops[0], model_first_drop[0]));
+    drain_all(name, 6000);
+    dropped = overflow_of(1);
+    if (overflow_of(0) != 0) fail($sformatf("%s: OVERFLOW of client 0 is %0d", name, overflow_of(0)));
+    report($sformatf("R3-1 %s", name), $sformatf("client 0 sends %0d blocks and drops %0d, client 1 has a backlog of %0d blocks after %0d cycles with credit and drops %0d of %0d",
+                                               sent[0], overflow_of(0), held, run_cycles, dropped, sent[1]));
+  endtask
+
   // Print the backlog of every client
   task automatic show_backlog(input string label, input int largest);
     string line;
@@ -1182,7 +1283,13 @@ module cbuf_cases_tb;
     reuse_case();
     reset_case();
     switch_case();
+    backlog_case(8000);
     stall_case(run_cycles, stalls);
+
+    // Mismatched addresses fail the case they occur in, so this only counts
+    begin_case("Write addresses of every case");
+    if (address_checks == 0) fail("no write address was compared with the model");
+    report("address all-cases", $sformatf("%0d writes use the chunk and entry that the model gives", address_checks));
 
     $display("cbuf_cases_tb: DONE with %0d errors", errors);
     $finish;
