@@ -1,15 +1,17 @@
 # Clock tree, routing and hand-off stages
 
-CTS_DIR   := $(BUILD_DIR)/cts
-ROUTE_DIR := $(BUILD_DIR)/route
-ECO_DIR   := $(BUILD_DIR)/eco
-FINAL_DIR := $(BUILD_DIR)/final
+CTS_DIR     := $(BUILD_DIR)/cts
+ROUTE_DIR   := $(BUILD_DIR)/route
+ECO_DIR     := $(BUILD_DIR)/eco
+FINAL_DIR   := $(BUILD_DIR)/final
+HANDOFF_DIR := $(BUILD_DIR)/handoff
+HANDOFF_CHECK_DIR := $(BUILD_DIR)/handoff_check
 FAST_LIBS := $(subst _SS_,_FF_,$(SLOW_LIBS))
 CELL_GDS  := $(foreach vt,$(VTS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
 export FAST_LIBS
 
-.PHONY: cts route eco final clock-report layout-image
+.PHONY: cts route eco final clock-report layout-image handoff
 
 # Clock trees, then setup and hold repair at both corners
 $(KEY_DIR)/cts.key: $(PLACE_DIR)/3_place.odb $(SDC_FUNC) $(FLOW_COMMON) flow/cts.tcl FORCE
@@ -55,7 +57,8 @@ eco: $(ECO_DIR)/6_eco.odb
 
 # Fill, final DEF, netlist, parasitics and abstract, then a timing view a corner
 # in a session of its own, and the GDS from the DEF and the cell layouts
-$(KEY_DIR)/final.key: $(ECO_DIR)/6_eco.odb $(SDC_FUNC) $(SDC_SHIFT) $(FLOW_COMMON) flow/finish.tcl FORCE
+$(KEY_DIR)/final.key: $(ECO_DIR)/6_eco.odb $(SDC_FUNC) $(SDC_SHIFT) $(FLOW_COMMON) flow/finish.tcl \
+                      tools/hooks/pnr_plain.tcl FORCE
 	$(call content_key,$(PNR_VERSION) $(FAST_LIBS) $(CELL_GDS))
 
 $(FINAL_DIR)/$(DESIGN).gds: $(KEY_DIR)/final.key
@@ -94,3 +97,31 @@ layout-image: $(FINAL_DIR)/$(DESIGN).gds
 	@INPUT_DEF=$(FINAL_DIR)/$(DESIGN)_final.def IMAGE=doc/layout.png \
 	  $(VIEWER_RUN) flow/finish.tcl > $(FINAL_DIR)/image.log 2>&1 \
 	  || { tail -20 $(FINAL_DIR)/image.log; exit 1; }
+
+# Hand-off constraints, one file a mode and corner, with the port delays as numbers
+# from the final clock trees, since the chip team has no sign-off helper
+HANDOFF_SDCS := $(foreach mode,func shift,$(foreach corner,ss ff,$(HANDOFF_DIR)/$(DESIGN)_$(mode)_$(corner).sdc))
+
+$(HANDOFF_DIR)/$(DESIGN)_%.sdc: $(FINAL_DIR)/$(DESIGN).gds $(SDC_FUNC) $(SDC_SHIFT) scripts/handoff_sdc.tcl
+	@mkdir -p $(@D) $(HANDOFF_CHECK_DIR)
+	@mode=$(firstword $(subst _, ,$*)); corner=$(lastword $(subst _, ,$*)); \
+	  libs="$(SLOW_LIBS) $(MACRO_LIBS)"; [ $$corner = ff ] && libs="$(FAST_LIBS) $(MACRO_LIBS)"; \
+	  INPUT_DB=$(FINAL_DIR)/6_final.odb HANDOFF_SPEF=$(FINAL_DIR)/$(DESIGN).spef CORNER_LIBS="$$libs" \
+	  HANDOFF_SDC=constraints/$(DESIGN)_$$mode.sdc HANDOFF_MODE=$$mode HANDOFF_CORNER=$$corner HANDOFF_OUT=$@ \
+	    $(PNR_RUN) -log $(HANDOFF_CHECK_DIR)/$*.log scripts/handoff_sdc.tcl > /dev/null \
+	    || { tail -20 $(HANDOFF_CHECK_DIR)/$*.log; exit 1; }
+	@echo "hand-off constraints: $(@F)"
+
+# Collect the views for chip integration, then check them against the layout and
+# the logs of their timing runs for constraints that match nothing
+handoff: $(HANDOFF_SDCS)
+	@cp $(foreach view,$(DESIGN).gds $(DESIGN).lef $(DESIGN)_ss.lib $(DESIGN)_ff.lib $(DESIGN).v \
+	  $(DESIGN)_power.v $(DESIGN).spef,$(FINAL_DIR)/$(view)) $(HANDOFF_DIR)/
+	@cp $(PLACE_DIR)/scan_chains.txt $(HANDOFF_DIR)/$(DESIGN)_scan_chains.txt
+	@ls $(HANDOFF_DIR)
+	@status=0; \
+	  TIMER="$(PNR)" THREADS=$(THREADS) $(PYTHON) scripts/check_views.py --handoff $(HANDOFF_DIR) \
+	    --def $(FINAL_DIR)/$(DESIGN)_final.def --design $(DESIGN) --out $(HANDOFF_CHECK_DIR) || status=1; \
+	  $(LOG_CHECK) $(patsubst $(HANDOFF_DIR)/$(DESIGN)_%.sdc,$(HANDOFF_CHECK_DIR)/%.log,$(HANDOFF_SDCS)) \
+	    $(HANDOFF_CHECK_DIR)/flat_ss.log $(HANDOFF_CHECK_DIR)/flat_ff.log || status=1; \
+	  exit $$status
