@@ -11,7 +11,7 @@ CELL_GDS  := $(foreach vt,$(VTS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121
 
 export FAST_LIBS
 
-.PHONY: cts route eco final clock-report layout-image handoff
+.PHONY: cts route eco final clock-report layout-image floorplan-image handoff
 
 # Clock trees, then setup and hold repair at both corners
 $(KEY_DIR)/cts.key: $(PLACE_DIR)/3_place.odb $(SDC_FUNC) $(FLOW_COMMON) flow/cts.tcl FORCE
@@ -92,11 +92,19 @@ clock-report: $(FINAL_DIR)/$(DESIGN).gds
 	  --def $(FINAL_DIR)/$(DESIGN)_final.def --spef $(FINAL_DIR)/$(DESIGN).spef \
 	  --out $(FINAL_DIR)/clocks
 
-# Picture of the routed layout for the documents
+# Picture of the routed layout for the run records
 layout-image: $(FINAL_DIR)/$(DESIGN).gds
-	@INPUT_DEF=$(FINAL_DIR)/$(DESIGN)_final.def IMAGE=doc/layout.png \
+	@INPUT_DEF=$(FINAL_DIR)/$(DESIGN)_final.def IMAGE=runs/$(DESIGN)_routed.png \
 	  $(VIEWER_RUN) flow/finish.tcl > $(FINAL_DIR)/image.log 2>&1 \
 	  || { tail -20 $(FINAL_DIR)/image.log; exit 1; }
+
+# Floorplan picture for the documents: macros, regions and pin groups
+# The regions come from the floorplan log of the same build, because the DEF does
+# not hold them and the log records the edges that the macro script placed by.
+floorplan-image: $(FINAL_DIR)/$(DESIGN).gds
+	@$(PYTHON) scripts/floorplan_image.py --def $(FINAL_DIR)/$(DESIGN)_final.def \
+	  --floorplan-log $(FLOORPLAN_DIR)/floorplan.log \
+	  $(foreach lef,$(CELL_LEFS) $(MACRO_LEFS),--lef $(lef)) --out doc/floorplan.png
 
 # Hand-off constraints, one file a mode and corner, with the port delays as numbers
 # from the final clock trees, since the chip team has no sign-off helper

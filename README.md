@@ -4,7 +4,7 @@ Khunjerab-FXDM is a FlexE-over-OTN group demapper.
 It takes one 200G FlexE group, carried as two 100G instances in two 128-bit OTN payload streams, locks to the 66b blocks and the FlexE overhead, deskews the two instances, and sorts the 40 calendar slots into eight client queues that a rate adapter drains against credits.
 It is one flat ASAP7 block with 22 SRAM macros, clocked at 1062.5 MHz, with half-rate and quarter-rate clocks divided on the block.
 
-![Routed layout](doc/layout.png)
+![Floorplan: macros, regions and pin sides](doc/floorplan.png)
 
 The picture shows the routed design: deskew macros in the west half and client-buffer macros in the east half, on the north and south edges, with the datapath in the band between them.
 
@@ -70,7 +70,8 @@ Other targets:
 | `make image` | Picture of the placed layout |
 | `make final` | Clock trees, routing, routed repair, fill, GDS and hand-off views in `build/fxdm/final/` (about 20 minutes on 8 threads from a clean checkout) |
 | `make signoff` | `make final`, the whole sign-off run, then the clock report, the slack report between domains, and the reset, divider edge and scan shift checks on the final netlist (about two hours more) |
-| `make layout-image` | `doc/layout.png` from the final DEF |
+| `make floorplan-image` | `doc/floorplan.png`, macros, regions and pin sides, from the final DEF |
+| `make layout-image` | `runs/fxdm_routed.png`, the routed layout, from the final DEF |
 
 Each stage saves a database and reruns only when the content of its inputs changes.
 `build/` may be a link to a cache folder; it is never committed.
