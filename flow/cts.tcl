@@ -238,9 +238,11 @@ detailed_placement
 # Balance the core tree against the divided trees
 # The divided trees start about 120 ps after the core tree, behind the divider
 # register and two gates, and cover nearly as much of the core, so they end
-# later. Buffers at the core root bring the latest core register to 40 ps ahead
+# later. Buffers at the core root bring the latest core register to 50 ps ahead
 # of the latest divided register, which keeps both the insertion delay of the
-# core tree and the skew at the crossings within their limits.
+# core tree and the skew at the crossings within their limits. In the outline of
+# the pooled client buffer a lead of 40 ps left the core tree at 352.9 ps at the
+# slow corner, over its 350 ps, with 56 ps of skew at the crossings against 80.
 proc latest_arrival {clock} {
   set latest 0.0
   foreach pin [all_registers -clock [get_clocks $clock] -rise_clock [get_clocks $clock] -clock_pins] {
@@ -252,7 +254,7 @@ proc latest_arrival {clock} {
   return $latest
 }
 estimate_parasitics -placement
-set core_lead 40.0
+set core_lead 50.0
 set divided_latest [expr {max([latest_arrival clk_half], [latest_arrival clk_qtr])}]
 set core_latest [latest_arrival clk_core]
 set step 0.0
