@@ -47,7 +47,8 @@ FLOORPLAN_TCL  := flow/floorplan.tcl flow/macros.tcl flow/scan_swap.tcl \
                   flow/pins.tcl flow/pdn.tcl
 PLACE_TCL      := flow/place.tcl flow/scan_stitch.tcl flow/report.tcl
 
-.PHONY: all synth floorplan place checks equiv check-floorplan ci-flow ci image test clean domain-slack gate-checks signoff FORCE
+.PHONY: all synth floorplan place checks equiv check-floorplan ci-flow ci image test clean domain-slack gate-checks \
+        handoff-reports signoff FORCE
 all: place
 
 # A stage is keyed on the content of its inputs. The key file is rewritten only
@@ -155,6 +156,25 @@ gate-checks: $(FINAL_DIR)/$(DESIGN).gds
 	@$(PYTHON) tests/gates/edge_check.py --rtl --netlist $(FINAL_DIR)/$(DESIGN).v --build $(FINAL_DIR)/edge_check
 	@$(PYTHON) tests/scan/shift_check.py --netlist $(FINAL_DIR)/$(DESIGN).v \
 	  --chains $(PLACE_DIR)/scan_chains.txt --build $(FINAL_DIR)/shift_check
+
+# Divider edge and domain slack tables of the final layout for runs/. Both checks run
+# and both tables are copied before a failure stops make, since each table states
+# its own result.
+EDGE_TABLE  = $(FINAL_DIR)/edge_check/divider_edges.rst
+SLACK_TABLE = $(FINAL_DIR)/domains/domain_slack.rst
+
+handoff-reports: $(FINAL_DIR)/$(DESIGN).gds
+	@rm -f $(EDGE_TABLE) $(SLACK_TABLE)
+	@status=0; \
+	  $(PYTHON) tests/gates/edge_check.py --rtl --netlist $(FINAL_DIR)/$(DESIGN).v --build $(FINAL_DIR)/edge_check \
+	    --table $(EDGE_TABLE) || status=1; \
+	  TIMER="$(PNR)" THREADS=$(THREADS) $(PYTHON) scripts/domain_slack.py \
+	    --def $(FINAL_DIR)/$(DESIGN)_final.def --spef $(FINAL_DIR)/$(DESIGN).spef \
+	    --out $(FINAL_DIR)/domains --table $(SLACK_TABLE) || status=1; \
+	  [ ! -f $(EDGE_TABLE) ] || cp $(EDGE_TABLE) runs/handoff_divider_edges.rst; \
+	  [ ! -f $(SLACK_TABLE) ] || cp $(SLACK_TABLE) runs/handoff_domain_slack.rst; \
+	  ls -l runs/handoff_divider_edges.rst runs/handoff_domain_slack.rst; \
+	  exit $$status
 
 # Whole sign-off from a clean build, then the project's own checks
 signoff: $(FINAL_DIR)/$(DESIGN).gds
