@@ -43,10 +43,13 @@ set rail_pitch 0.54
 set strap_pitch 5.4
 set top_strap_pitch 21.6
 set top_strap_width 1.6
-# M8 pairs stand in every second gap between M6 pairs, starting with the second,
-# so that the top and bottom macro rows have a pair within 8 um of their outer
-# rows. Each pair is centred in its 4.7 um gap, clear of the M6 straps that its
-# via stacks pass.
+# M7 pairs join the M6 straps to M8 over the logic and the macros alike, so that no
+# via stack passes M6. Their 0.544 um is the widest M7 width in the kit's table below
+# the 0.64 um limit.
+set m7_width 0.544
+set m7_spacing 0.096
+set m7_pitch 10.8
+set m7_offset 2.7
 set m8_width 1.2
 set m8_spacing 1.0
 set m8_pitch 10.8
