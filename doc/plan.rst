@@ -560,7 +560,9 @@ reg_ack stays low until the internal acknowledge has fallen.
 RTL freeze
 ----------
 
-The RTL is frozen at commit 22f3d7e, the last change to ``rtl/``.
-Its testbench passes every run, it reaches the coverage target, and the mutant check catches 28 of 30 mutants.
+The RTL is frozen at commit 65159de, the last change to ``rtl/``.
+It was frozen first at 22f3d7e and changed twice since, each time for a failing test and a review finding.
+The client buffer's fixed regions dropped blocks before a client held 256 (second review case R2-1, the R2-1 cases of the client buffer's unit testbench), so its entries are now pooled in chunks with a floor of three (review findings DR-12 and DR-13).
+The review of that allocation then showed a client with credit losing blocks to a client that drained a long backlog (finding R3-1, case R3-1 of the same testbench), so a read window of five or more positions now goes first at equal positions.
+At this commit every testbench run and unit case passes, coverage meets its target, and the mutant check passes over all modules and in control logic.
 A later change to ``rtl/`` needs a reason from a report, a review finding or a failing test, named in its commit message.
-The queue depth of the second review case R2-1 is a known shortfall of the frozen RTL.
