@@ -45,10 +45,12 @@ set top_strap_pitch 21.6
 set top_strap_width 1.6
 # M7 pairs join the M6 straps to M8 over the logic and the macros alike, so that no
 # via stack passes M6. Their 0.544 um is the widest M7 width in the kit's table below
-# the 0.64 um limit.
+# the 0.64 um limit. M7 is also the top signal layer, so the pairs stand 21.6 um
+# apart: at 10.8 um the egress ports' paths missed setup by 13.9 ps after routed
+# repair, with a static drop of 0.9% that leaves room for half the straps.
 set m7_width 0.544
 set m7_spacing 0.096
-set m7_pitch 10.8
+set m7_pitch 21.6
 set m7_offset 2.7
 set m8_width 1.2
 set m8_spacing 1.0
@@ -64,4 +66,6 @@ set scan_exclude {*.g_plain.u_first *.g_plain.u_second}
 
 # Placement
 set place_density 0.62
-set setup_margin 0
+# Repair before routing aims 20 ps past zero, since routing took up to 20 ps from
+# the egress ports' paths and routed repair recovers only a few.
+set setup_margin 20
