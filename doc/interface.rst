@@ -159,7 +159,7 @@ L(0) = 0, and for *x* of 1 or more, L(*x*) = 8 *e* + *f*, where *e* is the posit
 Two clients with windows of fewer than five positions, equal lengths and equal arrival counts therefore tie, also when neither received a block in the window, and the rotating order decides.
 
 The rate adapter grants credits on eg_credit only while eg_ready is high.
-A credit given in core cycle *t* can send a block at the earliest in cycle *t* + 11, so the adapter's buffer must hold the blocks of that loop as well as its own margin.
+A credit given in core cycle *t* is taken into a register at the port and counted one cycle later, and it can send a block at the earliest in cycle *t* + 12, so the adapter's buffer must hold the blocks of that loop as well as its own margin.
 When eg_ready falls, all credit that the block had counted is cancelled, and the adapter must treat all of its outstanding credit as cancelled too.
 When eg_ready rises, the adapter grants its free space afresh.
 Credits given in a cycle in which eg_ready is low are ignored.

@@ -506,6 +506,7 @@ Credits
 
 Each client has a credit counter of 10 bits, which saturates at 1023.
 eg_credit adds 0 to 7 credits to each client in every core cycle in which eg_ready is high, and each block sent takes one.
+The credits of a cycle are taken into a register beside the pins and added to the counters one cycle later, so that the paths from eg_credit, which the specification gives 425 ps of the cycle outside the block, end at that register.
 eg_ready is low from the start of a core reset until the counters accept credit, and the rate adapter must then cancel its outstanding credit and grant its free space afresh when eg_ready rises.
 
 Latency
@@ -560,9 +561,10 @@ reg_ack stays low until the internal acknowledge has fallen.
 RTL freeze
 ----------
 
-The RTL is frozen at commit 65159de, the last change to ``rtl/``.
-It was frozen first at 22f3d7e and changed twice since, each time for a failing test and a review finding.
+The RTL is frozen at the commit that registers eg_credit at the port, the last change to ``rtl/``.
+It was frozen first at 22f3d7e and changed three times since, twice for a failing test and a review finding and once for a timing report.
 The client buffer's fixed regions dropped blocks before a client held 256 (second review case R2-1, the R2-1 cases of the client buffer's unit testbench), so its entries are now pooled in chunks with a floor of three (review findings DR-12 and DR-13).
 The review of that allocation then showed a client with credit losing blocks to a client that drained a long backlog (finding R3-1, case R3-1 of the same testbench), so a read window of five or more positions now goes first at equal positions.
+In the larger outline that the pooled buffer needs, the paths from eg_credit to the credit counters missed setup by 14 to 25 ps after routing, since the counters stand with the scheduler far from the pins, so the credits are now registered at the port.
 At this commit every testbench run and unit case passes, coverage meets its target, and the mutant check passes over all modules and in control logic.
 A later change to ``rtl/`` needs a reason from a report, a review finding or a failing test, named in its commit message.

@@ -260,6 +260,20 @@ module fxdm_cbuf #(
   logic [8:0]       queue_length [CLIENTS];
   logic [2:0]       order;
 
+  // Take the credits at the port
+  // The counters add them one cycle later, so that the paths from eg_credit end
+  // at registers that can stand beside the pins. Credits given while eg_ready is
+  // low are dropped here.
+  logic [23:0] credit_in;
+
+  always_ff @(posedge clk) begin
+    if (rst || !eg_ready) begin
+      credit_in <= '0;
+    end else begin
+      credit_in <= eg_credit;
+    end
+  end
+
   // Bank-order queue, read window and credit of each client. The sub-arrays
   // and window registers have no reset, since the counts mark them empty.
   for (genvar c = 0; c < CLIENTS; c++) begin : g_client
@@ -420,7 +434,7 @@ module fxdm_cbuf #(
     // Prepare the head, fill and credit limit of the next window. Each is
     // formed for every possible shift and picked by the shift, which keeps
     // the subtractions off the path from the grants.
-    assign credit_add   = eg_ready ? eg_credit[3*c +: 3] : 3'd0;
+    assign credit_add   = credit_in[3*c +: 3];
     assign credit_sum   = credit > 10'd16 ? 5'd16 : 5'(credit) + 5'(credit_add);
     assign count_clip   = count > 9'd24 ? 5'd24 : count[4:0];
 
