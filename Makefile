@@ -178,6 +178,6 @@ handoff-reports: $(FINAL_DIR)/$(DESIGN).gds
 
 # Whole sign-off from a clean build, then the project's own checks
 signoff: $(FINAL_DIR)/$(DESIGN).gds
-	signoff run signoff/fxdm.toml -j 3 -D flow=$(BUILD_DIR)
+	signoff run signoff/fxdm.toml -j 3 --record -D flow=$(BUILD_DIR)
 	$(MAKE) clock-report domain-slack gate-checks
 
