@@ -146,6 +146,10 @@ Power grid
      - Horizontal straps
      - 0.288
      - 5.4
+   * - M7
+     - Vertical straps, joining M6 to M8
+     - 0.544
+     - 21.6
    * - M8
      - Horizontal straps, between the M6 pairs
      - 1.2
@@ -155,12 +159,15 @@ Power grid
      - 1.6
      - 21.6
 
-The M8 straps run parallel to M6, so they connect down to the M5 straps by via stacks, which sit in the gaps between M6 pairs.
-Each M8 pair is centred in the 4.7 um gap between two M6 pairs, 0.26 um clear of both, since a stack that meets an M6 strap of the other net is left out.
-The pairs take every second gap, starting with the second from the south edge, so the outer rows of the macro rows on both edges lie within 8 um of an M8 pair.
-The stacks from M5 to M8 use a cut pitch of 0.078 um and the vias from M8 to M9 a cut pitch of 0.114 um, as the kit's spacing rules above M6 need.
+Each layer of the grid connects only to the layers next to it.
+The M8 straps run parallel to M6, and a via stack from M8 down to M5 would leave an M6 pad as tall as the 1.2 um M8 strap, over the 0.64 um maximum width of M6 (rule M6.W.2, which the first grid broke 443 times).
+Vertical M7 pairs therefore cross both the M6 and the M8 straps and carry the current between them.
+They are 0.544 um wide, the widest M7 width in the kit's table below the limit, and stand 21.6 um apart, which leaves most of M7 to signals.
+With pairs every 10.8 um the static drop read 0.90% on VDD, against 2.53% for the first grid, but the egress ports' paths lost about 15 ps of setup to the blocked M7 tracks, and half the straps carry the current with room to spare.
+Each M8 pair is centred in the 4.7 um gap between two M6 pairs, so its vias to M9 and to M7 stay clear of the M6 straps, and the pairs take every second gap, starting with the second from the south edge, so the outer rows of the macro rows lie within 8 um of an M8 pair.
+The vias from M6 to M7 and from M7 to M8 use a cut pitch of 0.078 um and those from M8 to M9 a cut pitch of 0.114 um, as the kit's spacing rules above M6 need.
 The SRAM supply pins are M4 bars across the whole macro, which a macro grid of M5 straps (2.16 um pitch) joins to the M6 straps above it.
-M7 carries no supply wiring and is left to signals, which use M1 to M7.
+Signals use M1 to M7.
 
 Scan
 ----

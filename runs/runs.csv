@@ -21,3 +21,8 @@ clock_root_eco,routed repair,-2.5,-2.5,4.8,0,0,156618,19967,57.7,11_clock_trunk.
 clock_root_signoff,sign-off,67.3,0.0,9.1,,,,,,11_clock_trunk.rst
 grid_m8,routed repair,-7.7,-44.9,0.3,0,0,,,,12_power_grid.rst
 signoff_final,sign-off,60.6,0.0,8.7,,443,,19672,,13_signoff_final.rst
+grid_m7,routed repair,-7.1,-17.3,4.0,0,0,,,,15_power_grid_m6.rst
+grid_m7_signoff,sign-off,66.6,0.0,9.3,,0,,,,15_power_grid_m6.rst
+cbufP,routed repair,1.2,0.0,4.2,,,132543,17666,53.3,14_client_buffer_pool.rst
+final1,routed repair,-13.9,-196.1,0.0,,,,,53.1,16_egress_credit.rst
+final2,routed repair,-18.7,-203.3,0.2,,,,,,16_egress_credit.rst
