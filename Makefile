@@ -177,7 +177,9 @@ handoff-reports: $(FINAL_DIR)/$(DESIGN).gds
 	  exit $$status
 
 # Whole sign-off from a clean build, then the project's own checks
+# SIGNOFF_FLAGS=--release applies the release bars, under which nothing may be open.
+SIGNOFF_FLAGS ?=
 signoff: $(FINAL_DIR)/$(DESIGN).gds
-	signoff run signoff/fxdm.toml -j 3 --record -D flow=$(BUILD_DIR)
+	signoff run signoff/fxdm.toml -j 3 --record $(SIGNOFF_FLAGS) -D flow=$(BUILD_DIR)
 	$(MAKE) clock-report domain-slack gate-checks
 
