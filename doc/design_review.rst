@@ -178,6 +178,6 @@ Their numbers are those of that check's mutant list.
    * - 92
      - In macro 1 of the port 0 deskew buffer, ``write_next`` takes ``stage_written_base`` as 0, so a full staging word is written again in every write turn until the next word starts.
      - No output can change. The staging register takes ``stage_written_base`` or ``write_next``, which is the same value with or without the term, so every register but the macro's enable and write enable is unchanged, and the mutant only adds macro writes. While a written word waits for the next word's slot 0, no slot is loaded, so the added write puts the same word into the same row. After a flush or a core reset the added writes put the old staging word into its old row and then into row 63, until the first word of the new lap reaches the macro. Reads after a flush go only to words that the write pointer has passed since it, and the write pointer writes each of those rows again before any read reaches them, so stale data is never read. Writes keep to the write turns, and a read's data are taken at the edge of the next access, so an added write never displaces or corrupts a read.
-   * - 98
+   * - 101
      - The pairwise client ranking ``leads`` is registered at the end of the odd core cycle instead of the even one.
      - The grant reads the ranking only in the odd cycle, so the mutant gives it the ranking of one half-rate cycle earlier. The ages are equal in both cycles: the queue lengths change only at the end of odd cycles and the arrival counts only at the end of even cycles, and each age is registered one cycle after its inputs. Only the rotating order differs, by one step, so the mutant is the design with its rotation one half-rate cycle later. The egress differs only where the rotating order decides a grant, and the specification leaves the rotation's phase free (interface description, section Egress), so no check written from it can tell the two apart.
