@@ -6,15 +6,15 @@ The line chip carries eight of these blocks, one for each FlexE group, each taki
 You receive it as a flat hardened block with a GDS, an abstract, timing views, netlists, parasitics and constraints for both modes (hand-off views description, section Building the hand-off).
 
 Every figure below names the build or run that it comes from.
-Most come from build ``cbufP``, the newest routed layout, which holds the RTL of commit eea87fd with the outline, flow settings and constraints of commit 5673642.
-Figures marked *provisional* must be replaced by those of the release build before the chip is signed off.
+The release layout is build ``final3``, which ``make final`` built in a clean checkout of commit 2a578d0, and every figure without another source comes from it.
+Figures that need the whole sign-off of build ``final3`` name that run, whose record is ``runs/17_signoff_release.rst``.
 
 Outline and placement
 ---------------------
 
 The block is a 2:1 rectangle with its long side west to east, so that it sits in the chip's datapath row between the deframer and the rate adapter.
 The SRAM macros line its north and south core edges, and the datapath runs west to east between them (floorplan description, section Regions).
-The outline is derived in the floorplan description, section Outline.
+The outline is derived in the floorplan description, section Outline, and the sizes below are those of the abstract and the final DEF of build ``final3`` (commit 2a578d0).
 
 .. list-table::
    :header-rows: 1
@@ -34,7 +34,8 @@ Pins
 ----
 
 Signal pins are on M4 on the west and east edges and on M5 on the north and south edges.
-The spans below are pin centres in die coordinates, from the abstract of build ``cbufP`` (*provisional*, since the pins are placed afresh in every build).
+The spans below are pin centres in die coordinates, from the abstract and the final DEF of build ``final3`` (commit 2a578d0).
+The pins are placed afresh in every build, so take them from the abstract that you receive.
 
 .. list-table::
    :header-rows: 1
@@ -48,17 +49,17 @@ The spans below are pin centres in die coordinates, from the abstract of build `
      - ig0_data, ig0_valid, ig0_fs
      - West, north half
      - M4
-     - y 119.3 to 158.5
+     - y 122.5 to 156.7
    * - Ingress, instance port 1
      - ig1_data, ig1_valid, ig1_fs
      - West, south half
      - M4
-     - y 31.4 to 93.9
+     - y 29.5 to 69.0
    * - Egress
      - eg_data, eg_client, eg_valid, eg_ready, eg_credit
      - East
      - M4
-     - y 4.2 to 159.8
+     - y 4.1 to 162.5
    * - Register port
      - reg_req, reg_write, reg_addr, reg_wdata, reg_ack, reg_rdata, reg_irq
      - North
@@ -126,7 +127,7 @@ Supply pins and power grid
 The block has one supply, ``VDD``, and one ground, ``VSS``.
 Their pins are vertical M9 straps that run over the core from south to north, in pairs with a 1 um gap and ``VSS`` on the west.
 The block's own grid runs from these pins down to the M1 and M2 rails, and the macros join it through a macro grid of M5 straps (floorplan description, section Power grid).
-All grid figures of build ``cbufP`` are in the one table below (*provisional*, since the grid is being changed to add M7 straps between M6 and M8).
+The table below gives the widths and pitches of that section, with the counts and positions from the final DEF of build ``final3`` (commit 2a578d0).
 
 .. list-table::
    :header-rows: 1
@@ -156,11 +157,11 @@ All grid figures of build ``cbufP`` are in the one table below (*provisional*, s
      - 5.4
      - Over the core
    * - M7
-     - Signals only
-     -
-     -
-     -
-     - No supply wiring
+     - Straps joining M6 to M8, shared with signals
+     - Vertical
+     - 0.544
+     - 21.6
+     - 17 for each net, ``VSS`` centred from x 4.86 um and ``VDD`` from x 5.50 um, each from y 2.913 um to 185.465 um
    * - M8
      - Straps, one pair in every second gap between M6 pairs
      - Horizontal
@@ -174,11 +175,11 @@ All grid figures of build ``cbufP`` are in the one table below (*provisional*, s
      - 21.6
      - 17 for each net, ``VSS`` centred from x 7.56 um and ``VDD`` from x 10.16 um, each from y 2.151 um to 185.769 um
 
-Signals in the block use M1 to M7, and above M7 the block holds only its grid.
+Signals in the block use M1 to M7, where they share M7 with the grid's straps, and M8 and M9 hold only the grid.
 The abstract blocks every layer from M1 to M9 over the whole die, apart from the pin shapes, so no chip signal can be routed over the block.
 The kit's Pad layer and the V9 cuts below it are free over the whole block.
 Connect the chip grid to every one of the 34 M9 pins, either from Pad straps above through V9 or with M9 straps that lie on the pins.
-The block's static drop was computed with ideal supplies on these pins, so every pin must be connected.
+The sign-off computes the block's static drop with ideal supplies on these pins, so every pin must be connected.
 
 Clocks
 ------
@@ -208,53 +209,66 @@ clk_half and clk_qtr are divided from clk_core on the block and never leave it.
 
 The timing views carry the block's clock tree as ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs, and the hand-off constraints count every port delay from the clock edge at the pin.
 Your tree must arrive at clk_core so that the block's port registers, at the pin arrival plus the figures below, line up with the deframer's and rate adapter's registers, and at clk_mgmt likewise with the register port master.
-The block holds its port registers within 25 ps of their mean arrival, and within 12.9 ps in build ``cbufP`` at SS.
+The block holds its port registers within 25 ps of the mean arrival of their clock, and within 20.3 ps in build ``final3`` (clk_core at FF).
 
-The figures come from the clock report (``make clock-report``) of build ``cbufP`` in the functional mode, and for clk_scan in shift mode (*provisional*).
-The latest sink is the insertion delay that the specification limits, and the mean is the figure to balance against.
+The figures come from the clock report (``make clock-report``) of build ``final3`` (commit 2a578d0) in the functional mode, and for clk_scan in shift mode.
+The latest sink is the insertion delay that the specification limits, and the mean of the port registers, each taken halfway between its early and late arrival, is the figure to balance against.
+Skew is taken within each clock's registers and is held to 80 ps.
 
 .. list-table::
    :header-rows: 1
 
    * - Clock
      - Latest sink, SS (ps)
-     - Mean of port registers, SS (ps)
      - Latest sink, FF (ps)
+     - Skew, SS (ps)
+     - Skew, FF (ps)
+     - Mean of port registers, SS (ps)
      - Mean of port registers, FF (ps)
      - Target for the latest sink (ps)
    * - clk_core
-     - 352.9
-     - 312.0
-     - 233.7
-     - 206.6
+     - 339.0
+     - 228.7
+     - 33.8
+     - 26.7
+     - 292.9
+     - 195.7
      - 350
    * - clk_half
-     - 337.3
-     - 313.0
-     - 216.5
-     - 200.5
+     - 349.5
+     - 227.3
+     - 9.0
+     - 8.4
+     - 324.9
+     - 211.4
      - 420
    * - clk_qtr
-     - 386.6
-     - 359.3
-     - 254.0
-     - 235.8
+     - 376.3
+     - 245.4
+     - 12.0
+     - 7.2
+     - 347.1
+     - 225.8
      - 420
    * - clk_mgmt
-     - 178.6
-     - 163.5
-     - 122.1
-     - 111.1
+     - 167.7
+     - 113.8
+     - 4.0
+     - 4.0
+     - 154.6
+     - 104.5
      -
    * - clk_scan
-     - 360.2
-     - 318.5
-     - 238.0
-     - 208.9
+     - 346.7
+     - 233.2
+     - 37.8
+     - 37.2
+     - 299.2
+     - 197.4
      -
 
-In build ``cbufP`` the latest clk_core sink is 2.9 ps over its target at SS, and the clock report fails on it.
-The release build must meet the target, and its figures replace these.
+Between clk_core, clk_half and clk_qtr the worst skew at the registers of a crossing is 66.5 ps at SS and 40.5 ps at FF, also against 80 ps.
+Build ``final3`` meets every clock target at both corners, and its clock report passes.
 
 Resets
 ------
@@ -271,7 +285,7 @@ What the register port does with a request that meets either reset is given in t
 
 ``make handoff-reports`` runs the divider edge check on the RTL and the final netlist and writes the table Divider edges after every reset to ``runs/``.
 It covers power-up, rst_core_n alone at 16 and at 17 to 33 cycles, both resets together, rst_mgmt_n alone, and rst_core_n in mid-traffic.
-On build ``cbufP`` every case passed with no missed edge.
+On the RTL of commit 2a578d0 and the final netlist of build ``final3`` every case passed with no missed edge.
 
 Scan
 ----
@@ -282,7 +296,7 @@ In the functional mode you must hold scan_mode and scan_en low, since the functi
 Every chain stays on one clock branch, so no chain has a lockup latch.
 The scan ports are timed at half the period of the chain's clock, against clk_scan in shift mode and, in the functional mode, against clk_core for chains 0 to 14 and clk_mgmt for chain 15.
 
-The chain lengths below come from the stitched placement of build ``cbufP`` (``place/scan_chains.txt``, copied into the hand-off as ``fxdm_scan_chains.txt``), with 23,607 flops in all (*provisional*).
+The chain lengths below come from the stitched placement of build ``final3`` (commit 2a578d0, ``place/scan_chains.txt``, copied into the hand-off as ``fxdm_scan_chains.txt``), with 23,631 flops in all.
 
 .. list-table::
    :header-rows: 1
@@ -290,9 +304,12 @@ The chain lengths below come from the stitched placement of build ``cbufP`` (``p
    * - Chains
      - Clock branch in the functional mode
      - Flops per chain
-   * - 0 to 10
+   * - 0 to 9
      - clk_core
-     - 1,728
+     - 1,731
+   * - 10
+     - clk_core
+     - 1,722
    * - 11, 12
      - clk_half
      - 1,069 and 1,068
@@ -307,7 +324,9 @@ Rate adapter and register port
 ------------------------------
 
 The rate adapter grants credit per client on eg_credit, 0 to 7 blocks a core cycle, and only while eg_ready is high.
-A credit can send a block 11 core cycles later at the earliest, so the adapter's buffer must hold that loop's blocks besides its own margin.
+The block registers eg_credit at the port (commit 2a578d0), so a credit given in core cycle *t* can send a block in cycle *t* + 12 at the earliest, and the adapter's buffer must hold that loop's blocks besides its own margin.
+At the full 40-slot rate the block must pass 3,125 M blocks/s with no lost block.
+On the RTL of commit 2a578d0, ``test=workload`` printed ``throughput_mblocks_s`` 3199.7 and ``lost_blocks`` 0 in the sign-off's function checks and in the whole sign-off of build ``final3``.
 The whole credit protocol, the egress order and the outcome where requests meet are in the interface description, sections Egress and Where requests meet.
 
 The register port is a four-phase request and acknowledge handshake on clk_mgmt with a 16-bit byte address and 32-bit data.
@@ -321,31 +340,18 @@ That latency is 14 core cycles, counted from the stamp of the later block of eac
 A block's stamp is the core cycle in which its last bit is in the ingress register.
 It is the same for every block from lock to lock, and the ``LATENCY`` register reports the largest and smallest value seen.
 
-The run ``test=relock,seed=2`` of the top-level testbench in the whole sign-off of run 13 (RTL of commit 22f3d7e) printed ``latency_cycles`` 14 and ``latency_spread_cycles`` 0 (*provisional*, to be measured again on the release RTL with the pooled client buffer).
+On the RTL of commit 2a578d0, ``test=relock`` printed ``latency_cycles`` 14 and ``latency_spread_cycles`` 0 in the same runs.
 
 Power and IR drop
 -----------------
 
 The sign-off command's power check runs the testbench's sustained workload (``test=workload``) on the final netlist with extracted parasitics, at the typical corner in the functional mode.
+Its static drop check takes ideal supplies on the M9 pins and 1.5 mW for each macro, against 3% of the 0.7 V supply on each rail.
 
-.. list-table::
-   :header-rows: 1
+The power check of the whole sign-off of build ``final3`` passed; its figure is in ``runs/signoff.csv`` once that run has ended, and the last recorded figure, 154.4 mW at TT with 99.3 mW in the macros, is that of the layout before the pooled client buffer (run 13).
 
-   * - Figure
-     - Value
-     - Source
-   * - Power at the workload, TT, func
-     - 154.4 mW, 99.3 mW of it in the 22 SRAM macros
-     - Whole sign-off of run 13, ``test=workload,seed=1``, layout of commit 4eeb0b9 (*provisional*)
-   * - Static drop, VDD
-     - 2.53% of the 0.7 V supply (17.7 mV), 84% of the 3% limit
-     - Run 12, build ``pdnB``, and the whole sign-off of run 13 (*provisional*)
-   * - Static drop, VSS
-     - 2.28% (16.0 mV), 76% of the 3% limit
-     - Run 12, build ``pdnB``, and the whole sign-off of run 13 (*provisional*)
+The static drop of build ``final3`` was still being measured when this guide was written. With M7 pairs every 10.8 um the grid read 0.90% on VDD and 0.80% on VSS, about 30% of the 3% limit (run 15); this layout has half those pairs.
 
-The power figure comes from the layout before the client buffer was pooled, which has about 14% fewer cells than build ``cbufP``, so the release build needs its own power check.
-The drop is static, with ideal supplies on the M9 pins and 1.5 mW for each macro, and its worst point is at the south client-buffer macro of bank 3.
 Drops at the chip and block levels add, so the drop of your grid at the block's pins must stay within your budget less the block's share above.
 Dynamic drop has not been analysed.
 
@@ -358,13 +364,18 @@ Which view covers which mode and corner, and how to time the shift mode flat, is
 Beside the divider edge table (see Resets), ``make handoff-reports`` writes the table Slack between clock domains to ``runs/``.
 It gives the worst slack and endpoint count of every path group between clk_core, clk_half, clk_qtr and clk_mgmt at SS and FF, for setup and hold.
 Shift mode has no such group, since every register runs on clk_scan in it.
-On build ``cbufP`` every group met setup and hold at both corners, the tightest being the hold from clk_core to clk_half at FF with 29.6 ps.
+On build ``final3`` (commit 2a578d0) every group met setup and hold at both corners, the tightest being the hold from clk_half to clk_core at FF with 31.3 ps.
+
+After routed repair, the flow's own timing of build ``final3`` reads +29.4 ps of setup and +20.6 ps of hold slack at SS and +3.5 ps of hold at FF in the functional mode, and +0.6 ps of hold at FF in shift mode.
+In shift mode the removal check of rst_core_n into the clk_mgmt-side reset synchronizer has 38.7 ps of slack.
+These are the flow's estimate, and the sign-off's slack check is the figure that counts.
+The sign-off's slack check on build ``final3`` passed all 48 items: worst setup +120.7 ps (functional mode, SS), worst hold +9.1 ps (functional and shift mode, FF, inside the management-side core reset synchronizer).
 
 Known limits of the release
 ---------------------------
 
-The block is not signed off.
-The items below are open in the sign-off's pending list, in the design review or in the newest build.
+When this guide was written the whole sign-off of build ``final3`` had passed every check that it had finished (runs/17), with its static drop and routing checks still running, so the release is not yet signed off.
+The items below are open in the design review or not covered by the sign-off.
 
 .. list-table::
    :header-rows: 1
@@ -372,21 +383,12 @@ The items below are open in the sign-off's pending list, in the design review or
    * - Limit
      - What it means at the chip top
      - Source
-   * - DRC rule M6.W.2: 443 M6 pads of the grid's via stacks from M5 to M8 are wider than 0.64 um
-     - The GDS breaks one rule of the kit until the grid with M7 straps is built, and the static drop then changes
-     - Sign-off pending list, run 13
-   * - Queue depth of review case R2-1, still listed as pending
-     - The pooled client buffer is meant to close it, and the release build's sign-off must show it
-     - Sign-off pending list, design review (Second review)
    * - A client withheld to 256 blocks and then given credit cannot drain while a client on 35 slots runs at its full rate, and loses the blocks beyond its 256
      - A client whose credit was withheld until its queue filled drains only as fast as the other clients leave bank reads free
      - Design review, case R3-1
-   * - clk_core latest sink 352.9 ps at SS, over the 350 ps target
-     - The clock figures above change with the release build
-     - Clock report of build ``cbufP``
-   * - Shift-mode hold in build ``cbufP`` misses by 34.0 ps at SS, at the removal check of rst_core_n into the clk_mgmt-side reset synchronizer
-     - The constraints now bound that functional path by a quarter-rate period to give the layout room, and the release build must close it
-     - Run 14
-   * - Static drop leaves 0.47% of margin on VDD, and dynamic drop is not analysed
+   * - The sign-off's DRC deck samples 130 of the die's 648 windows
+     - Only your chip-level DRC checks the rest of the block's GDS
+     - Note in the report of the sign-off's DRC check
+   * - Dynamic drop is not analysed
      - Keep your grid's drop at the block's pins small
-     - Run 12
+     - Power and IR drop above

@@ -26,3 +26,4 @@ grid_m7_signoff,sign-off,66.6,0.0,9.3,,0,,,,15_power_grid_m6.rst
 cbufP,routed repair,1.2,0.0,4.2,,,132543,17666,53.3,14_client_buffer_pool.rst
 final1,routed repair,-13.9,-196.1,0.0,,,,,53.1,16_egress_credit.rst
 final2,routed repair,-18.7,-203.3,0.2,,,,,,16_egress_credit.rst
+final3_signoff,sign-off,120.7,0.0,9.1,,0,130172,17510,53.0,17_signoff_release.rst

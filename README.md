@@ -6,48 +6,54 @@ It is one flat ASAP7 block with 22 SRAM macros, clocked at 1062.5 MHz, with half
 
 ![Floorplan: macros, regions and pin sides](doc/floorplan.png)
 
-The picture shows the routed design: deskew macros in the west half and client-buffer macros in the east half, on the north and south edges, with the datapath in the band between them.
+The picture shows the floorplan of the release layout: the deskew macros in the west half and the client-buffer macros in the east half, on the north and south edges, the five regions, and the pin groups on their edges. The routed layout is in `runs/fxdm_routed.png`.
 
 ## Targets and results
 
-Figures are from the commit named in each row, and the run records in `runs/` say how each was made.
-The layout is the one that `make final` built at commit 4eeb0b9 from the RTL of commit 22f3d7e, where the RTL is frozen (see the specification, section RTL freeze).
-The design is **not signed off**. The whole sign-off of this layout (`runs/13_signoff_final.rst`) failed on one DRC rule, M6.W.2, whose 443 markers are the M6 pads of the power grid's via stacks; that rule and the queue depth finding are open in `signoff/pending`. The other 27 checks passed, and six had nothing to judge.
+The release layout is the one that `make final` built in a clean checkout of commit 2a578d0, whose RTL is frozen (specification, section RTL freeze); later commits change no RTL, constraint or flow file.
+Figures name the run that made them, and the run records in `runs/` say how.
+
+The design is **not yet signed off**. The whole sign-off of the release layout (`make signoff` in a clean checkout of commit 840d56e, whose RTL, constraints and flow are those of 2a578d0; `runs/17_signoff_release.rst`) had passed every check that it had finished when this was committed, 23 checks with 4 not applicable, and its ir and routing checks were still running. `signoff/pending` is empty.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Throughput, all 40 slots over eight clients | at least 3,125 M blocks/s | 3,199.7 M blocks/s | testbench `test=workload` in the whole sign-off, commit e29e7e8 |
-| Lost blocks in the workload | 0 | 0 | testbench `test=workload` in the whole sign-off, commit e29e7e8 |
-| Latency, ingress to client-buffer write | at most 18 core cycles | 14 | testbench `test=relock` in the whole sign-off, commit e29e7e8 |
-| Latency spread from lock to lock | 0 | 0 | testbench `test=relock` in the whole sign-off, commit e29e7e8 |
-| Cells at synthesis | 96,000 planned, 144,000 at most | 114,336 (21,029 registers) | synthesis of commit 4eeb0b9 |
-| Setup at placement, SS, func | WNS no worse than -47 ps | +44.0 ps | placement of commit 4eeb0b9 |
-| Starting utilization | 52% | 53.4% | floorplan check, commit 4eeb0b9 |
-| SLVT share of the standard cells, tap and fill cells left out | at most 35% | 5.2% placed (6,486 of 125,368), 9.1% routed (13,151 of 145,272) | flow checks on the placed design and a count of the final DEF, layout of commit 4eeb0b9 |
-| Setup and hold after routing, func and shift, SS, TT and FF | no negative slack | setup +60.6 ps, hold +8.7 ps | sign-off slack, `runs/13_signoff_final.rst` |
-| Insertion delay, clk_core / clk_half / clk_qtr | 350 / 420 / 420 ps | 313.8 / 343.8 / 354.4 ps at SS | clock report, `runs/11_clock_trunk.rst` and `runs/13_signoff_final.rst` |
-| Skew within a domain, at crossings, clk_scan in shift mode | 80 ps | 27.3, 61.9 and 31.8 ps at SS | clock report, `runs/13_signoff_final.rst` |
-| Port registers from their mean clock arrival | 25 ps | 11.9 ps (func), 14.7 ps (shift) at SS | clock report, `runs/13_signoff_final.rst` |
-| Static IR drop | 3% per rail | VDD 2.53%, VSS 2.28% | sign-off ir, `runs/12_power_grid.rst` and `runs/13_signoff_final.rst` |
-| Line and branch coverage | 90% | met | sign-off coverage, `runs/13_signoff_final.rst` |
-| Mutants caught, all modules / control | 85% / 70% | 28 of 30 (93%) / 17 of 20 (85%) | sign-off mutants, RTL of commit 22f3d7e, testbench of commit 40c94ff |
-| Scan chains shifted end to end | 16 | 16 (21,015 flops) | `tests/scan/shift_check.py` on the routed netlist |
+| Throughput, all 40 slots over eight clients | at least 3,125 M blocks/s | 3,199.7 M blocks/s | testbench `test=workload`, RTL of commit 2a578d0, sign-off function checks |
+| Lost blocks in the workload | 0 | 0 | the same run |
+| Latency, ingress to client-buffer write | at most 18 core cycles | 14 | testbench `test=relock`, RTL of commit 2a578d0 |
+| Latency spread from lock to lock | 0 | 0 | the same run |
+| Client queue depth, every calendar, one client withheld | 256 blocks | first drop at block 257 | `tests/unit/run_cbuf_cases.sh`, cases R2-1, seeds 1 to 29 |
+| Cells at synthesis | 96,000 in the locked limits, which the size check passes up to 144,000; the requirements estimate about 48,000 (specification, section Size) | 130,172 (23,645 registers) | synthesis of commit 2a578d0 |
+| Starting utilization | 52% | 51.8% | floorplan check in CI, commit 840d56e (RTL of 2a578d0) |
+| Die | 69,816 um2 at 52% starting utilization | 371.52 um by 187.92 um, 69,816 um2 | floorplan guide, section Outline |
+| Setup at placement, SS, func | WNS no worse than -47 ps | +56.4 ps | placement of build final3 |
+| SLVT share of the standard cells, tap and fill cells left out | at most 35% | 5.2% placed (7,373 of 141,296), 8.0% routed (13,010 of 161,908) | count of the placed and final DEF of build final3 |
+| Setup and hold after routing, func and shift, SS, TT and FF | no negative slack | setup +120.7 ps (func, SS), hold +9.1 ps (func and shift, FF) | sign-off slack, whole run of build final3, `runs/17_signoff_release.rst` |
+| Insertion delay, clk_core / clk_half / clk_qtr | 350 / 420 / 420 ps | 339.0 / 349.5 / 376.3 ps at SS | clock report of build final3 |
+| Skew within a domain, at crossings, clk_scan in shift mode | 80 ps | 33.8, 66.5 and 37.8 ps at SS | clock report of build final3 |
+| Port registers from their mean clock arrival | 25 ps | 19.9 ps (func), 20.2 ps (shift) at SS | clock report of build final3 |
+| Static IR drop | 3% per rail | running in the whole run of build final3; VDD 0.90%, VSS 0.80% with M7 pairs every 10.8 um | sign-off ir, `runs/15_power_grid_m6.rst` |
+| DRC, rules beyond a stock block's | 0 | 0 in 145 of 722 windows, two draws | sign-off drc, whole run and `--seed 2` run of build final3 |
+| Line and branch coverage | 90% | 99.1% / 98.4% | sign-off coverage, RTL of commit 2a578d0 |
+| Mutants caught, all modules / control | 85% / 70% | 30 of 30 (100%) / 17 of 20 (85%) | sign-off mutants in the whole run of build final3, testbench of commit 840d56e; the check that kills survivor 106 came in commit 3707581 |
+| Scan chains shifted end to end | 16 | 16 (23,631 flops) | `tests/scan/shift_check.py` on the placed netlist in CI, commit 840d56e |
+| Hand-off views against the layout and flat timing | within 10 ps | 7.1 ps at SS, 3.6 ps at FF | `make handoff` on build final3 |
 
 ## What is closed and what is open
 
 Closed:
-- The specification (`doc/plan.rst`), the interface description (`doc/interface.rst`) and the review table (`doc/design_review.rst`).
-- The full-size RTL in `rtl/`, frozen at commit 22f3d7e, with a unit testbench for every unit in `tests/unit/` and a Python reference model in `model/`.
-- The self-checking top-level testbench in `tb/`: all 12 runs pass, including the workload and relock figures above.
-- Synthesis, floorplan, power grid, scan swap and 16 stitched chains, placement, clock trees, routing with no router violation, fill, GDS and the hand-off views.
-- Every check of the whole sign-off on that layout but DRC, in both modes at SS, TT and FF (`runs/13_signoff_final.rst`), and its figures in `runs/signoff.csv`.
-- The project's own checks on the final netlist: the four-state reset check, the divider edge check, the scan shift check, the clock report and the slack report between domains.
+- The specification (`doc/plan.rst`), the interface description (`doc/interface.rst`) and the review table (`doc/design_review.rst`), including the pooled client buffer and the findings of its review.
+- The full-size RTL in `rtl/`, frozen at commit 2a578d0, with a unit testbench for every unit in `tests/unit/` and a Python reference model in `model/`; the client buffer's unit cases check every write against an exact model of the chunk allocation.
+- The self-checking top-level testbench in `tb/`: all 12 runs pass.
+- Synthesis, floorplan, power grid, scan swap and 16 stitched chains, placement, clock trees, routing, fill, GDS and the hand-off views, with their check (`make handoff`) and the hand-off reports in `runs/` (`make handoff-reports`).
+- The project's own checks on the final layout: the clock report, the slack report between domains, the four-state reset check, the divider edge check after six reset cases and the scan shift check.
+- The integration guide (`doc/integration.rst`) and the release notes (`doc/release_notes.rst`).
 
 Open:
-- A client's queue holds fewer than 256 blocks for some calendars, because slot-based banking fills its bank shares unevenly (second review case R2-1, row `fxdm_queue_depth` in `signoff/pending`). A client on ten consecutive slots lost blocks with about 150 queued in a trial.
-- Two mutants survive the testbench: a one-cycle window in the group-number mismatch report and one fraction bit of the read scheduler's age estimate, neither of which the specification times closely enough for a test to see.
-- The static drop leaves less than 0.5% of margin on VDD, at the south client-buffer macros, and no dynamic drop has been analysed.
-- DRC rule M6.W.2 (maximum M6 width 0.64 um) is broken by the M6 pads of the grid's stacks from M5 to M8, which are as tall as the 1.2 um M8 straps. Narrower M8 straps or M7 straps between M6 and M8 would mend it, and the drop must then be checked again.
+- A client that was withheld until its queue held 256 blocks cannot drain while a client on most of the other slots runs at the full rate, since the banks then have only a quarter of their reads to spare; it holds about 256 blocks and loses those that arrive beyond them (289 of 3,198 in 8,000 cycles in case R3-1 of the client buffer's unit cases), while the other client loses none (design review, finding R3-1).
+- Two control mutants survive the testbench, 92 and 101 of this draw; the design review argues for each why no input sequence tells it from the design as the specification stands.
+- `signoff run --release` was not run: a release run compares its figures with a record that an earlier whole run writes, and a whole run takes about three hours.
+- The DRC deck samples 130 of the die's 648 windows in each run; the release layout was checked with two draws (the default draw and `--seed 2`, no marker beyond a stock block's in either).
+- No dynamic IR drop has been analysed.
 
 The block is flat, so the flat timing that the sign-off command reads is its sign-off timing.
 
@@ -57,8 +63,8 @@ The test command, which CI runs, is:
 
     make ci
 
-It runs the sign-off command's function checks (lock, design, bench, mutants), every unit testbench, the Python tests (including the tests that show each of the project's own checks failing on a bad input), the flow from synthesis through placement with the flow checks, equivalence and the floorplan check, the scan shift check on the placed netlist, and the early sign-off checks on the placed design.
-It ends with a line `ci: N passed, M failed`, and took 28 minutes on 8 threads from a clean checkout of commit 887edda.
+It runs, in three lanes side by side, the sign-off command's function checks (lock, design, bench, mutants, coverage), every unit testbench and the Python tests (including the tests that show each of the project's own checks failing on a bad input), and the flow from synthesis through placement with the flow checks, equivalence and the floorplan check, followed by the scan shift check on the placed netlist and the early sign-off checks on the placed design.
+It ends with a line `ci: N passed, M failed`, and took 12 minutes 48 seconds from a clean checkout of commit 3707581 (14 passed, 0 failed).
 
 Other targets:
 
@@ -69,7 +75,9 @@ Other targets:
 | `make ci-flow` | Placement, then flow checks, equivalence and the floorplan check |
 | `make image` | Picture of the placed layout |
 | `make final` | Clock trees, routing, routed repair, fill, GDS and hand-off views in `build/fxdm/final/` (about 20 minutes on 8 threads from a clean checkout) |
-| `make signoff` | `make final`, the whole sign-off run, then the clock report, the slack report between domains, and the reset, divider edge and scan shift checks on the final netlist (about two hours more) |
+| `make signoff` | `make final`, the whole sign-off run with its figures recorded in `runs/signoff.csv`, then the clock report, the slack report between domains, and the reset, divider edge and scan shift checks on the final netlist (about three hours more) |
+| `make handoff` | The hand-off views in `build/fxdm/handoff/`, checked against the layout and flat timing (see `doc/handoff.rst`) |
+| `make handoff-reports` | The divider edge and domain slack tables in `runs/` |
 | `make floorplan-image` | `doc/floorplan.png`, macros, regions and pin sides, from the final DEF |
 | `make layout-image` | `runs/fxdm_routed.png`, the routed layout, from the final DEF |
 
@@ -88,6 +96,9 @@ The open tools used beside them are OpenROAD (pictures and DEF reading), Verilat
 |---|---|
 | `doc/plan.rst` | Specification: stream format, clocks and resets, units, latency, client buffer |
 | `doc/interface.rst` | Ports, registers, and the outcome where requests meet |
-| `doc/floorplan.rst` | Outline, regions, macros, pins and power grid, derived from the first synthesis |
+| `doc/floorplan.rst` | Outline, regions, macros, pins and power grid, derived from the synthesis of the frozen RTL |
+| `doc/integration.rst` | Placing the block at the chip top |
+| `doc/handoff.rst` | The hand-off views, their modes and corners |
+| `doc/release_notes.rst` | Release 1.0 |
 | `doc/design_review.rst` | Review findings, their fixes and the tests that cover them |
 | `runs/` | The run table and a record of each run that decided something |
