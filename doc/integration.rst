@@ -350,7 +350,7 @@ Its static drop check takes ideal supplies on the M9 pins and 1.5 mW for each ma
 
 The power check of the whole sign-off of build ``final3`` passed; its figure is in ``runs/signoff.csv`` once that run has ended, and the last recorded figure, 154.4 mW at TT with 99.3 mW in the macros, is that of the layout before the pooled client buffer (run 13).
 
-The static drop of build ``final3`` was still being measured when this guide was written. With M7 pairs every 10.8 um the grid read 0.90% on VDD and 0.80% on VSS, about 30% of the 3% limit (run 15); this layout has half those pairs.
+The sign-off's ir check on build ``final3`` read a worst static drop of 1.70% on VDD and 1.53% on VSS, with ideal supplies on the 17 M9 pin shapes of each rail, so the block uses 57% of the 3% limit (runs/17).
 
 Drops at the chip and block levels add, so the drop of your grid at the block's pins must stay within your budget less the block's share above.
 Dynamic drop has not been analysed.
@@ -374,7 +374,7 @@ The sign-off's slack check on build ``final3`` passed all 48 items: worst setup 
 Known limits of the release
 ---------------------------
 
-When this guide was written the whole sign-off of build ``final3`` had passed every check that it had finished (runs/17), with its static drop and routing checks still running, so the release is not yet signed off.
+When this guide was written the whole sign-off of build ``final3`` had passed every check that it had finished (runs/17), with its routing check still running, so the release is not yet signed off.
 The items below are open in the design review or not covered by the sign-off.
 
 .. list-table::

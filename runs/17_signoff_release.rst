@@ -19,7 +19,7 @@ Checks finished when this record was written
    PASS  coverage     3 of 3     PASS  rtl          7 of 7
    N/A   rebuilt, lock (no lock folder beside a checkout outside the project), frozen, antenna
 
-The ir and routing checks and the verdict were still running, three and a half hours into the run.
+The ir check then passed, with a static drop of 1.70% on VDD and 1.53% on VSS (ideal supplies on the 17 M9 pin shapes of each rail), and the macros check passed (11 of 11). The routing check and the verdict were still running, three and a half hours into the run.
 
 .. list-table::
    :header-rows: 1
@@ -51,6 +51,6 @@ Thin margins
 
 * Hold at FF, +9.1 ps, is set by the path between the two stages of the management-side core reset synchronizer (u_core_mgmt_sync, first to second stage), a short flop-to-flop path on the small clk_mgmt tree; the next are +10.4 ps from the write crossbar into the narrowing register of bank 7 and +10.9 ps between two egress slot selects.
 * The removal check of rst_core_n into the management-side synchronizer in shift mode has 38.7 ps in the flow's timing, now that the functional recovery check from the same pin is bounded by a quarter-rate period (run 14).
-* The static drop was 0.90% on VDD with M7 pairs every 10.8 um (run 15); this layout has pairs every 21.6 um, and its ir check had not finished.
+* The static drop is 1.70% on VDD and 1.53% on VSS with M7 pairs every 21.6 um, against 0.90% with pairs every 10.8 um (run 15), so the block uses 57% of the 3% limit.
 
 The project's own checks on this layout, run beside the sign-off: the clock report meets every limit (clk_core 339.0 ps at SS, crossings 66.5 ps), ``make handoff`` passes its view check (largest difference 7.1 ps at SS, 3.6 ps at FF), and the hand-off reports in ``runs/`` show no divider edge missed and every domain crossing met.

@@ -13,7 +13,7 @@ The picture shows the floorplan of the release layout: the deskew macros in the 
 The release layout is the one that `make final` built in a clean checkout of commit 2a578d0, whose RTL is frozen (specification, section RTL freeze); later commits change no RTL, constraint or flow file.
 Figures name the run that made them, and the run records in `runs/` say how.
 
-The design is **not yet signed off**. The whole sign-off of the release layout (`make signoff` in a clean checkout of commit 840d56e, whose RTL, constraints and flow are those of 2a578d0; `runs/17_signoff_release.rst`) had passed every check that it had finished when this was committed, 23 checks with 4 not applicable, and its ir and routing checks were still running. `signoff/pending` is empty.
+The design is **not yet signed off**. The whole sign-off of the release layout (`make signoff` in a clean checkout of commit 840d56e, whose RTL, constraints and flow are those of 2a578d0; `runs/17_signoff_release.rst`) had passed every check that it had finished when this was committed, 25 checks with 4 not applicable, and its routing check was still running. `signoff/pending` is empty.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -31,7 +31,7 @@ The design is **not yet signed off**. The whole sign-off of the release layout (
 | Insertion delay, clk_core / clk_half / clk_qtr | 350 / 420 / 420 ps | 339.0 / 349.5 / 376.3 ps at SS | clock report of build final3 |
 | Skew within a domain, at crossings, clk_scan in shift mode | 80 ps | 33.8, 66.5 and 37.8 ps at SS | clock report of build final3 |
 | Port registers from their mean clock arrival | 25 ps | 19.9 ps (func), 20.2 ps (shift) at SS | clock report of build final3 |
-| Static IR drop | 3% per rail | running in the whole run of build final3; VDD 0.90%, VSS 0.80% with M7 pairs every 10.8 um | sign-off ir, `runs/15_power_grid_m6.rst` |
+| Static IR drop | 3% per rail | VDD 1.70%, VSS 1.53% | sign-off ir, whole run of build final3, `runs/17_signoff_release.rst` |
 | DRC, rules beyond a stock block's | 0 | 0 in 145 of 722 windows, two draws | sign-off drc, whole run and `--seed 2` run of build final3 |
 | Line and branch coverage | 90% | 99.1% / 98.4% | sign-off coverage, RTL of commit 2a578d0 |
 | Mutants caught, all modules / control | 85% / 70% | 30 of 30 (100%) / 17 of 20 (85%) | sign-off mutants in the whole run of build final3, testbench of commit 840d56e; the check that kills survivor 106 came in commit 3707581 |
