@@ -348,7 +348,7 @@ Power and IR drop
 The sign-off command's power check runs the testbench's sustained workload (``test=workload``) on the final netlist with extracted parasitics, at the typical corner in the functional mode.
 Its static drop check takes ideal supplies on the M9 pins and 1.5 mW for each macro, against 3% of the 0.7 V supply on each rail.
 
-The power check of the whole sign-off of build ``final3`` passed; its figure is in ``runs/signoff.csv`` once that run has ended, and the last recorded figure, 154.4 mW at TT with 99.3 mW in the macros, is that of the layout before the pooled client buffer (run 13).
+The power check of the whole sign-off of build ``final3`` read 160.1 mW at TT at the workload (``runs/signoff.csv``).
 
 The sign-off's ir check on build ``final3`` read a worst static drop of 1.70% on VDD and 1.53% on VSS, with ideal supplies on the 17 M9 pin shapes of each rail, so the block uses 57% of the 3% limit (runs/17).
 
@@ -374,7 +374,7 @@ The sign-off's slack check on build ``final3`` passed all 48 items: worst setup 
 Known limits of the release
 ---------------------------
 
-When this guide was written the whole sign-off of build ``final3`` had passed every check that it had finished (runs/17), with its routing check still running, so the release is not yet signed off.
+The whole sign-off of build ``final3`` printed SIGNOFF PASS with 27 checks passed and 7 not applicable (runs/17).
 The items below are open in the design review or not covered by the sign-off.
 
 .. list-table::

@@ -90,9 +90,10 @@ The whole sign-off of build ``final3`` is reported in the next section.
 Sign-off
 --------
 
-Release 1.0 is **not yet signed off**.
-``make signoff`` on build ``final3`` had passed every check that it had finished when these notes were written: 25 checks, with 4 not applicable, among them slack (worst setup +120.7 ps, worst hold +9.1 ps over both modes at SS, TT and FF), DRC (no marker beyond a stock block's in 145 of 722 windows, and none with ``--seed 2``), LVS, equivalence, clocks, crossings, power, coverage and mutants.
-Its ir check passed with a static drop of 1.70% on VDD and 1.53% on VSS, its routing check was still running, and its verdict and figures go to ``runs/signoff.csv`` and ``runs/17_signoff_release.rst`` when it ends.
+Release 1.0 is **signed off**.
+``make signoff`` on build ``final3`` printed ``SIGNOFF PASS fxdm: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record``, with worst setup +120.7 ps and worst hold +9.1 ps over both modes at SS, TT and FF, a static drop of 1.70% on VDD and 1.53% on VSS, no DRC marker beyond a stock block's in 145 of 722 windows (and none with ``--seed 2``), and 160.1 mW at the workload.
+The project's own checks that it runs afterwards passed, and its figures are in ``runs/signoff.csv`` (run record ``runs/17_signoff_release.rst``).
+``signoff run --release`` was not run, since it compares its figures with that record and a whole run takes about three and a half hours here.
 ``signoff/pending`` is empty.
 
 Open items

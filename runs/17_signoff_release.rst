@@ -4,8 +4,8 @@ Whole sign-off of the release layout
 The release layout was built by ``make final`` in a clean checkout of commit 2a578d0 (build ``final3``, 8 threads, about 16 minutes to GDS), and ``make signoff`` was run on it from a clean checkout of commit 840d56e, which changes no RTL, constraint or flow file, at 3 jobs.
 After routed repair the flow's own timing read +29.4 ps of setup and +20.6 ps of hold at SS, +3.5 ps of hold at FF, and +0.6 ps of hold at FF in shift mode.
 
-Checks finished when this record was written
---------------------------------------------
+Checks
+------
 
 .. code-block:: text
 
@@ -19,7 +19,19 @@ Checks finished when this record was written
    PASS  coverage     3 of 3     PASS  rtl          7 of 7
    N/A   rebuilt, lock (no lock folder beside a checkout outside the project), frozen, antenna
 
-The ir check then passed, with a static drop of 1.70% on VDD and 1.53% on VSS (ideal supplies on the 17 M9 pin shapes of each rail), and the macros check passed (11 of 11). The routing check and the verdict were still running, three and a half hours into the run.
+The ir check then passed, with a static drop of 1.70% on VDD and 1.53% on VSS (ideal supplies on the 17 M9 pin shapes of each rail), and the macros, routing and goals checks passed too:
+
+.. code-block:: text
+
+   PASS  macros      11 of 11 items passed, 11379 s
+   PASS  ir           2 of 2 items passed, 12123 s
+   PASS  routing      5 of 5 items passed, 12699 s
+   PASS  goals        4 of 4 items passed, 0 s
+   N/A   record       17 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS fxdm: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+The run took 3 h 32 min, and make signoff then ran the clock report, the slack report between domains and the reset, divider edge and scan shift checks on the final netlist, which all passed; make exited 0.
+The power at the workload is 160.1 mW at TT, and the figures of the run are in ``runs/signoff.csv``.
 
 .. list-table::
    :header-rows: 1

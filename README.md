@@ -13,7 +13,7 @@ The picture shows the floorplan of the release layout: the deskew macros in the 
 The release layout is the one that `make final` built in a clean checkout of commit 2a578d0, whose RTL is frozen (specification, section RTL freeze); later commits change no RTL, constraint or flow file.
 Figures name the run that made them, and the run records in `runs/` say how.
 
-The design is **not yet signed off**. The whole sign-off of the release layout (`make signoff` in a clean checkout of commit 840d56e, whose RTL, constraints and flow are those of 2a578d0; `runs/17_signoff_release.rst`) had passed every check that it had finished when this was committed, 25 checks with 4 not applicable, and its routing check was still running. `signoff/pending` is empty.
+The release layout is **signed off**: `make signoff` in a clean checkout of commit 840d56e, whose RTL, constraints and flow are those of 2a578d0, printed `SIGNOFF PASS fxdm: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record`, and the project's own checks that it runs after the sign-off (clock report, slack between domains, reset, divider edge and scan shift checks on the final netlist) passed (`runs/17_signoff_release.rst`, figures in `runs/signoff.csv`). `signoff/pending` is empty. The lock check is not applicable in a checkout outside the project's own folder; the sign-off function checks run in the project's checkout compared the lock and passed.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -36,6 +36,7 @@ The design is **not yet signed off**. The whole sign-off of the release layout (
 | Line and branch coverage | 90% | 99.1% / 98.4% | sign-off coverage, RTL of commit 2a578d0 |
 | Mutants caught, all modules / control | 85% / 70% | 30 of 30 (100%) / 17 of 20 (85%) | sign-off mutants in the whole run of build final3, testbench of commit 840d56e; the check that kills survivor 106 came in commit 3707581 |
 | Scan chains shifted end to end | 16 | 16 (23,631 flops) | `tests/scan/shift_check.py` on the placed netlist in CI, commit 840d56e |
+| Power at the workload, TT | none | 160.1 mW | sign-off power, whole run of build final3 |
 | Hand-off views against the layout and flat timing | within 10 ps | 7.1 ps at SS, 3.6 ps at FF | `make handoff` on build final3 |
 
 ## What is closed and what is open
@@ -51,7 +52,7 @@ Closed:
 Open:
 - A client that was withheld until its queue held 256 blocks cannot drain while a client on most of the other slots runs at the full rate, since the banks then have only a quarter of their reads to spare; it holds about 256 blocks and loses those that arrive beyond them (289 of 3,198 in 8,000 cycles in case R3-1 of the client buffer's unit cases), while the other client loses none (design review, finding R3-1).
 - Two control mutants survive the testbench, 92 and 101 of this draw; the design review argues for each why no input sequence tells it from the design as the specification stands.
-- `signoff run --release` was not run: a release run compares its figures with a record that an earlier whole run writes, and a whole run takes about three hours.
+- `signoff run --release` was not run: it cannot write the record itself and compares its figures with the record that the whole run above wrote, and a whole run takes about three and a half hours here.
 - The DRC deck samples 130 of the die's 648 windows in each run; the release layout was checked with two draws (the default draw and `--seed 2`, no marker beyond a stock block's in either).
 - No dynamic IR drop has been analysed.
 
