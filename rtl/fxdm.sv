@@ -85,6 +85,7 @@ module fxdm (
   logic [15:0]  frame_count1;
 
   fxdm_ingress u_ingress0 (
+    .test_enable (scan_en),
     .clk         (clk_core_i),
     .rst         (rst_core),
     .ig_data     (ig0_data),
@@ -99,6 +100,7 @@ module fxdm (
   );
 
   fxdm_ingress u_ingress1 (
+    .test_enable (scan_en),
     .clk         (clk_core_i),
     .rst         (rst_core),
     .ig_data     (ig1_data),
@@ -135,6 +137,7 @@ module fxdm (
   logic [15:0]  crc_err1;
 
   fxdm_ohlock u_ohlock0 (
+    .test_enable (scan_en),
     .clk_core   (clk_core_i),
     .clk_qtr    (clk_qtr_i),
     .rst_core   (rst_core),
@@ -157,6 +160,7 @@ module fxdm (
   );
 
   fxdm_ohlock u_ohlock1 (
+    .test_enable (scan_en),
     .clk_core   (clk_core_i),
     .clk_qtr    (clk_qtr_i),
     .rst_core   (rst_core),
@@ -190,6 +194,7 @@ module fxdm (
   logic [15:0]  realign_count;
 
   fxdm_align u_align (
+    .test_enable    (scan_en),
     .clk            (clk_core_i),
     .rst            (rst_core),
     .clear          (clear),
@@ -229,6 +234,7 @@ module fxdm (
   logic [39:0]  w_stamp;
 
   fxdm_widen u_widen (
+    .test_enable (scan_en),
     .clk_core   (clk_core_i),
     .clk_half   (clk_half_i),
     .rst_core   (rst_core),
@@ -255,6 +261,7 @@ module fxdm (
   logic         gcal_ready;
 
   fxdm_caltab u_caltab (
+    .test_enable   (scan_en),
     .clk           (clk_qtr_i),
     .rst           (rst_qtr),
     .cal_a0        (cal_a0),
@@ -286,6 +293,7 @@ module fxdm (
   logic         cal_in_use;
 
   fxdm_deint u_deint (
+    .test_enable   (scan_en),
     .clk           (clk_half_i),
     .rst           (rst_half),
     .w_valid       (w_valid),
@@ -346,6 +354,7 @@ module fxdm (
   logic         lat_seen;
 
   fxdm_cbuf u_cbuf (
+    .test_enable    (scan_en),
     .clk            (clk_core_i),
     .rst            (rst_core),
     .phase          (phase),
@@ -373,6 +382,7 @@ module fxdm (
 
   // Register port
   fxdm_regs u_regs (
+    .test_enable    (scan_en),
     .clk_mgmt       (clk_mgmt_i),
     .clk_qtr        (clk_qtr_i),
     .rst_mgmt       (rst_mgmt),

@@ -1,6 +1,7 @@
 // Realignment
 
 module fxdm_align (
+  input  logic         test_enable,
   input  logic         clk,
   input  logic         rst,
   input  logic         clear,

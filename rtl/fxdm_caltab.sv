@@ -1,6 +1,7 @@
 // Group calendar tables
 
 module fxdm_caltab (
+  input  logic         test_enable,
   input  logic         clk,
   input  logic         rst,
   input  logic [319:0] cal_a0,

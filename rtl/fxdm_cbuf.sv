@@ -3,6 +3,7 @@
 module fxdm_cbuf #(
   parameter int BANKS = 8
 ) (
+  input  logic                test_enable,
   input  logic                clk,
   input  logic                rst,
   input  logic [1:0]          phase,

@@ -1,6 +1,7 @@
 // Calendar deinterleaver
 
 module fxdm_deint (
+  input  logic         test_enable,
   input  logic         clk,
   input  logic         rst,
   input  logic [7:0]   w_valid,

@@ -1,6 +1,7 @@
 // Ingress and block lock
 
 module fxdm_ingress (
+  input  logic         test_enable,
   input  logic         clk,
   input  logic         rst,
   input  logic [127:0] ig_data,

@@ -1,6 +1,7 @@
 // Overhead frame and multiframe lock
 
 module fxdm_ohlock (
+  input  logic         test_enable,
   input  logic         clk_core,
   input  logic         clk_qtr,
   input  logic         rst_core,

@@ -1,6 +1,7 @@
 // Register port and register file
 
 module fxdm_regs (
+  input  logic         test_enable,
   input  logic         clk_mgmt,
   input  logic         clk_qtr,
   input  logic         rst_mgmt,

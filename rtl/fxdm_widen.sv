@@ -1,6 +1,7 @@
 // Widening register
 
 module fxdm_widen (
+  input  logic         test_enable,
   input  logic         clk_core,
   input  logic         clk_half,
   input  logic         rst_core,
