@@ -10,7 +10,6 @@ SYNTH_VERSION := $(shell $(SYNTH) --version 2>/dev/null | head -1)
 PNR           := laypnr
 PNR_RUN        = $(PNR) -exit -no_splash -no_init -threads $(THREADS)
 PNR_VERSION   := $(shell $(PNR) --version 2>/dev/null | head -1)
-export PNR_HOOK_SETUP := $(CURDIR)/tools/hooks/pnr_setup.tcl
 export PNR_HOOK_PLAIN := $(CURDIR)/tools/hooks/pnr_plain.tcl
 
 # Equivalence

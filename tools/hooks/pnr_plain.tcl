@@ -1,5 +1,4 @@
 # Router settings for plain timing
 
-# Time by the tables alone, as the chip top's timer does. The final database keeps
-# the sign-off aim of the flow, which would otherwise go into the hand-off views.
+# Time by the tables and the derates alone, as sign-off and the chip top's timer do
 set_signoff_aim -off
