@@ -42,7 +42,7 @@ export LEF_FILES := $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)
 export DONT_USE_CELLS := $(DONT_USE)
 export SDC_HELPER_DIR := /opt/signoff
 
-FLOW_COMMON    := flow/settings.tcl flow/setup.tcl tools/hooks/pnr_setup.tcl
+FLOW_COMMON    := flow/settings.tcl flow/setup.tcl tools/hooks/pnr_plain.tcl
 FLOORPLAN_TCL  := flow/floorplan.tcl flow/macros.tcl flow/scan_swap.tcl \
                   flow/pins.tcl flow/pdn.tcl
 PLACE_TCL      := flow/place.tcl flow/scan_stitch.tcl flow/report.tcl

@@ -282,9 +282,7 @@ write_db $stage_dir/4_2_macros.odb
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FUNC)
 set_propagated_clock [all_clocks]
-if {[info exists ::env(PNR_HOOK_SETUP)]} {
-  source $::env(PNR_HOOK_SETUP)
-}
+source $::env(PNR_HOOK_PLAIN)
 estimate_parasitics -placement
 report_clock_latency > $stage_dir/latency_tree.rpt
 

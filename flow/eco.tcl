@@ -19,7 +19,9 @@ define_scene ff -mode func -liberty [concat $fast_libs $::env(MACRO_LIBS)]
 define_scene shift_ss -mode shift -liberty [concat $::env(SLOW_LIBS) $::env(MACRO_LIBS)]
 define_scene shift_ff -mode shift -liberty [concat $fast_libs $::env(MACRO_LIBS)]
 set scenes {ss ff shift_ss shift_ff}
-source $::env(PNR_HOOK_SETUP)
+
+# Time by the tables alone, as sign-off does
+source $::env(PNR_HOOK_PLAIN)
 set_propagated_clock [all_clocks]
 set_routing_layers -signal $signal_layers -clock $clock_layers
 

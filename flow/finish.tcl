@@ -17,14 +17,15 @@ source [file join [file dirname [info script]] setup.tcl]
 set stage_dir $::env(STAGE_DIR)
 set_propagated_clock [all_clocks]
 
+# Time by the tables alone, as sign-off and the chip top do
+source $::env(PNR_HOOK_PLAIN)
+
 # Write the timing view of one corner
 # Each corner gets a session of its own, with only its libraries loaded, so that
 # no arc of the view takes another corner's delay. The constraints are read
 # again without the port driving cells, because the chip top times its own
-# drivers into the block. The view is timed by the tables alone, without the
-# router's sign-off aim, because the chip top reads it that way.
+# drivers into the block.
 if {[info exists ::env(VIEW_CORNER)]} {
-  source $::env(PNR_HOOK_PLAIN)
   set source [open $::env(SDC_FUNC)]
   set view_sdc $stage_dir/view_$::env(VIEW_CORNER).sdc
   set copy [open $view_sdc w]

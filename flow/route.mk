@@ -28,7 +28,8 @@ $(CTS_DIR)/4_cts.odb: $(KEY_DIR)/cts.key
 cts: $(CTS_DIR)/4_cts.odb
 
 # Global and detailed routing
-$(KEY_DIR)/route.key: $(CTS_DIR)/4_cts.odb $(SDC_FUNC) $(FLOW_COMMON) flow/route.tcl FORCE
+$(KEY_DIR)/route.key: $(CTS_DIR)/4_cts.odb $(SDC_FUNC) $(FLOW_COMMON) flow/route.tcl \
+                      tools/hooks/pnr_plain.tcl FORCE
 	$(call content_key,$(PNR_VERSION) $(FAST_LIBS))
 
 $(ROUTE_DIR)/5_route.odb: $(KEY_DIR)/route.key
@@ -42,7 +43,8 @@ $(ROUTE_DIR)/5_route.odb: $(KEY_DIR)/route.key
 route: $(ROUTE_DIR)/5_route.odb
 
 # Scripted repair of the last violations on the routed database
-$(KEY_DIR)/eco.key: $(ROUTE_DIR)/5_route.odb $(SDC_FUNC) $(SDC_SHIFT) $(FLOW_COMMON) flow/eco.tcl FORCE
+$(KEY_DIR)/eco.key: $(ROUTE_DIR)/5_route.odb $(SDC_FUNC) $(SDC_SHIFT) $(FLOW_COMMON) flow/eco.tcl \
+                    tools/hooks/pnr_plain.tcl FORCE
 	$(call content_key,$(PNR_VERSION) $(FAST_LIBS))
 
 $(ECO_DIR)/6_eco.odb: $(KEY_DIR)/eco.key

@@ -13,6 +13,13 @@ define_scene ss -liberty [concat $::env(SLOW_LIBS) $::env(MACRO_LIBS)]
 define_scene ff -liberty [concat $fast_libs $::env(MACRO_LIBS)]
 set_propagated_clock [all_clocks]
 
+# Time by the tables alone
+# Sign-off times the extracted wires by the kit's tables and the derates, with no
+# crosstalk. The router's sign-off aim, which the setup turns on, adds its own
+# share and crosstalk terms, and read the worst paths of the release layout 88 to
+# 137 ps slower than sign-off, so routing and its repair run without it.
+source $::env(PNR_HOOK_PLAIN)
+
 # Layers
 # Signals and clocks stay on M2 to M7. The first global route used at most 31%
 # of any layer, and its few hot cells lay at the mouths of the macro pin
@@ -48,11 +55,11 @@ global_route -end_incremental -congestion_report_file $stage_dir/congestion_repa
 write_db $stage_dir/5_2_repair.odb
 
 # Stop before detailed routing if setup is far from met
-# Global routing has already stopped on overflow. The router's own timing reads
-# about 40 ps below sign-off on the routed design, so the floor is 10% of the
-# core period, which leaves sign-off about 5% to close in the routed repair.
+# Global routing has already stopped on overflow. Timed by the tables, the routed
+# design reads within a few ps of sign-off, so the floor of 5% of the core period
+# is what is left for the routed repair to close.
 estimate_parasitics -global_routing
-set route_setup_floor [expr {-0.10 * [get_property [get_clocks clk_core] period]}]
+set route_setup_floor [expr {-0.05 * [get_property [get_clocks clk_core] period]}]
 set global_wns [worst_slack -max -scene ss]
 puts [format "setup WNS after repair on the global routes: %.1f ps" $global_wns]
 if {$global_wns < $route_setup_floor} {

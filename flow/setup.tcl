@@ -30,7 +30,8 @@ read_sdc $::env(SDC_FUNC)
 source $platform_dir/setRC.tcl
 set_dont_use $dont_use
 
-# Run the router's own settings
-if {[info exists ::env(PNR_HOOK_SETUP)]} {
-  source $::env(PNR_HOOK_SETUP)
-}
+# Time by the tables alone, as sign-off does
+# A timing aim that adds its own share and crosstalk terms read the worst paths of
+# release 1.0 up to 137 ps slower than sign-off, and repair spent cells on paths
+# that met.
+source $::env(PNR_HOOK_PLAIN)
