@@ -70,33 +70,35 @@ module fxdm_align (
   logic [149:0] out_block [2];
 
   fxdm_deskew u_deskew0 (
-    .clk       (clk),
-    .rst       (rst),
-    .flush     (flush),
-    .blk_valid (blk_valid0),
-    .blk_data  (blk_data0),
-    .blk_stamp (blk_stamp0),
-    .blk_tag   (blk_tag0),
-    .in_valid  (in_valid[0]),
-    .in_mfs    (in_mfs[0]),
-    .ptr_load  (ptr_load[0]),
-    .ptr_step  (ptr_step),
-    .out_block (out_block[0])
+    .test_enable (test_enable),
+    .clk         (clk),
+    .rst         (rst),
+    .flush       (flush),
+    .blk_valid   (blk_valid0),
+    .blk_data    (blk_data0),
+    .blk_stamp   (blk_stamp0),
+    .blk_tag     (blk_tag0),
+    .in_valid    (in_valid[0]),
+    .in_mfs      (in_mfs[0]),
+    .ptr_load    (ptr_load[0]),
+    .ptr_step    (ptr_step),
+    .out_block   (out_block[0])
   );
 
   fxdm_deskew u_deskew1 (
-    .clk       (clk),
-    .rst       (rst),
-    .flush     (flush),
-    .blk_valid (blk_valid1),
-    .blk_data  (blk_data1),
-    .blk_stamp (blk_stamp1),
-    .blk_tag   (blk_tag1),
-    .in_valid  (in_valid[1]),
-    .in_mfs    (in_mfs[1]),
-    .ptr_load  (ptr_load[1]),
-    .ptr_step  (ptr_step),
-    .out_block (out_block[1])
+    .test_enable (test_enable),
+    .clk         (clk),
+    .rst         (rst),
+    .flush       (flush),
+    .blk_valid   (blk_valid1),
+    .blk_data    (blk_data1),
+    .blk_stamp   (blk_stamp1),
+    .blk_tag     (blk_tag1),
+    .in_valid    (in_valid[1]),
+    .in_mfs      (in_mfs[1]),
+    .ptr_load    (ptr_load[1]),
+    .ptr_step    (ptr_step),
+    .out_block   (out_block[1])
   );
 
   // Count the blocks of the input stage
@@ -217,13 +219,25 @@ module fxdm_align (
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic lead_enable;
+  logic lead_clk;
+
+  assign lead_enable = rst || flush || realign || aligned;
+
+  fxdm_clock_gate u_lead_gate (
+    .clk         (clk),
+    .enable      (lead_enable),
+    .test_enable (test_enable),
+    .clk_gated   (lead_clk)
+  );
+
+  always_ff @(posedge lead_clk) begin
     for (int i = 0; i < 2; i++) begin
       if (rst || flush)
         lead[i] <= '0;
       else if (realign)
         lead[i] <= start_lead[i];
-      else if (aligned)
+      else
         lead[i] <= lead[i] + {8'b0, count[i]} - {8'b0, take};
     end
   end
@@ -263,10 +277,23 @@ module fxdm_align (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Count realignments, saturating
+  logic realign_count_enable;
+  logic realign_count_clk;
+
+  assign realign_count_enable = rst || clear || (realign && realign_count != 16'hffff);
+
+  fxdm_clock_gate u_realign_count_gate (
+    .clk         (clk),
+    .enable      (realign_count_enable),
+    .test_enable (test_enable),
+    .clk_gated   (realign_count_clk)
+  );
+
+  always_ff @(posedge realign_count_clk) begin
     if (rst || clear)
       realign_count <= '0;
-    else if (realign && realign_count != 16'hffff)
+    else
       realign_count <= realign_count + 16'd1;
   end
 
@@ -278,18 +305,60 @@ module fxdm_align (
       pair_valid <= {take_b == 2'd2, take_b != 2'd0};
   end
 
-  always_ff @(posedge clk) begin
+  logic pair_enable;
+  logic pair_data_clk;
+  logic pair_tag_clk;
+  logic pair_stamp_clk;
+
+  assign pair_enable = rst || take_b != 2'd0;
+
+  fxdm_clock_gate u_pair_data_gate (
+    .clk         (clk),
+    .enable      (pair_enable),
+    .test_enable (test_enable),
+    .clk_gated   (pair_data_clk)
+  );
+
+  fxdm_clock_gate u_pair_tag_gate (
+    .clk         (clk),
+    .enable      (pair_enable),
+    .test_enable (test_enable),
+    .clk_gated   (pair_tag_clk)
+  );
+
+  fxdm_clock_gate u_pair_stamp_gate (
+    .clk         (clk),
+    .enable      (pair_enable),
+    .test_enable (test_enable),
+    .clk_gated   (pair_stamp_clk)
+  );
+
+  always_ff @(posedge pair_data_clk) begin
     if (rst) begin
-      pair_data  <= '0;
-      pair_tag   <= '0;
-      pair_stamp <= '0;
-    end else if (take_b != 2'd0) begin
+      pair_data <= '0;
+    end else begin
       for (int p = 0; p < 2; p++) begin
         pair_data[136 * p +: 68]      <= out_block[swap][75 * p +: 68];
         pair_data[136 * p + 68 +: 68] <= out_block[!swap][75 * p +: 68];
-        pair_tag[2 * p +: 2]          <= out_block[swap][75 * p + 73 +: 2];
-        pair_stamp[5 * p +: 5]        <= out_block[late_b][75 * p + 68 +: 5];
       end
+    end
+  end
+
+  always_ff @(posedge pair_tag_clk) begin
+    if (rst) begin
+      pair_tag <= '0;
+    end else begin
+      for (int p = 0; p < 2; p++)
+        pair_tag[2 * p +: 2] <= out_block[swap][75 * p + 73 +: 2];
+    end
+  end
+
+  always_ff @(posedge pair_stamp_clk) begin
+    if (rst) begin
+      pair_stamp <= '0;
+    end else begin
+      for (int p = 0; p < 2; p++)
+        pair_stamp[5 * p +: 5] <= out_block[late_b][75 * p + 68 +: 5];
     end
   end
 

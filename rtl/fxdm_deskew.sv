@@ -1,6 +1,7 @@
 // Deskew buffer
 
 module fxdm_deskew (
+  input  logic         test_enable,
   input  logic         clk,
   input  logic         rst,
   input  logic         flush,
@@ -69,19 +70,34 @@ module fxdm_deskew (
   logic [10:0] in_address;
   logic [10:0] in_address_next;
   logic [1:0]  block_count;
+  logic        write_address_enable;
+  logic        write_address_clk;
 
   assign write_address_next = advance(write_address, 2'd1);
   assign block_count = {blk_valid[1], blk_valid[0] & ~blk_valid[1]};
+  assign write_address_enable = rst || flush || (|blk_valid);
+
+  fxdm_clock_gate u_write_address_gate (
+    .clk         (clk),
+    .enable      (write_address_enable),
+    .test_enable (test_enable),
+    .clk_gated   (write_address_clk)
+  );
+
+  always_ff @(posedge write_address_clk) begin
+    if (rst || flush)
+      write_address <= '0;
+    else
+      write_address <= advance(write_address, block_count);
+  end
 
   always_ff @(posedge clk) begin
     if (rst || flush) begin
-      write_address <= '0;
-      in_valid      <= '0;
-      in_mfs        <= '0;
+      in_valid <= '0;
+      in_mfs   <= '0;
     end else begin
-      write_address <= advance(write_address, block_count);
-      in_valid      <= blk_valid;
-      in_mfs        <= blk_valid & {blk_tag[3], blk_tag[1]};
+      in_valid <= blk_valid;
+      in_mfs   <= blk_valid & {blk_tag[3], blk_tag[1]};
     end
     in_address      <= write_address;
     in_address_next <= write_address_next;
@@ -105,6 +121,8 @@ module fxdm_deskew (
   logic [1:0]  anchor_count;
   logic [10:0] load_pointer2;
   logic [3:0]  select_position;
+  logic        pointer2_enable;
+  logic        pointer2_clk;
 
   assign anchor       = in_mfs[0] ? in_address : in_address_next;
   assign anchor_count = in_mfs[0] ? {in_valid[1], in_valid[0] & ~in_valid[1]} : 2'd1;
@@ -121,16 +139,31 @@ module fxdm_deskew (
   assign select_position = ptr_load ? anchor[3:0] : pointer1[3:0];
 
   always_ff @(posedge clk) begin
-    if (rst || flush) begin
+    if (rst || flush)
       pointer1 <= '0;
-      pointer2 <= '0;
-    end else if (ptr_load) begin
+    else if (ptr_load)
       pointer1 <= anchor;
-      pointer2 <= load_pointer2;
-    end else begin
+    else
       pointer1 <= pointer2;
+  end
+
+  // A step of zero leaves pointer2 as it is
+  assign pointer2_enable = rst || flush || ptr_load || ptr_step != 2'd0;
+
+  fxdm_clock_gate u_pointer2_gate (
+    .clk         (clk),
+    .enable      (pointer2_enable),
+    .test_enable (test_enable),
+    .clk_gated   (pointer2_clk)
+  );
+
+  always_ff @(posedge pointer2_clk) begin
+    if (rst || flush)
+      pointer2 <= '0;
+    else if (ptr_load)
+      pointer2 <= load_pointer2;
+    else
       pointer2 <= advance(pointer2, ptr_step);
-    end
   end
 
   // Block selects for the next cycle
@@ -172,19 +205,33 @@ module fxdm_deskew (
     logic       stage_written_base;
 
     for (genvar s = 0; s < 3; s++) begin : g_slot
+      logic stage_entry_enable;
+      logic stage_entry_clk;
+
       assign load0[s] = blk_valid[0] && write_address[3:2] == 2'(m) && write_address[1:0] == 2'(s);
       assign load1[s] = blk_valid[1] && write_address_next[3:2] == 2'(m) && write_address_next[1:0] == 2'(s);
+      assign stage_entry_enable = load0[s] || load1[s];
 
-      always_ff @(posedge clk) begin
+      fxdm_clock_gate u_stage_entry_gate (
+        .clk         (clk),
+        .enable      (stage_entry_enable),
+        .test_enable (test_enable),
+        .clk_gated   (stage_entry_clk)
+      );
+
+      always_ff @(posedge stage_entry_clk) begin
         if (load0[s])
           stage_entry[s] <= entry_in[0];
-        else if (load1[s])
+        else
           stage_entry[s] <= entry_in[1];
       end
     end
 
+    logic stage_load;
+
+    assign stage_load = (|load0) || (|load1);
     assign load_row = (|load0) ? write_address[10:4] : write_address_next[10:4];
-    assign stage_row_next = ((|load0) || (|load1)) ? load_row : stage_row;
+    assign stage_row_next = stage_load ? load_row : stage_row;
 
     always_comb begin
       stage_full_next    = stage_full;
@@ -209,14 +256,31 @@ module fxdm_deskew (
     // ahead of the write pointer is taken for a word in the macro.
     always_ff @(posedge clk) begin
       if (rst) begin
-        stage_row     <= 7'h7f;
         stage_full    <= 1'b1;
         stage_written <= 1'b1;
       end else begin
-        stage_row     <= flush ? 7'h7f : stage_row_next;
         stage_full    <= stage_full_next;
         stage_written <= stage_written_base || write_next;
       end
+    end
+
+    logic stage_row_enable;
+    logic stage_row_clk;
+
+    assign stage_row_enable = rst || flush || stage_load;
+
+    fxdm_clock_gate u_stage_row_gate (
+      .clk         (clk),
+      .enable      (stage_row_enable),
+      .test_enable (test_enable),
+      .clk_gated   (stage_row_clk)
+    );
+
+    always_ff @(posedge stage_row_clk) begin
+      if (rst || flush)
+        stage_row <= 7'h7f;
+      else
+        stage_row <= load_row;
     end
 
     // Copy a full staging word that is wanted next cycle
@@ -287,21 +351,42 @@ module fxdm_deskew (
         read_now  <= read_next;
         read_back <= read_now;
       end
-      if (read_next)
-        read_row <= want2_row;
       read_back_row <= read_row;
+    end
+
+    logic read_row_clk;
+
+    fxdm_clock_gate u_read_row_gate (
+      .clk         (clk),
+      .enable      (read_next),
+      .test_enable (test_enable),
+      .clk_gated   (read_row_clk)
+    );
+
+    always_ff @(posedge read_row_clk) begin
+      read_row <= want2_row;
     end
 
     // Load the fetched word by copy or from the macro
     logic land;
+    logic fetch_entry_enable;
+    logic fetch_entry_clk;
 
     assign land = read_back && read_back_row == want1_row && !copy && !ptr_load && !flush;
+    assign fetch_entry_enable = copy || land;
 
-    always_ff @(posedge clk) begin
+    fxdm_clock_gate u_fetch_entry_gate (
+      .clk         (clk),
+      .enable      (fetch_entry_enable),
+      .test_enable (test_enable),
+      .clk_gated   (fetch_entry_clk)
+    );
+
+    always_ff @(posedge fetch_entry_clk) begin
       for (int s = 0; s < 3; s++) begin
         if (copy)
           fetch_entry[s] <= stage_entry[s];
-        else if (land)
+        else
           fetch_entry[s] <= {memory_rdata[219 + 2 * s +: 2], memory_rdata[204 + 5 * s +: 5], memory_rdata[68 * s +: 68]};
       end
     end
@@ -311,15 +396,30 @@ module fxdm_deskew (
         fetch_valid <= 1'b0;
         fetch_hit   <= 1'b0;
       end else begin
-        if (copy) begin
+        if (copy || land)
           fetch_valid <= 1'b1;
-          fetch_row   <= stage_row;
-        end else if (land) begin
-          fetch_valid <= 1'b1;
-          fetch_row   <= read_back_row;
-        end
         fetch_hit <= copy || land || fetch_has_want1;
       end
+    end
+
+    // Record the fetched row. It has no reset and holds while rst is asserted.
+    logic fetch_row_enable;
+    logic fetch_row_clk;
+
+    assign fetch_row_enable = !rst && (copy || land);
+
+    fxdm_clock_gate u_fetch_row_gate (
+      .clk         (clk),
+      .enable      (fetch_row_enable),
+      .test_enable (test_enable),
+      .clk_gated   (fetch_row_clk)
+    );
+
+    always_ff @(posedge fetch_row_clk) begin
+      if (copy)
+        fetch_row <= stage_row;
+      else
+        fetch_row <= read_back_row;
     end
 
     // A word that is not fetched yet is still in its staging register

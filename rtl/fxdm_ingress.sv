@@ -32,19 +32,38 @@ module fxdm_ingress (
   end
 
   // Count frame starts
-  always_ff @(posedge clk) begin
+  logic frame_count_enable;
+  logic frame_count_clk;
+
+  assign frame_count_enable = rst || (word_valid && word_fs);
+
+  fxdm_clock_gate u_frame_count_gate (
+    .clk         (clk),
+    .enable      (frame_count_enable),
+    .test_enable (test_enable),
+    .clk_gated   (frame_count_clk)
+  );
+
+  always_ff @(posedge frame_count_clk) begin
     if (rst)
       frame_count <= '0;
-    else if (word_valid && word_fs)
+    else
       frame_count <= frame_count + 16'd1;
   end
 
   // Keep the tail of the last valid word
   logic [64:0] last_tail;
+  logic        last_tail_clk;
 
-  always_ff @(posedge clk) begin
-    if (word_valid)
-      last_tail <= word[127:63];
+  fxdm_clock_gate u_last_tail_gate (
+    .clk         (clk),
+    .enable      (word_valid),
+    .test_enable (test_enable),
+    .clk_gated   (last_tail_clk)
+  );
+
+  always_ff @(posedge last_tail_clk) begin
+    last_tail <= word[127:63];
   end
 
   // The next block starts at bit start of {word, last_tail}. The leftover of
@@ -108,6 +127,9 @@ module fxdm_ingress (
   logic [5:0] good_count;
   logic [5:0] window_count;
   logic [4:0] error_count;
+  logic       header_check;
+  logic       locked_checked;
+  logic       slip_checked;
   logic       locked_next;
   logic [5:0] good_count_next;
   logic [5:0] window_count_next;
@@ -115,55 +137,102 @@ module fxdm_ingress (
 
   // Slip at most once per word. The rest of the word and the next word were
   // cut at the old boundary, so their headers are not counted.
+  assign header_check = mid_valid && !mid_stale;
+
+  // Check the headers of the middle stage
   always_comb begin
-    locked_next       = locked;
+    locked_checked    = locked;
     good_count_next   = good_count;
     window_count_next = window_count;
     error_count_next  = error_count;
-    slip              = 1'b0;
-    if (mid_valid && !mid_stale) begin
-      for (int k = 0; k < 2; k++) begin
-        if ((k == 0 || mid_two) && !slip) begin
-          if (!locked_next) begin
-            if (!mid_header_ok[k]) begin
-              slip            = 1'b1;
-              good_count_next = '0;
-            end else if (good_count_next == 6'd63) begin
-              locked_next       = 1'b1;
-              good_count_next   = '0;
-              window_count_next = '0;
-              error_count_next  = '0;
-            end else begin
-              good_count_next = good_count_next + 6'd1;
-            end
+    slip_checked      = 1'b0;
+    for (int k = 0; k < 2; k++) begin
+      if ((k == 0 || mid_two) && !slip_checked) begin
+        if (!locked_checked) begin
+          if (!mid_header_ok[k]) begin
+            slip_checked    = 1'b1;
+            good_count_next = '0;
+          end else if (good_count_next == 6'd63) begin
+            locked_checked    = 1'b1;
+            good_count_next   = '0;
+            window_count_next = '0;
+            error_count_next  = '0;
           end else begin
-            window_count_next = window_count_next + 6'd1;
-            if (!mid_header_ok[k])
-              error_count_next = error_count_next + 5'd1;
-            if (error_count_next == 5'd16) begin
-              locked_next = 1'b0;
-              slip        = 1'b1;
-            end else if (window_count_next == 6'd0) begin
-              error_count_next = '0;
-            end
+            good_count_next = good_count_next + 6'd1;
+          end
+        end else begin
+          window_count_next = window_count_next + 6'd1;
+          if (!mid_header_ok[k])
+            error_count_next = error_count_next + 5'd1;
+          if (error_count_next == 5'd16) begin
+            locked_checked = 1'b0;
+            slip_checked   = 1'b1;
+          end else if (window_count_next == 6'd0) begin
+            error_count_next = '0;
           end
         end
       end
     end
   end
 
+  assign locked_next = header_check ? locked_checked : locked;
+  assign slip        = header_check && slip_checked;
+
   always_ff @(posedge clk) begin
-    if (rst) begin
-      locked       <= 1'b0;
-      good_count   <= '0;
+    if (rst)
+      locked <= 1'b0;
+    else
+      locked <= locked_next;
+  end
+
+  // Gate the lock counters on the words that are checked
+  logic count_enable;
+  logic good_count_clk;
+  logic window_count_clk;
+  logic error_count_clk;
+
+  assign count_enable = rst || header_check;
+
+  fxdm_clock_gate u_good_count_gate (
+    .clk         (clk),
+    .enable      (count_enable),
+    .test_enable (test_enable),
+    .clk_gated   (good_count_clk)
+  );
+
+  fxdm_clock_gate u_window_count_gate (
+    .clk         (clk),
+    .enable      (count_enable),
+    .test_enable (test_enable),
+    .clk_gated   (window_count_clk)
+  );
+
+  fxdm_clock_gate u_error_count_gate (
+    .clk         (clk),
+    .enable      (count_enable),
+    .test_enable (test_enable),
+    .clk_gated   (error_count_clk)
+  );
+
+  always_ff @(posedge good_count_clk) begin
+    if (rst)
+      good_count <= '0;
+    else
+      good_count <= good_count_next;
+  end
+
+  always_ff @(posedge window_count_clk) begin
+    if (rst)
       window_count <= '0;
-      error_count  <= '0;
-    end else begin
-      locked       <= locked_next;
-      good_count   <= good_count_next;
+    else
       window_count <= window_count_next;
-      error_count  <= error_count_next;
-    end
+  end
+
+  always_ff @(posedge error_count_clk) begin
+    if (rst)
+      error_count <= '0;
+    else
+      error_count <= error_count_next;
   end
 
   assign block_lock = locked;

@@ -70,10 +70,12 @@ module fxdm_widen (
   end
 
   // Hold the even cycle's pairs through the odd cycle. Take the load enable from a local copy of the
-  // phase, because the phase register sits at the clock root and this enable fans out to 290 registers.
+  // phase, because the phase register sits at the clock root and this enable drives the clock gate of
+  // the held pairs, whose clock pin sits early on the core tree.
   logic       even_cycle;
   pair_t      held [2];
   logic [1:0] held_valid;
+  logic       held_clk;
 
   always_ff @(posedge clk_core) begin
     even_cycle <= rst_core | phase[0];
@@ -87,11 +89,16 @@ module fxdm_widen (
     end
   end
 
-  always_ff @(posedge clk_core) begin
-    if (even_cycle) begin
-      held[0] <= packed_pair[0];
-      held[1] <= packed_pair[1];
-    end
+  fxdm_clock_gate u_held_gate (
+    .clk         (clk_core),
+    .enable      (even_cycle),
+    .test_enable (test_enable),
+    .clk_gated   (held_clk)
+  );
+
+  always_ff @(posedge held_clk) begin
+    held[0] <= packed_pair[0];
+    held[1] <= packed_pair[1];
   end
 
   // Place held pairs first, then the odd cycle's pairs

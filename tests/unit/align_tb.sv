@@ -42,10 +42,36 @@ module align_tb;
   logic         inst_mismatch;
   logic [15:0]  realign_count;
 
+  // Delay the controls of the test sequence by 100 ps for the unit and the
+  // model. The simulator applies a nonblocking assignment of the resumed
+  // sequence ahead of the registers of that edge, but after the clock gates
+  // have taken their enables, so both now see it at the next edge.
+  logic         unit_rst;
+  logic         unit_clear;
+  logic [1:0]   unit_block_lock;
+  logic [1:0]   unit_oh_lock;
+  logic [1:0]   unit_mf_lock;
+  logic [1:0]   unit_cal_valid;
+  logic [19:0]  unit_group_num [2];
+  logic [7:0]   unit_inst_num [2];
+
+  assign #0.1 unit_rst = rst;
+  assign #0.1 unit_clear = clear;
+  assign #0.1 unit_block_lock = block_lock;
+  assign #0.1 unit_oh_lock = oh_lock;
+  assign #0.1 unit_mf_lock = mf_lock;
+  assign #0.1 unit_cal_valid = cal_valid;
+
+  for (genvar i = 0; i < 2; i++) begin : g_numbers
+    assign #0.1 unit_group_num[i] = group_num[i];
+    assign #0.1 unit_inst_num[i] = inst_num[i];
+  end
+
   fxdm_align dut (
+    .test_enable    (1'b0),
     .clk            (clk),
-    .rst            (rst),
-    .clear          (clear),
+    .rst            (unit_rst),
+    .clear          (unit_clear),
     .blk_valid0     (blk_valid[0]),
     .blk_data0      (blk_data[0]),
     .blk_stamp0     (blk_stamp[0]),
@@ -54,14 +80,14 @@ module align_tb;
     .blk_data1      (blk_data[1]),
     .blk_stamp1     (blk_stamp[1]),
     .blk_tag1       (blk_tag[1]),
-    .block_lock     (block_lock),
-    .oh_lock        (oh_lock),
-    .mf_lock        (mf_lock),
-    .cal_valid      (cal_valid),
-    .group_num0     (group_num[0]),
-    .group_num1     (group_num[1]),
-    .inst_num0      (inst_num[0]),
-    .inst_num1      (inst_num[1]),
+    .block_lock     (unit_block_lock),
+    .oh_lock        (unit_oh_lock),
+    .mf_lock        (unit_mf_lock),
+    .cal_valid      (unit_cal_valid),
+    .group_num0     (unit_group_num[0]),
+    .group_num1     (unit_group_num[1]),
+    .inst_num0      (unit_inst_num[0]),
+    .inst_num1      (unit_inst_num[1]),
     .pair_valid     (pair_valid),
     .pair_data      (pair_data),
     .pair_tag       (pair_tag),
@@ -112,6 +138,10 @@ module align_tb;
   int   drift_bound = 2;
   int   rate_start = 0;
   logic deliver = 1'b0;
+  logic unit_deliver;
+
+  assign #0.1 unit_deliver = deliver;
+
   logic quals_ok;
   logic lock_all;
 
@@ -298,14 +328,14 @@ module align_tb;
       candidate_valid = 1'b0;
     end else if (realign) begin
       model_aligned = 1'b1;
-      model_swap = inst_num[1] < inst_num[0];
+      model_swap = unit_inst_num[1] < unit_inst_num[0];
     end
-    if (clear)
+    if (unit_clear)
       model_count = 0;
     else if (realign && model_count < 65535)
       model_count++;
-    model_group_mismatch = &oh_lock && &cal_valid && group_num[0] != group_num[1];
-    model_inst_mismatch = &oh_lock && &cal_valid && inst_num[0] == inst_num[1];
+    model_group_mismatch = &unit_oh_lock && &unit_cal_valid && unit_group_num[0] != unit_group_num[1];
+    model_inst_mismatch = &unit_oh_lock && &unit_cal_valid && unit_inst_num[0] == unit_inst_num[1];
 
     // Largest lead of either instance while pairs leave
     if (pairs_active && !realign) begin
@@ -335,7 +365,7 @@ module align_tb;
       if (words[i] > ideal + drift_bound)
         word = 1'b0;
       blocks = 0;
-      if (deliver && word) begin
+      if (unit_deliver && word) begin
         words[i]++;
         bits[i] += 128;
         blocks = bits[i] / 66;
@@ -357,11 +387,11 @@ module align_tb;
 
   // Inputs read here are those of the cycle that just ended
   always @(posedge clk) begin
-    lock_all = &block_lock && &oh_lock && &mf_lock;
-    quals_ok = &cal_valid && group_num[0] == group_num[1] && inst_num[0] != inst_num[1];
+    lock_all = &unit_block_lock && &unit_oh_lock && &unit_mf_lock;
+    quals_ok = &unit_cal_valid && unit_group_num[0] == unit_group_num[1] && unit_inst_num[0] != unit_inst_num[1];
     locked_history[cycle_count % HISTORY] = lock_all;
     ready_history[cycle_count % HISTORY] = lock_all && quals_ok;
-    if (!rst) begin
+    if (!unit_rst) begin
       check_outputs();
       model_step();
     end

@@ -17,6 +17,7 @@ module ingress_tb;
   logic [15:0]  frame_count;
 
   fxdm_ingress dut (
+    .test_enable (1'b0),
     .clk         (clk),
     .rst         (rst),
     .ig_data     (ig_data),

@@ -7,12 +7,14 @@ build="${BUILD_DIR:-$root/build/unit/align}"
 seeds="${SEEDS:-1 2}"
 mkdir -p "$build"
 
-# Build the realignment unit, its deskew buffers and the macro model
+# Build the realignment unit, its deskew buffers, clock gates and the cell models
 echo "run_align: building in $build"
 if ! verilator --binary --timing -j 2 --assert -Wno-fatal \
     -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" \
     --top-module align_tb --Mdir "$build" -o align_tb \
+    "$root/sim/asap7_cells.sv" \
     "$root/sim/fakeram7_64x256.sv" \
+    "$root/rtl/fxdm_clock_gate.sv" \
     "$root/rtl/fxdm_sram_64x256.sv" \
     "$root/rtl/fxdm_deskew.sv" \
     "$root/rtl/fxdm_align.sv" \
