@@ -90,20 +90,34 @@ module fxdm_caltab (
     end
   end
 
-  // Write the eight group slots of this part
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      gcal_a_valid <= '0;
-      gcal_a_client <= '0;
-      gcal_b_valid <= '0;
-      gcal_b_client <= '0;
-    end else begin
-      for (int s = 0; s < 40; s++) begin
-        if (part == 3'(s / (2*PART_SLOTS))) begin
-          gcal_a_valid[s] <= group_a[s % (2*PART_SLOTS)][3];
-          gcal_a_client[3*s +: 3] <= group_a[s % (2*PART_SLOTS)][2:0];
-          gcal_b_valid[s] <= group_b[s % (2*PART_SLOTS)][3];
-          gcal_b_client[3*s +: 3] <= group_b[s % (2*PART_SLOTS)][2:0];
+  // Write the eight group slots of each part in its own cycle, one gate per part
+  for (genvar p = 0; p < PARTS; p++) begin : g_part
+    localparam int FIRST = 2*PART_SLOTS*p;
+
+    logic gcal_load;
+    logic gcal_clock;
+
+    assign gcal_load = rst || part == 3'(p);
+
+    fxdm_clock_gate u_gcal_gate (
+      .clk         (clk),
+      .enable      (gcal_load),
+      .test_enable (test_enable),
+      .clk_gated   (gcal_clock)
+    );
+
+    always_ff @(posedge gcal_clock) begin
+      if (rst) begin
+        gcal_a_valid[FIRST +: 2*PART_SLOTS] <= '0;
+        gcal_a_client[3*FIRST +: 6*PART_SLOTS] <= '0;
+        gcal_b_valid[FIRST +: 2*PART_SLOTS] <= '0;
+        gcal_b_client[3*FIRST +: 6*PART_SLOTS] <= '0;
+      end else begin
+        for (int m = 0; m < 2*PART_SLOTS; m++) begin
+          gcal_a_valid[FIRST + m] <= group_a[m][3];
+          gcal_a_client[3*(FIRST + m) +: 3] <= group_a[m][2:0];
+          gcal_b_valid[FIRST + m] <= group_b[m][3];
+          gcal_b_client[3*(FIRST + m) +: 3] <= group_b[m][2:0];
         end
       end
     end

@@ -154,7 +154,7 @@ module fxdm_deint (
     end
   end
 
-  // Update the slot count, the round offset and the local calendar
+  // Update the slot count and the round offset
   always_ff @(posedge clk) begin
     if (rst) begin
       for (int l = 0; l < LANES; l++) begin
@@ -162,23 +162,47 @@ module fxdm_deint (
       end
       after_last_slot <= 1'b0;
       round <= 3'd0;
-      table_valid <= '0;
-      cal_in_use <= 1'b0;
     end else begin
       lane_slot <= next_lane_slot;
       after_last_slot <= next_after_last;
       round <= round + 3'(word_wrap);
-      if (mfs_seen) begin
-        table_valid <= new_valid;
-        cal_in_use <= gcal_sel;
-      end
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (mfs_seen) begin
-      table_client <= new_client;
+  // Copy the calendar at a multiframe start. The valid bits are reset and the
+  // client indices are not, so the two take separate gates.
+  logic table_valid_load;
+  logic table_valid_clock;
+  logic table_client_clock;
+
+  assign table_valid_load = rst || mfs_seen;
+
+  fxdm_clock_gate u_table_valid_gate (
+    .clk         (clk),
+    .enable      (table_valid_load),
+    .test_enable (test_enable),
+    .clk_gated   (table_valid_clock)
+  );
+
+  always_ff @(posedge table_valid_clock) begin
+    if (rst) begin
+      table_valid <= '0;
+      cal_in_use <= 1'b0;
+    end else begin
+      table_valid <= new_valid;
+      cal_in_use <= gcal_sel;
     end
+  end
+
+  fxdm_clock_gate u_table_client_gate (
+    .clk         (clk),
+    .enable      (mfs_seen),
+    .test_enable (test_enable),
+    .clk_gated   (table_client_clock)
+  );
+
+  always_ff @(posedge table_client_clock) begin
+    table_client <= new_client;
   end
 
   // Register the word with its clients

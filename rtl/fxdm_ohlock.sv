@@ -136,13 +136,9 @@ module fxdm_ohlock (
   assign remain_less_two = remain - 15'd2;
   assign reload_first    = blk_valid[1] ? calendar_blocks_less_one : calendar_blocks;
 
-  always_comb begin
-    case (block_count)
-      2'd1:    count_down = remain_less_one;
-      2'd2:    count_down = remain_less_two;
-      default: count_down = remain;
-    endcase
-  end
+  // Count down by one or two. A cycle without a valid block leaves the count
+  // alone, because the gate of the count stays closed in it.
+  assign count_down = block_count == 2'd2 ? remain_less_two : remain_less_one;
 
   always_comb begin
     if (start_second || hit_second || restart)
@@ -281,7 +277,6 @@ module fxdm_ohlock (
   always_ff @(posedge clk_core) begin
     if (rst_core) begin
       frame_state  <= FRAME_HUNT;
-      remain       <= '0;
       at_overhead  <= 2'b00;
       position     <= '0;
       misses       <= '0;
@@ -294,7 +289,6 @@ module fxdm_ohlock (
       omf_wrong    <= 1'b0;
     end else begin
       frame_state  <= frame_state_next;
-      remain       <= remain_next;
       at_overhead  <= at_overhead_next;
       position     <= position_next;
       misses       <= misses_next;
@@ -309,6 +303,27 @@ module fxdm_ohlock (
     end
   end
 
+  // Gate the count on the block valids. Every start, hit and restart comes with
+  // a valid block, and without one the count stays.
+  logic remain_load;
+  logic remain_clock;
+
+  assign remain_load = rst_core || blk_valid != 2'b00;
+
+  fxdm_clock_gate u_remain_gate (
+    .clk         (clk_core),
+    .enable      (remain_load),
+    .test_enable (test_enable),
+    .clk_gated   (remain_clock)
+  );
+
+  always_ff @(posedge remain_clock) begin
+    if (rst_core)
+      remain <= '0;
+    else
+      remain <= remain_next;
+  end
+
   // Hold positions 0 to 2 for the quarter-rate side, and hand the frame over
   // at position 2 with a toggle. The next overhead block comes at least ten
   // core cycles later, so the words stay put until a quarter-rate edge has
@@ -318,19 +333,36 @@ module fxdm_ohlock (
   logic        held_mf;
   logic        held_toggle;
 
-  always_ff @(posedge clk_core) begin
-    if (overhead_hit) begin
-      case (position)
-        3'd0:    held_word[0] <= overhead_bits;
-        3'd1:    held_word[1] <= overhead_bits;
-        3'd2:    held_word[2] <= overhead_bits;
-        default: ;
-      endcase
+  for (genvar k = 0; k < 3; k++) begin : g_held_word
+    logic held_word_load;
+    logic held_word_clock;
+
+    assign held_word_load = overhead_hit && position == 3'(k);
+
+    fxdm_clock_gate u_held_word_gate (
+      .clk         (clk_core),
+      .enable      (held_word_load),
+      .test_enable (test_enable),
+      .clk_gated   (held_word_clock)
+    );
+
+    always_ff @(posedge held_word_clock) begin
+      held_word[k] <= overhead_bits;
     end
-    if (frame_start) begin
-      held_frame <= frame_number_next;
-      held_mf    <= mf_state_next == MF_LOCK;
-    end
+  end
+
+  logic held_frame_clock;
+
+  fxdm_clock_gate u_held_frame_gate (
+    .clk         (clk_core),
+    .enable      (frame_start),
+    .test_enable (test_enable),
+    .clk_gated   (held_frame_clock)
+  );
+
+  always_ff @(posedge held_frame_clock) begin
+    held_frame <= frame_number_next;
+    held_mf    <= mf_state_next == MF_LOCK;
   end
 
   always_ff @(posedge clk_core) begin
@@ -409,11 +441,24 @@ module fxdm_ohlock (
                       (field_word[0][8] && field_word[2][32]) ||
                       (field_word[1][8] && field_word[2][32]);
 
-  always_ff @(posedge clk_qtr) begin
+  // Take the group and instance numbers of a good frame
+  logic group_num_load;
+  logic group_num_clock;
+
+  assign group_num_load = rst_qtr || good_frame;
+
+  fxdm_clock_gate u_group_num_gate (
+    .clk         (clk_qtr),
+    .enable      (group_num_load),
+    .test_enable (test_enable),
+    .clk_gated   (group_num_clock)
+  );
+
+  always_ff @(posedge group_num_clock) begin
     if (rst_qtr) begin
       group_num <= '0;
       inst_num  <= '0;
-    end else if (good_frame) begin
+    end else begin
       group_num <= field_word[0][31:12];
       inst_num  <= field_word[1][7:0];
     end
@@ -430,19 +475,30 @@ module fxdm_ohlock (
       c_bit <= c_received;
   end
 
-  // Update the calendar slot of the frame
-  always_ff @(posedge clk_qtr) begin
-    if (rst_qtr) begin
-      cal_a <= '0;
-      cal_b <= '0;
-    end else if (calendar_frame) begin
-      // Write each slot at a fixed offset. Synthesis turns a write at a variable offset into a shift by a
-      // negative amount, which the simulator of the netlist does not evaluate as the RTL does.
-      for (int f = 0; f < 20; f++) begin
-        if (frame_slot == 5'(f)) begin
-          cal_a[16 * f +: 16] <= field_word[2][15:0];
-          cal_b[16 * f +: 16] <= field_word[2][31:16];
-        end
+  // Update the calendar slots of the frame, one gate for each frame of the
+  // multiframe. The fixed offsets also keep synthesis from a shift by a
+  // negative amount, which the simulator of the netlist does not evaluate as
+  // the RTL does.
+  for (genvar f = 0; f < 20; f++) begin : g_calendar
+    logic cal_load;
+    logic cal_clock;
+
+    assign cal_load = rst_qtr || (calendar_frame && frame_slot == 5'(f));
+
+    fxdm_clock_gate u_cal_gate (
+      .clk         (clk_qtr),
+      .enable      (cal_load),
+      .test_enable (test_enable),
+      .clk_gated   (cal_clock)
+    );
+
+    always_ff @(posedge cal_clock) begin
+      if (rst_qtr) begin
+        cal_a[16 * f +: 16] <= '0;
+        cal_b[16 * f +: 16] <= '0;
+      end else begin
+        cal_a[16 * f +: 16] <= field_word[2][15:0];
+        cal_b[16 * f +: 16] <= field_word[2][31:16];
       end
     end
   end
@@ -467,10 +523,22 @@ module fxdm_ohlock (
   end
 
   // Count frames with a CRC error
-  always_ff @(posedge clk_qtr) begin
+  logic crc_err_load;
+  logic crc_err_clock;
+
+  assign crc_err_load = rst_qtr || clear || (bad_frame && crc_err != 16'hFFFF);
+
+  fxdm_clock_gate u_crc_err_gate (
+    .clk         (clk_qtr),
+    .enable      (crc_err_load),
+    .test_enable (test_enable),
+    .clk_gated   (crc_err_clock)
+  );
+
+  always_ff @(posedge crc_err_clock) begin
     if (rst_qtr || clear)
       crc_err <= '0;
-    else if (bad_frame && crc_err != 16'hFFFF)
+    else
       crc_err <= crc_err + 16'd1;
   end
 

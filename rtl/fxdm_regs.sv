@@ -133,7 +133,6 @@ module fxdm_regs (
       req_level <= 1'b0;
       pending <= 1'b0;
       reg_ack <= 1'b0;
-      reg_rdata <= 32'd0;
       reg_irq <= 1'b0;
     end else begin
       if (accept) begin
@@ -149,12 +148,28 @@ module fxdm_regs (
       end
 
       reg_ack <= reg_req && (reg_ack || finish);
-
-      if (finish) begin
-        reg_rdata <= rdata_qtr;
-      end
-
       reg_irq <= irq_seen && !rst_core_mgmt;
+    end
+  end
+
+  // Take the read data once the synchronized acknowledge is seen
+  logic reg_rdata_load;
+  logic reg_rdata_clock;
+
+  assign reg_rdata_load = rst_mgmt || finish;
+
+  fxdm_clock_gate u_reg_rdata_gate (
+    .clk         (clk_mgmt),
+    .enable      (reg_rdata_load),
+    .test_enable (test_enable),
+    .clk_gated   (reg_rdata_clock)
+  );
+
+  always_ff @(posedge reg_rdata_clock) begin
+    if (rst_mgmt) begin
+      reg_rdata <= 32'd0;
+    end else begin
+      reg_rdata <= rdata_qtr;
     end
   end
 
@@ -166,12 +181,19 @@ module fxdm_regs (
 
   // Hold the request for the quarter-rate side. These registers have no reset, so
   // that a management reset cannot change a request that is already passed on.
-  always_ff @(posedge clk_mgmt) begin
-    if (accept) begin
-      hold_addr <= reg_addr[15:2];
-      hold_wdata <= reg_wdata[15:0];
-      hold_write <= reg_write;
-    end
+  logic hold_clock;
+
+  fxdm_clock_gate u_hold_gate (
+    .clk         (clk_mgmt),
+    .enable      (accept),
+    .test_enable (test_enable),
+    .clk_gated   (hold_clock)
+  );
+
+  always_ff @(posedge hold_clock) begin
+    hold_addr <= reg_addr[15:2];
+    hold_wdata <= reg_wdata[15:0];
+    hold_write <= reg_write;
   end
 
   // Quarter-rate side
@@ -259,34 +281,96 @@ module fxdm_regs (
   end
 
   // Capture the read data at the access
-  always_ff @(posedge clk_qtr) begin
+  logic rdata_qtr_load;
+  logic rdata_qtr_clock;
+
+  assign rdata_qtr_load = rst_qtr || access;
+
+  fxdm_clock_gate u_rdata_qtr_gate (
+    .clk         (clk_qtr),
+    .enable      (rdata_qtr_load),
+    .test_enable (test_enable),
+    .clk_gated   (rdata_qtr_clock)
+  );
+
+  always_ff @(posedge rdata_qtr_clock) begin
     if (rst_qtr) begin
       rdata_qtr <= 32'd0;
-    end else if (access) begin
+    end else begin
       rdata_qtr <= hold_write ? 32'd0 : read_data;
     end
   end
 
-  // Write the configuration
-  always_ff @(posedge clk_qtr) begin
+  // Write the calendar repetitions
+  logic cal_reps_load;
+  logic cal_reps_clock;
+
+  assign cal_reps_load = rst_qtr || (write && hold_addr == ADDR_CAL_REPS);
+
+  fxdm_clock_gate u_cal_reps_gate (
+    .clk         (clk_qtr),
+    .enable      (cal_reps_load),
+    .test_enable (test_enable),
+    .clk_gated   (cal_reps_clock)
+  );
+
+  always_ff @(posedge cal_reps_clock) begin
     if (rst_qtr) begin
       cal_reps <= CAL_REPS_RESET;
-      client_num <= 128'd0;
-      clear <= 1'b0;
+    end else begin
+      cal_reps <= hold_wdata[9:0];
+    end
+  end
+
+  // Write each client number at a fixed offset, as for the calendar slots in the overhead lock
+  for (genvar c = 0; c < 8; c++) begin : g_client
+    logic client_num_load;
+    logic client_num_clock;
+
+    assign client_num_load = rst_qtr || (write && at_client && client == 3'(c));
+
+    fxdm_clock_gate u_client_num_gate (
+      .clk         (clk_qtr),
+      .enable      (client_num_load),
+      .test_enable (test_enable),
+      .clk_gated   (client_num_clock)
+    );
+
+    always_ff @(posedge client_num_clock) begin
+      if (rst_qtr) begin
+        client_num[16*c +: 16] <= 16'd0;
+      end else begin
+        client_num[16*c +: 16] <= hold_wdata[15:0];
+      end
+    end
+  end
+
+  // Write the interrupt enables
+  logic irq_enable_load;
+  logic irq_enable_clock;
+
+  assign irq_enable_load = rst_qtr || (write && hold_addr == ADDR_IRQ_ENABLE);
+
+  fxdm_clock_gate u_irq_enable_gate (
+    .clk         (clk_qtr),
+    .enable      (irq_enable_load),
+    .test_enable (test_enable),
+    .clk_gated   (irq_enable_clock)
+  );
+
+  always_ff @(posedge irq_enable_clock) begin
+    if (rst_qtr) begin
       irq_enable <= 6'd0;
     end else begin
-      if (write && hold_addr == ADDR_CAL_REPS) begin
-        cal_reps <= hold_wdata[9:0];
-      end
-      // Write each client number at a fixed offset, as for the calendar slots in the overhead lock
-      for (int c = 0; c < 8; c++) begin
-        if (write && at_client && client == 3'(c)) begin
-          client_num[16*c +: 16] <= hold_wdata[15:0];
-        end
-      end
-      if (write && hold_addr == ADDR_IRQ_ENABLE) begin
-        irq_enable <= hold_wdata[5:0];
-      end
+      irq_enable <= hold_wdata[5:0];
+    end
+  end
+
+  // Pulse the counter clear
+  always_ff @(posedge clk_qtr) begin
+    if (rst_qtr) begin
+      clear <= 1'b0;
+    end else begin
       clear <= write && hold_addr == ADDR_CONTROL && hold_wdata[0];
     end
   end

@@ -99,6 +99,7 @@ module deint_tb;
   logic [23:0]  x_lane_bank;
 
   fxdm_widen u_widen (
+    .test_enable (1'b0),
     .clk_core   (clk_core),
     .clk_half   (clk_half),
     .rst_core   (rst_core),
@@ -117,6 +118,7 @@ module deint_tb;
   );
 
   fxdm_caltab u_caltab (
+    .test_enable   (1'b0),
     .clk           (clk_qtr),
     .rst           (rst_qtr),
     .cal_a0        (cal_a0),
@@ -139,6 +141,7 @@ module deint_tb;
   );
 
   fxdm_deint u_deint (
+    .test_enable   (1'b0),
     .clk           (clk_half),
     .rst           (rst_half),
     .w_valid       (w_valid),

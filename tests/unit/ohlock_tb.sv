@@ -25,6 +25,7 @@ module ohlock_tb;
   logic [15:0]  crc_err;
 
   fxdm_ohlock dut (
+    .test_enable (1'b0),
     .clk_core   (clk_core),
     .clk_qtr    (clk_qtr),
     .rst_core   (rst_core),
@@ -418,12 +419,14 @@ module ohlock_tb;
       model_reset_frame();
   end
 
-  // Pulse clear for one quarter-rate cycle
+  // Pulse clear for one quarter-rate cycle. Inputs from these tasks change
+  // 1 ns after the edge, so that clock gates and flip-flops see them at the
+  // same edge.
   task automatic pulse_clear();
     @(posedge clk_qtr);
-    clear <= 1'b1;
+    clear <= #1 1'b1;
     @(posedge clk_qtr);
-    clear <= 1'b0;
+    clear <= #1 1'b0;
     model_crc_err = 0;
   endtask
 
@@ -487,8 +490,8 @@ module ohlock_tb;
     repeat (16) @(posedge clk_core);
     wait (phase == 3);
     @(posedge clk_core);
-    rst_core <= 1'b0;
-    rst_qtr  <= 1'b0;
+    rst_core <= #1 1'b0;
+    rst_qtr  <= #1 1'b0;
 
     model_reset_frame();
     model_group    = '0;

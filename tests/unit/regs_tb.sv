@@ -91,6 +91,7 @@ module regs_tb;
   logic [119:0] gcal_b_client = 120'd0;
 
   fxdm_regs dut (
+    .test_enable    (1'b0),
     .clk_mgmt       (clk_mgmt_i),
     .clk_qtr        (clk_qtr_i),
     .rst_mgmt       (rst_mgmt),

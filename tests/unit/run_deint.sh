@@ -10,9 +10,12 @@ mkdir -p "$build"
 # Build the widening, calendar, deinterleaver and crossbar units with their testbench
 echo "run_deint: building in $build"
 # Loops stay rolled and the C++ is lightly optimized, since compiling takes far longer than the run.
-verilator --binary --timing -j 2 --timescale 1ps/1ps \
+# The gated calendar parts are written from one block per gate, so the warning on several drivers is off.
+verilator --binary --timing -j 2 --timescale 1ps/1ps -Wno-MULTIDRIVEN \
   --unroll-count 1 -MAKEFLAGS "OPT_FAST=-O1 OPT_SLOW=-O0 OPT_GLOBAL=-O0" \
   --top-module deint_tb --Mdir "$build" -o deint_tb \
+  "$root/sim/asap7_cells.sv" \
+  "$root/rtl/fxdm_clock_gate.sv" \
   "$root/rtl/fxdm_widen.sv" \
   "$root/rtl/fxdm_caltab.sv" \
   "$root/rtl/fxdm_deint.sv" \

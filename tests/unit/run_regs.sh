@@ -13,7 +13,7 @@ verilator --binary --timing -O2 -Wall -Wno-fatal --x-initial unique -MAKEFLAGS O
   --Mdir "$build" -o regs_tb -j 2 \
   "$root/sim/asap7_cells.sv" "$root/rtl/fxdm_clock_mux.sv" "$root/rtl/fxdm_clock_buffer.sv" \
   "$root/rtl/fxdm_sync.sv" "$root/rtl/fxdm_clock_register.sv" "$root/sim/asap7_clock_register.sv" \
-  "$root/rtl/fxdm_clkgen.sv" "$root/rtl/fxdm_regs.sv" \
+  "$root/rtl/fxdm_clkgen.sv" "$root/rtl/fxdm_clock_gate.sv" "$root/rtl/fxdm_regs.sv" \
   "$root/tests/unit/regs_tb.sv" > "$build/build.log" 2>&1 \
   || { cat "$build/build.log"; echo "FAIL regs: build"; exit 1; }
 
