@@ -88,6 +88,7 @@ module fxdm_cbuf #(
 
   for (genvar b = 0; b < BANKS; b++) begin : g_bank
     fxdm_cbuf_bank u_bank (
+      .test_enable     (test_enable),
       .clk             (clk),
       .rst             (rst),
       .odd_cycle       (odd),
@@ -128,11 +129,20 @@ module fxdm_cbuf #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic client_blocks_clock;
+
+  fxdm_clock_gate u_client_blocks_gate (
+    .clk         (clk),
+    .enable      (rst || odd),
+    .test_enable (test_enable),
+    .clk_gated   (client_blocks_clock)
+  );
+
+  always_ff @(posedge client_blocks_clock) begin
     for (int c = 0; c < CLIENTS; c++) begin
       if (rst) begin
         client_blocks[c] <= '0;
-      end else if (odd) begin
+      end else begin
         client_blocks[c] <= client_blocks[c] + 9'(blocks_in[c]) - 9'(blocks_out[c]);
       end
     end
@@ -163,24 +173,39 @@ module fxdm_cbuf #(
   logic [3:0]        push_count [CLIENTS];
 
   // Hold the lane order until the writes of its word are done
-  always_ff @(posedge clk) begin
+  logic lane_valid_clock;
+  logic lane_clock;
+
+  fxdm_clock_gate u_lane_valid_gate (
+    .clk         (clk),
+    .enable      (rst || odd),
+    .test_enable (test_enable),
+    .clk_gated   (lane_valid_clock)
+  );
+
+  always_ff @(posedge lane_valid_clock) begin
     if (rst) begin
       lane_valid_narrow  <= '0;
       lane_valid_written <= '0;
-    end else if (odd) begin
+    end else begin
       lane_valid_narrow  <= x_lane_valid;
       lane_valid_written <= lane_valid_narrow;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (odd) begin
-      for (int l = 0; l < LANES; l++) begin
-        lane_client_narrow[l]  <= x_lane_client[3*l +: 3];
-        lane_bank_narrow[l]    <= x_lane_bank[3*l +: 3];
-        lane_client_written[l] <= lane_client_narrow[l];
-        lane_bank_written[l]   <= lane_bank_narrow[l];
-      end
+  fxdm_clock_gate u_lane_gate (
+    .clk         (clk),
+    .enable      (odd),
+    .test_enable (test_enable),
+    .clk_gated   (lane_clock)
+  );
+
+  always_ff @(posedge lane_clock) begin
+    for (int l = 0; l < LANES; l++) begin
+      lane_client_narrow[l]  <= x_lane_client[3*l +: 3];
+      lane_bank_narrow[l]    <= x_lane_bank[3*l +: 3];
+      lane_client_written[l] <= lane_client_narrow[l];
+      lane_bank_written[l]   <= lane_bank_narrow[l];
     end
   end
 
@@ -197,20 +222,35 @@ module fxdm_cbuf #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic push_lane_kept_clock;
+  logic push_lane_clock;
+
+  fxdm_clock_gate u_push_lane_kept_gate (
+    .clk         (clk),
+    .enable      (rst || !odd),
+    .test_enable (test_enable),
+    .clk_gated   (push_lane_kept_clock)
+  );
+
+  always_ff @(posedge push_lane_kept_clock) begin
     if (rst) begin
       push_lane_kept <= '0;
-    end else if (!odd) begin
+    end else begin
       push_lane_kept <= lane_kept;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (!odd) begin
-      push_lane_client <= lane_client_written;
-      push_lane_bank   <= lane_bank_written;
-      push_lane_offset <= lane_offset;
-    end
+  fxdm_clock_gate u_push_lane_gate (
+    .clk         (clk),
+    .enable      (!odd),
+    .test_enable (test_enable),
+    .clk_gated   (push_lane_clock)
+  );
+
+  always_ff @(posedge push_lane_clock) begin
+    push_lane_client <= lane_client_written;
+    push_lane_bank   <= lane_bank_written;
+    push_lane_offset <= lane_offset;
   end
 
   // Gather the pushes of each client in queue order
@@ -233,22 +273,37 @@ module fxdm_cbuf #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic push_valid_clock;
+  logic push_bank_clock;
+
+  fxdm_clock_gate u_push_valid_gate (
+    .clk         (clk),
+    .enable      (rst || odd),
+    .test_enable (test_enable),
+    .clk_gated   (push_valid_clock)
+  );
+
+  always_ff @(posedge push_valid_clock) begin
     if (rst) begin
       for (int c = 0; c < CLIENTS; c++) begin
         push_valid[c] <= '0;
         push_count[c] <= '0;
       end
-    end else if (odd) begin
+    end else begin
       push_valid <= list_valid;
       push_count <= list_count;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (odd) begin
-      push_bank <= list_bank;
-    end
+  fxdm_clock_gate u_push_bank_gate (
+    .clk         (clk),
+    .enable      (odd),
+    .test_enable (test_enable),
+    .clk_gated   (push_bank_clock)
+  );
+
+  always_ff @(posedge push_bank_clock) begin
+    push_bank <= list_bank;
   end
 
   // Scheduler signals between clients
@@ -299,7 +354,6 @@ module fxdm_cbuf #(
     logic [2:0]        prefetch_read [WINDOW];
     logic [2*WINDOW-1:0] insert_valid;
     logic [2:0]        insert_bank [2*WINDOW];
-    logic [2:0]        window_inserted [WINDOW];
     logic [2:0]        prefetch_inserted [WINDOW];
     logic [WINDOW-1:0] queue_write;
     logic [2:0]        queue_data [WINDOW];
@@ -363,7 +417,6 @@ module fxdm_cbuf #(
         end
       end
       for (int k = 0; k < WINDOW; k++) begin
-        window_inserted[k]   = insert_valid[k] ? insert_bank[k] : window[k];
         prefetch_inserted[k] = insert_valid[WINDOW+k] ? insert_bank[WINDOW+k] : prefetch_read[k];
       end
     end
@@ -377,12 +430,19 @@ module fxdm_cbuf #(
       end
     end
 
-    always_ff @(posedge clk) begin
-      if (odd) begin
-        for (int s = 0; s < WINDOW; s++) begin
-          if (queue_write[s]) begin
-            queue[s][queue_row[s]] <= queue_data[s];
-          end
+    for (genvar s = 0; s < WINDOW; s++) begin : g_column
+      for (genvar r = 0; r < ROWS; r++) begin : g_row
+        logic queue_clock;
+
+        fxdm_clock_gate u_queue_gate (
+          .clk         (clk),
+          .enable      (odd && queue_write[s] && queue_row[s] == 5'(r)),
+          .test_enable (test_enable),
+          .clk_gated   (queue_clock)
+        );
+
+        always_ff @(posedge queue_clock) begin
+          queue[s][r] <= queue_data[s];
         end
       end
     end
@@ -471,24 +531,49 @@ module fxdm_cbuf #(
 
     assign queue_length[c] = count;
 
-    // Scheduler state
-    always_ff @(posedge clk) begin
+    // Take the grants and the pushes in the odd cycle
+    logic grant_clock;
+    logic head_clock;
+    logic prefetch_clock;
+    logic distinct_clock;
+
+    fxdm_clock_gate u_grant_gate (
+      .clk         (clk),
+      .enable      (rst || odd),
+      .test_enable (test_enable),
+      .clk_gated   (grant_clock)
+    );
+
+    always_ff @(posedge grant_clock) begin
       if (rst) begin
-        mask              <= '0;
-        grant[c]          <= '0;
-        fill              <= '0;
-        count             <= '0;
-        tail              <= '0;
-        head_low          <= '0;
-        prefetch_row      <= 5'd1;
-        prefetch_wrap_row <= 5'd2;
-        credit_limit      <= '0;
-        taken[c]          <= '0;
-      end else if (odd) begin
+        mask     <= '0;
+        grant[c] <= '0;
+        count    <= '0;
+        tail     <= '0;
+      end else begin
         mask     <= window_mask;
         grant[c] <= grant_now[c];
         tail     <= tail + 8'(push_count[c]);
         count    <= count + 9'(push_count[c]) - 9'(taken[c]);
+      end
+    end
+
+    // Advance the window in the even cycle
+    fxdm_clock_gate u_head_gate (
+      .clk         (clk),
+      .enable      (rst || !odd),
+      .test_enable (test_enable),
+      .clk_gated   (head_clock)
+    );
+
+    always_ff @(posedge head_clock) begin
+      if (rst) begin
+        head_low          <= '0;
+        prefetch_row      <= 5'd1;
+        prefetch_wrap_row <= 5'd2;
+        fill              <= '0;
+        credit_limit      <= '0;
+        taken[c]          <= '0;
       end else begin
         head_low          <= head_low_next;
         prefetch_row      <= head_carry ? prefetch_wrap_row : prefetch_row;
@@ -499,14 +584,46 @@ module fxdm_cbuf #(
       end
     end
 
-    always_ff @(posedge clk) begin
-      if (odd) begin
-        window   <= window_inserted;
-        prefetch <= prefetch_inserted;
-      end else begin
-        window   <= window_shifted;
-        distinct <= distinct_shifted;
+    // Insert the pushes in the odd cycle and shift the window in the even one
+    for (genvar k = 0; k < WINDOW; k++) begin : g_entry
+      logic window_clock;
+
+      fxdm_clock_gate u_window_gate (
+        .clk         (clk),
+        .enable      (!odd || insert_valid[k]),
+        .test_enable (test_enable),
+        .clk_gated   (window_clock)
+      );
+
+      always_ff @(posedge window_clock) begin
+        if (odd) begin
+          window[k] <= insert_bank[k];
+        end else begin
+          window[k] <= window_shifted[k];
+        end
       end
+    end
+
+    fxdm_clock_gate u_prefetch_gate (
+      .clk         (clk),
+      .enable      (odd),
+      .test_enable (test_enable),
+      .clk_gated   (prefetch_clock)
+    );
+
+    always_ff @(posedge prefetch_clock) begin
+      prefetch <= prefetch_inserted;
+    end
+
+    fxdm_clock_gate u_distinct_gate (
+      .clk         (clk),
+      .enable      (!odd),
+      .test_enable (test_enable),
+      .clk_gated   (distinct_clock)
+    );
+
+    always_ff @(posedge distinct_clock) begin
+      distinct <= distinct_shifted;
     end
 
     // Credit counter, charged one cycle after the blocks are taken
@@ -540,22 +657,47 @@ module fxdm_cbuf #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic arrival_clock;
+  logic rate_clock;
+
+  fxdm_clock_gate u_arrival_gate (
+    .clk         (clk),
+    .enable      (rst || !odd),
+    .test_enable (test_enable),
+    .clk_gated   (arrival_clock)
+  );
+
+  always_ff @(posedge arrival_clock) begin
     if (rst) begin
       rate_time <= '0;
       for (int c = 0; c < CLIENTS; c++) begin
         arrival_sum[c] <= '0;
-        rate[c]        <= '0;
       end
-    end else if (!odd) begin
+    end else begin
       rate_time <= rate_time + 6'd1;
       for (int c = 0; c < CLIENTS; c++) begin
         if (rate_time == '1) begin
-          rate[c]        <= arrival_sum[c] + 10'(arrivals[c]);
           arrival_sum[c] <= '0;
         end else begin
           arrival_sum[c] <= arrival_sum[c] + 10'(arrivals[c]);
         end
+      end
+    end
+  end
+
+  fxdm_clock_gate u_rate_gate (
+    .clk         (clk),
+    .enable      (rst || (!odd && rate_time == '1)),
+    .test_enable (test_enable),
+    .clk_gated   (rate_clock)
+  );
+
+  always_ff @(posedge rate_clock) begin
+    for (int c = 0; c < CLIENTS; c++) begin
+      if (rst) begin
+        rate[c] <= '0;
+      end else begin
+        rate[c] <= arrival_sum[c] + 10'(arrivals[c]);
       end
     end
   end
@@ -608,12 +750,21 @@ module fxdm_cbuf #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic leads_clock;
+
+  fxdm_clock_gate u_leads_gate (
+    .clk         (clk),
+    .enable      (rst || !odd),
+    .test_enable (test_enable),
+    .clk_gated   (leads_clock)
+  );
+
+  always_ff @(posedge leads_clock) begin
     for (int j = 0; j < CLIENTS; j++) begin
       for (int c = j + 1; c < CLIENTS; c++) begin
         if (rst) begin
           leads[j][c] <= 1'b0;
-        end else if (!odd) begin
+        end else begin
           leads[j][c] <= leads_now[j][c];
         end
       end
@@ -696,27 +847,52 @@ module fxdm_cbuf #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic owned_clock;
+  logic owner_clock;
+
+  fxdm_clock_gate u_owned_gate (
+    .clk         (clk),
+    .enable      (rst || !odd),
+    .test_enable (test_enable),
+    .clk_gated   (owned_clock)
+  );
+
+  always_ff @(posedge owned_clock) begin
     if (rst) begin
       owned <= '0;
-    end else if (!odd) begin
+    end else begin
       owned <= owned_now;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (!odd) begin
-      owner <= owner_now;
-      rank  <= rank_now;
-    end
+  fxdm_clock_gate u_owner_gate (
+    .clk         (clk),
+    .enable      (!odd),
+    .test_enable (test_enable),
+    .clk_gated   (owner_clock)
+  );
+
+  always_ff @(posedge owner_clock) begin
+    owner <= owner_now;
+    rank  <= rank_now;
   end
 
   // Read a granted bank when its client takes it
-  always_ff @(posedge clk) begin
+  logic read_valid_clock;
+  logic read_client_clock;
+
+  fxdm_clock_gate u_read_valid_gate (
+    .clk         (clk),
+    .enable      (rst || odd),
+    .test_enable (test_enable),
+    .clk_gated   (read_valid_clock)
+  );
+
+  always_ff @(posedge read_valid_clock) begin
     if (rst) begin
       read_valid <= '0;
       order      <= '0;
-    end else if (odd) begin
+    end else begin
       for (int b = 0; b < BANKS; b++) begin
         read_valid[b] <= owned[b] && 4'(rank[b]) < taken[owner[b]];
       end
@@ -724,11 +900,17 @@ module fxdm_cbuf #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (odd) begin
-      read_client <= owner;
-      read_rank   <= rank;
-    end
+
+  fxdm_clock_gate u_read_client_gate (
+    .clk         (clk),
+    .enable      (odd),
+    .test_enable (test_enable),
+    .clk_gated   (read_client_clock)
+  );
+
+  always_ff @(posedge read_client_clock) begin
+    read_client <= owner;
+    read_rank   <= rank;
   end
 
   // Order the reads of a half-rate cycle by client. The taken counts
@@ -746,13 +928,22 @@ module fxdm_cbuf #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic base_clock;
+
+  fxdm_clock_gate u_base_gate (
+    .clk         (clk),
+    .enable      (rst || !odd),
+    .test_enable (test_enable),
+    .clk_gated   (base_clock)
+  );
+
+  always_ff @(posedge base_clock) begin
     if (rst) begin
       for (int c = 0; c < CLIENTS; c++) begin
         base[c] <= '0;
       end
       total <= '0;
-    end else if (!odd) begin
+    end else begin
       base[0] <= '0;
       for (int c = 1; c < CLIENTS; c++) begin
         base[c] <= prefix[c-1];
@@ -789,7 +980,16 @@ module fxdm_cbuf #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic slot_clock;
+
+  fxdm_clock_gate u_slot_gate (
+    .clk         (clk),
+    .enable      (rst || odd),
+    .test_enable (test_enable),
+    .clk_gated   (slot_clock)
+  );
+
+  always_ff @(posedge slot_clock) begin
     if (rst) begin
       for (int j = 0; j < SLOTS; j++) begin
         slot_select[j] <= '0;
@@ -797,7 +997,7 @@ module fxdm_cbuf #(
       end
       slot_valid <= '0;
       bank_valid <= '0;
-    end else if (odd) begin
+    end else begin
       slot_select <= slot_select_now;
       slot_client <= slot_client_now;
       for (int j = 0; j < SLOTS; j++) begin
@@ -824,22 +1024,14 @@ module fxdm_cbuf #(
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      eg_data    <= '0;
-      eg_client  <= '0;
-      eg_valid   <= '0;
-      for (int l = 0; l < OUTPUTS; l++) begin
-        hold_data[l]   <= '0;
-        hold_client[l] <= '0;
-      end
-      hold_valid <= '0;
+      eg_data   <= '0;
+      eg_client <= '0;
+      eg_valid  <= '0;
     end else if (odd) begin
       for (int l = 0; l < OUTPUTS; l++) begin
         eg_data[66*l +: 66] <= slot_data[l];
         eg_client[3*l +: 3] <= slot_client[l];
         eg_valid[l]         <= slot_valid[l];
-        hold_data[l]        <= slot_data[OUTPUTS+l];
-        hold_client[l]      <= slot_client[OUTPUTS+l];
-        hold_valid[l]       <= slot_valid[OUTPUTS+l];
       end
     end else begin
       for (int l = 0; l < OUTPUTS; l++) begin
@@ -847,6 +1039,32 @@ module fxdm_cbuf #(
         eg_client[3*l +: 3] <= hold_client[l];
       end
       eg_valid <= hold_valid;
+    end
+  end
+
+  // Hold slots 4 to 7 for the second core cycle
+  logic hold_clock;
+
+  fxdm_clock_gate u_hold_gate (
+    .clk         (clk),
+    .enable      (rst || odd),
+    .test_enable (test_enable),
+    .clk_gated   (hold_clock)
+  );
+
+  always_ff @(posedge hold_clock) begin
+    if (rst) begin
+      for (int l = 0; l < OUTPUTS; l++) begin
+        hold_data[l]   <= '0;
+        hold_client[l] <= '0;
+      end
+      hold_valid <= '0;
+    end else begin
+      for (int l = 0; l < OUTPUTS; l++) begin
+        hold_data[l]   <= slot_data[OUTPUTS+l];
+        hold_client[l] <= slot_client[OUTPUTS+l];
+        hold_valid[l]  <= slot_valid[OUTPUTS+l];
+      end
     end
   end
 

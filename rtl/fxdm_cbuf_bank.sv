@@ -5,6 +5,7 @@ module fxdm_cbuf_bank #(
   parameter int CHUNKS = 32,
   parameter int FLOOR = 3
 ) (
+  input  logic                test_enable,
   input  logic                clk,
   input  logic                rst,
   input  logic                odd_cycle,
@@ -40,14 +41,24 @@ module fxdm_cbuf_bank #(
   // Narrowing register, loaded at the end of phases 1 and 3. That edge
   // also launches the next crossbar word, so the register takes the word
   // that was held through the whole half-rate cycle.
-  always_ff @(posedge clk) begin
+  logic narrow_clock;
+  logic block_data_clock;
+
+  fxdm_clock_gate u_narrow_gate (
+    .clk         (clk),
+    .enable      (rst || odd_cycle),
+    .test_enable (test_enable),
+    .clk_gated   (narrow_clock)
+  );
+
+  always_ff @(posedge narrow_clock) begin
     if (rst) begin
       block_valid  <= 1'b0;
       block_client <= '0;
       block_par    <= 1'b0;
       block_stamp  <= '0;
       block_ahead  <= '0;
-    end else if (odd_cycle) begin
+    end else begin
       block_valid  <= x_valid;
       block_client <= x_client;
       block_par    <= x_par;
@@ -56,10 +67,15 @@ module fxdm_cbuf_bank #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (odd_cycle) begin
-      block_data <= x_data;
-    end
+  fxdm_clock_gate u_block_data_gate (
+    .clk         (clk),
+    .enable      (odd_cycle),
+    .test_enable (test_enable),
+    .clk_gated   (block_data_clock)
+  );
+
+  always_ff @(posedge block_data_clock) begin
+    block_data <= x_data;
   end
 
   // Chunk lists
@@ -124,55 +140,144 @@ module fxdm_cbuf_bank #(
   assign read_address  = {read_chunk, read_offset};
 
   // Update the lists once a half-rate cycle, at the end of the even cycle.
-  // The write's assignments follow the read's, so that a chunk freed and
-  // taken again stays taken, and a list that the read empties restarts.
+  // The write's choices take priority over the read's, so that a chunk freed
+  // and taken again stays taken, and a list that the read empties restarts.
+  logic                  update;
+  logic [CLIENTS-1:0]    client_read;
+  logic [CLIENTS-1:0]    client_freed;
+  logic [CLIENTS-1:0]    client_write;
+  logic [CLIENTS-1:0]    client_linked;
+  logic [CLIENTS-1:0]    client_restart;
+  logic [CHUNKS-1:0]     chunk_linked;
+
+  assign update = !rst && !odd_cycle;
+
+  always_comb begin
+    for (int c = 0; c < CLIENTS; c++) begin
+      client_read[c]    = read_valid && read_client == 3'(c);
+      client_freed[c]   = read_frees && read_client == 3'(c);
+      client_write[c]   = accept && block_client == 3'(c);
+      client_linked[c]  = accept && need_chunk && block_client == 3'(c);
+      client_restart[c] = client_linked[c] && empty_after;
+    end
+    for (int k = 0; k < CHUNKS; k++) begin
+      chunk_linked[k] = accept && need_chunk && !empty_after && tail_chunk[block_client] == CHUNK_BITS'(k);
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       free <= '1;
-      for (int c = 0; c < CLIENTS; c++) begin
-        tail_offset[c] <= '0;
-      end
     end else if (!odd_cycle) begin
       if (read_frees) begin
         free[read_chunk] <= 1'b1;
       end
       if (accept && need_chunk) begin
         free[new_chunk] <= 1'b0;
-        tail_offset[block_client] <= 4'd1;
-      end else if (accept) begin
-        tail_offset[block_client] <= tail_offset[block_client] + 4'd1;
       end
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (!rst && !odd_cycle) begin
-      if (read_valid) begin
-        head_offset[read_client] <= read_offset + 3'd1;
+  // Link a new chunk behind the tail
+  for (genvar k = 0; k < CHUNKS; k++) begin : g_chunk
+    logic next_chunk_clock;
+
+    fxdm_clock_gate u_next_chunk_gate (
+      .clk         (clk),
+      .enable      (update && chunk_linked[k]),
+      .test_enable (test_enable),
+      .clk_gated   (next_chunk_clock)
+    );
+
+    always_ff @(posedge next_chunk_clock) begin
+      next_chunk[k] <= new_chunk;
+    end
+  end
+
+  // Move the head and tail of each list
+  for (genvar c = 0; c < CLIENTS; c++) begin : g_list
+    logic head_chunk_clock;
+    logic head_offset_clock;
+    logic tail_chunk_clock;
+    logic tail_offset_clock;
+
+    fxdm_clock_gate u_head_chunk_gate (
+      .clk         (clk),
+      .enable      (update && (client_freed[c] || client_restart[c])),
+      .test_enable (test_enable),
+      .clk_gated   (head_chunk_clock)
+    );
+
+    always_ff @(posedge head_chunk_clock) begin
+      if (client_restart[c]) begin
+        head_chunk[c] <= new_chunk;
+      end else begin
+        head_chunk[c] <= next_chunk[read_chunk];
       end
-      if (read_frees) begin
-        head_chunk[read_client] <= next_chunk[read_chunk];
+    end
+
+    fxdm_clock_gate u_head_offset_gate (
+      .clk         (clk),
+      .enable      (update && (client_read[c] || client_restart[c])),
+      .test_enable (test_enable),
+      .clk_gated   (head_offset_clock)
+    );
+
+    always_ff @(posedge head_offset_clock) begin
+      if (client_restart[c]) begin
+        head_offset[c] <= '0;
+      end else begin
+        head_offset[c] <= read_offset + 3'd1;
       end
-      if (accept && need_chunk) begin
-        tail_chunk[block_client] <= new_chunk;
-        if (empty_after) begin
-          head_chunk[block_client]  <= new_chunk;
-          head_offset[block_client] <= '0;
-        end else begin
-          next_chunk[tail_chunk[block_client]] <= new_chunk;
-        end
+    end
+
+    fxdm_clock_gate u_tail_chunk_gate (
+      .clk         (clk),
+      .enable      (update && client_linked[c]),
+      .test_enable (test_enable),
+      .clk_gated   (tail_chunk_clock)
+    );
+
+    always_ff @(posedge tail_chunk_clock) begin
+      tail_chunk[c] <= new_chunk;
+    end
+
+    fxdm_clock_gate u_tail_offset_gate (
+      .clk         (clk),
+      .enable      (rst || (!odd_cycle && client_write[c])),
+      .test_enable (test_enable),
+      .clk_gated   (tail_offset_clock)
+    );
+
+    always_ff @(posedge tail_offset_clock) begin
+      if (rst) begin
+        tail_offset[c] <= '0;
+      end else if (need_chunk) begin
+        tail_offset[c] <= 4'd1;
+      end else begin
+        tail_offset[c] <= tail_offset[c] + 4'd1;
       end
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Count the chunks of each list
+  logic chunk_count_clock;
+
+  fxdm_clock_gate u_chunk_count_gate (
+    .clk         (clk),
+    .enable      (rst || !odd_cycle),
+    .test_enable (test_enable),
+    .clk_gated   (chunk_count_clock)
+  );
+
+  always_ff @(posedge chunk_count_clock) begin
     for (int c = 0; c < CLIENTS; c++) begin
       if (rst) begin
         chunk_count[c] <= '0;
-      end else if (!odd_cycle) begin
+      end else begin
         chunk_count[c] <= chunk_count[c]
-                        + 4'(accept && need_chunk && block_client == 3'(c))
-                        - 4'(read_frees && read_client == 3'(c));
+                        + 4'(client_linked[c])
+                        - 4'(client_freed[c]);
       end
     end
   end
@@ -199,7 +304,16 @@ module fxdm_cbuf_bank #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic figures_clock;
+
+  fxdm_clock_gate u_figures_gate (
+    .clk         (clk),
+    .enable      (rst || odd_cycle),
+    .test_enable (test_enable),
+    .clk_gated   (figures_clock)
+  );
+
+  always_ff @(posedge figures_clock) begin
     if (rst) begin
       lowest_free <= '0;
       any_free    <= 1'b1;
@@ -207,7 +321,7 @@ module fxdm_cbuf_bank #(
       below_floor <= '1;
       at_floor    <= '0;
       above_floor <= '0;
-    end else if (odd_cycle) begin
+    end else begin
       lowest_free <= lowest_now;
       any_free    <= |free;
       more_free   <= free_count > (CHUNK_BITS + 1)'(reserve);
@@ -232,11 +346,18 @@ module fxdm_cbuf_bank #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (!odd_cycle) begin
-      write_address_held <= write_address;
-      read_address_held  <= read_address;
-    end
+  logic address_held_clock;
+
+  fxdm_clock_gate u_address_held_gate (
+    .clk         (clk),
+    .enable      (!odd_cycle),
+    .test_enable (test_enable),
+    .clk_gated   (address_held_clock)
+  );
+
+  always_ff @(posedge address_held_clock) begin
+    write_address_held <= write_address;
+    read_address_held  <= read_address;
   end
 
   assign accepted        = accept_held;
@@ -292,10 +413,17 @@ module fxdm_cbuf_bank #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (read_done) begin
-      read_data <= {high_out, low_out};
-    end
+  logic read_data_clock;
+
+  fxdm_clock_gate u_read_data_gate (
+    .clk         (clk),
+    .enable      (read_done),
+    .test_enable (test_enable),
+    .clk_gated   (read_data_clock)
+  );
+
+  always_ff @(posedge read_data_clock) begin
+    read_data <= {high_out, low_out};
   end
 
   // Write and drop events

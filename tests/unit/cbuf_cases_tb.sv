@@ -59,6 +59,7 @@ module cbuf_cases_tb;
   logic         lat_seen;
 
   fxdm_cbuf #(.BANKS(BANKS)) dut (
+    .test_enable    (1'b0),
     .clk            (clk),
     .rst            (rst),
     .phase          (phase),

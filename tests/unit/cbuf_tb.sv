@@ -36,6 +36,7 @@ module cbuf_tb;
   logic         lat_seen;
 
   fxdm_cbuf #(.BANKS(BANKS)) dut (
+    .test_enable    (1'b0),
     .clk            (clk),
     .rst            (rst),
     .phase          (phase),

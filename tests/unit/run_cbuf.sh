@@ -14,7 +14,9 @@ verilator --binary --timing --assert -j 2 --unroll-count 4 \
   "$root/tests/unit/cbuf_tb.sv" \
   "$root/rtl/fxdm_cbuf.sv" \
   "$root/rtl/fxdm_cbuf_bank.sv" \
+  "$root/rtl/fxdm_clock_gate.sv" \
   "$root/rtl/fxdm_sram_256x34.sv" \
+  "$root/sim/asap7_cells.sv" \
   "$root/sim/fakeram7_256x34.sv" > "$build/build.log" 2>&1 || {
   tail -n 40 "$build/build.log"
   echo "run_cbuf: FAIL (build)"
