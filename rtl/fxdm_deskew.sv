@@ -334,12 +334,13 @@ module fxdm_deskew (
     end
 
     fxdm_sram_64x256 u_sram (
-      .clk   (clk),
-      .ce    (memory_ce),
-      .we    (memory_we),
-      .addr  (memory_address),
-      .wdata (memory_wdata),
-      .rdata (memory_rdata)
+      .test_enable (test_enable),
+      .clk         (clk),
+      .ce          (memory_ce),
+      .we          (memory_we),
+      .addr        (memory_address),
+      .wdata       (memory_wdata),
+      .rdata       (memory_rdata)
     );
 
     // Track the read in flight
