@@ -430,19 +430,29 @@ module fxdm_cbuf #(
       end
     end
 
-    for (genvar s = 0; s < WINDOW; s++) begin : g_column
-      for (genvar r = 0; r < ROWS; r++) begin : g_row
-        logic queue_clock;
+    // Clock each row when any column writes it
+    for (genvar r = 0; r < ROWS; r++) begin : g_row
+      logic [WINDOW-1:0] row_write;
+      logic              queue_clock;
 
-        fxdm_clock_gate u_queue_gate (
-          .clk         (clk),
-          .enable      (odd && queue_write[s] && queue_row[s] == 5'(r)),
-          .test_enable (test_enable),
-          .clk_gated   (queue_clock)
-        );
+      always_comb begin
+        for (int s = 0; s < WINDOW; s++) begin
+          row_write[s] = queue_write[s] && queue_row[s] == 5'(r);
+        end
+      end
 
-        always_ff @(posedge queue_clock) begin
-          queue[s][r] <= queue_data[s];
+      fxdm_clock_gate u_queue_gate (
+        .clk         (clk),
+        .enable      (odd && |row_write),
+        .test_enable (test_enable),
+        .clk_gated   (queue_clock)
+      );
+
+      always_ff @(posedge queue_clock) begin
+        for (int s = 0; s < WINDOW; s++) begin
+          if (row_write[s]) begin
+            queue[s][r] <= queue_data[s];
+          end
         end
       end
     end
@@ -585,21 +595,12 @@ module fxdm_cbuf #(
     end
 
     // Insert the pushes in the odd cycle and shift the window in the even one
-    for (genvar k = 0; k < WINDOW; k++) begin : g_entry
-      logic window_clock;
-
-      fxdm_clock_gate u_window_gate (
-        .clk         (clk),
-        .enable      (!odd || insert_valid[k]),
-        .test_enable (test_enable),
-        .clk_gated   (window_clock)
-      );
-
-      always_ff @(posedge window_clock) begin
-        if (odd) begin
-          window[k] <= insert_bank[k];
-        end else begin
+    always_ff @(posedge clk) begin
+      for (int k = 0; k < WINDOW; k++) begin
+        if (!odd) begin
           window[k] <= window_shifted[k];
+        end else if (insert_valid[k]) begin
+          window[k] <= insert_bank[k];
         end
       end
     end

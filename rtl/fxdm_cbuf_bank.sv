@@ -178,78 +178,65 @@ module fxdm_cbuf_bank #(
     end
   end
 
-  // Link a new chunk behind the tail
-  for (genvar k = 0; k < CHUNKS; k++) begin : g_chunk
+  // Link a new chunk behind the tail, four entries to a clock gate
+  for (genvar g = 0; g < CHUNKS / 4; g++) begin : g_chunk_group
     logic next_chunk_clock;
 
     fxdm_clock_gate u_next_chunk_gate (
       .clk         (clk),
-      .enable      (update && chunk_linked[k]),
+      .enable      (update && |chunk_linked[4*g +: 4]),
       .test_enable (test_enable),
       .clk_gated   (next_chunk_clock)
     );
 
     always_ff @(posedge next_chunk_clock) begin
-      next_chunk[k] <= new_chunk;
+      for (int k = 4 * g; k < 4 * g + 4; k++) begin
+        if (chunk_linked[k]) begin
+          next_chunk[k] <= new_chunk;
+        end
+      end
     end
   end
 
-  // Move the head and tail of each list
+  // Move the head and tail of each list. Each offset shares the clock gate of
+  // its chunk, and every register keeps its own load condition under it.
   for (genvar c = 0; c < CLIENTS; c++) begin : g_list
-    logic head_chunk_clock;
-    logic head_offset_clock;
-    logic tail_chunk_clock;
-    logic tail_offset_clock;
+    logic head_clock;
+    logic tail_clock;
 
     fxdm_clock_gate u_head_chunk_gate (
       .clk         (clk),
-      .enable      (update && (client_freed[c] || client_restart[c])),
-      .test_enable (test_enable),
-      .clk_gated   (head_chunk_clock)
-    );
-
-    always_ff @(posedge head_chunk_clock) begin
-      if (client_restart[c]) begin
-        head_chunk[c] <= new_chunk;
-      end else begin
-        head_chunk[c] <= next_chunk[read_chunk];
-      end
-    end
-
-    fxdm_clock_gate u_head_offset_gate (
-      .clk         (clk),
       .enable      (update && (client_read[c] || client_restart[c])),
       .test_enable (test_enable),
-      .clk_gated   (head_offset_clock)
+      .clk_gated   (head_clock)
     );
 
-    always_ff @(posedge head_offset_clock) begin
+    always_ff @(posedge head_clock) begin
       if (client_restart[c]) begin
+        head_chunk[c]  <= new_chunk;
         head_offset[c] <= '0;
       end else begin
+        if (client_freed[c]) begin
+          head_chunk[c] <= next_chunk[read_chunk];
+        end
         head_offset[c] <= read_offset + 3'd1;
       end
     end
 
     fxdm_clock_gate u_tail_chunk_gate (
       .clk         (clk),
-      .enable      (update && client_linked[c]),
-      .test_enable (test_enable),
-      .clk_gated   (tail_chunk_clock)
-    );
-
-    always_ff @(posedge tail_chunk_clock) begin
-      tail_chunk[c] <= new_chunk;
-    end
-
-    fxdm_clock_gate u_tail_offset_gate (
-      .clk         (clk),
       .enable      (rst || (!odd_cycle && client_write[c])),
       .test_enable (test_enable),
-      .clk_gated   (tail_offset_clock)
+      .clk_gated   (tail_clock)
     );
 
-    always_ff @(posedge tail_offset_clock) begin
+    always_ff @(posedge tail_clock) begin
+      if (update && client_linked[c]) begin
+        tail_chunk[c] <= new_chunk;
+      end
+    end
+
+    always_ff @(posedge tail_clock) begin
       if (rst) begin
         tail_offset[c] <= '0;
       end else if (need_chunk) begin
@@ -387,21 +374,23 @@ module fxdm_cbuf_bank #(
                              : (even_write ? write_address : read_address);
 
   fxdm_sram_256x34 u_low (
-    .clk        (clk),
-    .enable     (enable),
-    .write      (write_now),
-    .address    (address),
-    .write_data (block_data[33:0]),
-    .read_data  (low_out)
+    .test_enable (test_enable),
+    .clk         (clk),
+    .enable      (enable),
+    .write       (write_now),
+    .address     (address),
+    .write_data  (block_data[33:0]),
+    .read_data   (low_out)
   );
 
   fxdm_sram_256x34 u_high (
-    .clk        (clk),
-    .enable     (enable),
-    .write      (write_now),
-    .address    (address),
-    .write_data (block_data[67:34]),
-    .read_data  (high_out)
+    .test_enable (test_enable),
+    .clk         (clk),
+    .enable      (enable),
+    .write       (write_now),
+    .address     (address),
+    .write_data  (block_data[67:34]),
+    .read_data   (high_out)
   );
 
   // Capture the read word next to the memories
