@@ -130,14 +130,29 @@ foreach clock [all_clocks] {
   }
 }
 
-# Every pin of the clock networks
+# Every other pin of the clock networks, with the clock pins of the gates apart
+# The timer takes a gate's clock pin for a pin of the tree, not a register clock
+# pin, so the gates are kept by name for the crossings that end at their enables.
+set gates {}
 foreach pin [get_pins -hierarchical *] {
   if {![sta::is_clock $pin]} continue
   if {[get_property $pin is_register_clock]} continue
+  set cell [get_cells -of_objects $pin]
+  if {[get_property $cell is_clock_gate] && [get_property $pin direction] eq "input"} {
+    dict set gates [get_full_name $cell] $pin
+    foreach clock [get_property $pin clocks] {
+      puts $out [join [list gate [get_name $clock] [get_full_name $pin] [get_property $pin arrival_min_rise] \
+        [get_property $pin arrival_max_rise] [get_property $pin slew_max] [pin_limit $pin] 0] "\t"]
+    }
+    continue
+  }
   puts $out [join [list tree - [get_full_name $pin] - - [get_property $pin slew_max] [pin_limit $pin] 0] "\t"]
 }
+puts "clock gates: [dict size $gates]"
 
-# Registers of the crossings between the synchronous clocks
+# Registers and gates of the crossings between the synchronous clocks
+# A path into a gate's enable ends at the gate's own check, so the gate's clock
+# pin stands in for the register clock pin at that end.
 set clocks {}
 foreach name {clk_core clk_half clk_qtr} {
   if {[llength [get_clocks -quiet $name]]} { lappend clocks $name }
@@ -147,9 +162,15 @@ foreach from $clocks {
     if {$from eq $to} continue
     foreach path [find_timing_paths -from [get_clocks $from] -to [get_clocks $to] -group_path_count 20000 -endpoint_path_count 1 -unique_paths_to_endpoint] {
       if {[catch {clock_pin_of [get_cells -of_objects [get_property $path startpoint]]} start] || $start eq ""} continue
-      set end [clock_pin_of [get_cells -of_objects [get_property $path endpoint]]]
+      set cell [get_cells -of_objects [get_property $path endpoint]]
+      set kind cross
+      set end [clock_pin_of $cell]
+      if {$end eq "" && [dict exists $gates [get_full_name $cell]]} {
+        set kind enable
+        set end [dict get $gates [get_full_name $cell]]
+      }
       if {$end eq ""} continue
-      puts $out [join [list cross $from [get_full_name $start] $to [get_full_name $end] - - 0] "\t"]
+      puts $out [join [list $kind $from [get_full_name $start] $to [get_full_name $end] - - 0] "\t"]
     }
   }
 }
@@ -224,16 +245,20 @@ def check(out_dir):
             rows = read_dump(dump)
             scene = f"{mode} {corner}"
             sinks = {}
+            gates = {}
             arrival = {}
             for row in rows:
-                if row["kind"] in ("sink", "macro", "divider"):
+                if row["kind"] in ("sink", "macro", "divider", "gate"):
                     early, late = number(row["early"]), number(row["late"])
                     if early is None or late is None:
                         failures.append(f"{scene}: {row['pin']} has no clock arrival")
                         continue
                     middle = (early + late) / 2
                     arrival[row["pin"]] = middle
-                    sinks.setdefault(row["clock"], []).append((row, middle, late))
+                    if row["kind"] == "gate":
+                        gates[row["clock"]] = gates.get(row["clock"], 0) + 1
+                    else:
+                        sinks.setdefault(row["clock"], []).append((row, middle, late))
 
             # Insertion and skew per clock
             for clock, entries in sorted(sinks.items()):
@@ -242,7 +267,7 @@ def check(out_dir):
                 skew = max(registers) - min(registers) if registers else 0.0
                 limit = INSERTION_LIMITS.get(clock)
                 lines.append(f"{scene:10s} {clock:9s} insertion {insertion:7.1f} ps  skew {skew:6.1f} ps"
-                             f"  registers {len(registers)}")
+                             f"  registers {len(registers)}  gates {gates.get(clock, 0)}")
                 if limit is not None and insertion > limit:
                     failures.append(f"{scene}: {clock} insertion {insertion:.1f} ps over {limit:.0f} ps")
                 if skew > SKEW_LIMIT:
@@ -262,25 +287,26 @@ def check(out_dir):
                             failures.append(f"{scene}: {clock} port register {pin} is {spread:.1f} ps"
                                             f" from the mean arrival, over {PORT_SPREAD_LIMIT:.0f} ps")
 
-            # Skew at every crossing register
-            worst = None
-            for row in rows:
-                if row["kind"] != "cross":
+            # Skew at every crossing register, and at every gate whose enable is a crossing
+            for kind, name in (("cross", "crossings"), ("enable", "gate enable crossings")):
+                pairs = [(row["pin"], row["late"]) for row in rows if row["kind"] == kind]
+                measured = [(abs(arrival[start] - arrival[end]), start, end) for start, end in pairs
+                            if start in arrival and end in arrival]
+                for start, end in pairs:
+                    if start not in arrival or end not in arrival:
+                        failures.append(f"{scene}: no clock arrival for the crossing from {start} to {end}")
+                if not measured:
+                    if kind == "enable" and any(clock in sinks for clock in SYNCHRONOUS):
+                        lines.append(f"{scene:10s} {name} none")
                     continue
-                start, end = row["pin"], row["late"]
-                if start not in arrival or end not in arrival:
-                    continue
-                skew = abs(arrival[start] - arrival[end])
-                if worst is None or skew > worst[0]:
-                    worst = (skew, start, end)
-            if worst is not None:
-                lines.append(f"{scene:10s} crossings worst skew {worst[0]:.1f} ps ({worst[1]} to {worst[2]})")
-                if worst[0] > SKEW_LIMIT:
-                    failures.append(f"{scene}: crossing skew {worst[0]:.1f} ps over {SKEW_LIMIT:.0f} ps"
-                                    f" from {worst[1]} to {worst[2]}")
+                skew, start, end = max(measured)
+                lines.append(f"{scene:10s} {name} {len(measured)}, worst skew {skew:.1f} ps ({start} to {end})")
+                if skew > SKEW_LIMIT:
+                    failures.append(f"{scene}: {name[:-1]} skew {skew:.1f} ps over {SKEW_LIMIT:.0f} ps"
+                                    f" from {start} to {end}")
 
             # Slew at every pin of the clock trees
-            tree = [row for row in rows if row["kind"] in ("tree", "sink", "macro", "divider")]
+            tree = [row for row in rows if row["kind"] in ("tree", "sink", "macro", "divider", "gate")]
             over = [row for row in tree if number(row["slew"]) is not None and number(row["limit"]) is not None
                     and number(row["slew"]) > number(row["limit"])]
             slowest = max(tree, key=lambda row: number(row["slew"]) or 0.0, default=None)
