@@ -278,22 +278,13 @@ module fxdm_align (
   end
 
   // Count realignments, saturating
-  logic realign_count_enable;
-  logic realign_count_clk;
-
-  assign realign_count_enable = rst || clear || (realign && realign_count != 16'hffff);
-
-  fxdm_clock_gate u_realign_count_gate (
-    .clk         (clk),
-    .enable      (realign_count_enable),
-    .test_enable (test_enable),
-    .clk_gated   (realign_count_clk)
-  );
-
-  always_ff @(posedge realign_count_clk) begin
+  // The counter keeps its multiplexer. Its clear comes from the quarter-rate
+  // register file, and at a gate's clock pin, one gate delay ahead of the core
+  // registers, that crossing had 83.5 ps of skew at SS, over the 80 ps limit.
+  always_ff @(posedge clk) begin
     if (rst || clear)
       realign_count <= '0;
-    else
+    else if (realign && realign_count != 16'hffff)
       realign_count <= realign_count + 16'd1;
   end
 
