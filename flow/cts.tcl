@@ -111,19 +111,20 @@ foreach name {core half qtr mgmt} {
 }
 detailed_placement
 
-# Take the macro clock pins off the tree
-# The tree builder gives macros a branch of their own, which clocks them well
-# ahead of their registers. Their clock pins are hung on the nearest register
-# leaf after the tree is built.
-set macro_clock_pins {}
+# Find the macro gates
+# Each macro is clocked through a gate of its own in its wrapper, which the tree
+# builder balances like any other gate, with the macro behind it.
+set macro_gates {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
-    set pin [$inst findITerm clk]
-    lappend macro_clock_pins [list $pin [[$pin getNet] getName]]
-    $pin disconnect
+    set gate [[[[$inst findITerm clk] getNet] getFirstOutput] getInst]
+    if {![string match ICG* [[$gate getMaster] getName]]} {
+      error "the clock of [$inst getName] does not come from a gate"
+    }
+    lappend macro_gates [list $gate $inst]
   }
 }
-puts "macro clock pins taken off: [llength $macro_clock_pins]"
+puts "macro gates: [llength $macro_gates]"
 
 # Buffer the clock pins
 # A small buffer at each clock pin loads the port's driver less than the tree's
@@ -158,6 +159,105 @@ $core_root setPlacementStatus PLACED
 global_connect
 detailed_placement
 
+# Split the gates that drive more than a leaf
+# A gate stands where a leaf buffer would, so it drives no more flops, over no
+# larger a span, than a sink cluster of the tree. A larger or wider group is cut
+# in halves along the longer side of its spread until each part fits, and each
+# part gets a copy of the gate on the same enable, placed at the middle of its
+# flops. The first build cut by count alone, and gates whose 17 flops spread
+# over 110 um, from a bank's north macro to its south macro, took 130 ps.
+set gate_sink_limit 20
+set gate_span_limit [expr {round(24 * $dbu)}]
+proc split_sinks {sinks limit span_limit} {
+  set xs [lmap sink $sinks {lindex $sink 1}]
+  set ys [lmap sink $sinks {lindex $sink 2}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $sinks] <= 1 || ([llength $sinks] <= $limit && $width + $height <= $span_limit)} {
+    return [list $sinks]
+  }
+  set index [expr {$width >= $height ? 1 : 2}]
+  set sorted [lsort -integer -index $index $sinks]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [split_sinks [lrange $sorted 0 [expr {$half - 1}]] $limit $span_limit] \
+    [split_sinks [lrange $sorted $half end] $limit $span_limit]]
+}
+proc centre_of {sinks} {
+  set x 0
+  set y 0
+  foreach sink $sinks {
+    set x [expr {$x + [lindex $sink 1]}]
+    set y [expr {$y + [lindex $sink 2]}]
+  }
+  return [list [expr {$x / [llength $sinks]}] [expr {$y / [llength $sinks]}]]
+}
+set macro_gate_names [lmap entry $macro_gates {[lindex $entry 0] getName}]
+set gates {}
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]] && [lsearch -exact $macro_gate_names [$inst getName]] < 0} {
+    lappend gates $inst
+  }
+}
+set copies 0
+foreach gate $gates {
+  set output [[$gate findITerm GCLK] getNet]
+  set sinks {}
+  foreach term [$output getITerms] {
+    if {[$term isInputSignal] || [$term getIoType] eq "INPUT"} {
+      lassign [[$term getInst] getLocation] x y
+      lappend sinks [list $term $x $y]
+    }
+  }
+  set parts [split_sinks $sinks $gate_sink_limit $gate_span_limit]
+  lassign [centre_of [lindex $parts 0]] x y
+  $gate setLocation $x $y
+  set number 0
+  foreach part [lrange $parts 1 end] {
+    incr number
+    set copy [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_$number"]
+    set net [odb::dbNet_create $block "[$output getName]_$number"]
+    $net setSigType CLOCK
+    foreach pin {CLK ENA SE} {
+      [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
+    }
+    [$copy findITerm GCLK] connect $net
+    foreach sink $part {
+      set term [lindex $sink 0]
+      $term disconnect
+      $term connect $net
+    }
+    lassign [centre_of $part] x y
+    $copy setLocation $x $y
+    $copy setPlacementStatus PLACED
+    lappend gates $copy
+    incr copies
+  }
+}
+puts "gates: [llength $gates], of them copies: $copies"
+
+# Size the gates by their load
+# The fastest threshold matches the tree's buffers, so a gated branch keeps its
+# share of the tree's delay at both corners.
+foreach gate $gates {
+  set count [llength [[[$gate findITerm GCLK] getNet] getITerms]]
+  set count [expr {$count - 1}]
+  if {$count <= 4} {
+    set size x1
+  } elseif {$count <= 10} {
+    set size x2
+  } elseif {$count <= 15} {
+    set size x3
+  } else {
+    set size x4
+  }
+  $gate swapMaster [[ord::get_db] findMaster ICG${size}_ASAP7_75t_SL]
+}
+foreach entry $macro_gates {
+  [lindex $entry 0] swapMaster [[ord::get_db] findMaster ICGx4_ASAP7_75t_SL]
+}
+global_connect
+detailed_placement
+
 # Build the trees
 # Each tree is built from its own root net: the core root, and the outputs of
 # the half-rate, quarter-rate and management muxes. The nets from the divider
@@ -178,62 +278,6 @@ clock_tree_synthesis -clk_nets $tree_nets -buf_list $clock_buffers -root_buf BUF
   -max_skew $cts_max_skew -apply_ndr half -no_gate_clones
 write_db $stage_dir/4_1_tree.odb
 
-# Hang the macros on the register tree
-# Each macro gets a buffer of its own, driven from the net above the nearest leaf
-# of its clock, so that it is clocked at the depth of the registers around it.
-proc clock_root_of {net} {
-  while {1} {
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL" || $driver eq ""} {
-      return $net
-    }
-    set inst [$driver getInst]
-    if {![string match clkbuf* [$inst getName]]} {
-      return $net
-    }
-    set net [[$inst findITerm A] getNet]
-  }
-}
-set leaves {}
-foreach inst [$block getInsts] {
-  if {[string match clkbuf_leaf* [$inst getName]]} {
-    lappend leaves [list $inst [[clock_root_of [[$inst findITerm A] getNet]] getName]]
-  }
-}
-set macro_buffer [[ord::get_db] findMaster BUFx6f_ASAP7_75t_SL]
-foreach entry $macro_clock_pins {
-  lassign $entry pin root_name
-  lassign [$pin getAvgXY] found pin_x pin_y
-  set best ""
-  set best_distance 1e30
-  foreach leaf $leaves {
-    lassign $leaf inst leaf_root
-    if {$leaf_root ne $root_name} {
-      continue
-    }
-    lassign [$inst getLocation] x y
-    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-    if {$distance < $best_distance} {
-      set best $inst
-      set best_distance $distance
-    }
-  }
-  if {$best eq ""} {
-    error "no leaf of $root_name for [[$pin getInst] getName]"
-  }
-  set name [[$pin getInst] getName]
-  set buffer [odb::dbInst_create $block $macro_buffer "clkbuf_macro_[regsub -all {[^A-Za-z0-9]} $name _]"]
-  set net [odb::dbNet_create $block "clknet_macro_[regsub -all {[^A-Za-z0-9]} $name _]"]
-  $net setSigType CLOCK
-  [$buffer findITerm A] connect [[$best findITerm A] getNet]
-  [$buffer findITerm Y] connect $net
-  $pin connect $net
-  $buffer setLocation [expr {round($pin_x)}] [expr {round($pin_y)}]
-  $buffer setPlacementStatus PLACED
-  puts [format "macro %s clocked beside %s, %.1f um away" $name [$best getName] [expr {$best_distance / double($dbu)}]]
-}
-global_connect
-detailed_placement
 
 # Balance the core tree against the divided trees
 # The divided trees start about 120 ps after the core tree, behind the divider

@@ -13,11 +13,11 @@ set slvt_limit 35
 
 # Floorplan
 # The core sizes are derived in the floorplan guide: a 2:1 rectangle holding the
-# first synthesis, its scan flops and the 22 macros at 52% utilization. Both are
+# synthesis, its scan flops and the 22 macros at 52% utilization. Both are
 # multiples of 2.16 um, the common pitch of rows and M4 tracks, so that macros flush
 # with either edge keep their pins on track.
-set core_width 367.20
-set core_height 183.60
+set core_width 360.72
+set core_height 179.28
 set core_margin 2.16
 set target_utilization 0.52
 
