@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who saw only the requirements and the plan, and a second set of cases was raised later against the same plan.
+The plan was reviewed before design work by reviewers who saw only the requirements and the plan, and a second set of cases was raised later against the same plan. The clock gating of release 1.1 had a review of its own.
 Each row gives the failing case, its severity, the fix that the specification adopted (or the reason for none), and the test or run that covers it.
 A run named ``test=NAME`` is a run of the top-level testbench.
 
@@ -160,6 +160,57 @@ The pooled allocation of the plan was reviewed once against the requirements and
      - low
      - The figure is 360 a bank, 2,880 in all.
      - None, a documentation figure.
+
+Clock gating review
+-------------------
+
+Release 1.1 gates the clocks of register groups and macros (specification, section Clock gating).
+The clock gating sections were reviewed before their layout by a reviewer who saw only the requirements, the specification, the floorplan guide and the constraints, and who worked cases with the kit's Liberty figures on the release 1.0 placement.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R4-1
+     - The plan set no limit on what one gate drives, and the wrapper holds the smallest gate. ICGx1 drives at most 46 fF, while a deskew staging entry of 75 flops with its wiring loads it with 48 to 54 fF (478 ps slew) and the widening register of 288 flops with 129 fF of pins alone.
+     - high
+     - The tree stage cuts the flops of a gate into parts of at most 20 by placement and gives each part a copy of the gate on the same enable, then sizes every gate by its load (x1 to x4, fastest threshold).
+     - The slew and capacitance checks of sign-off on the final layout, and the gate count per clock in the clock report.
+   * - R4-2
+     - A 32-flop calendar gate takes about 160 ps at SS against about 40 ps for a leaf buffer. Balanced any way, it breaks a limit: the calendar registers 120 ps late (130 ps of skew), or clk_qtr at about 496 ps, or its clock pin 93.5 ps ahead of mf_state on clk_core.
+     - high
+     - As R4-1: no gate drives more than 20 flops and each is sized, so a gate's delay is close to a leaf buffer's.
+     - The clock report on the final layout: insertion delay, skew within each domain and at every crossing register and gate, both corners.
+   * - R4-3
+     - A gate's clock pin is not a register clock pin, and a path into its enable ends at a clock gating check, so the clock report skipped every crossing that ends at an enable, such as mf_state into the calendar gates.
+     - medium
+     - The clock report counts a gate's clock pin as a crossing endpoint wherever a path from another of the core, half and quarter domains ends at its enable.
+     - ``tests/test_clock_report.py``, with a gate-enable crossing over the limit.
+   * - R4-4
+     - The reason given for the three-bit minimum was wrong. A gate's clock pin loads the leaf 4.6 times as much as a flop's, and an idle gate costs about 2.5 flops of internal power, so 2,048 three-bit queue gates saved almost nothing.
+     - medium
+     - A gate is used only where its bits times the share of cycles it stays closed is at least four. Queue entries share a gate per row of eight entries, chunk-list entries a gate per four entries, and small groups enabled in every other cycle keep their multiplexers.
+     - The power figure of the final layout, against the baseline of release 1.0.
+   * - R4-5
+     - A standard-threshold gate speeds up more from SS to FF than the fastest-threshold buffers of the tree, so a branch balanced at SS is early at FF, by up to 26 ps for a large gate, against +9.1 ps of hold margin.
+     - medium
+     - Gates take the fastest threshold in the tree stage, as the tree's buffers do, and hold is repaired at FF after the tree.
+     - Hold at FF in both modes in sign-off, and the clock report's skew at FF.
+   * - R4-6
+     - The plan said an enable must be stable from the falling edge. The kit's gate checks setup and hold to the rising edge only, and its setup (47 to 74 ps at SS) is about 40 ps more than a flop's.
+     - low
+     - The specification gives the enable's budget as the gate delay plus the difference of the two setup times.
+     - Setup at SS in sign-off, whose clock gating checks end at the gates' enables.
+   * - R4-7
+     - A deskew staging entry loads from one of two sources, which the rule of one load condition did not cover.
+     - low
+     - The enable is the OR of every condition under which the group loads, and a data multiplexer stays where the sources differ.
+     - The deskew cases of ``tests/unit/run_align.sh`` and every bench run.
 
 Mutants that survive
 --------------------

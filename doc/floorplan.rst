@@ -10,31 +10,31 @@ Outline
 -------
 
 The core is a 2:1 rectangle, long side west to east, sized for 52% utilization counting macros, scan flops and tap cells.
-The figures come from the synthesis of the RTL frozen after the client buffer's change to pooled chunks.
+The figures come from the synthesis of release 1.1, with its clock gates.
 
 .. list-table::
    :header-rows: 1
 
    * - Contents
      - Area (um2)
-   * - Standard cells after synthesis (132,543 cells)
-     - 17,666
-   * - Scan twins of 23,621 flops, 0.0729 um2 each
-     - 1,722
-   * - Tap and end cells (11,711)
+   * - Standard cells after synthesis (120,025 cells, 703 of them clock gates)
+     - 16,606
+   * - Scan twins of 23,645 flops, 0.0729 um2 each
+     - 1,724
+   * - Tap and end cells
      - 342
    * - Six fakeram7_64x256 macros, 33.25 um by 46.80 um
      - 9,337
    * - Sixteen fakeram7_256x34 macros, 8.93 um by 42.00 um
      - 6,001
    * - Total
-     - 35,068
+     - 34,010
 
-At 52% this asks for 67,438 um2, or 367.3 um by 183.6 um.
+At 52% this asks for 65,404 um2, or 361.7 um by 180.8 um.
 Both sides are rounded down to a multiple of 2.16 um, the common pitch of the 0.27 um rows and the 0.048 um M4 tracks, so that a macro flush with either core edge keeps its pins on track.
-The core is 367.20 um by 183.60 um (67,418 um2, 52.0%), with a 2.16 um margin to the die on every side, so the die is 371.52 um by 187.92 um (69,816 um2).
+The core is 360.72 um by 179.28 um (64,670 um2, 52.6%), with a 2.16 um margin to the die on every side, so the die is 365.04 um by 183.60 um (67,021 um2).
 ``scripts/check_floorplan.py`` holds the starting utilization to 52% within two points, so you must derive the outline again if a later synthesis moves the area by more than about 4%.
-The first outline, 349.92 um by 174.96 um, held the synthesis before that change (114,336 cells, 15,463 um2) and read 57.3% with the pooled client buffer.
+Release 1.0 had a core of 367.20 um by 183.60 um (die 69,816 um2) for 132,543 cells and 17,666 um2 of standard cells, and before that a core of 349.92 um by 174.96 um for the synthesis before the client buffer's pooled chunks.
 
 Regions
 -------
@@ -199,6 +199,19 @@ Chains are numbered core, half-rate, quarter-rate and management in that order, 
    * - 15
      - clk_mgmt
      - 69
+
+Clock trees
+-----------
+
+The clock pins are at the middle of the south edge.
+The core clock mux, the divider registers with their buffers and muxes, and the reset synchronizers are moved next to the pins before the trees are built, so that the core tree and the divided trees leave from one place.
+The core registers hang on a root buffer of their own beside the core mux, and the trees are built from that buffer and from the half-rate, quarter-rate and management muxes.
+The divided trees start about 120 ps after the core tree, behind a divider register and two gates, so delay buffers at the core root bring the latest core register to 50 ps ahead of the latest divided register.
+The macros' clock pins are taken off before the trees are built, and each is then driven by a buffer of its own from the net above the nearest leaf of its clock, so that a macro is clocked at the depth of the registers around it.
+
+The clock gates are sinks of their tree.
+Each gate drives only the flip-flops of its group, which are placed around it, through one unbuffered net, so the gate stands where a leaf buffer would, and the tree builder counts the delay through the gate when it balances the tree.
+A gate is sized by its load in the tree stage, and its enable path is repaired like any other data path.
 
 Running the flow
 ----------------

@@ -72,3 +72,12 @@ reason = "in shift mode the core reset synchronizer runs on clk_scan and still t
 [[mutants.keep]]
 module = "fxdm_clock_register"
 reason = "the divided clocks must rise in the simulation step of the core edge, which the cell's own model gives and a flop rewritten from the RTL does not"
+
+# Release 1.1 targets of power and size
+[[goal]]
+figure = "power_mw"
+max = 144.0
+
+[[goal]]
+figure = "synth_cells"
+max = 96000
