@@ -120,7 +120,28 @@ set_false_path -hold -from [get_clocks clk_qtr] -to [get_clocks clk_mgmt]
 # clk_mgmt periods later at the earliest, long after the core side has left
 # reset, so one quarter-rate period bounds them, as for the register port. A
 # bound of one core period left no room for the delay that the removal check of
-# the same pins needs in shift mode.
-set_max_delay -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_mgmt] 3764
+# the same pins needs in shift mode. The bound ends at that synchronizer's two
+# stages only, so any other path from core to management is timed as it stands.
+proc core_mgmt_sync_stages {} {
+  set names {}
+  set cells {}
+  foreach stage {u_first u_second} {
+    foreach pattern [list u_clkgen.u_core_mgmt_sync.g_reset.$stage u_clkgen/u_core_mgmt_sync/g_reset.$stage u_clkgen/u_core_mgmt_sync/g_reset/$stage] {
+      foreach cell [get_cells -quiet $pattern] {
+        set name [get_full_name $cell]
+        if {[lsearch -exact $names $name] < 0} {
+          lappend names $name
+          lappend cells $cell
+        }
+      }
+    }
+  }
+  if {[llength $cells] != 2} {
+    error "expected two stages in the core reset synchronizer on clk_mgmt, found [llength $cells]: $names"
+  }
+  return $cells
+}
+set core_mgmt_sync [core_mgmt_sync_stages]
+set_max_delay -ignore_clock_latency -from [get_clocks clk_core] -to $core_mgmt_sync 3764
 # Asynchronous crossing into clk_mgmt, so no hold check.
-set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_mgmt]
+set_false_path -hold -from [get_clocks clk_core] -to $core_mgmt_sync

@@ -207,11 +207,11 @@ The clock pins are at the middle of the south edge.
 The core clock mux, the divider registers with their buffers and muxes, and the reset synchronizers are moved next to the pins before the trees are built, so that the core tree and the divided trees leave from one place.
 The core registers hang on a root buffer of their own beside the core mux, and the trees are built from that buffer and from the half-rate, quarter-rate and management muxes.
 The divided trees start about 120 ps after the core tree, behind a divider register and two gates, so delay buffers at the core root bring the latest core register to 50 ps ahead of the latest divided register.
-The macros' clock pins are taken off before the trees are built, and each is then driven by a buffer of its own from the net above the nearest leaf of its clock, so that a macro is clocked at the depth of the registers around it.
 
-The clock gates are sinks of their tree.
-Each gate drives only the flip-flops of its group, which are placed around it, through one unbuffered net, so the gate stands where a leaf buffer would, and the tree builder counts the delay through the gate when it balances the tree.
-A gate is sized by its load in the tree stage, and its enable path is repaired like any other data path.
+The clock gates, those of the macros included, are sinks of their trees.
+Before the trees are built, the flip-flops of each gate are cut into parts of at most 20 within a half-perimeter of 24 um, and each part gets a copy of the gate on the same enable, at the middle of its flip-flops.
+Each gate is then sized x1 to x4 by its load, in the fastest threshold like the tree's buffers.
+The tree builder balances every gate against the ungated registers by the delay behind it, so a gate's clock pin is reached about one gate delay (37 ps at SS) before the flip-flops around it.
 
 Running the flow
 ----------------

@@ -220,8 +220,9 @@ The saving on the macros rests on that abstract model and is an estimate.
 In func, scan_en is 0 and each gate follows its enable.
 In shift, scan_en is 1, it drives the test enable of every gate, every gate is open, and every flip-flop shifts on clk_scan.
 
-A gate stands beside its flip-flops where the leaf buffer of their cluster would stand.
-The tree stage cuts the flip-flops of a larger gate into parts of at most 20 by placement, gives each part a copy of the gate on the same enable, and sizes every gate by its load, in the fastest threshold like the tree's buffers, so a gated branch has about the delay of an ungated one at both corners.
+A gate stands beside its flip-flops as a sink of its clock tree.
+The tree stage cuts the flip-flops of a larger gate into parts of at most 20 by placement, gives each part a copy of the gate on the same enable, and sizes every gate by its load, in the fastest threshold like the tree's buffers.
+The tree builder balances each gate by the delay behind it, so the gate's clock pin is reached about one gate delay before the ungated registers around it, and a gated register about when they are.
 The insertion delay limits (350 ps for clk_core, 420 ps for clk_half and clk_qtr) and the 80 ps skew limit, within each domain and at every register or gate where core, half and quarter rate meet, apply to gated and ungated registers alike, at both corners.
 
 The kit's gate checks its enable for setup and hold against the rising edge at its clock pin, and its setup time (47 to 74 ps at SS) is about 40 ps more than a flip-flop's.
