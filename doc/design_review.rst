@@ -179,12 +179,12 @@ The clock gating sections were reviewed before their layout by a reviewer who sa
    * - R4-1
      - The plan set no limit on what one gate drives, and the wrapper holds the smallest gate. ICGx1 drives at most 46 fF, while a deskew staging entry of 75 flops with its wiring loads it with 48 to 54 fF (478 ps slew) and the widening register of 288 flops with 129 fF of pins alone.
      - high
-     - The tree stage cuts the flops of a gate into parts of at most 20 by placement and gives each part a copy of the gate on the same enable, then sizes every gate by its load (x1 to x4, fastest threshold).
+     - The tree stage cuts the flops of a gate into parts of at most 32 within a half-perimeter of 40 um and gives each part a copy of the gate on the same enable, then sizes every gate by its load (x1 to x4, fastest threshold).
      - The slew and capacitance checks of sign-off on the final layout, and the gate count per clock in the clock report.
    * - R4-2
      - A 32-flop calendar gate takes about 160 ps at SS against about 40 ps for a leaf buffer. Balanced any way, it breaks a limit: the calendar registers 120 ps late (130 ps of skew), or clk_qtr at about 496 ps, or its clock pin 93.5 ps ahead of mf_state on clk_core.
      - high
-     - As R4-1: no gate drives more than 20 flops and each is sized, so a gate's delay is close to a leaf buffer's.
+     - As R4-1: no gate drives more than 32 flops within 40 um and each is sized x1 to x4, so a gate's delay is close to a leaf buffer's.
      - The clock report on the final layout: insertion delay, skew within each domain and at every crossing register and gate, both corners.
    * - R4-3
      - A gate's clock pin is not a register clock pin, and a path into its enable ends at a clock gating check, so the clock report skipped every crossing that ends at an enable, such as mf_state into the calendar gates.

@@ -209,7 +209,7 @@ The core registers hang on a root buffer of their own beside the core mux, and t
 The divided trees start about 120 ps after the core tree, behind a divider register and two gates, so delay buffers at the core root bring the latest core register to 50 ps ahead of the latest divided register.
 
 The clock gates, those of the macros included, are sinks of their trees.
-Before the trees are built, the flip-flops of each gate are cut into parts of at most 20 within a half-perimeter of 24 um, and each part gets a copy of the gate on the same enable, at the middle of its flip-flops.
+Before the trees are built, the flip-flops of each gate are cut into parts of at most 32 within a half-perimeter of 40 um, and each part gets a copy of the gate on the same enable, at the middle of its flip-flops.
 Each gate is then sized x1 to x4 by its load, in the fastest threshold like the tree's buffers.
 The tree builder balances every gate against the ungated registers by the delay behind it, so a gate's clock pin is reached about one gate delay (37 ps at SS) before the flip-flops around it.
 

@@ -221,7 +221,7 @@ In func, scan_en is 0 and each gate follows its enable.
 In shift, scan_en is 1, it drives the test enable of every gate, every gate is open, and every flip-flop shifts on clk_scan.
 
 A gate stands beside its flip-flops as a sink of its clock tree.
-The tree stage cuts the flip-flops of a larger gate into parts of at most 20 by placement, gives each part a copy of the gate on the same enable, and sizes every gate by its load, in the fastest threshold like the tree's buffers.
+The tree stage cuts the flip-flops of a larger gate into parts of at most 32 within a half-perimeter of 40 um, gives each part a copy of the gate on the same enable, and sizes every gate by its load, in the fastest threshold like the tree's buffers.
 The tree builder balances each gate by the delay behind it, so the gate's clock pin is reached about one gate delay before the ungated registers around it, and a gated register about when they are.
 The insertion delay limits (350 ps for clk_core, 420 ps for clk_half and clk_qtr) and the 80 ps skew limit, within each domain and at every register or gate where core, half and quarter rate meet, apply to gated and ungated registers alike, at both corners.
 
@@ -333,10 +333,13 @@ Synthesis keeps each register in the polarity of the source: it can store the co
 RTL freeze
 ----------
 
-The RTL is frozen at the commit that registers eg_credit at the port, the last change to ``rtl/``.
-It was frozen first at 22f3d7e and changed three times since, twice for a failing test and a review finding and once for a timing report.
+Release 1.1 froze the RTL again at commit 56af8b8, the last change to ``rtl/``.
+Release 1.0 was frozen at 2a578d0, and release 1.1 changed it for the clock gates alone, with the reasons in the commit messages: scan_en reaches every unit as the gates' test enable, register groups that load under a condition are clocked through gates (section Clock gating), each SRAM macro's clock is gated with its chip enable, the client buffer's small entries share gates after the review of the gating (finding R4-4), and the realignment counter took its multiplexer back after the clock report showed 83.5 ps of skew from the quarter-rate clear into its gate.
+The scheduler, the bank mapping and the egress order are those of release 1.0, and so is the value of every register in every cycle.
+At this commit every testbench run and unit case passes, coverage meets its target, and the mutant check passes over all modules and in control logic.
+
+Release 1.0 was frozen first at 22f3d7e and changed three times before 2a578d0, twice for a failing test and a review finding and once for a timing report.
 The client buffer's fixed regions dropped blocks before a client held 256 (second review case R2-1, the R2-1 cases of the client buffer's unit testbench), so its entries are now pooled in chunks with a floor of three (review findings DR-12 and DR-13).
 The review of that allocation then showed a client with credit losing blocks to a client that drained a long backlog (finding R3-1, case R3-1 of the same testbench), so a read window of five or more positions now goes first at equal positions.
 In the larger outline that the pooled buffer needs, the paths from eg_credit to the credit counters missed setup by 14 to 25 ps after routing, since the counters stand with the scheduler far from the pins, so the credits are now registered at the port.
-At this commit every testbench run and unit case passes, coverage meets its target, and the mutant check passes over all modules and in control logic.
 A later change to ``rtl/`` needs a reason from a report, a review finding or a failing test, named in its commit message.

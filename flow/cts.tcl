@@ -165,9 +165,11 @@ detailed_placement
 # in halves along the longer side of its spread until each part fits, and each
 # part gets a copy of the gate on the same enable, placed at the middle of its
 # flops. The first build cut by count alone, and gates whose 17 flops spread
-# over 110 um, from a bank's north macro to its south macro, took 130 ps.
-set gate_sink_limit 20
-set gate_span_limit [expr {round(24 * $dbu)}]
+# over 110 um, from a bank's north macro to its south macro, took 130 ps. Parts
+# of 20 flops within 24 um took 2,418 gates, each of which clocks in every
+# cycle, and parts of 32 within 40 um take 1,502 with the same tree delays.
+set gate_sink_limit 32
+set gate_span_limit [expr {round(40 * $dbu)}]
 proc split_sinks {sinks limit span_limit} {
   set xs [lmap sink $sinks {lindex $sink 1}]
   set ys [lmap sink $sinks {lindex $sink 2}]
@@ -269,13 +271,16 @@ foreach name {half qtr mgmt} {
   lappend tree_nets [[[[$block findInst u_clkgen.u_${name}_mux.u_mux] findITerm Y] getNet] getName]
 }
 puts "clock tree roots: $tree_nets"
+
+# No tree is made later to spare hold buffers on paths into it, since the divided
+# trees set how late the core tree must end, and repair mends hold afterwards.
 set_wire_rc -clock -layer M5
 set cts_max_skew 40
 set cts_max_slew 55
 set clock_buffers {BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
 clock_tree_synthesis -clk_nets $tree_nets -buf_list $clock_buffers -root_buf BUFx24_ASAP7_75t_SL \
   -sink_clustering_size 24 -sink_clustering_max_diameter 40 -max_slew $cts_max_slew \
-  -max_skew $cts_max_skew -apply_ndr half -no_gate_clones
+  -max_skew $cts_max_skew -apply_ndr half -no_gate_clones -no_tree_balance
 write_db $stage_dir/4_1_tree.odb
 
 

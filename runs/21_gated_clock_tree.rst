@@ -45,7 +45,7 @@ The quarter-rate tree went from 376 ps to 439 ps, and the core tree, which is he
 Moving the gates up a level after the tree (``r11``, first) put each gate on a net that the builder had sized for a few leaf buffers, and the gates that had been split by count alone drove flip-flops spread over up to 128 um.
 A bank's 68 read-data flip-flops lie between its north and south macros, 110 um apart, so a copy with 17 of them took 130 ps.
 
-The copies are now cut by span as well as count (at most 20 flip-flops within a half-perimeter of 24 um), sized x1 to x4 by their load in the fastest threshold, and left as sinks of the tree, which balances each against the rest by the time behind it.
+The copies were then cut by span as well as count (at most 20 flip-flops within a half-perimeter of 24 um), sized x1 to x4 by their load in the fastest threshold, and left as sinks of the tree, which balances each against the rest by the time behind it.
 Gate delays came out at 37 ps (median) and 44 ps (90th percentile) at SS, close to a leaf buffer.
 Hanging the macro gates on the net above the nearest leaf, as release 1.0 did with the macros' own buffers, left long wires to leaves that are now gates, so the macro gates are left to the builder too.
 
@@ -66,3 +66,45 @@ The one crossing over the limit ends at the gate of the realignment counter, who
 The counter's gate stands one gate delay ahead of the core registers, so that crossing had 83.5 ps.
 The counter is enabled in almost no cycle, so its 16 bits gave little, and it takes its multiplexer back (commit after 88aa4b7); the unit testbench passes with it.
 The flow's own routed timing read +38.7 ps setup at SS and +0.6 ps hold at FF on this build.
+
+Tree variants on one placement
+------------------------------
+
+The next build (``r12``), with the realignment counter's multiplexer back and the constraints' core-to-management bound scoped to its synchronizer, placed differently, and the same tree stage ended the latest divided register at 463.5 ps and, through the core lead, the latest core register at 408.5 ps.
+The quarter-rate tree took 261 to 286 ps from its mux, against 204 to 224 ps in ``r11``, over about the same wire.
+Five variants of the tree stage were run side by side on the placement of ``r12`` (four threads each), with these flow figures at placement:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Variant
+     - Gates after copies
+     - Latest core (ps)
+     - Latest divided (ps)
+   * - As ``r12``: 20 flops within 24 um, clusters of 24 within 40 um, slew aim 55 ps
+     - 2,418
+     - 408.5
+     - 463.5
+   * - Slew aim 80 ps
+     - 2,418
+     - 364.5
+     - 412.9
+   * - Clusters of 32 within 60 um
+     - 2,418
+     - 357.3
+     - 404.0
+   * - Gates of 32 flops within 40 um
+     - 1,502
+     - 372.3
+     - 420.5
+   * - No tree held back for hold into it
+     - 2,418
+     - 408.5
+     - 463.5
+   * - Gates of 32 flops within 40 um, no tree held back
+     - 1,502
+     - 357.9
+     - 410.6
+
+The last variant keeps the tree delays of the best and clocks 916 fewer gates in every cycle, so the tree stage now copies gates by 32 flops within 40 um and lets no tree wait for a later one.
+In ``r11`` the routed figures came out 17 to 21 ps below those at placement, which leaves the core tree about 8 ps inside its limit.
