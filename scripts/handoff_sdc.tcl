@@ -48,14 +48,19 @@ proc handoff::arrival {clock pin} {
   return [list $early $late]
 }
 
-# Replace calls of the file's own procs by the pins they return
+# Replace calls of the file's own procs by the pins or cells they return
 proc handoff::resolve_calls {command} {
   variable local_procs
   foreach name $local_procs {
-    while {[regexp -indices "\\\[$name\\s+(\[^\]\]*)\\\]" $command span]} {
+    while {[regexp -indices "\\\[${name}(\\s+\[^\]\]*)?\\\]" $command span]} {
       set call [string range $command [lindex $span 0]+1 [lindex $span 1]-1]
-      set names [lmap pin [uplevel #0 $call] { get_full_name $pin }]
-      set command [string replace $command {*}$span "\[get_pins [list $names]\]"]
+      set objects [uplevel #0 $call]
+      set names [lmap object $objects { get_full_name $object }]
+      set kind get_cells
+      if {[llength [get_pins -quiet [lindex $names 0]]] > 0} {
+        set kind get_pins
+      }
+      set command [string replace $command {*}$span "\[$kind [list $names]\]"]
     }
   }
   return $command
