@@ -308,7 +308,8 @@ module fxdm_cbuf #(
 
   // Scheduler signals between clients
   logic [BANKS-1:0] grant_now [CLIENTS];
-  logic [BANKS-1:0] grant [CLIENTS];
+  // Packed, since each client's grant loads on its own gated clock
+  logic [CLIENTS-1:0][BANKS-1:0] grant;
   logic [2:0]       position [CLIENTS][BANKS];
   logic [3:0]       taken [CLIENTS];
   logic [WINDOW-1:0] request_hit [CLIENTS][BANKS];
@@ -333,7 +334,8 @@ module fxdm_cbuf #(
   // Bank-order queue, read window and credit of each client. The sub-arrays
   // and window registers have no reset, since the counts mark them empty.
   for (genvar c = 0; c < CLIENTS; c++) begin : g_client
-    logic [2:0]        queue [WINDOW][ROWS];
+    // Packed, since each row loads on its own gated clock
+    logic [WINDOW-1:0][ROWS-1:0][2:0] queue;
     logic [2:0]        window [WINDOW];
     logic [2:0]        prefetch [WINDOW];
     logic [WINDOW-1:0] distinct;

@@ -79,13 +79,16 @@ module fxdm_cbuf_bank #(
   end
 
   // Chunk lists
-  logic [CHUNKS-1:0]     free;
-  logic [CHUNK_BITS-1:0] next_chunk [CHUNKS];
-  logic [CHUNK_BITS-1:0] head_chunk [CLIENTS];
-  logic [2:0]            head_offset [CLIENTS];
-  logic [CHUNK_BITS-1:0] tail_chunk [CLIENTS];
-  logic [3:0]            tail_offset [CLIENTS];
-  logic [3:0]            chunk_count [CLIENTS];
+  // The lists and their head and tail registers are packed, because their
+  // entries load on different gated clocks, and an unpacked array written on
+  // several clocks reads as a memory that the equivalence flow cannot map.
+  logic [CHUNKS-1:0]                  free;
+  logic [CHUNKS-1:0][CHUNK_BITS-1:0]  next_chunk;
+  logic [CLIENTS-1:0][CHUNK_BITS-1:0] head_chunk;
+  logic [CLIENTS-1:0][2:0]            head_offset;
+  logic [CLIENTS-1:0][CHUNK_BITS-1:0] tail_chunk;
+  logic [CLIENTS-1:0][3:0]            tail_offset;
+  logic [3:0]                         chunk_count [CLIENTS];
 
   // Figures of the free chunks and floors, formed in the odd cycle from the
   // lists that the even cycle left, so that the even cycle only selects

@@ -182,7 +182,8 @@ module fxdm_deskew (
   logic [ENTRY-1:0] source_entry [3][3];
 
   for (genvar m = 0; m < 3; m++) begin : g_macro
-    logic [ENTRY-1:0] stage_entry [3];
+    // Packed, since each entry loads on its own gated clock
+    logic [2:0][ENTRY-1:0] stage_entry;
     logic [6:0]       stage_row;
     logic             stage_full;
     logic             stage_written;

@@ -328,7 +328,8 @@ module fxdm_ohlock (
   // at position 2 with a toggle. The next overhead block comes at least ten
   // core cycles later, so the words stay put until a quarter-rate edge has
   // taken them.
-  logic [63:0] held_word [3];
+  // Packed, since each word loads on its own gated clock
+  logic [2:0][63:0] held_word;
   logic [4:0]  held_frame;
   logic        held_mf;
   logic        held_toggle;
