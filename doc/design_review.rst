@@ -216,8 +216,9 @@ Mutants that survive
 --------------------
 
 The sign-off command's mutant check runs the testbench on one altered copy of the RTL at a time.
-The mutants below survived the last check and stay listed as survivors, each for the reason given.
-Their numbers are those of that check's mutant list.
+The mutants below survived the check run on the RTL of commit 0b08e88 (the clock-gated RTL before its gated arrays were packed, which changed no register's value), and their numbers are those of that check's mutant list.
+Each row gives the reason why no input sequence at the ports can tell the mutant from the design, the unit test that catches it, or the state that a test must reach to catch it.
+The unit tests under ``tests/unit`` are not part of that check, so a mutant that only they catch still counts as a survivor in its figures.
 
 .. list-table::
    :header-rows: 1
@@ -226,9 +227,33 @@ Their numbers are those of that check's mutant list.
    * - Mutant
      - Change
      - Reason
-   * - 92
-     - In macro 1 of the port 0 deskew buffer, ``write_next`` takes ``stage_written_base`` as 0, so a full staging word is written again in every write turn until the next word starts.
-     - No output can change. The staging register takes ``stage_written_base`` or ``write_next``, which is the same value with or without the term, so every register but the macro's enable and write enable is unchanged, and the mutant only adds macro writes. While a written word waits for the next word's slot 0, no slot is loaded, so the added write puts the same word into the same row. After a flush or a core reset the added writes put the old staging word into its old row and then into row 63, until the first word of the new lap reaches the macro. Reads after a flush go only to words that the write pointer has passed since it, and the write pointer writes each of those rows again before any read reaches them, so stale data is never read. Writes keep to the write turns, and a read's data are taken at the edge of the next access, so an added write never displaces or corrupts a read.
-   * - 101
-     - The pairwise client ranking ``leads`` is registered at the end of the odd core cycle instead of the even one.
-     - The grant reads the ranking only in the odd cycle, so the mutant gives it the ranking of one half-rate cycle earlier. The ages are equal in both cycles: the queue lengths change only at the end of odd cycles and the arrival counts only at the end of even cycles, and each age is registered one cycle after its inputs. Only the rotating order differs, by one step, so the mutant is the design with its rotation one half-rate cycle later. The egress differs only where the rotating order decides a grant, and the specification leaves the rotation's phase free (interface description, section Egress), so no check written from it can tell the two apart.
+   * - 6
+     - In the port 0 ingress, the good-header count takes the second header of a two-block word as not checked. In a word of one block, and after a slip at the first header, it applies the check of the second header position all the same.
+     - Block lock comes after a different number of headers, and the count can reach lock on a wrong boundary, so wrong blocks are delivered. ``tests/unit/run_ingress.sh`` catches it: from an aligned start the first block is block 112 instead of 62, and later in the run blocks are delivered that differ from the stream.
+   * - 7
+     - The read data of the quarter-rate side load in every quarter-rate cycle outside reset, not only at the access.
+     - A read returns the status of the last quarter-rate edge before clk_mgmt takes the synchronized acknowledge, 12 core cycles after the access in the unit test. Both values fall within the transfer, so a check written from the interface description alone cannot tell them apart, but the values at the port differ. ``tests/unit/run_regs.sh`` now reads OTN_FRAMES0 while its count moves in every core cycle and expects the count at the access. The mutant returns a count 12 higher.
+   * - 22
+     - A core reset leaves chunk 18 of bank 2 marked in use, so that bank has 31 chunks until the next reset.
+     - With fewer free chunks, bank 2 refuses a chunk past a floor earlier, and its writes go to other chunks. ``tests/unit/run_cbuf_cases.sh`` catches it: in case DR-12, OVERFLOW of client 4 counts a block that the reference model keeps, and the client's blocks leave without it. The one-slot and all-withheld cases fail as well.
+   * - 27
+     - In macro 2 of the port 1 deskew buffer, the fetched word counts as valid from the first cycle without a copy after a flush, reset or pointer load, not from the first copy or landed read.
+     - When the stale fetched row equals the row wanted next, the stale word is released and the copy is skipped, so wrong blocks leave with wrong stamps. ``tests/unit/run_align.sh`` catches it: after a realignment, pairs 3 to 5 carry blocks of port 1 that are not the expected ones.
+   * - 90
+     - In bank 6, the next-chunk field of chunk 26 is written in the half-rate cycles in which chunk 26 is the writing client's tail and no chunk is taken, and not when a chunk is linked behind it.
+     - The link behind chunk 26 keeps the candidate chunk of an earlier cycle, which the write or the read of a later cycle can change, so once chunk 26 is read out the list goes on in another client's chunk. Chunk 26 is only taken while 26 chunks of the bank are in use. The turnover case of ``tests/unit/run_cbuf_cases.sh`` on the interleaved calendar, which fills every bank and then changes every client's credit at random every 500 cycles with the traffic running, catches it: an egress lane carries a block of client 6 as client 5.
+   * - 91
+     - A core reset loads the pairwise client ranking ``leads`` from the ages instead of clearing it.
+     - No output can change. The ranking only breaks ties between read requests, and a core reset empties every queue. A block can be granted no earlier than the half-rate cycle after its write, and the ranking loads at the end of every even core cycle, so the first grant after a reset reads a ranking loaded after it, the same with or without the mutant.
+   * - 96
+     - In the bank-order queue of client 7, entry 45 (row 5, column 5) is written at every push to column 5, whatever the row.
+     - A push to entry 53, 61 or any other entry of column 5 overwrites entry 45 while it is unread, and the client then reads a block from the wrong bank whenever the two blocks went to different banks. ``tests/unit/run_cbuf_cases.sh`` catches it in case DR-12: client 7 sends block 55 where block 45 is due.
+   * - 97
+     - In macro 1 of the port 0 deskew buffer, ``write_next`` takes ``stage_written_base`` as 0, so a full staging word is written again in every write turn until the next word starts. Release 1.0 listed the same change as mutant 92.
+     - No output can change. The staging register takes ``stage_written_base`` or ``write_next``, which is the same value with or without the term, so every register but the macro's enable and write enable is unchanged, and the mutant only adds macro writes. While a written word waits for the next word's slot 0, no slot is loaded, so the added write puts the same word into the same row. After a flush or a core reset the added writes put the old staging word into its old row and then into row 63, until the first word of the new lap reaches the macro. Reads after a flush go only to words that the write pointer has passed since it, and the write pointer writes each of those rows again before any read reaches them, so stale data is never read. Writes keep to the write turns, and a read's data are taken at the edge of the next access, so an added write never displaces or corrupts a read. The macro's clock gate opens on the added writes as on any access.
+   * - 107
+     - In bank 7, the tail chunk of client 5 also loads in a core reset when a chunk would be linked.
+     - No output can change. Outside reset the tail's clock gate opens only in even cycles, where the load condition holds anyway, so the mutant differs only in reset. A core reset clears the client's chunk count, and while the count is 0 the tail is not read: the write takes a new chunk and restarts the list, which loads the tail before any later write uses it.
+   * - 108
+     - In bank 7, the next-chunk field of chunk 23 is also written when the writing client's list is empty after the half-rate cycle and its old tail is chunk 23.
+     - The output can change, but no test catches it yet. A client whose list in bank 7 has emptied keeps chunk 23 as its old tail while chunk 23 returns to the free chunks. If another client then takes chunk 23, links a chunk behind it and has not read it out when the first client writes to bank 7 again, the link behind chunk 23 points to the first client's new chunk, and the other client's list goes on in it. This needs 23 lower chunks of the bank in use when chunk 23 is taken, and the first client away from bank 7 while the other writes nine blocks there. Over all the cases of ``tests/unit/run_cbuf_cases.sh`` with seed 1, the two turnover cases included, a list of bank 7 restarts with the old tail 23 only twice, both times with chunk 23 free.

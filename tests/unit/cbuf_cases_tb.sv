@@ -1256,17 +1256,43 @@ module cbuf_cases_tb;
                                       before_stall, at_stall, final_largest));
   endtask
 
+  // Fill every bank with every client withheld, then change each client's
+  // credit at random every 500 cycles while the traffic goes on, so that
+  // lists empty and restart while the high chunks of full banks change hands.
+  task automatic turnover_case(input string pattern, input int target, input int phases);
+    int rates [5] = '{0, 40, 70, 100, 100};
+    int dropped;
+    begin_case($sformatf("Chunk turnover in full banks on the %s calendar, every client's credit changed at random", pattern));
+    all_withheld("turnover", pattern, target, 300);
+    for (int p = 0; p < phases; p++) begin
+      for (int c = 0; c < CLIENTS; c++) begin
+        drain_percent[c] = rates[$urandom_range(0, 4)];
+        adapter_on[c] = drain_percent[c] != 0;
+      end
+      wait_cycles(500);
+    end
+    dropped = 0;
+    for (int c = 0; c < CLIENTS; c++) begin
+      dropped += overflow_of(c);
+      drain_percent[c] = 100;
+    end
+    drain_all("turnover", 8000);
+    report($sformatf("turnover %s", pattern), $sformatf("%0d phases of 500 cycles, %0d blocks dropped as the model gives", phases, dropped));
+  endtask
+
   // Run the cases
   initial begin
     int seed;
     int run_cycles;
     int fills;
     int stalls;
+    int turnover_phases;
 
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     if (!$value$plusargs("cycles=%d", run_cycles)) run_cycles = 40000;
     if (!$value$plusargs("fills=%d", fills)) fills = 4;
     if (!$value$plusargs("stalls=%d", stalls)) stalls = 1;
+    if (!$value$plusargs("turnover=%d", turnover_phases)) turnover_phases = 16;
     void'($urandom(seed));
     $display("cbuf_cases_tb: seed %0d", seed);
     errors = 0;
@@ -1286,6 +1312,8 @@ module cbuf_cases_tb;
     switch_case();
     backlog_case(8000);
     stall_case(run_cycles, stalls);
+    turnover_case("interleaved", -1, turnover_phases);
+    turnover_case("ten-slots", 0, turnover_phases);
 
     // Mismatched addresses fail the case they occur in, so this only counts
     begin_case("Write addresses of every case");

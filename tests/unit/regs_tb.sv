@@ -242,6 +242,20 @@ module regs_tb;
     end
   end
 
+  // Note the OTN_FRAMES0 input at the quarter-rate edge that takes each access
+  bit          access_seen = 1'b0;
+  logic [15:0] frames_at_access;
+
+  always @(negedge clk_qtr_i) begin
+    access_seen = !rst_qtr && dut.access;
+  end
+
+  always @(posedge clk_qtr_i) begin
+    if (access_seen) begin
+      frames_at_access = frame_count0;
+    end
+  end
+
   always @(posedge clk_qtr_i) begin
     #0.1;
     if (clear) begin
@@ -551,6 +565,26 @@ module regs_tb;
       repeat (20) begin
         read_check(16'($urandom));
       end
+    end
+
+    // Read a counter that moves in every core cycle. The read returns its
+    // value at the access, not at a later edge before reg_ack rises.
+    begin
+      logic [31:0] rdata;
+      bit counting;
+      counting = 1'b1;
+      fork
+        while (counting) begin
+          core_step();
+          frame_count0 = frame_count0 + 16'd1;
+        end
+      join_none
+      for (int k = 0; k < 4; k++) begin
+        read_reg(16'h0074, rdata);
+        expect_equal("OTN_FRAMES0 moving during the read", rdata, {16'd0, frames_at_access});
+      end
+      counting = 1'b0;
+      wait_qtr(2);
     end
     write_reg(IRQ_STATUS, 32'h3F);
     $display("regs_tb: read-only registers checked");
