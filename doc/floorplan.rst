@@ -49,19 +49,19 @@ The rest of the width is shared by the three logic columns in the proportion 36 
      - From west (um)
      - Contents
    * - West band
-     - 0 to 56.9
+     - 0 to 54.3
      - Ingress and block lock, instance 0 north and instance 1 south, overhead detection
    * - Deskew
-     - 56.9 to 174.9
+     - 54.3 to 172.2
      - Three 64x256 macros of instance 0 on the north edge and three of instance 1 on the south edge, deskew logic and widening in the band
    * - Control column
-     - 174.9 to 212.8
+     - 172.2 to 208.4
      - Clock root and dividers at the south edge, register port at the north edge, calendar tables, overhead processing, deinterleaver
    * - Client buffer
-     - 212.8 to 323.0
+     - 208.4 to 318.5
      - Bank *b* in the *b*-th slot from the west, its low macro on the north edge and its high macro on the south edge, write crossbar in the band
    * - Egress column
-     - 323.0 to 367.2
+     - 318.5 to 360.7
      - Bank-order queues, read scheduler, credits and egress registers along the east edge
 
 Macros

@@ -27,3 +27,12 @@ cbufP,routed repair,1.2,0.0,4.2,,,132543,17666,53.3,14_client_buffer_pool.rst
 final1,routed repair,-13.9,-196.1,0.0,,,,,53.1,16_egress_credit.rst
 final2,routed repair,-18.7,-203.3,0.2,,,,,,16_egress_credit.rst
 final3_signoff,sign-off,120.7,0.0,9.1,,0,130172,17510,53.0,17_signoff_release.rst
+baseline_1_0_power,sign-off,,,,,,130172,17510,,18_power_baseline.rst
+flow_timing_correlation,routed repair,123.9,0.0,28.0,,,,,,19_timing_correlation.rst
+a1_gate_per_entry,synthesis,,,,,,103509,15664,,20_clock_gating_synthesis.rst
+r11_shared_gates,synthesis,,,,,,120025,16606,,20_clock_gating_synthesis.rst
+trial1_gates_as_sinks,clock tree,40.9,0.0,5.9,,,123415,18302,49.9,21_gated_clock_tree.rst
+r11_gates_lifted,clock tree,7.1,0.0,-141.4,,,,,,21_gated_clock_tree.rst
+r11_routed,routed repair,38.7,0.0,0.6,,0,,,,21_gated_clock_tree.rst
+r12_tree_variance,clock tree,37.4,0.0,5.2,,,,,,21_gated_clock_tree.rst
+r13_release_candidate,routed repair,55.2,0.0,0.4,89,0,139641,,52.6,21_gated_clock_tree.rst
