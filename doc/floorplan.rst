@@ -10,7 +10,7 @@ Outline
 -------
 
 The core is a 2:1 rectangle, long side west to east, sized for 52% utilization counting macros, scan flops and tap cells.
-The figures come from the synthesis of release 1.1, with its clock gates.
+The figures come from the synthesis of release 1.1 with its clock gates at commit 84c2ee4; the release RTL of commit af52600 synthesizes to 120,489 cells and 16,640 um2, 0.2% more, which leaves the outline as it is.
 
 .. list-table::
    :header-rows: 1

@@ -297,7 +297,7 @@ The crossbar can deliver a word of eight blocks in one half-rate cycle, and a ba
 That would break the constant latency of 14 core cycles, which the timestamp unit relies on, so eight banks were kept.
 
 The first estimate was about 48,000 cells.
-Synthesis of the release 1.1 RTL gives 120,025 cells and 23,645 registers, of which 80,391 cells and 13,647 registers are in the client buffer.
+Synthesis of the release 1.1 RTL gives 120,489 cells and 23,645 registers, of which 80,504 cells and 13,647 registers are in the client buffer.
 Most of the difference is per register, since the kit's flip-flop has only an inverted output and no enable:
 
 .. list-table::
@@ -311,19 +311,19 @@ Most of the difference is per register, since the kit's flip-flop has only an in
      - 23,645
    * - Inverters, mostly one on each flip-flop output
      - 29,245
-     - 26,389
+     - 26,521
    * - AO32 cells, mostly the enable multiplexer in front of a flip-flop
      - 26,591
-     - 19,617
+     - 19,550
    * - Clock gates
      - 0
-     - 703
+     - 702
    * - Other logic
      - 50,691
-     - 49,671
+     - 50,071
    * - Total
      - 130,172
-     - 120,025
+     - 120,489
 
 The bank-order queues alone hold 6,144 of the registers, and the chunk lists 2,880.
 Their entries are three and five bits wide and each loads under its own condition, so they keep their multiplexers behind a gate per row or per four entries.
@@ -333,8 +333,8 @@ Synthesis keeps each register in the polarity of the source: it can store the co
 RTL freeze
 ----------
 
-Release 1.1 froze the RTL again at commit 56af8b8, the last change to ``rtl/``.
-Release 1.0 was frozen at 2a578d0, and release 1.1 changed it for the clock gates alone, with the reasons in the commit messages: scan_en reaches every unit as the gates' test enable, register groups that load under a condition are clocked through gates (section Clock gating), each SRAM macro's clock is gated with its chip enable, the client buffer's small entries share gates after the review of the gating (finding R4-4), and the realignment counter took its multiplexer back after the clock report showed 83.5 ps of skew from the quarter-rate clear into its gate.
+Release 1.1 froze the RTL again at commit af52600, the last change to ``rtl/``.
+Release 1.0 was frozen at 2a578d0, and release 1.1 changed it for the clock gates alone, with the reasons in the commit messages: scan_en reaches every unit as the gates' test enable, register groups that load under a condition are clocked through gates (section Clock gating), each SRAM macro's clock is gated with its chip enable, the client buffer's small entries share gates after the review of the gating (finding R4-4), the realignment counter took its multiplexer back after the clock report showed 83.5 ps of skew from the quarter-rate clear into its gate, and the arrays whose entries load on different gated clocks were packed after the sign-off's comparison with the RTL read them as memories that it could not map.
 The scheduler, the bank mapping and the egress order are those of release 1.0, and so is the value of every register in every cycle.
 At this commit every testbench run and unit case passes, coverage meets its target, and the mutant check passes over all modules and in control logic.
 

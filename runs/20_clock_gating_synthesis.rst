@@ -124,5 +124,5 @@ Targets
 -------
 
 The release target is at most 96,000 cells at synthesis.
-The best figure is 103,509 cells with a gate per entry, which costs the clock power and the tree depth above, and the released RTL gives 120,025.
+The best figure is 103,509 cells with a gate per entry, which costs the clock power and the tree depth above. The second version gives 120,025, and the released RTL, with the realignment counter's multiplexer back and the gated arrays packed (commit af52600), 120,489 (26,521 inverters, 19,550 AO32, 702 gates).
 The target is listed as open in ``signoff/pending`` with these figures.
