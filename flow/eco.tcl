@@ -128,11 +128,17 @@ puts [format "core reset into the management synchronizer: %d buffers, removal s
 # Repair the failing ends
 # The routes of unchanged nets stay, and every net whose pins moved is routed
 # again. A second round runs only where the first left setup misses, since each
-# round costs a detailed route.
-set eco_hold_margin 0
+# round costs a detailed route. The scan enable tree is repaired here first:
+# earlier stages see scan_en only as the functional mode's constant, and with
+# the gates' test enables on it, sign-off read 405 ps of slew on its inverters
+# (build rel12) against the limit of 320 ps. Hold keeps 5 ps in hand, since
+# sign-off read 2 ps less hold in shift mode at FF than this stage.
+set eco_slew_margin 10
+set eco_hold_margin 5
 set eco_rounds 2
 for {set round 1} {$round <= $eco_rounds} {incr round} {
   global_route -start_incremental
+  repair_design -slew_margin $eco_slew_margin
   repair_timing -setup -setup_margin $setup_margin
   repair_timing -hold -hold_margin $eco_hold_margin -hold_missed_only
   detailed_placement
