@@ -1,16 +1,124 @@
-Khunjerab-FXDM release 1.0
-==========================
+Khunjerab-FXDM release notes
+============================
 
 Khunjerab-FXDM demaps one 200G FlexE group, carried as two 100G instances over OTN, into up to eight client queues that the rate adapter drains against credits.
 It is one flat ASAP7 block with 22 SRAM macros, clocked at 1062.5 MHz, with its half-rate and quarter-rate clocks divided on the block, and the line chip carries eight of them.
-Release 1.0 is the block as it is handed to chip integration.
 
+Release 1.1
+-----------
+
+Release 1.1 takes power and area out of the block without changing what is seen at its ports or in its registers.
+Register groups that load under a condition are clocked through clock gates instead of recirculation multiplexers, each SRAM macro's clock is gated with its chip enable, and the outline is derived again at 52% for the smaller synthesis (specification, sections Clock gating and Size; floorplan description, sections Outline and Clock trees).
+The flow now times every stage by the tables and derates alone, as sign-off does, so it no longer repairs paths that meet.
+
+The layout of the release is build ``r14``, which ``make final`` built at commit 5350e45.
+Up to routing it is byte for byte build ``rel12``, which ``make signoff`` built and judged in a clean checkout of commit e86a382, beside the locked limits; commit 5350e45 changes only the routed repair.
+Later commits change only documents, run records and pictures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0 (build ``final3``, commit 2a578d0)
+     - Release 1.1 (build ``r14``, commit 5350e45)
+   * - Power at the workload, TT
+     - 160.1 mW
+     - 98.8 mW (estimate on the abstract SRAM model for the macros' share)
+   * - Cells at synthesis
+     - 130,172
+     - 120,489
+   * - Clock gates, at synthesis and in the layout
+     - none
+     - 702 and 1,567
+   * - Die
+     - 371.52 um by 187.92 um (69,816 um2)
+     - 365.04 um by 183.60 um (67,021 um2)
+   * - Worst setup and hold after routing
+     - +120.7 ps and +9.1 ps
+     - +56.8 ps and +1.8 ps
+   * - Insertion delay, clk_core / clk_half / clk_qtr, SS
+     - 339.0 / 349.5 / 376.3 ps
+     - 338.2 / 367.9 / 386.6 ps
+   * - Worst skew at a crossing, SS
+     - 66.5 ps
+     - 72.6 ps at registers, 54.5 ps at gate enables
+   * - Static IR drop, VDD / VSS
+     - 1.70% / 1.53%
+     - 1.20% / 1.05%
+   * - Mutants caught, all modules / control
+     - 100% / 90%
+     - 86.7% / 80%
+
+Building release 1.1
+~~~~~~~~~~~~~~~~~~~~
+
+``make final`` in a clean checkout of commit 5350e45 or later builds the release layout in ``build/fxdm/final/``, ``make handoff`` the views, and ``make signoff`` the whole sign-off with the project's own checks after it.
+The hand-off constraints need the writer of commit f3903f4 or later, which every later commit has.
+
+Verification and sign-off
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The whole sign-off of build ``rel12`` (``make signoff`` in a clean checkout of commit e86a382, beside the locked limits, 2 hours 48 minutes at 8 threads and 3 jobs) printed ``SIGNOFF FAIL fxdm (not signed off): 25 passed; failed: slack, electrical; open: goals; not applicable: frozen, antenna, rebuilt, levels, faults, record``, with the lock compared (run record ``runs/23_signoff_rel12.rst``, figures in ``runs/signoff.csv``).
+The scan enable tree had 244 pins over the 320 ps slew limit, hold in shift mode at FF missed by 2.0 ps at 12 endpoints, and the cell target is open in ``signoff/pending``.
+
+Commit 5350e45 makes the routed repair repair slew with the scan enable live and keep 5 ps of hold in hand, and build ``r14`` is that layout.
+Partial runs of the sign-off on ``r14`` passed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result on build ``r14``
+   * - electrical, slack
+     - 13 of 13 and 48 of 48; setup +56.8 ps (functional mode, SS), hold +1.8 ps (shift mode, FF) and +4.8 ps (functional mode, FF)
+   * - equiv, lvs, structure, placement, size
+     - 6 of 6, 7 of 7, 7 of 7, 4 of 4, 2 of 2
+   * - power
+     - 4 of 4, 98.8 mW at the workload
+   * - ir, routing, gatesim, clocks
+     - started in the same partial run, not finished when the session ended
+
+The project's own checks on ``r14`` passed: the clock report (every limit met; clk_core 338.2 ps, clk_half 367.9 ps, clk_qtr 386.6 ps at SS; worst crossing 72.6 ps and worst gate-enable crossing 54.5 ps), the slack report between domains, the reset check, the divider edge check and the scan shift check through all 16 chains, and ``make handoff`` with 7.0 ps (SS) and 3.5 ps (FF) against 10 ps.
+Release 1.1 is **not signed off**: no whole run judged ``r14`` in the session, whose DRC and mutant checks stand on the run of ``rel12``, and the cell target is open.
+``signoff run --release`` was not run, since it needs a whole run's record of the release layout and allows nothing open.
+
+Open items of release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Figure
+     - Cause
+   * - Cells at synthesis
+     - 120,489 against the release target of 96,000, in ``signoff/pending``
+     - Per register: the kit's flip-flop has only an inverted output and no enable, and the 3- and 5-bit queue and chunk-list entries keep their multiplexers behind shared gates. A gate per entry gave 103,509 cells, but its 2,048 queue gates cost about the clock power of the flip-flops that they stop and added a gate level to the clock tree. Synthesis stores no register's complement in a design with several clocks, and the sign-off's comparison with the RTL fails complement registers without reset.
+   * - No whole sign-off of the release layout
+     - Build ``r14`` was judged by partial runs and the project's own checks; its DRC and mutant checks stand on the whole run of ``rel12``
+     - A whole run took 2 hours 48 minutes here, and the session ended before a run of ``r14`` could finish
+   * - Client withheld on a five-slot bank pattern (design review, case R3-1)
+     - As in release 1.0
+     - The client buffer's scheduler is unchanged in this release.
+   * - Surviving mutants (design review, section Mutants that survive)
+     - 6, 7, 20, 28, 90, 96, 97 and 107 of the whole run survive the locked testbench
+     - 97 and 107 cannot change an output; unit tests catch the other six, and the testbench is locked at its release 1.0 state
+   * - DRC sampling and dynamic IR drop
+     - As in release 1.0
+     - The sign-off's DRC check runs its deck on a sample of windows, and only the static drop is checked.
+
+Release 1.0
+-----------
+
+Release 1.0 is the block as it was first handed to chip integration.
 The layout of the release is build ``final3``, which ``make final`` built in a clean checkout of commit 2a578d0.
-That commit registers eg_credit at the port and is the last change to the RTL, the constraints and the flow, and every figure of the layout in these notes and in the chip integration guide comes from it.
-Later commits change only documents, run records and pictures, the testbench, the sign-off's list of open items and the options of ``make signoff``, so they leave the layout and its views as they are.
+That commit registers eg_credit at the port and is the last change to its RTL, constraints and flow.
+
+You build release 1.0 again from a clean checkout of commit b6bf4c6, whose RTL, constraints and flow are those of 2a578d0: ``make final`` builds its layout and ``make signoff`` its whole sign-off.
+Its limits file lacks the die-area goal that the locked limits gained for release 1.1, so beside the lock of release 1.1 its lock check would find that goal missing (this was not tried), while the other checks judge the release 1.0 layout alone.
 
 Contents
---------
+~~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -35,7 +143,7 @@ Contents
      - The run table and the record of each run that decided something
 
 Hand-off views
---------------
+~~~~~~~~~~~~~~
 
 You receive a GDS, an abstract, timing views at SS and FF for the functional mode, two flat netlists, the parasitics, constraints for each mode and corner, and the list of scan chains.
 The hand-off views description gives each file, the modes and corners that it covers and how the constraints are written, and the chip integration guide gives the outline, pins, grid, clocks and resets that you build the chip around.
@@ -57,7 +165,7 @@ You build the views from a clean checkout with three targets:
 ``make handoff`` runs ``make final`` first where the layout is not built yet (hand-off views description, section Building the hand-off).
 
 Verification
-------------
+~~~~~~~~~~~~
 
 The checks below were run on build ``final3`` or on the RTL of commit 2a578d0.
 The whole sign-off of build ``final3`` is reported in the next section.
@@ -88,16 +196,18 @@ The whole sign-off of build ``final3`` is reported in the next section.
      - Build ``final3``
 
 Sign-off
---------
+~~~~~~~~
 
 Release 1.0 is **signed off**.
 ``make signoff`` on build ``final3`` printed ``SIGNOFF PASS fxdm: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record``, with worst setup +120.7 ps and worst hold +9.1 ps over both modes at SS, TT and FF, a static drop of 1.70% on VDD and 1.53% on VSS, no DRC marker beyond a stock block's in 145 of 722 windows (and none with ``--seed 2``), and 160.1 mW at the workload.
 The project's own checks that it runs afterwards passed, and its figures are in ``runs/signoff.csv`` (run record ``runs/17_signoff_release.rst``).
-``signoff run --release`` was not run, since it compares its figures with that record and a whole run takes about three and a half hours here.
+The release bars were applied later: ``make final`` at 8 threads in a clean checkout of commit b6bf4c6, followed by ``signoff run signoff/fxdm.toml -j 3 --release -D flow=build/fxdm``, printed ``PASS  record  19 of 19 items passed`` and ``SIGNOFF PASS fxdm: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults``.
+In a clean checkout of b6bf4c6 beside the locked limits, ``make signoff`` printed ``SIGNOFF PASS fxdm: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record``, with the lock compared, in 2 hours 15 minutes from an empty ``build/`` at 8 threads and 3 jobs, and its own checks passed with ``runs/signoff.csv`` unchanged.
+Its control mutants came out at 90% (at least 70), 18 of 20 caught, with survivors 92 and 101, since the test that kills mutant 106 came after the run of build ``final3``.
 ``signoff/pending`` is empty.
 
-Open items
-----------
+Open items of release 1.0
+~~~~~~~~~~~~~~~~~~~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -111,9 +221,6 @@ Open items
    * - Surviving mutants (design review, section Mutants that survive)
      - Mutants 92 and 101 survive the testbench
      - Mutant 92 only adds macro writes that no output can see. Mutant 101 is the design with its rotating order one half-rate cycle later, a phase that the interface leaves free.
-   * - ``signoff run --release`` was not run
-     - The release bars, under which nothing may be open, are not applied to this release
-     - A release run compares its figures with a record written by an earlier whole run, and a whole run takes about 2.7 hours
    * - DRC sampling
      - The sign-off's DRC deck checks 130 of the die's 648 windows
      - The sign-off's DRC check runs its deck on a sample of windows that its seed draws, so the other 518 windows are not checked

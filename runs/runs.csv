@@ -36,3 +36,6 @@ r11_gates_lifted,clock tree,7.1,0.0,-141.4,,,,,,21_gated_clock_tree.rst
 r11_routed,routed repair,38.7,0.0,0.6,,0,,,,21_gated_clock_tree.rst
 r12_tree_variance,clock tree,37.4,0.0,5.2,,,,,,21_gated_clock_tree.rst
 r13_release_candidate,routed repair,55.2,0.0,0.4,89,0,139641,,52.6,21_gated_clock_tree.rst
+rel11_signoff_rtl_error,sign-off,,,,,,120025,,,22_signoff_rel11.rst
+rel12_signoff,sign-off,56.8,0.0,-2.0,57,0,120489,16640,52.6,23_signoff_rel12.rst
+r14_routed_repair_fix,sign-off partial,56.8,0.0,1.8,57,0,120489,16640,52.6,23_signoff_rel12.rst
