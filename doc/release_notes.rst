@@ -73,9 +73,9 @@ Partial runs of the sign-off on ``r14`` passed:
      - 13 of 13 and 48 of 48; setup +56.8 ps (functional mode, SS), hold +1.8 ps (shift mode, FF) and +4.8 ps (functional mode, FF)
    * - equiv, lvs, structure, placement, size
      - 6 of 6, 7 of 7, 7 of 7, 4 of 4, 2 of 2
-   * - power
-     - 4 of 4, 98.8 mW at the workload
-   * - ir, routing, gatesim, clocks
+   * - power, ir
+     - 4 of 4, 98.8 mW at the workload; 2 of 2, static drop 1.20 % on VDD and 1.05 % on VSS
+   * - routing, gatesim, clocks
      - started in the same partial run, not finished when the session ended
 
 The project's own checks on ``r14`` passed: the clock report (every limit met; clk_core 338.2 ps, clk_half 367.9 ps, clk_qtr 386.6 ps at SS; worst crossing 72.6 ps and worst gate-enable crossing 54.5 ps), the slack report between domains, the reset check, the divider edge check and the scan shift check through all 16 chains, and ``make handoff`` with 7.0 ps (SS) and 3.5 ps (FF) against 10 ps.

@@ -65,6 +65,6 @@ Power at the workload is 98.8 mW (the instance table's 65.8 mW plus 1.5 mW for e
 The static drop is 1.20% on VDD and 1.05% on VSS.
 
 There was no time in the session for a whole run on ``r14``: the DRC check alone took more than an hour of the run of ``rel12``.
-``r14`` was judged by partial runs of the checks that its routed repair can change: electrical and slack as above, and equiv (6 of 6), lvs (7 of 7), structure (7 of 7), placement (4 of 4), size (2 of 2) and power (4 of 4, 98.8 mW) in a second run, whose ir, routing, gatesim and clocks checks had not finished when the session ended.
+``r14`` was judged by partial runs of the checks that its routed repair can change: electrical and slack as above, and equiv (6 of 6), lvs (7 of 7), structure (7 of 7), placement (4 of 4), size (2 of 2), power (4 of 4, 98.8 mW) and ir (2 of 2, 1.20 % on VDD and 1.05 % on VSS) in a second run, whose routing, gatesim and clocks checks had not finished when the session ended.
 The project's own checks on ``r14`` passed: the clock report, the slack report between domains, the reset, divider edge and scan shift checks, and the view check of ``make handoff`` (7.0 ps at SS and 3.5 ps at FF against 10 ps).
 The whole run of ``rel12`` ended ``SIGNOFF FAIL fxdm (not signed off): 25 passed; failed: slack, electrical; open: goals`` after 2 hours 48 minutes, with drc (0 markers beyond a stock block's in 141 of 703 windows) and mutants (26 of 30, 16 of 20) among the passes; ``runs/signoff.csv`` holds its recorded figures.

@@ -57,7 +57,7 @@ Closed:
 
 Open:
 - Cells at synthesis: 120,489 against the release target of 96,000, listed in `signoff/pending` with three attempts (a gate per entry gave 103,509 at the cost of the clock power and the tree; no synthesis setting stores a register's complement in this design).
-- No whole sign-off run judged the release layout `r14`: the whole run of `rel12` took 2 hours 48 minutes here, and the session ended before another could finish. On `r14` the partial runs passed electrical, slack, equiv, lvs, structure, placement, size and power (98.8 mW); its DRC, mutants and the other checks stand on the run of `rel12`, whose layout differs only by the routed repair.
+- No whole sign-off run judged the release layout `r14`: the whole run of `rel12` took 2 hours 48 minutes here, and the session ended before another could finish. On `r14` the partial runs passed electrical, slack, equiv, lvs, structure, placement, size, power (98.8 mW) and ir; its DRC, mutants and the other checks stand on the run of `rel12`, whose layout differs only by the routed repair.
 - `signoff run --release` was not run on release 1.1: it needs a whole run's record of the release layout, and the release bars allow nothing open while the cell target is open.
 - A client that was withheld until its queue held 256 blocks cannot drain while a client on most of the other slots runs at the full rate; it loses the blocks beyond its 256 (design review, finding R3-1), as in release 1.0.
 - Eight mutants of the whole run survive the testbench; the design review argues two of them (97, 107) as unable to change an output and names the unit test that catches each of the other six, which the locked testbench does not.
