@@ -6,9 +6,8 @@ The line chip carries eight of these blocks, one for each FlexE group, each taki
 You receive it as a flat hardened block with a GDS, an abstract, timing views, netlists, parasitics and constraints for both modes (hand-off views description, section Building the hand-off).
 
 Every figure below names the build or run that it comes from.
-The layout of release 1.1 is build ``r14``, which ``make final`` built at commit 5350e45.
-Up to routing it is byte for byte build ``rel12``, which ``make signoff`` built and judged in a clean checkout of commit e86a382, and only the routed repair differs, so the outline, pins, grid, clock trees and scan chains below name ``rel12`` and apply to ``r14`` unchanged.
-Figures that the routed repair changes name ``r14``.
+The layout of release 1.1 is build ``rel13``, which ``make signoff`` built and judged in a clean checkout of commit 8770750.
+Its final DEF, netlist and SPEF are byte for byte those of build ``r14`` (``make final`` at commit 5350e45), from which the hand-off views were written, and up to routing it is byte for byte build ``rel12`` (commit e86a382), so the outline, pins, grid, clock trees and scan chains below name ``rel12`` and apply to the release unchanged.
 Figures of the whole sign-off name the build that it ran on.
 
 Changes from release 1.0
@@ -88,11 +87,11 @@ For the pins, the change is the shift of the first and the last pin of each span
      - Nothing at the ports
    * - Power at the workload
      - 160.1 mW
-     - 98.8 mW (whole sign-off of build ``rel12``)
+     - 98.8 mW (whole sign-off of build ``rel13``)
      - 61.3 mW less, most of it in the macros, whose clocks are gated
    * - Static IR drop
      - VDD 1.70%, VSS 1.53%
-     - VDD 1.20%, VSS 1.05% (whole sign-off of build ``rel12``)
+     - VDD 1.20%, VSS 1.05% (whole sign-off of build ``rel13``)
      - Less drop, with the same grid and less current
 
 Every clock still meets its insertion delay and skew targets at both corners (section Clocks).
@@ -361,7 +360,7 @@ Skew is taken within each clock's registers and is held to 80 ps.
 
 Between clk_core, clk_half and clk_qtr the worst skew at the registers of a crossing is 72.6 ps at SS and 44.5 ps at FF, also against 80 ps.
 A path into the enable of a gate ends at the gate's clock pin, so the 104 gates whose enable is launched on another of these clocks are held to 80 ps too, and their worst skew is 54.5 ps at SS and 29.5 ps at FF.
-Build ``rel12`` meets every clock target at both corners, and its clock report passes.
+Builds ``rel12`` and ``rel13`` meet every clock target at both corners, and their clock reports pass with the same figures.
 
 Resets
 ------
@@ -464,14 +463,14 @@ The view check of ``make handoff`` on build ``r14`` passed, with 90 figures at S
 After routed repair, the flow's own timing of build ``r14`` reads +45.3 ps of setup and +19.8 ps of hold slack at SS and +5.3 ps of hold at FF in the functional mode, and +5.0 ps of hold at FF in shift mode.
 In shift mode the removal check of rst_core_n into the clk_mgmt-side reset synchronizer has 28.2 ps of slack.
 These are the flow's estimate, and the sign-off's slack check is the figure that counts.
-The sign-off's slack check on build ``r14`` passed all 48 items: worst setup +56.8 ps (functional mode, SS), worst hold +1.8 ps (shift mode, FF) and +4.8 ps in the functional mode at FF.
+The sign-off's slack check in the whole run of build ``rel13`` passed all 48 items: worst setup +56.8 ps (functional mode, SS), worst hold +1.8 ps (shift mode, FF) and +4.8 ps in the functional mode at FF.
 On build ``rel12``, before the routed repair of commit 5350e45, it missed hold in shift mode at FF by 2.0 ps at 12 endpoints.
 Release 1.0 (build ``final3``) had +120.7 ps of setup and +9.1 ps of hold.
 
 Known limits of the release
 ---------------------------
 
-Release 1.1 is not signed off: the whole sign-off of build ``rel12`` failed the electrical and slack checks, which the routed repair of build ``r14`` mends in partial runs, no whole run judged ``r14``, and the cell target stays open (release notes, section Release 1.1).
+Release 1.1 is not signed off, because its cell count at synthesis misses the release target: the whole sign-off of build ``rel13`` passed every other check (release notes, section Release 1.1).
 The items below are open in the design review or not covered by the sign-off.
 
 .. list-table::
@@ -483,7 +482,10 @@ The items below are open in the design review or not covered by the sign-off.
    * - A client withheld to 256 blocks and then given credit cannot drain while a client on 35 slots runs at its full rate, and loses the blocks beyond its 256
      - A client whose credit was withheld until its queue filled drains only as fast as the other clients leave bank reads free
      - Design review, case R3-1
-   * - The sign-off's DRC deck samples only part of the die's windows, and the DRC of build ``r14`` was not run
+   * - The tightest hold inside the block is +1.8 ps, in shift mode at FF, from the write crossbar's data registers into the client buffer's block registers
+     - Flat timing of the chip with other parasitics or clock arrivals can read these endpoints as misses; time the shift mode flat at FF before tape-out
+     - Sign-off slack, whole run of build ``rel13``
+   * - The sign-off's DRC deck samples only part of the die's windows, at most 282 of 703 in the whole run and a second draw together
      - Only your chip-level DRC checks the rest of the block's GDS
      - Note in the report of the sign-off's DRC check
    * - Dynamic drop is not analysed
