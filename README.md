@@ -73,7 +73,7 @@ The test command, which CI runs, is:
     make ci
 
 It runs, in three lanes side by side, the sign-off command's function checks (lock, design, bench, mutants, coverage), every unit testbench and the Python tests (including the tests that show each of the project's own checks failing on a bad input), and the flow from synthesis through placement with the flow checks, equivalence and the floorplan check, followed by the scan shift check on the placed netlist and the early sign-off checks on the placed design.
-It ends with a line `ci: N passed, M failed`, and took 16 minutes 48 seconds from a clean checkout of commit abc4409 (14 passed, 0 failed), whose RTL, tests and flow up to placement are those of the release.
+It ends with a line `ci: N passed, M failed`, and took 20 minutes from a clean checkout of commit 2b1ae13 (14 passed, 0 failed) while a sign-off run shared the machine, and 16 minutes 48 seconds from one of commit abc4409 with the machine to itself.
 
 Other targets:
 
