@@ -11,8 +11,8 @@ Release 1.1 takes power and area out of the block without changing what is seen 
 Register groups that load under a condition are clocked through clock gates instead of recirculation multiplexers, each SRAM macro's clock is gated with its chip enable, and the outline is derived again at 52% for the smaller synthesis (specification, sections Clock gating and Size; floorplan description, sections Outline and Clock trees).
 The flow now times every stage by the tables and derates alone, as sign-off does, so it no longer repairs paths that meet.
 
-The layout of the release is build ``r14``, which ``make final`` built at commit 5350e45.
-Up to routing it is byte for byte build ``rel12``, which ``make signoff`` built and judged in a clean checkout of commit e86a382, beside the locked limits; commit 5350e45 changes only the routed repair.
+The layout of the release is build ``rel13``, which ``make signoff`` built and judged in a clean checkout of commit 8770750, beside the locked limits.
+Its flow is that of commit 5350e45, and its final DEF, netlist and SPEF are byte for byte those of build ``r14``, from which the hand-off views were written.
 Later commits change only documents, run records and pictures.
 
 .. list-table::
@@ -20,7 +20,7 @@ Later commits change only documents, run records and pictures.
 
    * - Figure
      - Release 1.0 (build ``final3``, commit 2a578d0)
-     - Release 1.1 (build ``r14``, commit 5350e45)
+     - Release 1.1 (build ``rel13``, commit 8770750)
    * - Power at the workload, TT
      - 160.1 mW
      - 98.8 mW (estimate on the abstract SRAM model for the macros' share)
@@ -52,35 +52,24 @@ Later commits change only documents, run records and pictures.
 Building release 1.1
 ~~~~~~~~~~~~~~~~~~~~
 
-``make final`` in a clean checkout of commit 5350e45 or later builds the release layout in ``build/fxdm/final/``, ``make handoff`` the views, and ``make signoff`` the whole sign-off with the project's own checks after it.
+``make final`` in a clean checkout of commit 5350e45 or later builds the release layout (byte for byte at 8 threads) in ``build/fxdm/final/``, ``make handoff`` the views, and ``make signoff`` the whole sign-off with the project's own checks after it.
 The hand-off constraints need the writer of commit f3903f4 or later, which every later commit has.
 
 Verification and sign-off
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The whole sign-off of build ``rel12`` (``make signoff`` in a clean checkout of commit e86a382, beside the locked limits, 2 hours 48 minutes at 8 threads and 3 jobs) printed ``SIGNOFF FAIL fxdm (not signed off): 25 passed; failed: slack, electrical; open: goals; not applicable: frozen, antenna, rebuilt, levels, faults, record``, with the lock compared (run record ``runs/23_signoff_rel12.rst``, figures in ``runs/signoff.csv``).
-The scan enable tree had 244 pins over the 320 ps slew limit, hold in shift mode at FF missed by 2.0 ps at 12 endpoints, and the cell target is open in ``signoff/pending``.
+The whole sign-off of build ``rel13`` (``make signoff`` in a clean checkout of commit 8770750, beside the locked limits, 3 hours 6 minutes at 8 threads and 3 jobs) printed ``SIGNOFF OPEN fxdm (not signed off): 27 passed; open: goals; not applicable: frozen, antenna, rebuilt, levels, faults, record``, with the lock compared (run record ``runs/24_signoff_rel13.rst``, figures in ``runs/signoff.csv``).
+The one open item is the cell target, listed in ``signoff/pending``.
+Worst setup is +56.8 ps (functional mode, SS) and worst hold +1.8 ps (shift mode, FF), and the electrical, clocks, drc, lvs, power and ir checks passed.
+The project's own checks after it passed: the clock report (every limit met; clk_core 338.2 ps, clk_half 367.9 ps, clk_qtr 386.6 ps at SS; worst crossing 72.6 ps and worst gate-enable crossing 54.5 ps), the slack report between domains, the reset check, the divider edge check and the scan shift check through all 16 chains.
+``make handoff`` on build ``r14`` passed its view check with 7.0 ps (SS) and 3.5 ps (FF) against 10 ps.
 
-Commit 5350e45 makes the routed repair repair slew with the scan enable live and keep 5 ps of hold in hand, and build ``r14`` is that layout.
-Partial runs of the sign-off on ``r14`` passed:
+The first whole run, of build ``rel12`` at commit e86a382, failed the electrical check (244 pins of the scan enable tree over the 320 ps slew limit) and the slack check (hold in shift mode at FF, -2.0 ps at 12 endpoints), because the routed repair ran no electrical repair and kept no hold margin (``runs/23_signoff_rel12.rst``).
+Commit 5350e45 makes the routed repair repair slew with the scan enable live and keep 5 ps of hold in hand.
 
-.. list-table::
-   :header-rows: 1
-
-   * - Check
-     - Result on build ``r14``
-   * - electrical, slack
-     - 13 of 13 and 48 of 48; setup +56.8 ps (functional mode, SS), hold +1.8 ps (shift mode, FF) and +4.8 ps (functional mode, FF)
-   * - equiv, lvs, structure, placement, size
-     - 6 of 6, 7 of 7, 7 of 7, 4 of 4, 2 of 2
-   * - power, ir
-     - 4 of 4, 98.8 mW at the workload; 2 of 2, static drop 1.20 % on VDD and 1.05 % on VSS
-   * - routing, gatesim, clocks
-     - started in the same partial run, not finished when the session ended
-
-The project's own checks on ``r14`` passed: the clock report (every limit met; clk_core 338.2 ps, clk_half 367.9 ps, clk_qtr 386.6 ps at SS; worst crossing 72.6 ps and worst gate-enable crossing 54.5 ps), the slack report between domains, the reset check, the divider edge check and the scan shift check through all 16 chains, and ``make handoff`` with 7.0 ps (SS) and 3.5 ps (FF) against 10 ps.
-Release 1.1 is **not signed off**: no whole run judged ``r14`` in the session, whose DRC and mutant checks stand on the run of ``rel12``, and the cell target is open.
-``signoff run --release`` was not run, since it needs a whole run's record of the release layout and allows nothing open.
+Release 1.1 is **not signed off**, because the cell target is missed.
+The release bars were applied to the same layout: in a clean checkout of commit 7bd6ea5, which holds that run's record, beside the locked limits, ``signoff run signoff/fxdm.toml -j 8 --release -D flow=`` with the folder of build ``rel13`` printed ``PASS  record  19 of 19 items passed`` and ``SIGNOFF FAIL fxdm (not signed off): 28 passed; failed: goals; not applicable: frozen, antenna, rebuilt, levels, faults``, in 1 hour 53 minutes.
+The release bars let no item stay open, so the listed cell target fails them; every other check passed.
 
 Open items of release 1.1
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -94,9 +83,6 @@ Open items of release 1.1
    * - Cells at synthesis
      - 120,489 against the release target of 96,000, in ``signoff/pending``
      - Per register: the kit's flip-flop has only an inverted output and no enable, and the 3- and 5-bit queue and chunk-list entries keep their multiplexers behind shared gates. A gate per entry gave 103,509 cells, but its 2,048 queue gates cost about the clock power of the flip-flops that they stop and added a gate level to the clock tree. Synthesis stores no register's complement in a design with several clocks, and the sign-off's comparison with the RTL fails complement registers without reset.
-   * - No whole sign-off of the release layout
-     - Build ``r14`` was judged by partial runs and the project's own checks; its DRC and mutant checks stand on the whole run of ``rel12``
-     - A whole run took 2 hours 48 minutes here, and the session ended before a run of ``r14`` could finish
    * - Client withheld on a five-slot bank pattern (design review, case R3-1)
      - As in release 1.0
      - The client buffer's scheduler is unchanged in this release.
@@ -104,7 +90,7 @@ Open items of release 1.1
      - 6, 7, 20, 28, 90, 96, 97 and 107 of the whole run survive the locked testbench
      - 97 and 107 cannot change an output; unit tests catch the other six, and the testbench is locked at its release 1.0 state
    * - DRC sampling and dynamic IR drop
-     - As in release 1.0
+     - The whole run and a second draw (``--seed 2``) found no marker beyond a stock block's, in at most 282 of the 703 windows
      - The sign-off's DRC check runs its deck on a sample of windows, and only the static drop is checked.
 
 Release 1.0

@@ -98,3 +98,21 @@ DRC with another draw
            note: 81945 markers lie in 14 rules that stock blocks break too, and are not judged
 
 The two draws together cover at most 282 of the 703 windows; the rest of the die has not been checked for DRC.
+
+Release bars
+------------
+
+With the figures of this run committed (7bd6ea5), ``signoff run signoff/fxdm.toml -j 8 --release -D flow=`` with the folder of build ``rel13`` ran in a clean checkout of that commit, beside the locked limits, and took 1 hour 53 minutes:
+
+.. code-block:: text
+
+   PASS  slack        48 of 48 items passed, 3034 s
+   PASS  mutants      3 of 3 items passed, 3202 s
+   PASS  routing      5 of 5 items passed, 6179 s
+   FAIL  goals        6 of 7 items passed, 0 s
+           fail synth_cells: 1.2049e+05 (at most 96000) [open: 120,489 cells at synthesis ...]
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF FAIL fxdm (not signed off): 28 passed; failed: goals; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The release bars let no listed item stay open, so the cell target that ``signoff/pending`` lists fails them.
+Every figure of the run lay within 2% of the record.

@@ -40,3 +40,4 @@ rel11_signoff_rtl_error,sign-off,,,,,,120025,,,22_signoff_rel11.rst
 rel12_signoff,sign-off,56.8,0.0,-2.0,57,0,120489,16640,52.6,23_signoff_rel12.rst
 r14_routed_repair_fix,sign-off partial,56.8,0.0,1.8,57,0,120489,16640,52.6,23_signoff_rel12.rst
 rel13_signoff,sign-off,56.8,0.0,1.8,57,0,120489,16640,52.6,24_signoff_rel13.rst
+rel13_release_bars,sign-off release,56.8,0.0,1.8,57,0,120489,16640,52.6,24_signoff_rel13.rst

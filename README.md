@@ -58,7 +58,7 @@ Closed:
 
 Open:
 - Cells at synthesis: 120,489 against the release target of 96,000, listed in `signoff/pending` with three attempts (a gate per entry gave 103,509 at the cost of the clock power and the tree; no synthesis setting stores a register's complement in this design).
-- `signoff run --release` was not run on release 1.1: it needs a whole run's record of the release layout, and the release bars allow nothing open while the cell target is open.
+- The release bars fail on the open cell target alone: `signoff run signoff/fxdm.toml -j 8 --release` on build `rel13`, in a clean checkout of commit 7bd6ea5 beside the locked limits, printed `PASS  record  19 of 19 items passed` and `SIGNOFF FAIL fxdm (not signed off): 28 passed; failed: goals` (`runs/24_signoff_rel13.rst`).
 - A client that was withheld until its queue held 256 blocks cannot drain while a client on most of the other slots runs at the full rate; it loses the blocks beyond its 256 (design review, finding R3-1), as in release 1.0.
 - Eight mutants of the whole run survive the testbench; the design review argues two of them (97, 107) as unable to change an output and names the unit test that catches each of the other six, which the locked testbench does not.
 - The DRC deck samples a share of the die's windows in each run: the whole run and a second draw together checked at most 282 of the 703 windows.
