@@ -330,6 +330,296 @@ Their entries are three and five bits wide and each loads under its own conditio
 A gate per entry takes the design to 103,509 cells, but its 2,048 queue gates cost about as much clock power as the flip-flops they stop, and they added a level to the clock tree.
 Synthesis keeps each register in the polarity of the source: it can store the complement only in a design with one clock and no clock multiplexer cell, and the sign-off's comparison with the RTL fails a register without reset that holds the complement.
 
+Ingress and block lock
+----------------------
+
+The ingress register captures ig_data, ig_valid and ig_fs every core cycle.
+The cycle in which a word is in the ingress register is its ingress cycle.
+A block's stamp is the ingress cycle of the word that holds its last bit, counted modulo 32.
+
+Block lock works on the candidate boundary, one bit position at a time.
+While not locked, a block with an invalid header moves the candidate by one bit (a slip), at most once per word, and 64 valid headers in a row give lock.
+The headers that follow a slip in the same word and in the next word were cut at the old boundary, so they are not counted.
+While locked, 16 invalid headers within one window of 64 blocks drop lock, and the search starts again from the next bit position.
+Lock is low from the core cycle in which the blocks of the word that holds the 16th would leave the gearbox, and none of that word's blocks is delivered.
+The windows are fixed, one after another, and the first starts at lock.
+Words with ig_valid low carry no bits and are skipped.
+
+The gearbox keeps the bits that are left over from earlier words and delivers every block whose last bit is in the current word.
+A word completes one or two blocks, so the gearbox delivers at most two per core cycle.
+Each block leaves the gearbox exactly two core cycles after its stamp, whatever the valid pattern, and only while block lock is held.
+Frame starts (ig_fs with ig_valid) are counted in a 16-bit wrapping counter per instance.
+
+Overhead lock
+-------------
+
+The overhead unit looks at every block that the gearbox delivers.
+A candidate frame start is a control block with type 0x4B and O code 0x5.
+While not frame locked, a candidate starts a count, and a second candidate exactly 8 (20 *N* + 1) blocks later gives frame lock.
+Frame lock is lost after five frame starts in a row are missed at their expected position, and one core cycle after block lock is lost.
+Only one count runs at a time, and when a missed frame start ends a count or frame lock, a candidate that follows it in the same core cycle starts a new count at once.
+While frame locked, every block at an overhead position is tagged as overhead, and the count gives its position 0 to 7.
+
+Frame 0 of a multiframe is the first frame with OMF at 0 after a frame with OMF at 1.
+Multiframe lock is gained when the next OMF change, from 0 to 1, comes exactly 16 frames after frame 0, and lost when two frames in a row carry the wrong OMF, or with frame lock.
+While multiframe locked, the position 0 block of frame 0 is tagged as the multiframe start.
+
+Positions 0 to 2 of each frame go to the quarter-rate part, which checks the CRC.
+A frame goes there only if its position 2 block leaves the gearbox while frame lock is held.
+The quarter-rate part takes it at the first quarter-rate edge that comes two or more core cycles after the start of the core cycle in which that block leaves the gearbox, and a good frame's fields are in the registers from the next quarter-rate edge, 6 to 9 core cycles after the start of that core cycle.
+A frame with a CRC error is counted, and none of its fields is used.
+A frame with a good CRC updates the group and instance numbers and the C value, and, in frames 0 to 19, the two calendar entries of its slot.
+The instance's calendars are valid once all 20 slots have been received with a good CRC since multiframe lock was gained, and become invalid when multiframe lock is lost.
+
+Deskew and realignment
+----------------------
+
+Each deskew buffer writes the blocks of its instance, three to a word, into its three 64x256 macros, word *w* in macro *w* mod 3.
+A word holds three blocks of 66 bits, each with two even parity bits (bit 66 over b[32:0] and bit 67 over b[65:33]), its stamp and its tags.
+The buffer holds 192 words, or 576 blocks.
+Every macro alternates write and read cycles, so a write and a read never meet on one macro.
+A block that is read out before its word has reached the macro is taken from the bypass registers.
+
+Realignment needs both instances in multiframe lock with valid calendars, equal group numbers and different instance numbers.
+It then waits for the multiframe start of each instance, takes the buffer address of each as an anchor, and in one core cycle reloads both read pointers to the anchors.
+If the two multiframe starts are more than 570 blocks apart, the later one is used with the next multiframe start of the other instance, and the usable skew between the instances is therefore 570 blocks (about 290 core cycles).
+The swap is set at the reload, so that pair lane 0 always carries the instance with the lower instance number.
+It holds until the next reload, so instance numbers that change while the group stays aligned change neither the lane order nor ``STATUS[9]``.
+A group or instance mismatch is shown in ``STATUS``, and the block does not realign while it lasts.
+
+From the reload on, pair *j* holds block *j* after each anchor, and leaves exactly *D* = 6 core cycles after the later of its two stamps.
+At most two pairs leave in one core cycle.
+Loss of any lock on either instance stops the release, empties both buffers, and starts realignment again.
+A group or instance mismatch, or a calendar that becomes invalid, does not stop a release that is running.
+The buffer holds a lead of up to 578 blocks, the 570 blocks of skew accepted at the reload and 8 blocks of drift between the two valid patterns, and an assertion fires beyond it.
+
+Widening, deinterleaving and bank rotation
+------------------------------------------
+
+The widening register gathers the pairs of the two core cycles of a half-rate cycle into eight lanes, in calendar order, with lane 0 first.
+Overhead pairs are removed, so the lanes of one word always hold consecutive group slots.
+Each lane keeps its block's core-cycle parity and stamp, and the lane that follows an overhead pair is marked as slot 0.
+
+The deinterleaver numbers each lane with its group slot, looks up its client in the calendar in use, and marks unused, unavailable and unmatched slots invalid.
+The calendar in use changes only at a multiframe start, when the deinterleaver copies the selected group calendar into its own table.
+The C value that the lower instance received in the last good frame before the multiframe start selects the calendar for the whole multiframe that follows.
+The overhead unit takes C only from good frames 16 to 31, so the value of the last good frame before a multiframe start holds until the middle of the next multiframe.
+The deinterleaver reads it up to 290 core cycles after the start has passed the overhead unit, and frame 0 of the new multiframe must not replace it first.
+A change of ``CLIENT_NUM`` reaches the group calendars within six quarter-rate cycles and the data at the next multiframe start.
+
+A block in slot *s* is written to bank (*s* + *r*) mod 8.
+The round offset *r* advances by one at each calendar round and is latched once per half-rate cycle, with the value that holds at the word's first lane.
+The write crossbar is therefore a rotation of the eight lanes by (first slot + *r*) mod 8, and no two blocks of one word meet in a bank.
+
+Client buffer
+-------------
+
+Each bank has two 256x34 macros, which hold a block and its two parity bits, 34 bits in each.
+Each client keeps a 256-entry queue of 3-bit bank numbers, written in slot order, interleaved over eight 32-entry sub-arrays.
+
+Chunk allocation
+~~~~~~~~~~~~~~~~
+
+The 256 entries of a bank form 32 chunks of eight entries, chunk *k* holding entries 8 *k* to 8 *k* + 7.
+Entries are shared between the clients, because the bank follows the slot and not the client's own count, so a client's blocks do not fill the eight banks evenly.
+In every bank, each client keeps a list of the chunks that it holds there, and the bank keeps the state in the table below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - State
+     - Per
+     - Bits
+     - Meaning
+   * - Free mask
+     - bank
+     - 32
+     - Chunks that no client holds
+   * - Next chunk
+     - chunk
+     - 5
+     - The chunk that follows it in its client's list
+   * - Head
+     - client and bank
+     - 5 + 3
+     - Chunk and offset of the client's oldest block in the bank
+   * - Tail
+     - client and bank
+     - 5 + 4
+     - Chunk and offset of the client's next write, offset 8 when the tail chunk is full
+   * - Chunk count
+     - client and bank
+     - 4
+     - Chunks that the client holds in the bank, its tail chunk included
+
+The list state takes 360 flip-flops a bank, or 2,880 for the eight banks, against 768 for the read and write pointers of the 32-entry regions of the first plan.
+
+Each client has a floor of three chunks in every bank, which it can always take.
+The chunks that a client holds count towards its floor, the tail chunk included, so its unused floor is 3 minus its chunk count, or 0 when it holds three or more.
+The floors reserve 24 of the 32 chunks of a bank, and the other 8 are shared.
+
+Within a half-rate cycle, a bank does at most one read and one write, each in its own core cycle.
+The allocation always takes the read first and the write second, in whichever core cycle each is done, so a chunk freed by the read can be taken by the write of the same half-rate cycle.
+
+* A read takes the entry at the client's head and advances the head offset.
+  When it reads offset 7, the chunk returns to the free mask, the client's chunk count falls by one, and the head moves to the next chunk of the list.
+  When that chunk was also the tail, the list is empty.
+* A tail chunk that is not yet full is kept, even when every block written to it has been read, so a client keeps at least one chunk in a bank once it has written there, until that chunk is full and read out.
+* A write first checks the queue limit.
+  The client's blocks in the buffer are counted at the start of the half-rate cycle, over every bank, as the blocks written before it and not read before it.
+  To that count are added the blocks of the same client that lie ahead of this block in the same crossbar word, that is in earlier slots of the same half-rate cycle, whether or not they are written.
+  When the sum is 256 or more, the block is dropped.
+* A write that passes the queue limit goes to the tail, at the tail offset, when the client has a tail chunk that is not full.
+* Otherwise the write needs a chunk.
+  It is given one when the client holds fewer than three chunks in the bank after the read, or when the free chunks after the read outnumber the unused floors of all eight clients after the read.
+  The chunk given is the lowest-numbered free chunk, after the read.
+  It becomes the client's tail, linked behind the old tail, or becomes head and tail when the list is empty, and the block is written at its offset 0.
+* A write that is given no chunk is dropped.
+
+A dropped block is counted in ``OVERFLOW[c]``, is never written and never enters the client's queue, and blocks already queued are kept.
+The free chunks never number fewer than the unused floors, because a chunk beyond the floor is given only while they outnumber them, so a client below its floor always finds a free chunk.
+A core reset empties every list and frees every chunk.
+A block enters its client's queue only once its bank has written it, so it can be granted no earlier than the half-rate cycle after its write.
+
+The write still takes place exactly 14 core cycles after the block's stamp.
+The bank decides both the read and the write in the first core cycle of the half-rate cycle, from the read and the narrowing register that were loaded at its start, and updates its state once, at the end of that core cycle.
+A write in the second core cycle uses the address decided in the first.
+
+Queue depth
+~~~~~~~~~~~
+
+The floor gives three guarantees, which hold for every calendar, round offset and valid pattern.
+
+* A client never loses a block while it holds no more than 16 blocks in a bank when a block arrives there, since the 17 blocks then span at most three chunks from any head offset.
+  A client whose credit keeps pace with its slots has its blocks read a few half-rate cycles after their write, far below that, so it never loses a block, whatever the other clients hold.
+* A client whose credit is withheld reaches 256 blocks, with its first drop at block 257, while no other client holds more than three chunks in any bank.
+  Its fullest bank holds at most 66 of its 256 blocks, which span at most ten chunks from any head offset, and the seven beyond its floor fit in the eight shared chunks.
+* With every client withheld from an empty buffer, each client fills its three floor chunks in its fullest bank before its first drop.
+  Its first drop therefore comes no earlier than the block that would be the 25th in one of its banks, which for the worst calendar is block 97.
+  A client that is withheld while it keeps a part-read tail chunk has at least 17 entries left in its floor, so its first drop comes no earlier than its 18th new block in one bank.
+  Eight full queues cannot fit together under slot banking, whatever the allocation, since 8 x 256 blocks is the whole buffer.
+
+The figures come from the generator ``scripts/cbuf_depth.py``, which searches every calendar, round offset and starting slot of a fill, and checks its search against a block-by-block count.
+While a client is withheld, its slots fix the bank of each of its blocks, except at the start of a round.
+A word that holds the end of one round and the start of the next is rotated with the old round offset, so the first 0, 2, 4 or 6 slots of a round keep the previous offset, as the valid pattern decides.
+The table gives the worst case over these choices, which is why a calendar that uses slots 0 to 5 can fill one bank faster.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Calendar
+     - Most blocks in one bank among 256
+     - First block that is the 25th in a bank
+   * - All 40 slots
+     - 33
+     - 188
+   * - Slots 0 to 3 of every eight
+     - 42
+     - 172
+   * - Every even slot
+     - 40
+     - 165
+   * - Slots 0 to 9
+     - 37
+     - 169
+   * - One slot from 0 to 5
+     - 64
+     - 97
+   * - One slot from 6 to 39
+     - 32
+     - 193
+   * - Slots *c*, *c* + 8, *c* + 16, *c* + 24 and *c* + 32, *c* from 0 to 5
+     - 42
+     - 161
+   * - The same, *c* = 6 or 7
+     - 35
+     - 165
+   * - Worst calendar
+     - 66 (slots 0, 2 and 4)
+     - 97 (one slot from 0 to 5)
+
+Every bank does one write and one read in each half-rate cycle.
+The narrowing register takes the crossbar's word at phase 0 or 2, and a block is written in the core cycle of its own parity, so every block is written exactly 14 core cycles after its stamp.
+The read takes the other core cycle of the half-rate cycle.
+
+The read window of a client is its next eight queue entries, up to the first bank that repeats and up to its credit.
+For each bank and half-rate cycle the scheduler grants the request that lies nearest the head of its window.
+A block at window position *k* can leave only together with the *k* blocks before it, so a nearer request is never the less useful one, and a request at the head always makes progress.
+Requests at equal positions go first to a client whose window holds five or more positions, then to the client with the oldest queue, and the remaining ties go in a rotating order that advances each half-rate cycle.
+A busy client's window grows to five positions as soon as it falls behind, so a client with a long backlog cannot hold it off a bank for long.
+A client reads the longest prefix of its window whose banks it was given, so its blocks always leave in queue order.
+
+The age of a queue is estimated as its length divided by the client's arrival rate, the number of blocks that it received in the last complete window of 64 half-rate cycles.
+The division is done on base-2 logarithms with three fraction bits, and every pair of clients is ranked one core cycle ahead of the grant, so that the grant itself compares single bits.
+A client that received no block in the last window counts as a rate of one.
+Age is used rather than length because a one-slot client that is as far behind as a four-slot client holds only a quarter as many blocks, and ranked by length it keeps losing its head bank to the larger clients.
+
+A client whose backlog lags far behind competes for its head bank with the current blocks of the others, and the banks have only a quarter of their reads to spare at the full rate.
+Take one client on the 35 slots outside slots 0, 8, 16, 24 and 32 and a second client on those five.
+When the second is withheld to 256 blocks and then given credit, ranking by age alone gives it every bank that both want, so the first reads about one block a cycle and loses a third of its blocks.
+With a window of five positions first, the first client loses nothing, and the second cannot drain its backlog while the first runs at its full rate, so it holds about 256 blocks and loses the blocks that arrive beyond them.
+A client's stall therefore never costs another client a block, and the stalled client drains as far as the banks have reads to spare.
+
+The egress stage takes the blocks read in one half-rate cycle, orders them by client and, within a client, by queue order, and sends them on lanes 0 to 3 over the next two core cycles.
+A client's blocks thus leave in lane order within a cycle and in cycle order between cycles.
+
+Credits
+~~~~~~~
+
+Each client has a credit counter of 10 bits, which saturates at 1023.
+eg_credit adds 0 to 7 credits to each client in every core cycle in which eg_ready is high, and each block sent takes one.
+The credits of a cycle are taken into a register beside the pins and added to the counters one cycle later, so that the paths from eg_credit, which the specification gives 425 ps of the cycle outside the block, end at that register.
+eg_ready is low from the start of a core reset until the counters accept credit, and the rate adapter must then cancel its outstanding credit and grant its free space afresh when eg_ready rises.
+
+Latency
+-------
+
+Latency is counted from the stamp of the later block of each pair to the core cycle of the bank write.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Core cycles
+   * - Stamp to gearbox output
+     - 2
+   * - Deskew staging and write, or bypass
+     - 2
+   * - Deskew read and pair release (*D* = 6 from the stamp)
+     - 2
+   * - Widening to the half-rate register
+     - 2
+   * - Deinterleave, one half-rate stage
+     - 2
+   * - Write crossbar, one half-rate stage
+     - 2
+   * - Narrowing and bank write
+     - 2
+   * - Total
+     - 14
+
+A pair released in core cycle *t* of half-rate cycle *H*, so that *t* = 2 *H* + *p*, is in the widening register in half-rate cycle *H* + 1, the deinterleaver's in *H* + 2 and the crossbar's in *H* + 3, and is written in core cycle 2 (*H* + 4) + *p* = *t* + 8.
+The latency is 14 cycles for every block, from lock to lock, and four cycles remain against the specification's 18.
+The latency monitor measures it at every bank write and keeps the largest and smallest value in ``LATENCY``.
+
+Parity, overflow and errors
+---------------------------
+
+Parity is generated at the deskew write and checked as each block leaves the egress.
+A block with a parity error is still sent, and counted in ``PARITY_ERR``.
+Counters saturate at 0xFFFF and are cleared together by ``CONTROL.CLEAR``.
+
+Resets
+------
+
+While the core side is in reset, eg_valid and eg_ready are low, ingress words are discarded, and the register port acknowledges no new request.
+A request that the register port has already acknowledged keeps reg_ack high until reg_req falls, even through a core reset, so a master that holds reg_req high never sees it acknowledged twice.
+A request that is in flight when rst_core_n falls is carried out after the core reset ends.
+
+rst_mgmt_n alone resets the clk_mgmt side of the register port.
+The clk_mgmt address, data and write registers have no reset and load only at a new request, so a write that has already been passed to the quarter-rate side completes with its own address and data.
+reg_ack stays low until the internal acknowledge has fallen.
+
 RTL freeze
 ----------
 
