@@ -259,3 +259,46 @@ The unit tests under ``tests/unit`` are not part of that check, so a mutant that
    * - 108
      - In bank 7, the next-chunk field of chunk 23 is also written when the writing client's list is empty after the half-rate cycle and its old tail is chunk 23.
      - The output can change, but no test catches it yet. A client whose list in bank 7 has emptied keeps chunk 23 as its old tail while chunk 23 returns to the free chunks. If another client then takes chunk 23, links a chunk behind it and has not read it out when the first client writes to bank 7 again, the link behind chunk 23 points to the first client's new chunk, and the other client's list goes on in it. This needs 23 lower chunks of the bank in use when chunk 23 is taken, and the first client away from bank 7 while the other writes nine blocks there. Over all the cases of ``tests/unit/run_cbuf_cases.sh`` with seed 1, the two turnover cases included, a list of bank 7 restarts with the old tail 23 only twice, both times with chunk 23 free.
+
+Release 1.2 review
+------------------
+
+The high-water marks of release 1.2 and their insertion as an engineering change on the 1.1 layout were reviewed by a reviewer who had no part in the change and saw the requirements, the changed sections of the specification, the RTL change and the plan of the engineering change.
+The cases worked were a clear at the access edge against the core cycles in which the counts and marks load, the withheld client of case R3-1, a core reset while the register port reads ``HIGH_WATER``, the marks' clock arrival against the 80 ps crossing skew with their hold at FF, and the read path at SS.
+
+The clear and the read behave as the interface description states in every phase, because ``clear`` and ``rdata_qtr`` change only at quarter-rate edges, which always start phase 0.
+No block count is lost or counted twice, since the clear does not touch the client counts.
+On the 1.1 layout the client counts on the leaves of ``u_client_blocks_gate`` arrive at 287.0 to 290.7 ps at SS and 184.2 to 193.1 ps at FF (mean of early and late), against 339.4 to 340.4 ps and 217.8 to 218.9 ps at ``rdata_qtr[8:0]`` and 335.7 ps and 214.7 ps at ``clear``.
+Marks on those leaves are therefore within 53.4 ps of every register they cross with at SS and within 34.7 ps at FF, where 80 ps is allowed.
+Their hold into ``rdata_qtr`` at FF must cover 62.9 ps of clock skew (leaf early at 170.8 ps, ``rdata_qtr`` late at 233.7 ps) plus 10 ps of uncertainty.
+The marks stand about 120 um from ``rdata_qtr[8:0]`` and from ``clear`` (at x of 192 um against 79 um), which costs an estimated 40 ps of wire at SS against more than 800 ps of the 941 ps period that the path leaves free, so the read path has no wire-length risk for setup.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R5-1
+     - A core reset while a read of ``HIGH_WATER`` completes. rst_core_mgmt is set at once by the rst_core_n pin, with no relation to clk_mgmt, and it feeds ``accept``, ``finish`` and ``reissue``, which reach the data inputs of ``req_level``, ``pending``, ``reg_ack``, ``armed`` and the enables of the read data and address gates. If the pin falls within the setup and hold window of the clk_mgmt edge where ``finish`` is high, ``pending`` can take the finish and clear while ``reg_ack`` does not rise. No reissue follows, ``armed`` stays low while reg_req is held, and the port never acknowledges again. The opposite split raises reg_ack, with the read data loaded or not, and reissues the read after the reset, and that reissue then acknowledges the master's next request with ``HIGH_WATER`` data. The same split at the ``accept`` edge loses the request. This is present in release 1.1.
+     - medium
+     - Use the asynchronous copy only to force reg_ack and reg_irq low. The handshake registers take a copy of the core reset that also asserts on a clk_mgmt edge, and ``rdata_qtr`` keeps its value through a core reset, so that an acknowledge still seen in the first clk_mgmt cycles of the reset returns the data of its access edge.
+     - The clock-domain crossing check of sign-off with rst_core_n asynchronous to clk_mgmt, and a case of the register port's unit test that samples each of the two splits at the ``finish`` edge and at the ``accept`` edge and requires one acknowledge per request.
+   * - R5-2
+     - The engineering change hangs each mark on the nearest leaf of ``u_client_blocks_gate`` within 10 ps of the mean arrival, with no limit per leaf. The gate has four copies of 18 registers each, so 72 marks put at least 36 on one copy, against the 32 per gate of the clock gating rule (finding R4-1). The Liberty table of ICGx4 at SS puts about 13 ps more on a copy loaded with 36 registers (11.5 fF to about 23 fF), and the 18 client counts already on it move with it.
+     - medium
+     - Take at most 32 registers per copy within a half-perimeter of 40 um, and add a copy of the gate on the same enable, fed from the net that feeds the existing copies, for the marks that do not fit. The copies and their arrival are listed in the change's clock report.
+     - The clock report and the clock leaf list of the changed layout, with a count of registers per gate copy, and sign-off's setup and hold on the paths from ``client_blocks``.
+   * - R5-3
+     - The withheld client of case R3-1 (slots 0, 8, 16, 24 and 32) receives a block every 2.7 core cycles on average at the full group rate. A read shows a count no earlier than four core cycles after it is taken, so the 257th block is normally dropped before any read can return 256. The interface description says that ``HIGH_WATER`` lets you see a withheld client before it drops blocks, which holds only for a value below 256. This client fills from 200 to 256 blocks in about 143 ns.
+     - low
+     - State that 256 means the client has been full, and that a warning needs a threshold below 256 and a read interval shorter than the time the client takes to fill the rest of its queue at its own rate.
+     - Case R3-1 of ``tests/unit/run_cbuf_cases.sh``, which logs ``HIGH_WATER`` of the withheld client at every quarter-rate edge and asserts that a read returns 256 once the count has been 256 for one quarter-rate cycle, and goes on returning 256 through the drops until the next clear.
+   * - R5-4
+     - The interface description says that the value read after a drop below 256 tells you how many blocks the client held when its bank refused it. The mark is the largest count since the last clear, so a client that held 240 blocks, drained, and is later refused at a lower count, which the all-withheld case allows from its 97th block, still reads 240.
+     - low
+     - State that the value is an upper bound on the count at the refusal, and that you clear the marks first to narrow it.
+     - The all-withheld case of ``tests/unit/run_cbuf_cases.sh``, started after a fill and drain of one client, checking ``HIGH_WATER`` against the reference model.

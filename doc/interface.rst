@@ -210,7 +210,7 @@ All registers are cleared to their reset values by rst_core_n.
      - CONTROL
      - RW
      - 0
-     - [0] CLEAR, write 1 to clear every saturating counter and the latency monitor; reads 0
+     - [0] CLEAR, write 1 to clear every saturating counter, the latency monitor and ``HIGH_WATER``; reads 0
    * - 0x0010 + 4 *i*
      - CLIENT_NUM[i]
      - RW
@@ -286,6 +286,11 @@ All registers are cleared to their reset values by rst_core_n.
      - RO
      - 0
      - [15:0] blocks of client *c* dropped, because the client already held 256 blocks or its bank gave it no chunk, saturating
+   * - 0x00A0 + 4 *c*
+     - HIGH_WATER[c]
+     - RO
+     - 0
+     - [8:0] largest number of blocks that client *c* has held in the client buffer since the last clear or core reset, 0 to 256 (added in release 1.2)
    * - 0x0100 + 4 *s*
      - CAL_A[s]
      - RO
@@ -304,6 +309,24 @@ The register file takes ``STATUS`` and the interrupt events at quarter-rate edge
 ``STATUS[10]`` and ``STATUS[11]`` hold the comparison made in the core cycle before, so they fall one core cycle after either instance loses frame lock, ahead of its calendars valid bit, which falls at the next quarter-rate edge.
 A group or instance number that appears in ``GROUP_NUM0``, ``GROUP_NUM1`` or ``INST_NUM`` is therefore shown as a mismatch only if both instances keep frame lock for three core cycles from the quarter-rate edge at which it appears.
 ``IRQ_STATUS[4]`` is set at a quarter-rate edge where ``STATUS[10]`` or ``STATUS[11]`` is 1 and was 0 at the edge before.
+
+High-water marks
+~~~~~~~~~~~~~~~~
+
+``HIGH_WATER[c]`` shows how close client *c* has come to its limit of 256 blocks, so that you can set the rate adapter's credit and see a withheld client before it drops blocks.
+Its blocks are counted as for that limit, at every half-rate edge (every second core edge, where clk_half rises), as the blocks written to the banks before the edge and not read before it.
+Blocks that were dropped are never counted.
+The register holds the largest count taken since the last clear or core reset.
+
+The register file carries out an access at a quarter-rate edge, the access edge, which for a read is the edge at which the read data is taken.
+A read of ``HIGH_WATER[c]`` returns the largest count taken after the last clear, up to and including the quarter-rate edge one quarter-rate cycle before its access edge.
+The counts taken at the half-rate edge in between and at the access edge itself are not yet included, and appear in the next read.
+A write to ``CONTROL`` with bit 0 set clears the register at its access edge: the counts taken up to and including that edge are forgotten, and every later count is kept.
+A client that keeps its blocks through a clear therefore reads its current count afterwards, not 0.
+The handshake puts several quarter-rate cycles between the access edges of two transfers, so every read after a clear includes at least one count taken after it.
+
+A client can drop blocks for want of a chunk while it holds fewer than 256 (see the table below).
+``OVERFLOW[c]`` then counts while ``HIGH_WATER[c]`` stays below 256, and the value read tells you how many blocks the client held when its bank refused it.
 
 Where requests meet
 -------------------
@@ -333,3 +356,13 @@ Where requests meet
      - The block is dropped and counted in ``OVERFLOW[c]``, and blocks already queued are kept
    * - A client whose credit keeps pace with its slots
      - Loses no block, whatever the other clients hold, since each client can always take three chunks in every bank
+   * - A clear and a new largest count of a client in the same quarter-rate cycle
+     - A count taken at or before the clearing write's access edge is forgotten, even if it was the largest. A count taken at any later half-rate edge, including the one in the middle of the quarter-rate cycle that follows the access edge, is kept, so ``HIGH_WATER[c]`` restarts from the blocks that the client still holds
+   * - A read of ``HIGH_WATER[c]`` while the client's count changes
+     - The read returns the largest count up to the quarter-rate edge one quarter-rate cycle before its access edge, as a whole 9-bit value, never a mix of two values. A larger count taken at the two later half-rate edges appears in the next read
+   * - A client that holds 256 blocks and keeps receiving blocks without credit
+     - Every new block is dropped and counted in ``OVERFLOW[c]``, and ``HIGH_WATER[c]`` stays at 256. A read after a clear while the client is held there returns 256 again, since the client still holds 256 blocks
+   * - rst_core_n alone while blocks flow and ``HIGH_WATER`` is being read
+     - The reset clears the register together with the counts and the lists, and the buffer takes no block until the instances are locked and realigned after it. A read that the reset catches before its acknowledge is carried out after the reset and returns the largest count since the reset, which is 0 until blocks reach the buffer again. A read acknowledged before the reset keeps its data
+   * - rst_mgmt_n alone while blocks flow and ``HIGH_WATER`` is being read
+     - The register keeps its value and goes on taking counts, since it is in the core domain, and no clear is issued. A read that the reset cuts is carried out once or not at all, and the next read returns the largest count since the last clear, as for any read

@@ -230,6 +230,24 @@ That pin is reached one gate delay earlier than the flip-flops behind it, so an 
 Enables are computed from the same registers as the multiplexer selects of release 1.0.
 An enable of a gate on clk_core that is launched on clk_half or clk_qtr, or one on clk_qtr launched on clk_core, has one core period, as every path between these domains has, and it is reported with the other paths between domains in the domain slack report.
 
+Crossings between core and quarter rate
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The core, half-rate and quarter-rate clocks come from one pin, and every quarter-rate edge is also the core edge that starts phase 0.
+A path between these domains is timed as a synchronous path, on the shortest interval from a launch edge to a later capture edge, which is one core period (941 ps) between the core clock and either divided clock, and its hold is checked at the edge that both clocks share.
+The clock trees keep the skew at every register of such a crossing within 80 ps at both corners, so static timing proves setup and hold, no register can go metastable, and no synchronizer or handshake is needed.
+Only clk_mgmt, which has no fixed phase to the others, crosses through synchronizers (interface description, section Register port).
+
+The register file reads the status counters of the core domain in this way, and release 1.2 adds the client buffer's high-water marks (section High-water marks).
+Their 72 bits go from registers on the gated core clock of the client counts, through the register file's 8:1 selection, into its read data register on clk_qtr, which loads at the access edge of a read.
+The marks load at the core edges that start phases 0 and 2, and the access edge starts phase 0, so a read takes the value that the marks loaded at the phase 2 edge two core cycles before, and what they load at the access edge itself reaches only the next read.
+All nine bits of a mark load at one edge and are taken at one edge, so a read gets one whole value.
+Since the marks change only at every second core edge, the path has two core periods in operation, but it is timed as one, like the ``OVERFLOW`` counters, which can change at every core edge.
+No multicycle path is written for it, because the constraints do not see the gate's enable.
+
+The clear goes the other way, from a quarter-rate register into the marks and the counters on the core clock.
+It is high for the one quarter-rate cycle after the access edge of the clearing write, and it also has one core period.
+
 Units
 -----
 
@@ -275,7 +293,7 @@ Units
    * - Client buffer
      - fxdm_cbuf, fxdm_cbuf_bank
      - core
-     - Narrowing register, eight banks, bank-order queues, read scheduler, credits, egress alignment, latency monitor
+     - Narrowing register, eight banks, bank-order queues, read scheduler, credits, egress alignment, latency monitor, high-water marks
    * - Register port
      - fxdm_regs
      - mgmt, qtr
@@ -571,6 +589,26 @@ eg_credit adds 0 to 7 credits to each client in every core cycle in which eg_rea
 The credits of a cycle are taken into a register beside the pins and added to the counters one cycle later, so that the paths from eg_credit, which the specification gives 425 ps of the cycle outside the block, end at that register.
 eg_ready is low from the start of a core reset until the counters accept credit, and the rate adapter must then cancel its outstanding credit and grant its free space afresh when eg_ready rises.
 
+High-water marks
+~~~~~~~~~~~~~~~~
+
+Release 1.2 keeps for each client the largest number of blocks that it has held, which you read as ``HIGH_WATER[c]``.
+The count that it follows is the one that the queue limit uses, counted as ``OVERFLOW[c]`` counts a client's blocks: at the start of every half-rate cycle, the client's blocks written before it and not read before it, over all eight banks.
+A dropped block is never counted, so the count and the mark never exceed 256, and nine bits hold them.
+
+The marks load on the same gated core clock as the counts, whose gate opens in the odd core cycles and in reset, so both load at the core edges that start phases 0 and 2 and are cleared at every core edge of a core reset.
+At each of those edges a mark takes the larger of its own value and the count that held until that edge, which was taken at the half-rate edge before.
+It therefore follows the count one half-rate cycle late.
+
+While the clear is high, a mark's own value is taken as 0, so the mark loads the count alone.
+The clear is high for the quarter-rate cycle after the access edge of the write to ``CONTROL``, and the marks see it at two edges.
+At the edge in the middle of that cycle they load the count taken at the access edge, and at the next quarter-rate edge the count taken in the middle, which replaces it.
+The count taken at the access edge is therefore forgotten and every later count kept, as the interface description states.
+A client that keeps its blocks through a clear shows them again at once, and a client held at 256 shows 256.
+
+A core reset clears the marks with the counts, the lists and the register file, and the buffer receives no block until the instances have locked and realigned again.
+A management reset does not reach the client buffer, so the marks keep their values and keep following the counts through it.
+
 Latency
 -------
 
@@ -607,18 +645,19 @@ Parity, overflow and errors
 
 Parity is generated at the deskew write and checked as each block leaves the egress.
 A block with a parity error is still sent, and counted in ``PARITY_ERR``.
-Counters saturate at 0xFFFF and are cleared together by ``CONTROL.CLEAR``.
+Counters saturate at 0xFFFF and are cleared together by ``CONTROL.CLEAR``, which also clears the high-water marks.
 
 Resets
 ------
 
 While the core side is in reset, eg_valid and eg_ready are low, ingress words are discarded, and the register port acknowledges no new request.
 A request that the register port has already acknowledged keeps reg_ack high until reg_req falls, even through a core reset, so a master that holds reg_req high never sees it acknowledged twice.
-A request that is in flight when rst_core_n falls is carried out after the core reset ends.
+A request that is in flight when rst_core_n falls is carried out after the core reset ends, so a read of ``HIGH_WATER`` that the reset catches returns the value after the reset, which is 0 until blocks reach the buffer again.
 
 rst_mgmt_n alone resets the clk_mgmt side of the register port.
 The clk_mgmt address, data and write registers have no reset and load only at a new request, so a write that has already been passed to the quarter-rate side completes with its own address and data.
 reg_ack stays low until the internal acknowledge has fallen.
+The core domain, with its counters and high-water marks, goes on unchanged, and a management reset issues no clear.
 
 RTL freeze
 ----------
@@ -633,3 +672,6 @@ The client buffer's fixed regions dropped blocks before a client held 256 (secon
 The review of that allocation then showed a client with credit losing blocks to a client that drained a long backlog (finding R3-1, case R3-1 of the same testbench), so a read window of five or more positions now goes first at equal positions.
 In the larger outline that the pooled buffer needs, the paths from eg_credit to the credit counters missed setup by 14 to 25 ps after routing, since the counters stand with the scheduler far from the pins, so the credits are now registered at the port.
 A later change to ``rtl/`` needs a reason from a report, a review finding or a failing test, named in its commit message.
+
+Release 1.2 leaves ``rtl/`` as frozen for release 1.1, so that the 1.1 layout can be built again, and adds the high-water marks as an engineering change on that layout.
+Its changes to the RTL, the reference model and the testbenches stand as a patch in ``eco/``, which the build applies to a copy.
