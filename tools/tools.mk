@@ -11,6 +11,7 @@ PNR           := laypnr
 PNR_RUN        = $(PNR) -exit -no_splash -no_init -threads $(THREADS)
 PNR_VERSION   := $(shell $(PNR) --version 2>/dev/null | head -1)
 export PNR_HOOK_PLAIN := $(CURDIR)/tools/hooks/pnr_plain.tcl
+export PNR_HOOK_INPUTS := $(CURDIR)/tools/hooks/pnr_inputs.tcl
 
 # Equivalence
 EQUIV         := eqcheck
