@@ -33,7 +33,8 @@ for script in "${unit_scripts[@]}"; do
 done
 
 # Steps in the order of the log
-order=("${units[@]}" pytest flow scan-shift pytest-flow signoff-function signoff-early)
+order=("${units[@]}" pytest flow scan-shift pytest-flow signoff-function eco1-source eco1-function eco1-units
+       signoff-early)
 
 # Run one named step, keep its log, and record its status and times
 step() {
@@ -67,6 +68,12 @@ trap 'for lane in "${lanes[@]}"; do kill -- -"$lane" 2> /dev/null; done; exit 13
 (
     step signoff-function signoff run signoff/fxdm.toml -j "$function_jobs" \
         --only lock,design,bench,mutants,coverage --out build/signoff/ci-function
+
+    # Apply the release 1.2 patch to a copy and check its design, bench and unit tests
+    step eco1-source make eco1-source
+    step eco1-function signoff run signoff/fxdm_eco1.toml -j "$function_jobs" \
+        --only lock,design,bench --out build/signoff/ci-eco1-function
+    step eco1-units make eco1-units
 ) &
 lanes+=($!)
 

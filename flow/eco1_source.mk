@@ -1,0 +1,71 @@
+# Release 1.2 source: the HIGH_WATER patch on a copy of the release 1.1 source
+
+ECO1_DIR       := $(BUILD_DIR)/eco1
+ECO1_KEY_DIR   := $(ECO1_DIR)/keys
+ECO1_SOURCE    := $(ECO1_DIR)/source
+ECO1_SYNTH_DIR := $(ECO1_DIR)/synth
+ECO1_PATCH     := eco/high_water.patch
+ECO1_COPIED    := rtl tb sim model tests/unit tests/test_model.py tests/run_bench.sh tests/cases/stream_golden.hex design.json
+ECO1_ORIGINALS := $(shell find $(ECO1_COPIED) -type f | LC_ALL=C sort)
+
+.PHONY: eco1-source eco1-synth eco1-units
+
+# Copy the source, apply the patch and point the design description at the copy
+$(ECO1_KEY_DIR)/source.key: $(ECO1_PATCH) $(ECO1_ORIGINALS) scripts/eco_source.py FORCE
+	$(call content_key,$(ECO1_SOURCE))
+
+$(ECO1_SOURCE)/design.json: $(ECO1_KEY_DIR)/source.key
+	@rm -rf $(ECO1_SOURCE) && mkdir -p $(ECO1_SOURCE)
+	@tar cf - $(ECO1_COPIED) | tar xf - -C $(ECO1_SOURCE)
+	@patch -p1 -s --no-backup-if-mismatch -d $(ECO1_SOURCE) < $(ECO1_PATCH)
+	@$(PYTHON) scripts/eco_source.py --copy $(ECO1_SOURCE)
+
+eco1-source: $(ECO1_SOURCE)/design.json
+
+# Synthesize the patched copy with the release 1.1 script and settings
+$(ECO1_KEY_DIR)/synth.key: $(ECO1_KEY_DIR)/source.key $(SDC_FUNC) tools/synth.tcl flow/settings.tcl FORCE
+	$(call content_key,$(SYNTH_VERSION) $(DONT_USE) $(SLOW_LIBS) $(MACRO_LIBS))
+
+$(ECO1_SYNTH_DIR)/$(DESIGN).v: $(ECO1_KEY_DIR)/synth.key $(ECO1_SOURCE)/design.json
+	@rm -rf $(ECO1_SYNTH_DIR) && mkdir -p $(ECO1_SYNTH_DIR)
+	@echo "synthesis of the patched copy"
+	@RTL_FILES="$$(ls $(ECO1_SOURCE)/rtl/*.sv | LC_ALL=C sort)" SYNTH_DIR=$(ECO1_SYNTH_DIR) \
+	  $(SYNTH_RUN) > $(ECO1_SYNTH_DIR)/synth.log 2>&1 || { tail -30 $(ECO1_SYNTH_DIR)/synth.log; exit 1; }
+	@$(PYTHON) tools/unit_counts.py $@ $(ECO1_SYNTH_DIR)/cells.rpt > $(ECO1_SYNTH_DIR)/units.rpt
+	@cat $(ECO1_SYNTH_DIR)/units.rpt
+
+eco1-synth: $(ECO1_SYNTH_DIR)/$(DESIGN).v
+
+# Unit testbenches and model tests of the patched copy
+eco1-units: $(ECO1_SOURCE)/design.json
+	@for script in $(ECO1_SOURCE)/tests/unit/run_*.sh; do \
+	  name=$$(basename $$script .sh); \
+	  BUILD_DIR=$(abspath $(ECO1_DIR))/unit/$${name#run_} bash $$script || exit 1; \
+	done
+	@$(PYTHON) -m pytest -q -p no:cacheprovider $(ECO1_SOURCE)/tests/test_model.py
+
+# Own checks on the release 1.2 layout: clock figures, slack between domains, the
+# four-state reset, the divider edges and a shift through every chain
+ECO1_FINAL  := $(ECO1_DIR)/final
+ECO1_CHAINS ?= $(ECO1_FINAL)/scan_chains.txt
+
+.PHONY: eco1-clock-report eco1-domain-slack eco1-gate-checks eco1-checks
+
+eco1-clock-report: $(ECO1_FINAL)/$(DESIGN).gds
+	@TIMER="$(PNR)" THREADS=$(THREADS) $(PYTHON) scripts/clock_report.py \
+	  --def $(ECO1_FINAL)/$(DESIGN)_final.def --spef $(ECO1_FINAL)/$(DESIGN).spef \
+	  --out $(ECO1_FINAL)/clocks
+
+eco1-domain-slack: $(ECO1_FINAL)/$(DESIGN).gds
+	@TIMER="$(PNR)" THREADS=$(THREADS) $(PYTHON) scripts/domain_slack.py \
+	  --def $(ECO1_FINAL)/$(DESIGN)_final.def --spef $(ECO1_FINAL)/$(DESIGN).spef \
+	  --out $(ECO1_FINAL)/domains
+
+eco1-gate-checks: $(ECO1_FINAL)/$(DESIGN).gds
+	@$(PYTHON) tests/gates/reset_check.py --netlist $(ECO1_FINAL)/$(DESIGN).v --build $(ECO1_FINAL)/reset_check
+	@$(PYTHON) tests/gates/edge_check.py --rtl --rtl-dir $(ECO1_SOURCE)/rtl --netlist $(ECO1_FINAL)/$(DESIGN).v \
+	  --build $(ECO1_FINAL)/edge_check
+	@$(PYTHON) tests/scan/shift_check.py --netlist $(ECO1_FINAL)/$(DESIGN).v \
+	  --chains $(ECO1_CHAINS) --spares 'spare_*_flop_*' --build $(ECO1_FINAL)/shift_check
+
+eco1-checks: eco1-clock-report eco1-domain-slack eco1-gate-checks
