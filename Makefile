@@ -14,6 +14,9 @@ include tools/tools.mk
 # Pictures by the open tools
 VIEWER_RUN  = QT_QPA_PLATFORM=offscreen openroad -exit -no_splash -no_init -threads $(THREADS)
 
+# Parasitics as sign-off extracts them, for the timing of the release 1.2 repair
+export EXTRACT_RUN = openroad -exit -no_splash -no_init -threads $(THREADS)
+
 # Kit views, slow corner, all three thresholds
 LIB_DIR    := $(PLATFORM_DIR)/lib/NLDM
 VTS        := L R SL
@@ -144,6 +147,10 @@ FORCE:
 # Clock trees, routing and hand-off
 include flow/route.mk
 
+# Release 1.2, an ECO on the routed release 1.1 database
+include flow/eco1_source.mk
+include flow/eco1.mk
+
 # Slack of the path groups between clock domains
 domain-slack: $(FINAL_DIR)/$(DESIGN).gds
 	@TIMER="$(PNR)" THREADS=$(THREADS) $(PYTHON) scripts/domain_slack.py \
@@ -176,10 +183,15 @@ handoff-reports: $(FINAL_DIR)/$(DESIGN).gds
 	  ls -l runs/handoff_divider_edges.rst runs/handoff_domain_slack.rst; \
 	  exit $$status
 
-# Whole sign-off from a clean build, then the project's own checks
+# Whole sign-off of both releases from a clean build, each followed by the
+# project's own checks on its layout. Release 1.1 stays open on its cell target,
+# which exits 0, so release 1.2 follows it.
 # SIGNOFF_FLAGS=--release applies the release bars, under which nothing may be open.
 SIGNOFF_FLAGS ?=
-signoff: $(FINAL_DIR)/$(DESIGN).gds
-	signoff run signoff/fxdm.toml -j 3 --record $(SIGNOFF_FLAGS) -D flow=$(BUILD_DIR)
+SIGNOFF_JOBS  ?= 3
+signoff: $(FINAL_DIR)/$(DESIGN).gds $(ECO1_FINAL)/$(DESIGN).gds
+	signoff run signoff/fxdm.toml -j $(SIGNOFF_JOBS) --record $(SIGNOFF_FLAGS) -D flow=$(BUILD_DIR)
 	$(MAKE) clock-report domain-slack gate-checks
+	signoff run signoff/fxdm_eco1.toml -j $(SIGNOFF_JOBS) --record $(SIGNOFF_FLAGS) -D flow=$(BUILD_DIR)
+	$(MAKE) eco1-checks
 

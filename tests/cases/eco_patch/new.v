@@ -1,0 +1,28 @@
+module top(clk, en, a, b, y);
+  input clk;
+  input en;
+  input a;
+  input b;
+  output y;
+  wire gclk;
+  wire q1;
+  wire q2;
+  wire q3;
+  wire n1;
+  wire n2;
+  wire n3;
+  wire n4;
+  wire n5;
+  wire n6;
+  ICGx1_ASAP7_75t_R \u_gate.u_gate  (.CLK(clk), .ENA(en), .SE(1'b0), .GCLK(gclk));
+  DFFHQNx1_ASAP7_75t_R \r1$_DFF_P_  (.CLK(gclk), .D(n1), .QN(q1));
+  DFFHQNx1_ASAP7_75t_R \r2$_DFF_P_  (.CLK(gclk), .D(n4), .QN(q2));
+  DFFHQNx1_ASAP7_75t_R \r3$_DFF_P_  (.CLK(gclk), .D(n3), .QN(q3));
+  AND2x2_ASAP7_75t_R _11_ (.A(q2), .B(b), .Y(n5));
+  OR2x2_ASAP7_75t_R _12_ (.A(q2), .B(n5), .Y(n6));
+  NAND2xp5_ASAP7_75t_R _13_ (.A(a), .B(n6), .Y(n1));
+  INVx1_ASAP7_75t_R _14_ (.A(q1), .Y(n2));
+  AND2x2_ASAP7_75t_R _15_ (.A(q1), .B(b), .Y(n3));
+  OR2x2_ASAP7_75t_R _16_ (.A(n2), .B(q3), .Y(n4));
+  INVx1_ASAP7_75t_R _17_ (.A(q1), .Y(y));
+endmodule

@@ -1,0 +1,49 @@
+# Functional patch script
+
+import subprocess
+import sys
+from pathlib import Path
+
+import pytest
+
+ROOT = Path(__file__).resolve().parent.parent
+SCRIPT = ROOT / "scripts/eco_patch.py"
+CASES = ROOT / "tests/cases/eco_patch"
+
+
+def run(tmp_path, database="database.v", expect=("r2", "r3")):
+    command = [sys.executable, str(SCRIPT), "--old", str(CASES / "old.v"), "--new", str(CASES / "new.v"),
+               "--database", str(CASES / database), "--lef", str(CASES / "cells.lef"),
+               "--liberty", str(CASES / "cells.lib"), "--tcl", str(tmp_path / "patch.tcl"),
+               "--report", str(tmp_path / "patch.rpt")]
+    for pattern in expect:
+        command += ["--expect", pattern]
+    print("running the patch against", database, "expecting", ", ".join(expect))
+    return subprocess.run(command, capture_output=True, text=True)
+
+
+def test_patch(tmp_path):
+    result = run(tmp_path)
+    assert result.returncode == 0, result.stderr
+    assert "cones proved equal despite other leaves: 1, found different: 0" in result.stdout
+    assert "changed registers: 2" in result.stdout
+    patch = (tmp_path / "patch.tcl").read_text()
+    assert "make_cell {r3$_DFF_P_} DFFHQNx1_ASAP7_75t_R" in patch
+    assert "connect_pin {r2$_DFF_P_} D" in patch
+    assert "[pin_net {_2_} Y]" in patch
+    assert "remove_cell {hold7}" in patch.split("proc remove_dead_cells")[1]
+    report = (tmp_path / "patch.rpt").read_text()
+    assert "cells removed: 1" in report
+
+
+def test_unexpected_register(tmp_path):
+    result = run(tmp_path, expect=("r3",))
+    assert result.returncode != 0
+    assert "1 unexpected changes" in result.stderr
+    assert "r2/D" in result.stderr
+
+
+def test_missing_leaf(tmp_path):
+    result = run(tmp_path, database="database_missing.v")
+    assert result.returncode != 0
+    assert "register r1 is missing in the database" in result.stderr
