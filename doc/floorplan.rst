@@ -213,6 +213,107 @@ Before the trees are built, the flip-flops of each gate are cut into parts of at
 Each gate is then sized x1 to x4 by its load, in the fastest threshold like the tree's buffers.
 The tree builder balances every gate against the ungated registers by the delay behind it, so a gate's clock pin is reached about one gate delay (37 ps at SS) before the flip-flops around it.
 
+Spare cells
+-----------
+
+From release 1.2 the layout carries clusters of spare cells, so that you can make a small change later in the metal layers alone.
+``flow/eco1_spares.tcl`` adds them to the routed database once the cells of the release 1.2 change are placed, and before the legalizer runs with every release 1.1 cell locked.
+Each cluster starts from the free site nearest to its point on a regular grid over the core, and its cells take the free sites nearest to that one, so no placed cell moves.
+Cells are named ``spare_<cluster>_<kind>_<n>``, with clusters numbered row by row from the south-west corner.
+
+The size of a cluster follows from the HIGH_WATER change of release 1.2.
+One client's 9-bit register synthesizes to 9 flops, 45 gates of next-state logic (15 inverters, 17 AND-OR and OR-AND gates, 9 NOR and OR gates, 2 AND and majority gates and 2 buffers) and about 5 gates of the read multiplexer, so each register bit costs a flop and five or six gates.
+A cluster holds a change of four such bits in the simple gates below.
+Complex gates are replaced by an AOI or OAI gate and an inverter, and the kit has no multiplexer cell, so an AO22 gate with a spare inverter on its select serves as one.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Cell
+     - Per cluster
+   * - ``inv``
+     - INVx2_ASAP7_75t_R
+     - 6
+   * - ``buf``
+     - BUFx4_ASAP7_75t_R
+     - 2
+   * - ``nand``
+     - NAND2x1_ASAP7_75t_R
+     - 3
+   * - ``nor``
+     - NOR2x1_ASAP7_75t_R
+     - 2
+   * - ``aoi21``, ``aoi22``
+     - AOI21x1_ASAP7_75t_R, AOI22x1_ASAP7_75t_R
+     - 2 each
+   * - ``oai21``, ``oai22``
+     - OAI21x1_ASAP7_75t_R, OAI22x1_ASAP7_75t_R
+     - 2 each
+   * - ``mux``
+     - AO22x1_ASAP7_75t_R
+     - 2
+   * - ``flop``
+     - SDFHx1_ASAP7_75t_R, the scan flop of the chains
+     - 4
+   * - ``tiehi``
+     - TIEHIx1_ASAP7_75t_R, a spare constant 1
+     - 1
+   * - ``tielo``
+     - TIELOx1_ASAP7_75t_R, which ties every spare input
+     - 1
+
+All spares are regular threshold, like most of the logic, and the 36 clusters leak about 0.2 uW at the typical corner.
+
+The pitch follows from the wire that a setup path can afford at the slow corner.
+Paths into the client count registers, which the HIGH_WATER logic reads, have a median setup slack of 200 ps at SS on the 1.1 layout against the 941 ps core period (76 ps at the tenth percentile).
+A change through spares typically adds two gate levels, and a NAND2x1, AOI21x1 or OAI21x1 with a few fF of load takes 39 to 51 ps at SS, so two levels cost about 90 ps.
+With the 20 ps that repair keeps in hand, about 90 ps is left for the wire to the cluster and back.
+A BUFx2-sized driver on M2 to M4 wire (the platform's ``setRC.tcl`` gives 34 ohm and 0.176 fF per um on average) adds the delays below at SS, so each leg may be about 47 um long.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Wire (um)
+     - 25
+     - 50
+     - 100
+     - 200
+   * - Added delay (ps)
+     - 21
+     - 49
+     - 104
+     - 234
+
+A square grid of pitch *p* leaves a point at most *p* from its nearest grid point, measured along x and y, and a cluster spreads over about 5 um, so the pitch is 40 um.
+This gives 9 by 4 clusters at 40.08 um by 44.82 um over the 360.72 um by 179.28 um core.
+Points that fall on a macro move into its pin channel or the nearest open row.
+On the 1.1 layout every row site, channels included, lies within 42.6 um of a cluster, and every cell of a cluster within 5.7 um of its tie cell.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Clusters
+     - 36
+   * - Spare gates
+     - 828
+   * - Spare flops
+     - 144
+   * - Tie cells
+     - 72
+   * - Area
+     - 138.6 um2
+
+Every input but the flops' clock is tied to the cluster's TIELO cell, and every output is left open.
+The flops' clock pins join the nearest leaf net of the ungated core clock tree, because a register with a tied clock is an unclocked register to the timer, and the sign-off's check of unconstrained logic fails on it.
+Their data, scan data and scan enable are tied low, so they never toggle and cost only the clock pin's power.
+The gates and the tie cells are dont_touch, so that repair never sizes, moves or removes them.
+The flops are not, because a dont_touch flop stops the clock tree builder.
+To use a spare flop on another clock, you move its clock pin to the nearest leaf net of that domain whose sinks arrive close to the branch mean, as release 1.2 does for its own registers.
+A change that keeps the flop out of the scan chains leaves its scan enable tied low.
+
 Running the flow
 ----------------
 
