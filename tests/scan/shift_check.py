@@ -2,6 +2,7 @@
 # Scan shift check of a netlist
 
 import argparse
+import fnmatch
 import random
 import re
 import sys
@@ -24,6 +25,7 @@ BUFFER = re.compile(r"^(BUF|HB\dx)")
 INVERTER = re.compile(r"^(INV|CKINV)")
 LATCH = re.compile(r"^(DLL|DHL)x")
 SCAN_FLOP = re.compile(r"^SDF[HL]x")
+TIE = re.compile(r"\((TIELO|TIEHI)x")
 CLOCK_GATE = re.compile(r"^ICGx")
 KEYWORDS = {"input", "output", "inout", "reg", "wire", "logic"}
 
@@ -165,14 +167,26 @@ def read_chain_file(path):
     return chains
 
 
-def trace_chains(netlist):
-    """Follow every chain back from its scan_out port to its scan_in port."""
+def trace_chains(netlist, spares=None):
+    """Follow every chain back from its scan_out port to its scan_in port.
+
+    Scan flops whose names match the spares pattern stay out of the chains, with
+    their scan input and scan enable on a tie cell.
+    """
     sources = {}
     loads = {}
     problems = []
+    spare_flops = set()
     for flop in netlist.flops:
         sources[flop] = netlist.trace(netlist.net(flop, "SI"))
         kind, source = sources[flop][:2]
+        if spares and fnmatch.fnmatchcase(flop, spares):
+            spare_flops.add(flop)
+            for pin in ("SI", "SE"):
+                tie_kind, tie = netlist.trace(netlist.net(flop, pin))[:2]
+                if tie_kind != "other" or not TIE.search(tie):
+                    problems.append(f"{pin} of spare flop {flop} comes from {tie}, not a tie cell")
+            continue
         if kind == "other" or (kind == "port" and not source.startswith("scan_in[")):
             problems.append(f"SI of {flop} comes from {source}")
         else:
@@ -206,12 +220,17 @@ def trace_chains(netlist):
         chain["flops"] = flops[::-1]
         chain["branches"] = [netlist.clock_branch(flop) for flop in chain["flops"]]
 
-    # Every scan flop belongs to exactly one chain
+    # Every scan flop but the spares belongs to exactly one chain
     stitched = set()
     for chain in chains.values():
         stitched |= set(chain["flops"])
-    if len(stitched) != len(netlist.flops):
-        problems.append(f"{len(netlist.flops) - len(stitched)} of {len(netlist.flops)} scan flops are on no chain")
+    if stitched & spare_flops:
+        problems.append(f"{len(stitched & spare_flops)} spare flops are on a chain")
+    expected = len(netlist.flops) - len(spare_flops)
+    if len(stitched) != expected:
+        problems.append(f"{expected - len(stitched)} of {expected} scan flops are on no chain")
+    if spares:
+        print(f"scan shift check: {len(spare_flops)} spare flops matching {spares} kept out of the chains")
     return chains, problems
 
 
@@ -277,6 +296,7 @@ def main():
     parser.add_argument("--clock-model", default=str(simulate.ROOT / "sim" / "asap7_clock_register.sv"))
     parser.add_argument("--build", default=str(simulate.ROOT / "build" / "scan" / "shift"))
     parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--spares", help="name pattern of spare scan flops, which stay out of the chains")
     options = parser.parse_args()
 
     start = time.time()
@@ -293,7 +313,7 @@ def main():
     print(f"scan shift check: netlist {netlist_path}", flush=True)
     library = simulate.cell_library(build / "cells.sv", [options.clock_model])
     netlist = Netlist(netlist_path, library)
-    chains, problems = trace_chains(netlist)
+    chains, problems = trace_chains(netlist, options.spares)
     listed = read_chain_file(chain_path)
     print(f"scan shift check: {len(netlist.instances)} instances, {len(netlist.flops)} scan flops, "
           f"chain file {chain_path} lists {len(listed)} chains", flush=True)

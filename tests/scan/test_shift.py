@@ -1,5 +1,6 @@
 # Tests of the scan shift check
 
+import glob
 import os
 import re
 import subprocess
@@ -145,3 +146,15 @@ def test_wrong_chain_file_length_fails(placed):
     assert int(row[4]) == length
     assert f"netlist length {length}, chain file length {length - 1}" in output
     assert output.rstrip().splitlines()[-1].startswith("FAIL scan shift check: failing chains 5,")
+
+
+def test_chain_flop_taken_as_spare_fails(placed, traced):
+    netlist, chains = traced
+    flop = chains[BROKEN_CHAIN]["flops"][0]
+    done = subprocess.run([sys.executable, str(HERE / "shift_check.py"), "--netlist", str(placed[0]),
+                           "--chains", str(placed[1]), "--build", str(BUILD / "spare"), "--spares", glob.escape(flop)],
+                          cwd=ROOT, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
+    print(done.stdout)
+    assert done.returncode != 0
+    assert f"SI of spare flop {flop} comes from" in done.stdout
+    assert "not a tie cell" in done.stdout
