@@ -190,9 +190,10 @@ foreach name $eco_cells {
 }
 
 # Hang each new register on the nearest leaf that arrives near the mean
-# A leaf takes at most as many new sinks as it had, to keep its slew.
+# A leaf takes at most as many new sinks as it had.
 set clock_report [open $stage_dir/clock_leaves.rpt w]
 set taken [dict create]
+set leaf_registers [dict create]
 foreach name $new_registers {
   set gate [dict get $eco_register_gates $name]
   lassign [dict get $leaves_of_gate $gate] mean leaves
@@ -213,13 +214,59 @@ foreach name $new_registers {
   }
   set net [lindex $best 0]
   dict incr taken [$net getName]
-  set clock_pin [[$block findInst $name] findITerm CLK]
-  $clock_pin disconnect
-  $clock_pin connect $net
-  lappend eco_clock_nets [$net getName]
+  dict lappend leaf_registers [$net getName] $name
   puts $clock_report [format "%s %s %.1f ps %.1f um" $name [$net getName] [lindex $best 1] [expr {$best_distance / $dbu}]]
 }
+
+# Give each leaf of a clock gate a twin gate for its new registers
+# The twin is a copy of the leaf's gate on the same clock, enable and test
+# enable, so its new registers arrive with the old ones and the old leaf keeps
+# its load and slew. A leaf of an ungated head takes its new registers itself.
+set twins 0
+dict for {leaf names} $leaf_registers {
+  set net [$block findNet $leaf]
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  if {$driver ne "" && [string match ICG* [[$driver getMaster] getName]]} {
+    incr twins
+    set twin_name eco1_clock_gate_$twins
+    set twin [odb::dbInst_create $block [$driver getMaster] $twin_name]
+    foreach pin {CLK ENA SE} {
+      set input [[$driver findITerm $pin] getNet]
+      [$twin findITerm $pin] connect $input
+      lappend eco_clock_nets [$input getName]
+    }
+    set net [odb::dbNet_create $block ${twin_name}_clock]
+    $net setSigType CLOCK
+    [$twin findITerm GCLK] connect $net
+    set xs 0.0
+    set ys 0.0
+    foreach name $names {
+      lassign [dict get $where $name] x y
+      set xs [expr {$xs + $x}]
+      set ys [expr {$ys + $y}]
+    }
+    set count [llength $names]
+    dict set where $twin_name [list [expr {int($xs / $count)}] [expr {int($ys / $count)}]]
+    $twin setLocation {*}[dict get $where $twin_name]
+    $twin setPlacementStatus PLACED
+    lappend eco_cells $twin_name
+    dict set eco_set $twin_name 1
+    puts $clock_report [format "%s twin of %s for %d registers of leaf %s" $twin_name [$driver getName] $count $leaf]
+  }
+  foreach name $names {
+    set clock_pin [[$block findInst $name] findITerm CLK]
+    $clock_pin disconnect
+    $clock_pin connect $net
+  }
+  lappend eco_clock_nets [$net getName]
+}
 close $clock_report
+puts "clock: $twins twin clock gates for [llength $new_registers] new registers"
 
 # Take the scan enable from the nearest scan flop
 # The swap hung every new scan enable on the port, whose tree ends at the 1.1
