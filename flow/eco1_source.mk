@@ -69,3 +69,49 @@ eco1-gate-checks: $(ECO1_FINAL)/$(DESIGN).gds
 	  --chains $(ECO1_CHAINS) --spares 'spare_*_flop_*' --build $(ECO1_FINAL)/shift_check
 
 eco1-checks: eco1-clock-report eco1-domain-slack eco1-gate-checks
+
+# Hand-off views of the release 1.2 layout, written and checked as for release 1.1
+ECO1_HANDOFF_DIR       := $(ECO1_DIR)/handoff
+ECO1_HANDOFF_CHECK_DIR := $(ECO1_DIR)/handoff_check
+ECO1_HANDOFF_SDCS      := $(foreach mode,func shift,$(foreach corner,ss ff,$(ECO1_HANDOFF_DIR)/$(DESIGN)_$(mode)_$(corner).sdc))
+
+.PHONY: eco1-handoff eco1-handoff-reports
+
+$(ECO1_HANDOFF_DIR)/$(DESIGN)_%.sdc: $(ECO1_FINAL)/$(DESIGN).gds $(SDC_FUNC) $(SDC_SHIFT) scripts/handoff_sdc.tcl
+	@mkdir -p $(@D) $(ECO1_HANDOFF_CHECK_DIR)
+	@mode=$(firstword $(subst _, ,$*)); corner=$(lastword $(subst _, ,$*)); \
+	  libs="$(SLOW_LIBS) $(MACRO_LIBS)"; [ $$corner = ff ] && libs="$(FAST_LIBS) $(MACRO_LIBS)"; \
+	  INPUT_DB=$(ECO1_FINAL)/6_final.odb HANDOFF_SPEF=$(ECO1_FINAL)/$(DESIGN).spef CORNER_LIBS="$$libs" \
+	  HANDOFF_SDC=constraints/$(DESIGN)_$$mode.sdc HANDOFF_MODE=$$mode HANDOFF_CORNER=$$corner HANDOFF_OUT=$@ \
+	    $(PNR_RUN) -log $(ECO1_HANDOFF_CHECK_DIR)/$*.log scripts/handoff_sdc.tcl > /dev/null \
+	    || { tail -20 $(ECO1_HANDOFF_CHECK_DIR)/$*.log; exit 1; }
+	@echo "hand-off constraints: $(@F)"
+
+eco1-handoff: $(ECO1_HANDOFF_SDCS)
+	@cp $(foreach view,$(DESIGN).gds $(DESIGN).lef $(DESIGN)_ss.lib $(DESIGN)_ff.lib $(DESIGN).v \
+	  $(DESIGN)_power.v $(DESIGN).spef,$(ECO1_FINAL)/$(view)) $(ECO1_HANDOFF_DIR)/
+	@cp $(ECO1_CHAINS) $(ECO1_HANDOFF_DIR)/$(DESIGN)_scan_chains.txt
+	@ls $(ECO1_HANDOFF_DIR)
+	@status=0; \
+	  TIMER="$(PNR)" THREADS=$(THREADS) $(PYTHON) scripts/check_views.py --handoff $(ECO1_HANDOFF_DIR) \
+	    --def $(ECO1_FINAL)/$(DESIGN)_final.def --design $(DESIGN) --out $(ECO1_HANDOFF_CHECK_DIR) || status=1; \
+	  $(LOG_CHECK) $(patsubst $(ECO1_HANDOFF_DIR)/$(DESIGN)_%.sdc,$(ECO1_HANDOFF_CHECK_DIR)/%.log,$(ECO1_HANDOFF_SDCS)) \
+	    $(ECO1_HANDOFF_CHECK_DIR)/flat_ss.log $(ECO1_HANDOFF_CHECK_DIR)/flat_ff.log || status=1; \
+	  exit $$status
+
+# Divider edge and domain slack tables of the release 1.2 layout for runs/
+ECO1_EDGE_TABLE  = $(ECO1_FINAL)/edge_check/divider_edges.rst
+ECO1_SLACK_TABLE = $(ECO1_FINAL)/domains/domain_slack.rst
+
+eco1-handoff-reports: $(ECO1_FINAL)/$(DESIGN).gds
+	@rm -f $(ECO1_EDGE_TABLE) $(ECO1_SLACK_TABLE)
+	@status=0; \
+	  $(PYTHON) tests/gates/edge_check.py --rtl --rtl-dir $(ECO1_SOURCE)/rtl --netlist $(ECO1_FINAL)/$(DESIGN).v \
+	    --build $(ECO1_FINAL)/edge_check --table $(ECO1_EDGE_TABLE) || status=1; \
+	  TIMER="$(PNR)" THREADS=$(THREADS) $(PYTHON) scripts/domain_slack.py \
+	    --def $(ECO1_FINAL)/$(DESIGN)_final.def --spef $(ECO1_FINAL)/$(DESIGN).spef \
+	    --out $(ECO1_FINAL)/domains --table $(ECO1_SLACK_TABLE) || status=1; \
+	  [ ! -f $(ECO1_EDGE_TABLE) ] || cp $(ECO1_EDGE_TABLE) runs/handoff_divider_edges.rst; \
+	  [ ! -f $(ECO1_SLACK_TABLE) ] || cp $(ECO1_SLACK_TABLE) runs/handoff_domain_slack.rst; \
+	  ls -l runs/handoff_divider_edges.rst runs/handoff_domain_slack.rst; \
+	  exit $$status
