@@ -285,20 +285,25 @@ The marks stand about 120 um from ``rdata_qtr[8:0]`` and from ``clear`` (at x of
    * - R5-1
      - A core reset while a read of ``HIGH_WATER`` completes. rst_core_mgmt is set at once by the rst_core_n pin, with no relation to clk_mgmt, and it feeds ``accept``, ``finish`` and ``reissue``, which reach the data inputs of ``req_level``, ``pending``, ``reg_ack``, ``armed`` and the enables of the read data and address gates. If the pin falls within the setup and hold window of the clk_mgmt edge where ``finish`` is high, ``pending`` can take the finish and clear while ``reg_ack`` does not rise. No reissue follows, ``armed`` stays low while reg_req is held, and the port never acknowledges again. The opposite split raises reg_ack, with the read data loaded or not, and reissues the read after the reset, and that reissue then acknowledges the master's next request with ``HIGH_WATER`` data. The same split at the ``accept`` edge loses the request. This is present in release 1.1.
      - medium
-     - Use the asynchronous copy only to force reg_ack and reg_irq low. The handshake registers take a copy of the core reset that also asserts on a clk_mgmt edge, and ``rdata_qtr`` keeps its value through a core reset, so that an acknowledge still seen in the first clk_mgmt cycles of the reset returns the data of its access edge.
-     - The clock-domain crossing check of sign-off with rst_core_n asynchronous to clk_mgmt, and a case of the register port's unit test that samples each of the two splits at the ``finish`` edge and at the ``accept`` edge and requires one acknowledge per request.
+     - rst_core_mgmt passes a plain two-flop synchronizer on clk_mgmt (``u_core_reset_sync``) in ``fxdm_regs``, and only its output ``core_reset_seen`` feeds ``accept``, ``finish``, ``reissue``, the withdrawal of the request and ``reg_irq``, so every handshake register sees the reset at the same clk_mgmt edge. A transfer whose acknowledge the port sees in the two clk_mgmt cycles before that edge finishes, so ``rdata_qtr`` has no reset and loads only at an access, which is held off while the quarter-rate side is in reset. Nothing outside ``fxdm_regs`` changes. The interface description states when the port sees a core reset and what a transfer caught by it does.
+     - A zero-delay simulation gives every register the same value at an edge, so it cannot show the split, and the sign-off's crossing check does not judge reset-domain crossings. The fix is in the structure, with one register sampling rst_core_mgmt. ``tests/unit/run_regs.sh`` fails any change of ``accept``, ``finish`` or ``reissue`` between clk_mgmt edges, which the release 1.1 logic shows in every core reset that falls while one of them is high. Its case of transfers caught by a core reset puts the reset at 0.25 ns steps from one clk_mgmt cycle before the accept edge to after the acknowledge, and 1, 2 and 5 ps either side of every clk_mgmt edge, during a read and a write, and requires one acknowledge per request, no hang, and the data of the last access edge or of the value after the reset. Planted splits, with ``reg_ack`` or with ``pending`` seeing the reset one edge before the other registers, fail it by a hang and by a read that is acknowledged and then carried out again.
    * - R5-2
      - The engineering change hangs each mark on the nearest leaf of ``u_client_blocks_gate`` within 10 ps of the mean arrival, with no limit per leaf. The gate has four copies of 18 registers each, so 72 marks put at least 36 on one copy, against the 32 per gate of the clock gating rule (finding R4-1). The Liberty table of ICGx4 at SS puts about 13 ps more on a copy loaded with 36 registers (11.5 fF to about 23 fF), and the 18 client counts already on it move with it.
      - medium
-     - Take at most 32 registers per copy within a half-perimeter of 40 um, and add a copy of the gate on the same enable, fed from the net that feeds the existing copies, for the marks that do not fit. The copies and their arrival are listed in the change's clock report.
-     - The clock report and the clock leaf list of the changed layout, with a count of registers per gate copy, and sign-off's setup and hold on the paths from ``client_blocks``.
+     - Each leaf of the gate gets a twin gate on the same clock, enable and test enable, placed among the leaf's new registers, and the 18 marks of that leaf hang on the twin, so every gate copy keeps its 18 registers. Built first without the twins, the change put ``u_cbuf.high_water_count[5][0]`` 27.9 ps from the mean scan clock arrival at SS, over the 25 ps of the clock targets.
+     - The clock report of build ``eco1``, with the twins ``eco1_clock_gate_1`` to ``_4`` in the change's clock leaf list: every limit met, the farthest port register 20.2 ps from the mean in shift mode at SS.
    * - R5-3
      - The withheld client of case R3-1 (slots 0, 8, 16, 24 and 32) receives a block every 2.7 core cycles on average at the full group rate. A read shows a count no earlier than four core cycles after it is taken, so the 257th block is normally dropped before any read can return 256. The interface description says that ``HIGH_WATER`` lets you see a withheld client before it drops blocks, which holds only for a value below 256. This client fills from 200 to 256 blocks in about 143 ns.
      - low
-     - State that 256 means the client has been full, and that a warning needs a threshold below 256 and a read interval shorter than the time the client takes to fill the rest of its queue at its own rate.
-     - Case R3-1 of ``tests/unit/run_cbuf_cases.sh``, which logs ``HIGH_WATER`` of the withheld client at every quarter-rate edge and asserts that a read returns 256 once the count has been 256 for one quarter-rate cycle, and goes on returning 256 through the drops until the next clear.
+     - The interface description states that 256 means the client has been full, that a client on four or more slots normally drops its next block before a read can show 256, and that a warning needs a threshold below 256 and a read interval shorter than the time the client takes to fill the rest of its queue, which it gives for a client on *s* slots.
+     - Case high-water full of ``tests/unit/run_cbuf_cases.sh``, in which ``HIGH_WATER`` stays 256 while ``OVERFLOW`` counts the drops and after a clear, and its comparison of every ``HIGH_WATER`` with the model at every quarter-rate edge of every case, which takes the counts up to four core cycles before the access edge.
    * - R5-4
      - The interface description says that the value read after a drop below 256 tells you how many blocks the client held when its bank refused it. The mark is the largest count since the last clear, so a client that held 240 blocks, drained, and is later refused at a lower count, which the all-withheld case allows from its 97th block, still reads 240.
      - low
-     - State that the value is an upper bound on the count at the refusal, and that you clear the marks first to narrow it.
-     - The all-withheld case of ``tests/unit/run_cbuf_cases.sh``, started after a fill and drain of one client, checking ``HIGH_WATER`` against the reference model.
+     - The interface description states that the value is an upper bound of the count at the refusal, and that a clear before the next refusal narrows it.
+     - The chunk turnover cases and the case of chunks freed and taken in one half-rate cycle of ``tests/unit/run_cbuf_cases.sh``, in which clients are refused at counts below their earlier largest count while every ``HIGH_WATER`` is compared with the model, and case high-water clear, in which a clear forgets a larger count.
+
+A probe of the testbench found one more case, which is not analysed.
+When the swap run of the bench was shortened so that the 16 frames in which port 0 carries instance number 0x10 crossed a multiframe start, clients 1 and 3 exchanged blocks: lane 0 sent round 1792 slot 0 as client 1 where client 3 was expected.
+The group calendar seems to follow the current instance numbers, while the lanes keep the order that the reload set.
+The bench of both releases settles for 3,000 core cycles before it checks, which passes, so no test covers the shortened case.

@@ -173,9 +173,16 @@ The block raises reg_ack when the access is done, with reg_rdata valid for a rea
 The request and the acknowledge each pass a two-flop synchronizer, so reg_ack rises at the earliest on the fourth clk_mgmt edge after the one that first samples reg_req high.
 The master may raise reg_req again only after reg_ack has fallen.
 
-The block accepts a request when reg_req is high, reg_ack is low, its last access is complete, the core side is out of reset, and reg_req has been low since the last request was accepted.
-A request that reg_req holds through a core reset is carried out once, after the reset.
+The block accepts a request when reg_req is high, reg_ack is low, its last access is complete, the port sees no core reset, and reg_req has been low since the last request was accepted.
+A request that reg_req holds through a core reset is carried out once.
 Once reg_ack has risen it stays high until reg_req falls, even through a core reset.
+
+The port sees a core reset through a two-flop synchronizer on clk_mgmt, from the second clk_mgmt edge after rst_core_n falls until the fourth clk_mgmt edge after the core domain leaves reset.
+Until it sees the reset, the port can still finish a transfer whose access edge came before the quarter-rate side entered reset.
+reg_ack then rises at the first or second clk_mgmt edge after rst_core_n falls, a read returns the data of its access edge, and a write has taken effect before the reset clears its register.
+Every other request that the reset catches, including one accepted in those two cycles, is withdrawn and carried out once after the reset, and a read then returns the value after the reset.
+reg_ack rises once for each request either way, and it never rises from the third clk_mgmt edge after rst_core_n falls until the reset ends.
+reg_irq is low from that third edge on.
 
 rst_mgmt_n resets the handshake.
 A write that has already passed to the quarter-rate side when rst_mgmt_n falls completes with its own address and data.
@@ -313,7 +320,7 @@ A group or instance number that appears in ``GROUP_NUM0``, ``GROUP_NUM1`` or ``I
 High-water marks
 ~~~~~~~~~~~~~~~~
 
-``HIGH_WATER[c]`` shows how close client *c* has come to its limit of 256 blocks, so that you can set the rate adapter's credit and see a withheld client before it drops blocks.
+``HIGH_WATER[c]`` shows how close client *c* has come to its limit of 256 blocks, so that you can set the rate adapter's credit and find a client whose credit is withheld.
 Its blocks are counted as for that limit, at every half-rate edge (every second core edge, where clk_half rises), as the blocks written to the banks before the edge and not read before it.
 Blocks that were dropped are never counted.
 The register holds the largest count taken since the last clear or core reset.
@@ -325,8 +332,15 @@ A write to ``CONTROL`` with bit 0 set clears the register at its access edge: th
 A client that keeps its blocks through a clear therefore reads its current count afterwards, not 0.
 The handshake puts several quarter-rate cycles between the access edges of two transfers, so every read after a clear includes at least one count taken after it.
 
+A value of 256 means that the client has been full.
+A read shows a count no earlier than four core cycles after it is taken, and at the full group rate a client on *s* slots receives a block every 13.6 / *s* core cycles on average, so a client on four or more slots without credit normally drops its next block before a read can show 256.
+To be warned before a drop, compare the value with a threshold below 256, and read it at intervals shorter than the time that the client takes to fill the rest of its queue at its own rate, which is (256 - threshold) x 12.8 / *s* ns.
+A client on five slots fills from 200 to 256 blocks in about 143 ns.
+
 A client can drop blocks for want of a chunk while it holds fewer than 256 (see the table below).
-``OVERFLOW[c]`` then counts while ``HIGH_WATER[c]`` stays below 256, and the value read tells you how many blocks the client held when its bank refused it.
+``OVERFLOW[c]`` then counts while ``HIGH_WATER[c]`` stays below 256.
+The value read is then an upper bound of the number of blocks that the client held when its bank refused it, because it is the largest count since the last clear, and the client may have held more before it drained and was refused.
+To narrow it, clear the counters and marks through ``CONTROL``, and read ``HIGH_WATER[c]`` once ``OVERFLOW[c]`` counts again.
 
 Where requests meet
 -------------------
@@ -363,6 +377,6 @@ Where requests meet
    * - A client that holds 256 blocks and keeps receiving blocks without credit
      - Every new block is dropped and counted in ``OVERFLOW[c]``, and ``HIGH_WATER[c]`` stays at 256. A read after a clear while the client is held there returns 256 again, since the client still holds 256 blocks
    * - rst_core_n alone while blocks flow and ``HIGH_WATER`` is being read
-     - The reset clears the register together with the counts and the lists, and the buffer takes no block until the instances are locked and realigned after it. A read that the reset catches before its acknowledge is carried out after the reset and returns the largest count since the reset, which is 0 until blocks reach the buffer again. A read acknowledged before the reset keeps its data
+     - The reset clears the register together with the counts and the lists, and the buffer takes no block until the instances are locked and realigned after it. A read that finishes before the port sees the reset (section Register port) returns the value at its access edge. Any other read that the reset catches is carried out after the reset and returns the largest count since the reset, which is 0 until blocks reach the buffer again
    * - rst_mgmt_n alone while blocks flow and ``HIGH_WATER`` is being read
      - The register keeps its value and goes on taking counts, since it is in the core domain, and no clear is issued. A read that the reset cuts is carried out once or not at all, and the next read returns the largest count since the last clear, as for any read

@@ -652,7 +652,9 @@ Resets
 
 While the core side is in reset, eg_valid and eg_ready are low, ingress words are discarded, and the register port acknowledges no new request.
 A request that the register port has already acknowledged keeps reg_ack high until reg_req falls, even through a core reset, so a master that holds reg_req high never sees it acknowledged twice.
-A request that is in flight when rst_core_n falls is carried out after the core reset ends, so a read of ``HIGH_WATER`` that the reset catches returns the value after the reset, which is 0 until blocks reach the buffer again.
+From release 1.2 the register port's handshake sees the core reset through a second, plain synchronizer on clk_mgmt, so that every handshake register takes one level that changes only on a clk_mgmt edge.
+A request whose quarter-rate access came before rst_core_n fell can still be acknowledged in the first two clk_mgmt cycles of the reset, with the data of its access, because the quarter-rate read data register keeps its value through a core reset.
+Any other request in flight is carried out after the core reset ends, so a read of ``HIGH_WATER`` that the reset catches before its access returns the value after the reset, which is 0 until blocks reach the buffer again.
 
 rst_mgmt_n alone resets the clk_mgmt side of the register port.
 The clk_mgmt address, data and write registers have no reset and load only at a new request, so a write that has already been passed to the quarter-rate side completes with its own address and data.
