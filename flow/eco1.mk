@@ -98,7 +98,7 @@ eco1-repair: $(ECO1_REPAIR_DIR)/3_repair.odb
 # the chain file with the new flops. The count of rerouted nets is only reported
 # here, since sign-off judges it as a goal.
 $(ECO1_STAGE_KEYS)/final.key: $(ECO1_REPAIR_DIR)/3_repair.odb $(SDC_FUNC) $(SDC_SHIFT) $(FLOW_COMMON) \
-                              flow/finish.tcl FORCE
+                              flow/finish.tcl flow/eco1_extract.tcl FORCE
 	$(call content_key,$(PNR_VERSION) $(FAST_LIBS) $(CELL_GDS))
 
 $(ECO1_FINAL_DIR)/$(DESIGN).gds: $(ECO1_STAGE_KEYS)/final.key
@@ -107,6 +107,10 @@ $(ECO1_FINAL_DIR)/$(DESIGN).gds: $(ECO1_STAGE_KEYS)/final.key
 	@INPUT_DB=$(ECO1_REPAIR_DIR)/3_repair.odb STAGE_DIR=$(ECO1_FINAL_DIR) \
 	  $(PNR_RUN) -log $(ECO1_FINAL_DIR)/finish.log flow/finish.tcl > /dev/null \
 	  || { tail -30 $(ECO1_FINAL_DIR)/finish.log; exit 1; }
+	@# Extract the hand-off parasitics as sign-off does, before the timing views
+	@EXTRACT_DEF=$(ECO1_FINAL_DIR)/$(DESIGN)_final.def EXTRACT_SPEF=$(ECO1_FINAL_DIR)/$(DESIGN).spef \
+	  $(EXTRACT_RUN) flow/eco1_extract.tcl > $(ECO1_FINAL_DIR)/extract.log 2>&1 \
+	  || { tail -30 $(ECO1_FINAL_DIR)/extract.log; exit 1; }
 	@for corner in ss ff; do \
 	  libs="$(SLOW_LIBS)"; [ $$corner = ff ] && libs="$(FAST_LIBS)"; \
 	  INPUT_DB=$(ECO1_FINAL_DIR)/6_final.odb STAGE_DIR=$(ECO1_FINAL_DIR) VIEW_CORNER=$$corner SLOW_LIBS="$$libs" \
