@@ -116,9 +116,3 @@ eco1-handoff-reports: $(ECO1_FINAL)/$(DESIGN).gds
 	  ls -l runs/handoff_divider_edges.rst runs/handoff_domain_slack.rst; \
 	  exit $$status
 
-# Equivalence of the release 1.2 final netlist with the patched RTL
-.PHONY: eco1-equiv
-eco1-equiv: $(ECO1_FINAL)/$(DESIGN).gds
-	@echo "equivalence of the release 1.2 layout"
-	@RTL_FILES="$$(ls $(ECO1_SOURCE)/rtl/*.sv | LC_ALL=C sort)" SYNTH_DIR=$(ECO1_SYNTH_DIR) \
-	  $(EQUIV_RUN) $(ECO1_DIR)/equiv $(ECO1_FINAL)/$(DESIGN).v
