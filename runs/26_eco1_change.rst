@@ -35,6 +35,28 @@ The 1.1 cells are now dont_touch and locked through the whole repair, and setup 
 With the router's own extraction the repair read +5.2 ps of hold at FF where the sign-off's extraction read -3.5 ps on the same database (run record ``25_hold_correlation.rst``).
 The repair now times its scenes as the sign-off does, and it repairs hold to 6 ps because that timing can read up to 0.3 ps above the sign-off near the worst ends.
 
+Clock leaves
+------------
+
+The first complete change (``eco1a``) hung the 72 marks on the four leaves of ``u_client_blocks_gate``, 18 on each, which doubled each leaf's load (design review, finding R5-2).
+Its clock report failed one limit:
+
+.. code-block:: text
+
+   shift ss   clk_scan  port registers 23709, farthest 27.9 ps from the mean (u_cbuf.high_water_count[5][0]$_DFF_P_/CLK)
+   FAIL shift ss: clk_scan port register u_cbuf.high_water_count[5][0]$_DFF_P_/CLK is 27.9 ps from the mean arrival, over 25 ps
+
+The marks on those leaves arrived 6 to 8 ps after the client counts beside them, with a clock slew of 105 ps at SS.
+Each leaf now gets a twin of its gate on the same clock, enable and test enable, placed among its new registers, and the marks hang on the twins (build ``eco1``).
+Its clock report meets every limit: the farthest port register is 20.4 ps from the mean in shift mode at SS, and the worst crossing skew 72.1 ps.
+
+Hand-off parasitics
+-------------------
+
+The final stage of release 1.1 writes the SPEF from the router's extraction.
+On build ``eco1`` the domain slack report read that SPEF as -0.7 ps of setup at SS from ``u_regs.clear`` into ``u_cbuf.high_water_count[3][7]``, where the change's repair, timed on the sign-off's extraction, read +12.5 ps.
+The release 1.2 final stage now writes the SPEF with the sign-off's extractor before the timing views, and the report then reads +20.7 ps on that group, with every group met at both corners.
+
 Nets rerouted
 -------------
 
@@ -71,10 +93,14 @@ The sign-off counts new and removed nets with the nets whose wires changed.
    * - ``mk3``
      - HIGH_WATER alone, after repair
      - 2,747
+   * - ``eco1a``
+     - HIGH_WATER and the register port fix, after repair
+     - 3,575
    * - ``eco1``
-     - HIGH_WATER and the register port fix, after routing
-     - 3,061
+     - ``eco1a`` with twin clock gates, after repair
+     - 3,276
 
 Of the 2,566 nets of ``r4``, 849 are new (813 of the patch, 36 spare ties), 306 removed, 743 existing nets that the patch connects to, about 80 scan, enable and clock nets, 133 nets that lost loads, and 518 untouched nets that the detailed router moved around the new cells.
 The spare cells cost 149.
-The register port fix adds 115 cells and removes 150 more, and its new logic needed 233 setup buffers at the first repair, which takes the count over the target.
+The register port fix adds 115 cells and removes 150 more, and its new logic needed 233 setup buffers at its first repair, which takes the count over the target.
+The count stays open in ``signoff/pending`` at 3,276.

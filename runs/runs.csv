@@ -41,3 +41,8 @@ rel12_signoff,sign-off,56.8,0.0,-2.0,57,0,120489,16640,52.6,23_signoff_rel12.rst
 r14_routed_repair_fix,sign-off partial,56.8,0.0,1.8,57,0,120489,16640,52.6,23_signoff_rel12.rst
 rel13_signoff,sign-off,56.8,0.0,1.8,57,0,120489,16640,52.6,24_signoff_rel13.rst
 rel13_release_bars,sign-off release,56.8,0.0,1.8,57,0,120489,16640,52.6,24_signoff_rel13.rst
+rel13_hold_correlation,timing analysis,56.8,0.0,1.8,,,120489,16640,52.6,25_hold_correlation.rst
+eco1_mk3_high_water_only,change repaired,10.6,0.0,5.1,,0,121347,,,26_eco1_change.rst
+eco1_mk4_with_port_fix,change repaired,16.1,0.0,5.2,,0,121859,,,26_eco1_change.rst
+eco1a_leaves_shared,change final,21.8,0.0,6.2,,0,121859,,,26_eco1_change.rst
+eco1_twin_gates,change final,12.5,0.0,6.2,,0,121859,,,26_eco1_change.rst
