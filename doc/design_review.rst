@@ -219,6 +219,7 @@ The sign-off command's mutant check runs the testbench on one altered copy of th
 The mutants below survived the check run on the RTL of commit 0b08e88 (the clock-gated RTL before its gated arrays were packed, which changed no register's value), and their numbers are those of that check's mutant list.
 The whole sign-off of build ``rel12`` (RTL of commit e86a382) drew the same changes as 22 and 27 under the numbers 20 and 28, and did not draw 91 and 108; its survivors were 6, 7, 20, 28, 90, 96, 97 and 107 (26 of 30 caught over all modules, 16 of 20 in control logic).
 The whole sign-off of build ``rel13``, on the same RTL, caught the same counts and left the same survivors.
+The bench of release 1.2 adds cases for mutants 6, 7, 20, 28, 90 and 96 (the all-withheld run, a STATUS read during block lock, read times of OTN_FRAMES0, and a realignment onto an old fetched word), and the whole sign-off of build ``eco1`` caught 30 of 30 and 18 of 20, with 97 and 107 the only survivors.
 Each row gives the reason why no input sequence at the ports can tell the mutant from the design, the unit test that catches it, or the state that a test must reach to catch it.
 The unit tests under ``tests/unit`` are not part of that check, so a mutant that only they catch still counts as a survivor in its figures.
 

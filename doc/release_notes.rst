@@ -4,6 +4,119 @@ Khunjerab-FXDM release notes
 Khunjerab-FXDM demaps one 200G FlexE group, carried as two 100G instances over OTN, into up to eight client queues that the rate adapter drains against credits.
 It is one flat ASAP7 block with 22 SRAM macros, clocked at 1062.5 MHz, with its half-rate and quarter-rate clocks divided on the block, and the line chip carries eight of them.
 
+Release 1.2
+-----------
+
+Release 1.2 adds the HIGH_WATER registers, which give software the largest number of blocks that each client has held in the client buffer since the last clear or core reset (interface description, section High-water marks).
+It also takes the core reset into the register port's handshake through a plain synchronizer on clk_mgmt, so that a core reset near a clk_mgmt edge cannot split the handshake registers (design review, finding R5-1).
+Nothing else at the ports changes: latency, throughput, egress order and every other register stay as in release 1.1.
+
+The release is an engineering change on the routed database of release 1.1, build ``rel13``.
+The release 1.1 RTL, testbench, constraints and flow stay as they are, and make still builds the release 1.1 database.
+``eco/high_water.patch`` changes the RTL, model, unit tests, testbench and design description, and make applies it to a copy under ``build/fxdm/eco1/source``.
+The stages ``flow/eco1_*.tcl`` synthesize that copy, take the logic that differs from the release 1.1 netlist, place it in free sites with no release 1.1 cell moved, hang the new registers on twin gates of their clock leaves, stitch them into scan chain 5, place 36 clusters of spare cells, route the touched nets and repair timing as the sign-off times it.
+The release 1.1 finish script then fills the rows and writes the views.
+The layout of the release is build ``eco1``, made by ``make eco1-final`` at commit 8a0501e.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1 (build ``rel13``)
+     - Release 1.2 (build ``eco1``)
+   * - Cells added by the change
+     - 
+     - 2,081: 929 of the patch (74 flip-flops), 1,044 spare cells, 4 twin clock gates and 104 repair buffers
+   * - Cells removed and moved
+     - 
+     - 458 removed (the old next-state logic of the changed registers), 0 moved, 0 resized
+   * - Nets rerouted
+     - 
+     - 3,276 of 141,670 routed nets (2.3%), against the target of 2,833
+   * - Spare cells
+     - none
+     - 36 clusters: 216 inverters, 72 buffers, 108 NAND2, 72 NOR2, 72 each of AOI21, AOI22, OAI21, OAI22 and AO22, 144 scan flip-flops, 36 tie-high and 36 tie-low cells
+   * - Registers
+     - 23,645
+     - 23,719 (72 marks and 2 synchronizer stages)
+   * - Worst setup, SS
+     - +56.8 ps
+     - +12.4 ps
+   * - Worst hold, FF, func / shift
+     - +4.8 ps / +1.8 ps
+     - +6.9 ps / +6.0 ps
+   * - Power at the workload, TT
+     - 98.8 mW
+     - 87.9 mW (an estimate on the abstract SRAM model for the macros' share; the release 1.2 workload run is shorter, so the two figures do not compare directly)
+   * - Static IR drop, VDD / VSS
+     - 1.20% / 1.05%
+     - 1.06% / 0.93%
+   * - Insertion delay, clk_core / clk_half / clk_qtr, SS
+     - 338.2 / 367.9 / 386.6 ps
+     - 338.2 / 369.4 / 386.7 ps
+   * - Worst skew at a crossing, SS
+     - 72.6 ps
+     - 73.3 ps
+   * - Port registers from their mean arrival, shift, SS
+     - 20.5 ps
+     - 20.2 ps
+   * - Mutants caught, all modules / control
+     - 26 of 30 / 16 of 20
+     - 30 of 30 / 18 of 20
+
+Hold in release 1.2
+~~~~~~~~~~~~~~~~~~~
+
+The routed repair of release 1.1 read +5.0 ps of hold in shift mode at FF where its whole sign-off read +1.8 ps.
+The difference is the parasitics: the router's own extraction reads up to 16% more capacitance on short nets than the open extractor that the sign-off runs (run record ``runs/25_hold_correlation.rst``).
+The repair of release 1.2 times its scenes with the sign-off's extraction and repairs hold to 6 ps, and the release 1.2 hand-off SPEF is written by the same extractor.
+The release 1.1 flow keeps its own extraction, so that its database does not change.
+
+Building the releases
+~~~~~~~~~~~~~~~~~~~~~
+
+In a clean checkout of commit 8a0501e or later, ``make final`` builds the release 1.1 layout and ``make eco1-final`` the release 1.2 layout in ``build/fxdm/eco1/final/``.
+``make eco1-handoff`` writes and checks the release 1.2 views, and ``make eco1-handoff-reports`` its divider edge and domain slack tables.
+``make signoff`` builds both layouts and runs both configurations, each followed by the project's own checks on its layout.
+Release 1.1 is also built by a clean checkout of commit 8770750, and release 1.0 as the section Release 1.0 says.
+
+Verification and sign-off
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The whole sign-off of build ``eco1`` (``signoff run signoff/fxdm_eco1.toml -j 10 --record``, in the project's checkout beside the locked limits, so the lock was compared) took 1 hour 46 minutes and printed ``SIGNOFF FAIL fxdm_eco1 (not signed off): 27 passed; failed: equiv; open: goals; not applicable: antenna, rebuilt, levels, faults, record`` (run record ``runs/27_signoff_eco1.rst``, figures in ``runs/signoff.csv``).
+The frozen check passed: no release 1.1 cell moved or changed size, and the ports, pins, pin order and outline are those of release 1.1.
+Slack passed in both modes at SS, TT and FF, with +12.4 ps of setup and +6.0 ps of hold at worst, and the electrical, clocks, drc, lvs, power, ir, gatesim, rtl, crossings, coverage and mutants checks passed.
+Two items stay open, both listed in ``signoff/pending``: the nets rerouted (3,276 against 2,833), and one register that the equivalence check leaves undecided (``u_cbuf.g_bank[5].u_bank.more_free``), which the change does not touch. The second row was added while the run was under way, so the run counts that check as failed (run record ``runs/27_signoff_eco1.rst``).
+The project's own checks on build ``eco1`` passed: the clock report, the slack report between domains, the reset check, the divider edge check and the scan shift check through all 16 chains with the spare flops kept out, and ``make eco1-handoff`` passed its view check with 7.0 ps (SS) and 3.5 ps (FF) against 10 ps.
+
+``make signoff`` from a clean checkout, which builds both releases and runs both configurations, was not run on the closing commit, and the release bars were not applied to release 1.2.
+Release 1.2 is **not signed off**.
+
+Open items of release 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Figure
+     - Cause
+   * - Nets rerouted
+     - 3,276 against 2,833, in ``signoff/pending``
+     - The HIGH_WATER change alone met the target (2,747). The register port fix of finding R5-1 changes 32 more registers and the handshake, and its repair buffers and the router's moves around the new cells add the rest (run record ``runs/26_eco1_change.rst``).
+   * - Equivalence of ``u_cbuf.g_bank[5].u_bank.more_free``
+     - Undecided, in ``signoff/pending`` as a fault of the checker
+     - The change does not touch the register's logic, but the synthesis of the patched copy rebuilt its cone, and the proof between the two structures does not end. The patch's simulation of the whole database and the sign-off's comparison with the RTL by random cycles stand in.
+   * - Client withheld on a five-slot bank pattern (design review, case R3-1)
+     - As in release 1.0
+     - The client buffer's scheduler is unchanged.
+   * - Swap run with a shortened settle time (design review, section Release 1.2 review)
+     - Not analysed
+     - A probe of the bench showed clients 1 and 3 exchanging blocks when the instance numbers changed across a multiframe start; the bench settles longer and passes.
+   * - DRC sampling and dynamic IR drop
+     - The whole run checked 141 of the 703 windows
+     - The sign-off's DRC check runs its deck on a sample of windows, and only the static drop is checked.
+
 Release 1.1
 -----------
 

@@ -3,66 +3,65 @@
 Khunjerab-FXDM is a FlexE-over-OTN group demapper.
 It takes one 200G FlexE group, carried as two 100G instances in two 128-bit OTN payload streams, locks to the 66b blocks and the FlexE overhead, deskews the two instances, and sorts the 40 calendar slots into eight client queues that a rate adapter drains against credits.
 It is one flat ASAP7 block with 22 SRAM macros, clocked at 1062.5 MHz, with half-rate and quarter-rate clocks divided on the block.
-Release 1.1 clocks its register groups and macros through clock gates, which takes 38% of the power out of the block without changing what is seen at its ports.
+Release 1.2 adds per-client HIGH_WATER registers and spare cells, as an engineering change on the routed layout of release 1.1, which clocks the register groups and macros through clock gates.
 
 ![Floorplan: macros, regions and pin sides](doc/floorplan.png)
 
-The picture shows the floorplan of the release layout: the deskew macros in the west half and the client-buffer macros in the east half, on the north and south edges, the five regions, and the pin groups on their edges. The routed layout is in `runs/fxdm_routed.png`.
+The picture shows the floorplan, which release 1.2 keeps: the deskew macros in the west half and the client-buffer macros in the east half, on the north and south edges, the five regions, and the pin groups on their edges. The routed layout of release 1.1 is in `runs/fxdm_routed.png`.
 
 ## Targets and results
 
-The release layout of 1.1 is build `rel13`, which `make signoff` built and judged in a clean checkout of commit 8770750, beside the locked limits so that the lock check ran (`runs/24_signoff_rel13.rst`).
-Its flow is that of commit 5350e45, and its final DEF, netlist and SPEF are byte for byte those of build `r14`, from which the hand-off views and tables in `runs/` were made.
-Later commits change only documents, run records and pictures.
+The layout of release 1.2 is build `eco1`: the release 1.1 layout (build `rel13`, commit 8770750) changed by `make eco1-final` with the flow of commit 8a0501e at 6 threads.
+Its sign-off configuration is `signoff/fxdm_eco1.toml`, with the locked limits, a `[frozen]` table against the release 1.1 layout and the release 1.2 goals.
 Figures name the run that made them, and the run records in `runs/` say how.
-Release 1.0 (commit 2a578d0, build `final3`) is described in `doc/release_notes.rst`, with how to build it again.
+Releases 1.1 and 1.0 are described in `doc/release_notes.rst`, with how to build them again.
 
-Release 1.1 is **not signed off**, because the cell target is missed.
-The whole sign-off of build `rel13` printed `SIGNOFF OPEN fxdm (not signed off): 27 passed; open: goals`, where the one open item is the cell count at synthesis, listed in `signoff/pending` with three attempts.
-Every other check of the sign-off command passed, and so did the project's own checks after it.
+Release 1.2 is **not signed off**.
+The whole sign-off of build `eco1` (`signoff run signoff/fxdm_eco1.toml -j 10 --record`, 1 hour 46 minutes, lock compared) printed `SIGNOFF FAIL fxdm_eco1 (not signed off): 27 passed; failed: equiv; open: goals; not applicable: antenna, rebuilt, levels, faults, record`.
+The open goal is the nets rerouted, listed in `signoff/pending`; the failed check is one register that equivalence leaves undecided, which the change does not touch, listed as a fault of the checker after the run had started (`runs/27_signoff_eco1.rst`).
+Every other check passed, and so did the project's own checks on the layout.
 
-| Target | Limit | Release 1.1 | Source |
+| Target | Limit | Release 1.2 | Source |
 |---|---|---|---|
-| Power at the workload, TT | release target at most 144.0 mW (1.0: 160.1 mW) | 98.8 mW, of which 63.3 mW the macros (an estimate on the abstract SRAM model), 12.7 mW the flip-flops and 9.9 mW the clock tree | sign-off power, whole run of build rel13 |
-| Cells at synthesis | release target at most 96,000 (1.0: 130,172); 96,000 in the locked limits, which the size check passes up to 144,000; the requirements estimate about 48,000 | 120,489 (23,645 registers), **open** | sign-off goals, whole run of build rel13; attempts in `runs/20_clock_gating_synthesis.rst` |
-| Die | at most 69,817 um2, at 52% starting utilization | 365.04 um by 183.60 um, 67,021 um2 | floorplan guide, section Outline; sign-off size |
-| Starting utilization | 52% | 52.6% | floorplan check, build rel13 |
-| Throughput, all 40 slots over eight clients | at least 3,125 M blocks/s | 3,199.7 M blocks/s | testbench `test=workload`, sign-off bench, build rel13 |
+| HIGH_WATER[c] as specified | every outcome of the requests-meet table checked | checked in the top-level bench (full queue, backlog, all withheld, resets, registers) and in the unit cases of the client buffer and register port | sign-off bench, whole run of build eco1; `make eco1-units` |
+| Release 1.1 cells moved | 0 | 0 (458 removed, 2,081 added, 0 resized) | sign-off frozen, whole run of build eco1 |
+| Nets rerouted | at most 2,833 (2% of 141,670) | 3,276, **open** | sign-off frozen, whole run of build eco1; `runs/26_eco1_change.rst` |
+| Worst hold, func and shift, FF | at least +5.0 ps (1.1: +1.8 ps) | +6.9 ps (func), +6.0 ps (shift) | sign-off slack, whole run of build eco1 |
+| Power at the workload, TT | at most 100.8 mW (1.1: 98.8 mW) | 87.9 mW, of which 55.3 mW the macros (an estimate on the abstract SRAM model); the release 1.2 workload run is shorter than 1.1's, so the figures do not compare directly, and the change's own cells and the spares draw 0.27 mW of it | sign-off power, whole run of build eco1 |
+| Setup, func and shift, SS, TT and FF | no negative slack | +12.4 ps (func, SS, inside the client count adder, whose outputs now also feed the marks; 1.1: +56.8 ps) | sign-off slack, whole run of build eco1 |
+| Cells at synthesis | release 1.1 target at most 96,000; 96,000 in the locked limits, which the size check passes up to 144,000 | 121,859 (23,719 registers); release 1.1 missed its target at 120,489 | sign-off size, whole run of build eco1 |
+| Die | at most 69,817 um2 | 365.04 um by 183.60 um, 67,021 um2, unchanged | sign-off size |
+| Throughput, all 40 slots over eight clients | at least 3,125 M blocks/s | 3,199.4 M blocks/s | testbench `test=workload`, sign-off bench, build eco1 |
 | Lost blocks in the workload | 0 | 0 | the same run |
-| Latency, ingress to client-buffer write | at most 18 core cycles | 14 | testbench `test=relock`, the same sign-off |
-| Latency spread from lock to lock | 0 | 0 | the same run |
-| Client queue depth, every calendar, one client withheld | 256 blocks | first drop at block 257 | `tests/unit/run_cbuf_cases.sh`, cases R2-1 |
-| Setup and hold after routing, func and shift, SS, TT and FF | no negative slack | setup +56.8 ps (func, SS), hold +1.8 ps (shift, FF), +4.8 ps (func, FF) | sign-off slack, whole run of build rel13 |
-| Insertion delay, clk_core / clk_half / clk_qtr | 350 / 420 / 420 ps | 338.2 / 367.9 / 386.6 ps at SS | clock report, build rel13 |
-| Skew within a domain, at crossings, at gate enables | 80 ps | 52.6, 72.6 and 54.5 ps at SS | clock report, build rel13 |
-| Port registers from their mean clock arrival | 25 ps | 16.2 ps (func), 20.5 ps (shift) at SS | clock report, build rel13 |
-| SLVT share of the standard cells, tap and fill cells left out | at most 35% | 3.8% placed (4,855 of 128,994), 3.7% routed (5,116 of 139,437) | count of the placed and final DEF of build rel13 |
-| Static IR drop | 3% per rail | VDD 1.20%, VSS 1.05% | sign-off ir, whole run of build rel13 |
-| DRC, rules beyond a stock block's | 0 | 0 in 141 of 703 windows, and 0 in another 141 drawn with `--seed 2` | sign-off drc, whole run of build rel13, and a DRC run on r14 |
-| Line and branch coverage | 90% | 99.2% / 98.3% | sign-off coverage, whole run of build rel13 |
-| Mutants caught, all modules / control | 85% / 70% | 26 of 30 (86.7%) / 16 of 20 (80%) | sign-off mutants, whole run of build rel13 |
-| Scan chains shifted end to end | 16 | 16 (23,631 flops) | scan shift check on the final netlist, build rel13 |
-| Hand-off views against the layout and flat timing | within 10 ps | 7.0 ps at SS, 3.5 ps at FF | `make handoff` on build r14 (86 figures at FF) |
+| Latency, ingress to client-buffer write | at most 18 core cycles | 14, spread 0 | testbench `test=relock`, the same sign-off |
+| Insertion delay, clk_core / clk_half / clk_qtr | 350 / 420 / 420 ps | 340.7 / 368.4 / 386.2 ps at SS | clock report, build eco1 |
+| Skew within a domain, at crossings, at gate enables | 80 ps | 53.5, 72.1 and 51.0 ps at SS | clock report, build eco1 |
+| Port registers from their mean clock arrival | 25 ps | 14.6 ps (func), 20.4 ps (shift) at SS | clock report, build eco1 |
+| Static IR drop | 3% per rail | VDD 1.06%, VSS 0.93% | sign-off ir, whole run of build eco1 |
+| DRC, rules beyond a stock block's | 0 | 0 in 141 of 703 windows | sign-off drc, whole run of build eco1 |
+| Line and branch coverage | 90% | 99.3% / 98.5% | sign-off coverage, whole run of build eco1 |
+| Mutants caught, all modules / control | 85% / 70% | 30 of 30 (100%) / 18 of 20 (90%); survivors 97 and 107, argued in the design review | sign-off mutants, whole run of build eco1 |
+| Scan chains shifted end to end | 16 | 16 (23,703 flops, 72 new in chain 5; 144 spare flops outside the chains) | scan shift check on the final netlist, build eco1 |
+| Hand-off views against the layout and flat timing | within 10 ps | 7.0 ps at SS, 3.5 ps at FF | `make eco1-handoff` on build eco1 |
 
 ## What is closed and what is open
 
 Closed:
-- The whole sign-off of the release layout (build `rel13`): 27 checks passed, including slack, electrical, clocks, drc, lvs, power and ir, with the lock compared; only the cell goal is open.
-- The specification (`doc/plan.rst`) with its section Clock gating, the interface description (`doc/interface.rst`) and the review table (`doc/design_review.rst`), including the review of the clock gating (findings R4-1 to R4-7).
-- The RTL in `rtl/`, frozen again at commit af52600 (specification, section RTL freeze), with a unit testbench for every unit in `tests/unit/` and a Python reference model in `model/`.
-- The self-checking top-level testbench in `tb/`, locked at its release 1.0 state: all 12 runs pass.
-- The power baseline of release 1.0 and its breakdown by kind, unit and register group (`scripts/power_breakdown.py`, `runs/18_power_baseline.rst`).
-- The flow's own timing, which now reads within a few ps of sign-off (`runs/19_timing_correlation.rst`).
-- Synthesis, floorplan, power grid, scan swap and 16 stitched chains, placement, clock trees with the gates split, sized and balanced, routing, fill, GDS and the hand-off views, with their check (`make handoff`) and the hand-off reports in `runs/`.
-- The project's own checks on the final layout: the clock report (which counts gate enables as crossings), the slack report between domains, the four-state reset check, the divider edge check after six reset cases and the scan shift check.
+- The HIGH_WATER registers: specified in the interface description and the specification, in the reference model, checked by unit cases and the top-level bench of the patch (`eco/`), and reviewed (design review, section Release 1.2 review, findings R5-1 to R5-4, each fixed).
+- The register port takes the core reset through a plain synchronizer, so a core reset near a clk_mgmt edge cannot split the handshake (finding R5-1).
+- The engineering change on the routed release 1.1 database (`flow/eco1_*.tcl`, `make eco1-final`): the patch is proved against the new netlist before it is applied, no release 1.1 cell moves or changes size, and 36 clusters of spare cells are placed for later metal-only changes (floorplan guide, section Spare cells).
+- The flow's hold at FF now reads as sign-off does: the difference was the router's own extraction (`runs/25_hold_correlation.rst`).
+- The project's own checks on the release 1.2 layout: clock report, domain slack, reset check, divider edge check, scan shift check, and the hand-off view check.
+- The release 1.2 bench catches the six mutants that only unit tests caught in release 1.1.
 
 Open:
-- Cells at synthesis: 120,489 against the release target of 96,000, listed in `signoff/pending` with three attempts (a gate per entry gave 103,509 at the cost of the clock power and the tree; no synthesis setting stores a register's complement in this design).
-- The release bars fail on the open cell target alone: `signoff run signoff/fxdm.toml -j 8 --release` on build `rel13`, in a clean checkout of commit 7bd6ea5 beside the locked limits, printed `PASS  record  19 of 19 items passed` and `SIGNOFF FAIL fxdm (not signed off): 28 passed; failed: goals` (`runs/24_signoff_rel13.rst`).
-- A client that was withheld until its queue held 256 blocks cannot drain while a client on most of the other slots runs at the full rate; it loses the blocks beyond its 256 (design review, finding R3-1), as in release 1.0.
-- Eight mutants of the whole run survive the testbench; the design review argues two of them (97, 107) as unable to change an output and names the unit test that catches each of the other six, which the locked testbench does not.
-- The DRC deck samples a share of the die's windows in each run: the whole run and a second draw together checked at most 282 of the 703 windows.
-- No dynamic IR drop has been analysed.
+- Nets rerouted: 3,276 against the target of 2,833, listed in `signoff/pending`. The HIGH_WATER change alone met it (2,747); the register port fix of finding R5-1 and its repair buffers add the rest (`runs/26_eco1_change.rst`).
+- Equivalence: the sign-off's check leaves one register, `u_cbuf.g_bank[5].u_bank.more_free`, undecided. The change does not touch its logic, but the synthesis of the patched copy rebuilt its cone. It is listed in `signoff/pending` as a fault of the checker, with the patch's whole-database simulation and the sign-off's random comparison with the RTL standing in.
+- Release 1.1 still misses its cell target (120,489 against 96,000, three attempts), and release 1.2 keeps that synthesis.
+- A probe of the bench found clients 1 and 3 exchanging blocks when the swap run's settle time was shortened across a multiframe start; it is not analysed (design review, section Release 1.2 review).
+- A client that was withheld until its queue held 256 blocks cannot drain while a client on most of the other slots runs at the full rate (design review, finding R3-1), as in releases 1.0 and 1.1.
+- The DRC deck samples a share of the die's windows in each run, and no dynamic IR drop has been analysed.
+- `make signoff` from a clean checkout, which builds both releases and runs both configurations, has not been run on the closing commit, and the release bars have not been applied to release 1.2.
 
 The block is flat, so the flat timing that the sign-off command reads is its sign-off timing.
 
@@ -72,8 +71,8 @@ The test command, which CI runs, is:
 
     make ci
 
-It runs, in three lanes side by side, the sign-off command's function checks (lock, design, bench, mutants, coverage), every unit testbench and the Python tests (including the tests that show each of the project's own checks failing on a bad input), and the flow from synthesis through placement with the flow checks, equivalence and the floorplan check, followed by the scan shift check on the placed netlist and the early sign-off checks on the placed design.
-It ends with a line `ci: N passed, M failed`, and took 20 minutes from a clean checkout of commit 2b1ae13 (14 passed, 0 failed) while a sign-off run shared the machine, and 16 minutes 48 seconds from one of commit abc4409 with the machine to itself.
+It runs, in three lanes side by side, the sign-off command's function checks (lock, design, bench, mutants, coverage) of release 1.1, then the release 1.2 patch applied to a copy with its lock, design and bench checks and its unit and model tests, every unit testbench and the Python tests (including the tests that show each of the project's own checks failing on a bad input), and the flow from synthesis through placement with the flow checks, equivalence and the floorplan check, followed by the scan shift check on the placed netlist and the early sign-off checks on the placed design.
+It ends with a line `ci: N passed, M failed`. From a clean checkout of commit fa3191f it printed `ci: 17 passed, 0 failed` in 40 minutes 21 seconds, while the whole sign-off run of build eco1 shared the machine; with the machine to itself the release 1.1 steps took 16 minutes 48 seconds (commit abc4409), and the release 1.2 steps add about 6 minutes to the function lane.
 
 Other targets:
 
@@ -84,7 +83,10 @@ Other targets:
 | `make ci-flow` | Placement, then flow checks, equivalence and the floorplan check |
 | `make image` | Picture of the placed layout |
 | `make final` | Clock trees, routing, routed repair, fill, GDS and hand-off views in `build/fxdm/final/` (about 5 minutes on 8 threads from a clean checkout when the machine is otherwise idle) |
-| `make signoff` | `make final`, the whole sign-off run with its figures recorded in `runs/signoff.csv`, then the clock report, the slack report between domains, and the reset, divider edge and scan shift checks on the final netlist (3 hours 6 minutes for build rel13 from a clean checkout, at 8 threads and 3 jobs) |
+| `make eco1-source`, `make eco1-synth`, `make eco1-units` | The release 1.2 patch applied to a copy in `build/fxdm/eco1/source/`, its synthesis, and its unit and model tests |
+| `make eco1-final` | The release 1.2 change on the routed release 1.1 database, through patch, insertion, routing, repair and fill, in `build/fxdm/eco1/` (about 16 minutes on 6 threads) |
+| `make eco1-handoff`, `make eco1-handoff-reports`, `make eco1-checks` | The release 1.2 views and their check, its tables in `runs/`, and the project's own checks on its layout |
+| `make signoff` | Both layouts, each configuration's whole sign-off run with its figures recorded in `runs/signoff.csv`, each followed by the clock report, the slack report between domains, and the reset, divider edge and scan shift checks on its final netlist (release 1.1 alone took 3 hours 6 minutes for build rel13 from a clean checkout, at 8 threads and 3 jobs) |
 | `make handoff` | The hand-off views in `build/fxdm/handoff/`, checked against the layout and flat timing (see `doc/handoff.rst`) |
 | `make handoff-reports` | The divider edge and domain slack tables in `runs/` |
 | `make floorplan-image` | `doc/floorplan.png`, macros, regions and pin sides, from the final DEF |
@@ -95,9 +97,9 @@ Each stage saves a database and reruns only when the content of its inputs chang
 
 ## Tools
 
-The project needs the sign-off command `signoff`, which judges every check of the block from `signoff/fxdm.toml` and the locked limits in `signoff/fxdm.limits.toml`.
+The project needs the sign-off command `signoff`, which judges every check of the block from `signoff/fxdm.toml` (release 1.1) and `signoff/fxdm_eco1.toml` (release 1.2) with the locked limits in `signoff/fxdm.limits.toml`.
 Synthesis, placement and routing, simulation and equivalence run through `tools/`, whose `README.rst` gives the tools, their versions and the step each one runs.
-The open tools used beside them are OpenROAD (pictures and DEF reading), Verilator (the testbenches), KLayout (the GDS merge) and Python 3 with pytest.
+The open tools used beside them are OpenROAD (pictures, DEF reading, and the extraction of the release 1.2 repair and hand-off parasitics), Verilator (the testbenches), KLayout (the GDS merge), z3 (the proofs of the release 1.2 patch) and Python 3 with pytest.
 
 ## Documents
 
@@ -106,8 +108,9 @@ The open tools used beside them are OpenROAD (pictures and DEF reading), Verilat
 | `doc/plan.rst` | Specification: stream format, clocks and resets, clock gating, units, size, latency, client buffer |
 | `doc/interface.rst` | Ports, registers, and the outcome where requests meet |
 | `doc/floorplan.rst` | Outline, regions, macros, pins, power grid and clock trees, derived from the synthesis of the frozen RTL |
-| `doc/integration.rst` | Placing the block at the chip top, and what changed from release 1.0 |
+| `doc/integration.rst` | Placing the block at the chip top, and what changed in releases 1.1 and 1.2 |
 | `doc/handoff.rst` | The hand-off views, their modes and corners |
-| `doc/release_notes.rst` | Releases 1.1 and 1.0 |
+| `doc/release_notes.rst` | Releases 1.2, 1.1 and 1.0 |
+| `eco/README.rst` | The release 1.2 patch and what it changes |
 | `doc/design_review.rst` | Review findings, their fixes and the tests that cover them |
 | `runs/` | The run table and a record of each run that decided something |
