@@ -21,7 +21,7 @@ Every other register, the latency, the throughput and the egress order stay as i
 
 Nothing changes at the block's edge: the outline, the pins and their shapes and order, the power grid and its pins are those of release 1.1, which the sign-off's frozen check holds against the release 1.1 layout.
 No release 1.1 cell moves or changes size.
-The change adds 2,081 cells in free sites, among them 36 clusters of spare cells (floorplan description, section Spare cells), and removes 458.
+The change adds 2,045 cells in free sites by the sign-off's count, among them 36 clusters of spare cells (floorplan description, section Spare cells), and removes 458.
 
 .. list-table::
    :header-rows: 1

@@ -26,7 +26,7 @@ The layout of the release is build ``eco1``, made by ``make eco1-final`` at comm
      - Release 1.2 (build ``eco1``)
    * - Cells added by the change
      - 
-     - 2,081: 929 of the patch (74 flip-flops), 1,044 spare cells, 4 twin clock gates and 104 repair buffers
+     - 2,045 by the sign-off's count; the flow counts 2,081: 929 of the patch (74 flip-flops), 1,044 spare cells, 4 twin clock gates and 104 repair cells
    * - Cells removed and moved
      - 
      - 458 removed (the old next-state logic of the changed registers), 0 moved, 0 resized

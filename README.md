@@ -24,7 +24,7 @@ Every other check passed, and so did the project's own checks on the layout.
 | Target | Limit | Release 1.2 | Source |
 |---|---|---|---|
 | HIGH_WATER[c] as specified | every outcome of the requests-meet table checked | checked in the top-level bench (full queue, backlog, all withheld, resets, registers) and in the unit cases of the client buffer and register port | sign-off bench, whole run of build eco1; `make eco1-units` |
-| Release 1.1 cells moved | 0 | 0 (458 removed, 2,081 added, 0 resized) | sign-off frozen, whole run of build eco1 |
+| Release 1.1 cells moved | 0 | 0 (2,045 added, 458 removed, 0 resized) | sign-off frozen, whole run of build eco1 |
 | Nets rerouted | at most 2,833 (2% of 141,670) | 3,276, **open** | sign-off frozen, whole run of build eco1; `runs/26_eco1_change.rst` |
 | Worst hold, func and shift, FF | at least +5.0 ps (1.1: +1.8 ps) | +6.9 ps (func), +6.0 ps (shift) | sign-off slack, whole run of build eco1 |
 | Power at the workload, TT | at most 100.8 mW (1.1: 98.8 mW) | 87.9 mW, of which 55.3 mW the macros (an estimate on the abstract SRAM model); the release 1.2 workload run is shorter than 1.1's, so the figures do not compare directly, and the change's own cells and the spares draw 0.27 mW of it | sign-off power, whole run of build eco1 |
