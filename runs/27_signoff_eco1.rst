@@ -65,3 +65,5 @@ The rtl check of the same run compared the register with the patched RTL by rand
 The equivalence checker of the flow gave no verdict on the routed netlist either (exit 2), because the tree stage's gate copies and the twin gates found no partner in its reference.
 
 Not run: ``make signoff`` from a clean checkout, which builds both releases and runs both configurations, and the release bars on release 1.2.
+
+With that row committed, ``signoff run signoff/fxdm_eco1.toml --only equiv -j 4`` on the same build reported ``OPEN  equiv  5 of 6 items passed`` with the same undecided register, so every item that fails the whole run now stands in ``signoff/pending``.
