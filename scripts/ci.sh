@@ -4,6 +4,30 @@
 set -u
 cd "$(dirname "$0")/.."
 
+# Stop at once on a disk that can't hold the run
+# A clean run writes about 5 GB under build/. With less room, the compilers and
+# the sign-off stop part way with write errors that hide the cause. CI_NEED_GB
+# sets the room asked for (10 GB by default). This runs before anything is written.
+need_gb=${CI_NEED_GB:-10}
+if ! [[ "$need_gb" =~ ^[0-9]+$ ]]; then
+    echo "ci: CI_NEED_GB must be a whole number of GB, not '$need_gb'" >&2
+    exit 1
+fi
+need_kb=$((need_gb * 1024 * 1024))
+space_dir=.
+if [ -e build ]; then
+    space_dir=build/
+fi
+free_kb=$(df -Pk "$space_dir" | awk 'NR == 2 {print $4}')
+if ! [[ "$free_kb" =~ ^[0-9]+$ ]]; then
+    echo "ci: cannot read the free space under build/" >&2
+    exit 1
+fi
+if [ "$free_kb" -lt "$need_kb" ]; then
+    echo "ci: $((free_kb / 1024)) MB free under build/, and a run needs $((need_kb / 1024)) MB" >&2
+    exit 1
+fi
+
 # Core budget
 # Three lanes run side by side within 15 cores: the function checks take 5, the
 # flow and the early sign-off 6, and the tests 4, which is what the router and
@@ -129,7 +153,13 @@ for name in "${order[@]}"; do
         echo "--- $name FAILED: its lane stopped without a result"
         continue
     fi
-    read -r status start end < "$done_dir/$name"
+    read -r status start end < "$done_dir/$name" || true
+    if ! [[ "${status:-}" =~ ^[0-9]+$ && "${start:-}" =~ ^[0-9]+$ && "${end:-}" =~ ^[0-9]+$ ]]; then
+        failed=$((failed + 1))
+        failures+=("$name")
+        echo "--- $name FAILED: its result could not be read (is the disk full?)"
+        continue
+    fi
     timing="in $((end - start)) s, from $(clock "$start") to $(clock "$end")"
     if [ "$status" -eq 0 ]; then
         passed=$((passed + 1))
