@@ -49,7 +49,7 @@ eco1-units: $(ECO1_SOURCE)/design.json
 ECO1_FINAL  := $(ECO1_DIR)/final
 ECO1_CHAINS ?= $(ECO1_FINAL)/scan_chains.txt
 
-.PHONY: eco1-clock-report eco1-domain-slack eco1-gate-checks eco1-checks
+.PHONY: eco1-clock-report eco1-domain-slack eco1-gate-checks eco1-cone-proof eco1-checks
 
 eco1-clock-report: $(ECO1_FINAL)/$(DESIGN).gds
 	@TIMER="$(PNR)" THREADS=$(THREADS) $(PYTHON) scripts/clock_report.py \
@@ -68,7 +68,19 @@ eco1-gate-checks: $(ECO1_FINAL)/$(DESIGN).gds
 	@$(PYTHON) tests/scan/shift_check.py --netlist $(ECO1_FINAL)/$(DESIGN).v \
 	  --chains $(ECO1_CHAINS) --spares 'spare_*_flop_*' --build $(ECO1_FINAL)/shift_check
 
-eco1-checks: eco1-clock-report eco1-domain-slack eco1-gate-checks
+# Proof of the free-count comparison of every client buffer bank between the final
+# netlist and the new synthesis. The sign-off's equivalence check leaves one of
+# these registers undecided at its conflict budget (listed as pending); this proof
+# stands in for it, each register's cone alone, with no budget but a time limit.
+ECO1_CONE_REGISTERS := $(foreach bank,0 1 2 3 4 5 6 7,u_cbuf.g_bank[$(bank)].u_bank.more_free)
+
+eco1-cone-proof: $(ECO1_FINAL)/$(DESIGN).gds $(ECO1_SYNTH_DIR)/$(DESIGN).v
+	@$(PYTHON) scripts/cone_proof.py --left $(ECO1_FINAL)/$(DESIGN).v --right $(ECO1_SYNTH_DIR)/$(DESIGN).v \
+	  $(foreach register,$(ECO1_CONE_REGISTERS),--register '$(register)') \
+	  $(foreach lef,$(CELL_LEFS) $(MACRO_LEFS),--lef $(lef)) $(foreach lib,$(SLOW_LIBS),--liberty $(lib)) \
+	  --work $(ECO1_FINAL)/cone_proof --report $(ECO1_FINAL)/cone_proof.rpt --jobs 4
+
+eco1-checks: eco1-clock-report eco1-domain-slack eco1-gate-checks eco1-cone-proof
 
 # Hand-off views of the release 1.2 layout, written and checked as for release 1.1
 ECO1_HANDOFF_DIR       := $(ECO1_DIR)/handoff
