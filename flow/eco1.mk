@@ -22,6 +22,13 @@ ECO1_CHANGED      := 'u_cbuf\.high_water_count\[\d\]\[\d\]' 'u_regs\.rdata_qtr\[
 
 .PHONY: eco1-patch eco1-insert eco1-route eco1-repair eco1-final eco1
 
+# The router repeats a layout exactly only at one thread count, and build eco1 was
+# made at 6. Its layout stages keep that count whatever THREADS is; 'private' keeps
+# it from the release 1.1 stages that they depend on, which keep THREADS.
+ECO1_THREADS ?= 6
+$(ECO1_INSERT_DIR)/1_insert.odb $(ECO1_ROUTE_DIR)/2_route.odb $(ECO1_REPAIR_DIR)/3_repair.odb \
+  $(ECO1_FINAL_DIR)/$(DESIGN).gds: private THREADS = $(ECO1_THREADS)
+
 # The chain file of 1.1 comes with its placement
 $(PLACE_DIR)/scan_chains.txt: $(PLACE_DIR)/3_place.odb
 	@test -f $@
