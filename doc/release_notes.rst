@@ -106,7 +106,7 @@ Open items of release 1.2
      - The HIGH_WATER change alone met the target (2,747). The register port fix of finding R5-1 changes 32 more registers and the handshake, and its repair buffers and the router's moves around the new cells add the rest (run record ``runs/26_eco1_change.rst``).
    * - Equivalence of ``u_cbuf.g_bank[5].u_bank.more_free``
      - Undecided, in ``signoff/pending`` as a fault of the checker
-     - The change does not touch the register's logic, but the synthesis of the patched copy rebuilt its cone, and the proof between the two structures does not end. The patch's simulation of the whole database and the sign-off's comparison with the RTL by random cycles stand in.
+     - The change does not touch the register's logic, but the synthesis of the patched copy rebuilt its cone (a count of free bits compared with a summed reserve), and the proof between the two structures does not end at the checker's budget, also with sign-off 1.6d. Standing in: ``make eco1-cone-proof`` proves the register's next state in all eight banks equal between the final netlist and the new synthesis, cone by cone and with no conflict budget (run record ``runs/28_cone_proof.rst``); the patch's simulation of the whole database and the sign-off's comparison with the RTL by random cycles also cover it.
    * - Client withheld on a five-slot bank pattern (design review, case R3-1)
      - As in release 1.0
      - The client buffer's scheduler is unchanged.
