@@ -303,8 +303,14 @@ The marks stand about 120 um from ``rdata_qtr[8:0]`` and from ``clear`` (at x of
      - low
      - The interface description states that the value is an upper bound of the count at the refusal, and that a clear before the next refusal narrows it.
      - The chunk turnover cases and the case of chunks freed and taken in one half-rate cycle of ``tests/unit/run_cbuf_cases.sh``, in which clients are refused at counts below their earlier largest count while every ``HIGH_WATER`` is compared with the model, and case high-water clear, in which a clear forgets a larger count.
+   * - R5-5
+     - While the group stays aligned, the far end gives port 0 the lower instance number for 16 frames across a multiframe start (the swap run with 1,000 in place of 3,000 core cycles of settling, or the case ``swap_short``). The lanes keep the order of the swap set at the reload, but ``fxdm_caltab`` orders the group calendar, and picks the calendar in use, by the instance numbers as they arrive (``lower1`` from ``inst_num1 < inst_num0``). The deinterleaver copies that calendar at the next multiframe start and keeps it for the whole multiframe, so every block of group slot 2k goes to the client of slot 2k+1 and the other way round (``lane 0 sends round 1024 slot 0 as client 1, expected client 3``, 23,270 errors in the case). Instance numbers that become equal while aligned drop the group calendar's ready flag, and the deinterleaver then deletes every block of the multiframe. The specification says that the swap holds until the next reload, and the interface description promises no block lost or misrouted while both instances stay locked, but the definition of the group calendar does not say which instance numbers order it. Present since release 1.0.
+     - medium
+     - Not fixed in release 1.2. The proposed fix takes the aligned flag and the swap from realignment into ``fxdm_caltab`` through two quarter-rate flip-flops and, while aligned, orders the calendar by the swap and keeps it ready with equal numbers (about 8 cells). Without the flip-flops a core-clock path would reach every group calendar register within one core period, where the core to quarter-rate crossing has 38.4 ps of setup slack at SS. The fix was simulated on the RTL only: the case and the 12 bench runs pass with it, and the deinterleaver unit test, extended with order changes while aligned, fails on each of two mutants of it. It has not been synthesized, timed or applied as an engineering change. Until it is, the integration guide tells you how to see the condition.
+     - Listed miss ``swap_short`` (``eco/miss_swap_short.patch``, ``make eco1-misses``, which CI runs): it fails on release 1.2 with the error above, and the target fails once the case passes.
 
-A probe of the testbench found one more case, which is not analysed.
-When the swap run of the bench was shortened so that the 16 frames in which port 0 carries instance number 0x10 crossed a multiframe start, clients 1 and 3 exchanged blocks: lane 0 sent round 1792 slot 0 as client 1 where client 3 was expected.
-The group calendar seems to follow the current instance numbers, while the lanes keep the order that the reload set.
-The bench of both releases settles for 3,000 core cycles before it checks, which passes, so no test covers the shortened case.
+The case was found by a probe of the testbench and then analysed on the RTL.
+The wrong order starts at slot 0 of the first multiframe whose calendar copy sees the changed numbers, which at zero skew are the numbers of frame 31 of the multiframe before, and it ends at the first multiframe start after the order is back, so it always covers whole multiframes.
+A window that ends in frame 31 still misroutes the whole next multiframe.
+With skew between the instances the copy can fall in the 20 to 36 core cycles in which the calendar is rebuilt and not ready, and then deletes a multiframe; this is reasoned from the RTL and was not simulated, and neither was a change of order with different calendar-in-use bits on the two instances.
+The reference model has no lock, reload or swap, so it cannot show the case.

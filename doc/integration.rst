@@ -529,6 +529,9 @@ The items below are open in the design review or not covered by the sign-off.
    * - A client withheld to 256 blocks and then given credit cannot drain while a client on 35 slots runs at its full rate, and loses the blocks beyond its 256
      - A client whose credit was withheld until its queue filled drains only as fast as the other clients leave bank reads free
      - Design review, case R3-1
+   * - Instance numbers whose order changes while the group stays aligned misroute whole multiframes, and equal instance numbers while aligned delete whole multiframes (releases 1.0 to 1.2)
+     - The far end must not change the group's instance numbers while the group is up. You can see the condition while ``STATUS[8]`` (aligned) is set: the order of the two numbers in ``INST_NUM`` differs from ``STATUS[9]`` (swapped), or ``STATUS[11]`` (equal instance numbers) is set. The block recovers at the first multiframe start after the order is back. A core reset realigns the group on the new order
+     - Design review, finding R5-5
    * - The tightest hold inside the block is +1.8 ps in release 1.1 and +6.0 ps in release 1.2, in shift mode at FF, from the write crossbar's data registers into the client buffer's block registers
      - Flat timing of the chip with other parasitics or clock arrivals can read these endpoints as misses; time the shift mode flat at FF before tape-out, on a SPEF from the same extractor as sign-off (the release 1.1 hand-off SPEF is the router's own extraction, which reads short nets up to 16% heavier)
      - Sign-off slack, whole runs of builds ``rel13`` and ``eco1``; run record ``25_hold_correlation.rst``

@@ -112,6 +112,8 @@ Group calendar
 
 The group calendar has 40 slots.
 Group slot 2 *k* is slot *k* of the instance with the lower instance number, and group slot 2 *k* + 1 is slot *k* of the other instance.
+While the group is aligned, the lower instance is the one that was lower at the last realignment (``STATUS[9]``), whatever numbers arrive later, so the calendar keeps the order of the lanes, and equal numbers while aligned do not make the group calendar invalid.
+Releases 1.0 to 1.2 order the calendar by the numbers as they arrive, which the design review lists as finding R5-5.
 A calendar round is the 40 group slots 0 to 39 in turn.
 A slot goes to client *i* when its client number equals ``CLIENT_NUM[i]``, the lowest *i* winning when several match.
 An unused or unavailable slot, or one that matches no client, is deleted.

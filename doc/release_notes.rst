@@ -110,9 +110,9 @@ Open items of release 1.2
    * - Client withheld on a five-slot bank pattern (design review, case R3-1)
      - As in release 1.0
      - The client buffer's scheduler is unchanged.
-   * - Swap run with a shortened settle time (design review, section Release 1.2 review)
-     - Not analysed
-     - A probe of the bench showed clients 1 and 3 exchanging blocks when the instance numbers changed across a multiframe start; the bench settles longer and passes.
+   * - Instance numbers whose order changes while aligned (design review, finding R5-5)
+     - Whole multiframes misrouted, or deleted with equal numbers, in releases 1.0 to 1.2
+     - The group calendar follows the instance numbers as they arrive, while the lanes keep the swap set at realignment. A fix of about 8 cells in the calendar tables passes in RTL simulation and is not in this release. The case ``swap_short`` stays in as a listed miss (``make eco1-misses``).
    * - DRC sampling and dynamic IR drop
      - The whole run checked 141 of the 703 windows
      - The sign-off's DRC check runs its deck on a sample of windows, and only the static drop is checked.

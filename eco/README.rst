@@ -33,3 +33,11 @@ The relock run makes two locks instead of three, the workload window is 6,000 co
 ``make eco1-source`` copies the source, applies the patch with ``patch -p1`` and points the copy's design description at the copy.
 The release 1.1 files stay as they are, so make still rebuilds the release 1.1 database.
 The patch is the output of ``git diff`` between release 1.1 and a work tree that holds the change.
+
+Listed misses
+-------------
+
+``miss_swap_short.patch`` applies on top of ``high_water.patch`` and adds the bench case ``swap_short``, which release 1.2 is known to fail (design review, finding R5-5).
+While the group stays aligned, port 0 carries the lower instance number for 16 frames across a multiframe start, and again for 16 frames that end at the next one, and every client must keep its blocks.
+The case is not one of the twelve runs, so the sign-off's bench check does not run it.
+``make eco1-misses`` applies both patches to a copy of its own, builds the bench and runs the case with ``tests/run_misses.sh``, which passes while the case fails with its listed first error and fails once the case passes.

@@ -44,6 +44,24 @@ eco1-units: $(ECO1_SOURCE)/design.json
 	done
 	@$(PYTHON) -m pytest -q -p no:cacheprovider $(ECO1_SOURCE)/tests/test_model.py
 
+# Listed misses of release 1.2
+# A bench case that the design is known to fail stays in as a patch on top of the
+# release 1.2 patch, in a copy of its own (design review, finding R5-5). The target
+# passes while each case fails as listed, and fails once one passes.
+ECO1_MISS_DIR     := $(ECO1_DIR)/misses
+ECO1_MISS_PATCHES := eco/miss_swap_short.patch
+
+.PHONY: eco1-misses
+
+eco1-misses: $(ECO1_PATCH) $(ECO1_MISS_PATCHES) tests/run_misses.sh
+	@rm -rf $(ECO1_MISS_DIR) && mkdir -p $(ECO1_MISS_DIR)/source
+	@tar cf - $(ECO1_COPIED) | tar xf - -C $(ECO1_MISS_DIR)/source
+	@patch -p1 -s --no-backup-if-mismatch -d $(ECO1_MISS_DIR)/source < $(ECO1_PATCH)
+	@for patch in $(ECO1_MISS_PATCHES); do \
+	  patch -p1 -s --no-backup-if-mismatch -d $(ECO1_MISS_DIR)/source < $$patch || exit 1; \
+	done
+	@bash tests/run_misses.sh $(ECO1_MISS_DIR)/source $(abspath $(ECO1_MISS_DIR))/bench
+
 # Own checks on the release 1.2 layout: clock figures, slack between domains, the
 # four-state reset, the divider edges and a shift through every chain
 ECO1_FINAL  := $(ECO1_DIR)/final

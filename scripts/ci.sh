@@ -57,8 +57,8 @@ for script in "${unit_scripts[@]}"; do
 done
 
 # Steps in the order of the log
-order=("${units[@]}" pytest flow scan-shift pytest-flow signoff-function eco1-source eco1-function eco1-units
-       signoff-early)
+order=("${units[@]}" pytest flow scan-shift pytest-flow eco1-misses signoff-function eco1-source eco1-function
+       eco1-units signoff-early)
 
 # Run one named step, keep its log, and record its status and times
 step() {
@@ -123,6 +123,9 @@ lanes+=($flow_lane)
     step scan-shift python3 tests/scan/shift_check.py --netlist build/fxdm/place/3_place.v \
         --chains build/fxdm/place/scan_chains.txt --build build/ci/scan_shift
     step pytest-flow python3 -m pytest -q "${flow_tests[@]}"
+
+    # Check that each listed miss of the release 1.2 bench still fails as listed
+    step eco1-misses make eco1-misses
 ) &
 lanes+=($!)
 

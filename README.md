@@ -58,7 +58,7 @@ Open:
 - Nets rerouted: 3,276 against the target of 2,833, listed in `signoff/pending`. The HIGH_WATER change alone met it (2,747); the register port fix of finding R5-1 and its repair buffers add the rest (`runs/26_eco1_change.rst`).
 - Equivalence: the sign-off's check leaves one register, `u_cbuf.g_bank[5].u_bank.more_free`, undecided, also with sign-off 1.6d (`runs/28_cone_proof.rst`). The change does not touch its logic, but the synthesis of the patched copy rebuilt its cone, a count of free bits compared with a summed reserve. It is listed in `signoff/pending` as a fault of the checker. Standing in: `make eco1-cone-proof` proves the next state of that register in all eight banks equal between the final netlist and the new synthesis, cone by cone, with no conflict budget; the patch's whole-database simulation and the sign-off's random comparison with the RTL also cover it.
 - Release 1.1 still misses its cell target (120,489 against 96,000, three attempts), and release 1.2 keeps that synthesis.
-- A probe of the bench found clients 1 and 3 exchanging blocks when the swap run's settle time was shortened across a multiframe start; it is not analysed (design review, section Release 1.2 review).
+- Instance numbers whose order changes while the group stays aligned misroute whole multiframes, because the group calendar follows the numbers as they arrive while the lanes keep the order set at realignment; equal numbers while aligned delete whole multiframes (design review, finding R5-5, present since release 1.0). It was found by a probe of the bench and analysed on the RTL. A fix of about 8 cells passes in RTL simulation but is not in release 1.2, and the case stays in as a listed miss (`make eco1-misses`, run by CI). The integration guide tells you how to see the condition.
 - A client that was withheld until its queue held 256 blocks cannot drain while a client on most of the other slots runs at the full rate (design review, finding R3-1), as in releases 1.0 and 1.1.
 - The DRC deck samples a share of the die's windows in each run, and no dynamic IR drop has been analysed.
 - `make signoff` from a clean checkout, which builds both releases and runs both configurations, has not been run on the closing commit, and the release bars have not been applied to release 1.2.
@@ -71,7 +71,7 @@ The test command, which CI runs, is:
 
     make ci
 
-It runs, in three lanes side by side, the sign-off command's function checks (lock, design, bench, mutants, coverage) of release 1.1, then the release 1.2 patch applied to a copy with its lock, design and bench checks and its unit and model tests, every unit testbench and the Python tests (including the tests that show each of the project's own checks failing on a bad input), and the flow from synthesis through placement with the flow checks, equivalence and the floorplan check, followed by the scan shift check on the placed netlist and the early sign-off checks on the placed design.
+It runs, in three lanes side by side, the sign-off command's function checks (lock, design, bench, mutants, coverage) of release 1.1, then the release 1.2 patch applied to a copy with its lock, design and bench checks and its unit and model tests, every unit testbench and the Python tests (including the tests that show each of the project's own checks failing on a bad input), the listed miss of the release 1.2 bench (`make eco1-misses`), and the flow from synthesis through placement with the flow checks, equivalence and the floorplan check, followed by the scan shift check on the placed netlist and the early sign-off checks on the placed design.
 It ends with a line `ci: N passed, M failed`. From a clean checkout of commit c245b6c, with the machine to itself, it printed `ci: 17 passed, 0 failed` in 24 minutes 26 seconds. It first checks that 10 GB are free, since a run on a full disk stops part way with write errors (`CI_NEED_GB` sets the figure).
 
 Other targets:
