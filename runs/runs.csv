@@ -49,3 +49,4 @@ eco1_twin_gates,change final,12.5,0.0,6.2,,0,121859,,,26_eco1_change.rst
 eco1_signoff,sign-off,12.4,0.0,6.0,,0,121859,20358,55.7,27_signoff_eco1.rst
 eco1_equiv_pending,sign-off partial,,,,,,121859,,,27_signoff_eco1.rst
 eco1_cone_proof,own proof,,,,,,121859,,,28_cone_proof.rst
+calendar_order_probe,simulation,,,,,,,,,29_calendar_order.rst
