@@ -63,3 +63,10 @@ With the proposed fix (two quarter-rate flip-flops in the calendar tables that h
 Given the bench built with the fix, ``tests/run_misses.sh`` printed ``swap_short: FAIL, the listed miss now passes`` and exited 1.
 
 Not run: synthesis, timing or equivalence of the fix, gate-level or four-state simulation, a case with skew between the instances, and one with different calendar-in-use bits on the two instances.
+
+Cost of the fix
+---------------
+
+``make eco1-synth`` on a copy with the fix applied (4 threads) gave 120,970 cells and 23,721 registers against 121,859 and 23,719 for release 1.2: ``u_caltab`` has 2 more registers and 2 fewer cells, and the rest moves with synthesis of the whole block (``u_cbuf`` 771 fewer).
+``scripts/eco_patch.py`` with the release 1.2 netlist as old, the fixed netlist as new and the build ``eco1`` final netlist as database, allowing changes in ``u_caltab`` only, found 326 changed registers, built a patch of 4,154 cells added, 67 reused and 4,056 removed, and proved all 326 equal to the new netlist, in 2 minutes 9 seconds.
+Every calendar register reads the order, so the script, which replaces whole cones, rebuilds the tables.
