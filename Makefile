@@ -188,7 +188,8 @@ handoff-reports: $(FINAL_DIR)/$(DESIGN).gds
 # which exits 0, so release 1.2 follows it.
 # SIGNOFF_FLAGS=--release applies the release bars, under which nothing may be open.
 SIGNOFF_FLAGS ?=
-SIGNOFF_JOBS  ?= 3
+# Eight jobs left at least 14 GB of 47 GB free, with a CI run beside them.
+SIGNOFF_JOBS  ?= 8
 signoff: $(FINAL_DIR)/$(DESIGN).gds $(ECO1_FINAL)/$(DESIGN).gds
 	signoff run signoff/fxdm.toml -j $(SIGNOFF_JOBS) --record $(SIGNOFF_FLAGS) -D flow=$(BUILD_DIR)
 	$(MAKE) clock-report domain-slack gate-checks

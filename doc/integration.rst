@@ -517,7 +517,7 @@ Known limits of the release
 ---------------------------
 
 Release 1.1 is not signed off, because its cell count at synthesis misses the release target: the whole sign-off of build ``rel13`` passed every other check (release notes, section Release 1.1).
-Release 1.2 is not signed off either: its whole sign-off on build ``eco1`` leaves the nets rerouted and one undecided equivalence point open (release notes, section Release 1.2).
+Release 1.2 is not signed off either: its sign-off, in the whole run of build ``eco1`` and in ``make signoff`` from a clean checkout, leaves the nets rerouted and one undecided equivalence point open, which an own proof decides (release notes, section Release 1.2).
 The items below are open in the design review or not covered by the sign-off.
 
 .. list-table::

@@ -87,9 +87,11 @@ The whole sign-off of build ``eco1`` (``signoff run signoff/fxdm_eco1.toml -j 10
 The frozen check passed: no release 1.1 cell moved or changed size, and the ports, pins, pin order and outline are those of release 1.1.
 Slack passed in both modes at SS, TT and FF, with +12.4 ps of setup and +6.0 ps of hold at worst, and the electrical, clocks, drc, lvs, power, ir, gatesim, rtl, crossings, coverage and mutants checks passed.
 Two items stay open, both listed in ``signoff/pending``: the nets rerouted (3,276 against 2,833), and one register that the equivalence check leaves undecided (``u_cbuf.g_bank[5].u_bank.more_free``), which the change does not touch. The second row was added while the run was under way, so the run counts that check as failed (run record ``runs/27_signoff_eco1.rst``).
+An own proof of that register's next state, cone by cone, decides it equal in all eight banks (``make eco1-cone-proof``, run record ``runs/28_cone_proof.rst``).
 The project's own checks on build ``eco1`` passed: the clock report, the slack report between domains, the reset check, the divider edge check and the scan shift check through all 16 chains with the spare flops kept out, and ``make eco1-handoff`` passed its view check with 7.0 ps (SS) and 3.5 ps (FF) against 10 ps.
 
-``make signoff`` from a clean checkout, which builds both releases and runs both configurations, was not run on the closing commit, and the release bars were not applied to release 1.2.
+``make signoff`` from a clean checkout of commit 6eb73a4, beside the locked limits, rebuilt both layouts with the same final DEF and netlist, byte for byte, and printed ``SIGNOFF OPEN fxdm (not signed off): 27 passed; open: goals`` and ``SIGNOFF OPEN fxdm_eco1 (not signed off): 27 passed; open: equiv, goals``, with the project's own checks passing on both layouts, in 4 hours 3 minutes (run record ``runs/30_make_signoff_clean.rst``).
+The release bars were not applied to release 1.2, since they allow nothing open.
 Release 1.2 is **not signed off**.
 
 Open items of release 1.2

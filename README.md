@@ -17,9 +17,12 @@ Figures name the run that made them, and the run records in `runs/` say how.
 Releases 1.1 and 1.0 are described in `doc/release_notes.rst`, with how to build them again.
 
 Release 1.2 is **not signed off**.
-The whole sign-off of build `eco1` (`signoff run signoff/fxdm_eco1.toml -j 10 --record`, 1 hour 46 minutes, lock compared) printed `SIGNOFF FAIL fxdm_eco1 (not signed off): 27 passed; failed: equiv; open: goals; not applicable: antenna, rebuilt, levels, faults, record`.
-The open goal is the nets rerouted, listed in `signoff/pending`; the failed check is one register that equivalence leaves undecided, which the change does not touch, listed as a fault of the checker after the run had started (`runs/27_signoff_eco1.rst`).
-Every other check passed, and so did the project's own checks on the layout.
+`make signoff` from a clean checkout of commit 6eb73a4, beside the locked limits (lock compared), rebuilt both layouts with the same final DEF and netlist, byte for byte (build `eco1` again at the 6 threads that its stages keep), ran both configurations and the project's own checks on both layouts, in 4 hours 3 minutes (`runs/30_make_signoff_clean.rst`). It printed:
+
+    SIGNOFF OPEN fxdm (not signed off): 27 passed; open: goals; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF OPEN fxdm_eco1 (not signed off): 27 passed; open: equiv, goals; not applicable: antenna, rebuilt, levels, faults, record
+
+Release 1.2 is open on two items of `signoff/pending`: the nets rerouted, and one register that the equivalence check leaves undecided, which the change does not touch and an own proof decides (`runs/28_cone_proof.rst`). Every other check passed, and so did the project's own checks on both layouts. The figures below are those of the whole run of build `eco1` (`runs/27_signoff_eco1.rst`); the clean run wrote the same figures to `runs/signoff.csv`. The release bars (`--release`) were not run, since they allow nothing open.
 
 | Target | Limit | Release 1.2 | Source |
 |---|---|---|---|
@@ -53,6 +56,7 @@ Closed:
 - The flow's hold at FF now reads as sign-off does: the difference was the router's own extraction (`runs/25_hold_correlation.rst`).
 - The project's own checks on the release 1.2 layout: clock report, domain slack, reset check, divider edge check, scan shift check, and the hand-off view check.
 - The release 1.2 bench catches the six mutants that only unit tests caught in release 1.1.
+- `make signoff` from a clean checkout rebuilds both layouts as signed and ends `SIGNOFF OPEN` for both configurations, every failure listed in `signoff/pending` (`runs/30_make_signoff_clean.rst`).
 
 Open:
 - Nets rerouted: 3,276 against the target of 2,833, listed in `signoff/pending`. The HIGH_WATER change alone met it (2,747); the register port fix of finding R5-1 and its repair buffers add the rest (`runs/26_eco1_change.rst`).
@@ -61,7 +65,7 @@ Open:
 - Instance numbers whose order changes while the group stays aligned misroute whole multiframes, because the group calendar follows the numbers as they arrive while the lanes keep the order set at realignment; equal numbers while aligned delete whole multiframes (design review, finding R5-5, present since release 1.0). It was found by a probe of the bench and analysed on the RTL. A fix of about 8 cells passes in RTL simulation but is not in release 1.2, and the case stays in as a listed miss (`make eco1-misses`, run by CI). The integration guide tells you how to see the condition.
 - A client that was withheld until its queue held 256 blocks cannot drain while a client on most of the other slots runs at the full rate (design review, finding R3-1), as in releases 1.0 and 1.1.
 - The DRC deck samples a share of the die's windows in each run, and no dynamic IR drop has been analysed.
-- `make signoff` from a clean checkout, which builds both releases and runs both configurations, has not been run on the closing commit, and the release bars have not been applied to release 1.2.
+- The release bars have not been applied to release 1.2: `signoff run signoff/fxdm_eco1.toml --release` allows nothing open, and two items are.
 
 The block is flat, so the flat timing that the sign-off command reads is its sign-off timing.
 
@@ -72,7 +76,7 @@ The test command, which CI runs, is:
     make ci
 
 It runs, in three lanes side by side, the sign-off command's function checks (lock, design, bench, mutants, coverage) of release 1.1, then the release 1.2 patch applied to a copy with its lock, design and bench checks and its unit and model tests, every unit testbench and the Python tests (including the tests that show each of the project's own checks failing on a bad input), the listed miss of the release 1.2 bench (`make eco1-misses`), and the flow from synthesis through placement with the flow checks, equivalence and the floorplan check, followed by the scan shift check on the placed netlist and the early sign-off checks on the placed design.
-It ends with a line `ci: N passed, M failed`. From a clean checkout of commit c245b6c, with the machine to itself, it printed `ci: 17 passed, 0 failed` in 24 minutes 26 seconds. It first checks that 10 GB are free, since a run on a full disk stops part way with write errors (`CI_NEED_GB` sets the figure).
+It ends with a line `ci: N passed, M failed`. From a clean checkout of commit ba2b38b it printed `ci: 18 passed, 0 failed` in 24 minutes 25 seconds, while the release 1.2 sign-off of `make signoff` shared the machine. It first checks that 10 GB are free, since a run on a full disk stops part way with write errors (`CI_NEED_GB` sets the figure).
 
 Other targets:
 
@@ -85,8 +89,10 @@ Other targets:
 | `make final` | Clock trees, routing, routed repair, fill, GDS and hand-off views in `build/fxdm/final/` (about 5 minutes on 8 threads from a clean checkout when the machine is otherwise idle) |
 | `make eco1-source`, `make eco1-synth`, `make eco1-units` | The release 1.2 patch applied to a copy in `build/fxdm/eco1/source/`, its synthesis, and its unit and model tests |
 | `make eco1-final` | The release 1.2 change on the routed release 1.1 database, through patch, insertion, routing, repair and fill, in `build/fxdm/eco1/` (about 16 minutes on 6 threads) |
-| `make eco1-handoff`, `make eco1-handoff-reports`, `make eco1-checks` | The release 1.2 views and their check, its tables in `runs/`, and the project's own checks on its layout |
-| `make signoff` | Both layouts, each configuration's whole sign-off run with its figures recorded in `runs/signoff.csv`, each followed by the clock report, the slack report between domains, and the reset, divider edge and scan shift checks on its final netlist (release 1.1 alone took 3 hours 6 minutes for build rel13 from a clean checkout, at 8 threads and 3 jobs) |
+| `make eco1-handoff`, `make eco1-handoff-reports`, `make eco1-checks` | The release 1.2 views and their check, its tables in `runs/`, and the project's own checks on its layout, with the cone proof |
+| `make eco1-cone-proof` | Proof of the free-count register of all eight client buffer banks between the release 1.2 final netlist and its synthesis, which stands in for the equivalence point that the sign-off leaves undecided (about 2 minutes) |
+| `make eco1-misses` | The listed miss of the release 1.2 bench, `swap_short` (finding R5-5), which must still fail as listed (about 4 minutes) |
+| `make signoff` | Both layouts, each configuration's whole sign-off run with its figures recorded in `runs/signoff.csv`, each followed by the clock report, the slack report between domains, and the reset, divider edge and scan shift checks on its final netlist (4 hours 3 minutes for both releases from a clean checkout at 8 jobs and 8 threads) |
 | `make handoff` | The hand-off views in `build/fxdm/handoff/`, checked against the layout and flat timing (see `doc/handoff.rst`) |
 | `make handoff-reports` | The divider edge and domain slack tables in `runs/` |
 | `make floorplan-image` | `doc/floorplan.png`, macros, regions and pin sides, from the final DEF |
@@ -99,7 +105,7 @@ Each stage saves a database and reruns only when the content of its inputs chang
 
 The project needs the sign-off command `signoff`, which judges every check of the block from `signoff/fxdm.toml` (release 1.1) and `signoff/fxdm_eco1.toml` (release 1.2) with the locked limits in `signoff/fxdm.limits.toml`.
 Synthesis, placement and routing, simulation and equivalence run through `tools/`, whose `README.rst` gives the tools, their versions and the step each one runs.
-The open tools used beside them are OpenROAD (pictures, DEF reading, and the extraction of the release 1.2 repair and hand-off parasitics), Verilator (the testbenches), KLayout (the GDS merge), z3 (the proofs of the release 1.2 patch) and Python 3 with pytest.
+The open tools used beside them are OpenROAD (pictures, DEF reading, and the extraction of the release 1.2 repair and hand-off parasitics), Verilator (the testbenches), KLayout (the GDS merge), z3 (the proofs of the release 1.2 patch), ABC as `yosys-abc` (the cone proof) and Python 3 with pytest.
 
 ## Documents
 
