@@ -22,7 +22,7 @@ Release 1.2 is **not signed off**.
     SIGNOFF OPEN fxdm (not signed off): 27 passed; open: goals; not applicable: frozen, antenna, rebuilt, levels, faults, record
     SIGNOFF OPEN fxdm_eco1 (not signed off): 27 passed; open: equiv, goals; not applicable: antenna, rebuilt, levels, faults, record
 
-Release 1.2 is open on two items of `signoff/pending`: the nets rerouted, and one register that the equivalence check leaves undecided, which the change does not touch and an own proof decides (`runs/28_cone_proof.rst`). Every other check passed, and so did the project's own checks on both layouts. The figures below are those of the whole run of build `eco1` (`runs/27_signoff_eco1.rst`); the clean run wrote the same figures to `runs/signoff.csv`. The release bars (`--release`) were not run, since they allow nothing open.
+Release 1.2 is open on two items of `signoff/pending`: the nets rerouted, and one register that the equivalence check leaves undecided, which the change does not touch and an own proof decides (`runs/28_cone_proof.rst`). Every other check passed, and so did the project's own checks on both layouts. The figures below are those of the whole run of build `eco1` (`runs/27_signoff_eco1.rst`); the clean run wrote the same figures to `runs/signoff.csv`. The release bars (`--release`) were not run: they run every check again, about 1 hour 45 minutes, and allow nothing open, while two items are.
 
 | Target | Limit | Release 1.2 | Source |
 |---|---|---|---|
@@ -59,13 +59,13 @@ Closed:
 - `make signoff` from a clean checkout rebuilds both layouts as signed and ends `SIGNOFF OPEN` for both configurations, every failure listed in `signoff/pending` (`runs/30_make_signoff_clean.rst`).
 
 Open:
-- Nets rerouted: 3,276 against the target of 2,833, listed in `signoff/pending`. The HIGH_WATER change alone met it (2,747); the register port fix of finding R5-1 and its repair buffers add the rest (`runs/26_eco1_change.rst`).
+- Nets rerouted: 3,276 against the target of 2,833, listed in `signoff/pending`. The HIGH_WATER change alone met it (2,747); the register port fix of finding R5-1 and its repair buffers add the rest (`runs/26_eco1_change.rst`). The three attempts on record were made on the HIGH_WATER change alone. The patch script replaces the whole cone of each changed register rather than reusing internal nets of equal function, which is where the next attempt lies.
 - Equivalence: the sign-off's check leaves one register, `u_cbuf.g_bank[5].u_bank.more_free`, undecided, also with sign-off 1.6d (`runs/28_cone_proof.rst`). The change does not touch its logic, but the synthesis of the patched copy rebuilt its cone, a count of free bits compared with a summed reserve. It is listed in `signoff/pending` as a fault of the checker. Standing in: `make eco1-cone-proof` proves the next state of that register in all eight banks equal between the final netlist and the new synthesis, cone by cone, with no conflict budget; the patch's whole-database simulation and the sign-off's random comparison with the RTL also cover it.
 - Release 1.1 still misses its cell target (120,489 against 96,000, three attempts), and release 1.2 keeps that synthesis.
 - Instance numbers whose order changes while the group stays aligned misroute whole multiframes, because the group calendar follows the numbers as they arrive while the lanes keep the order set at realignment; equal numbers while aligned delete whole multiframes (design review, finding R5-5, present since release 1.0). It was found by a probe of the bench and analysed on the RTL. A fix of about 8 cells passes in RTL simulation but is not in release 1.2, and the case stays in as a listed miss (`make eco1-misses`, run by CI). The integration guide tells you how to see the condition.
 - A client that was withheld until its queue held 256 blocks cannot drain while a client on most of the other slots runs at the full rate (design review, finding R3-1), as in releases 1.0 and 1.1.
 - The DRC deck samples a share of the die's windows in each run, and no dynamic IR drop has been analysed.
-- The release bars have not been applied to release 1.2: `signoff run signoff/fxdm_eco1.toml --release` allows nothing open, and two items are.
+- The release bars have not been applied to release 1.2: `signoff run signoff/fxdm_eco1.toml --release` runs every check (`--only` is refused) and allows nothing open, and two items are.
 
 The block is flat, so the flat timing that the sign-off command reads is its sign-off timing.
 
