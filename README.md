@@ -76,7 +76,7 @@ The test command, which CI runs, is:
     make ci
 
 It runs, in three lanes side by side, the sign-off command's function checks (lock, design, bench, mutants, coverage) of release 1.1, then the release 1.2 patch applied to a copy with its lock, design and bench checks and its unit and model tests, every unit testbench and the Python tests (including the tests that show each of the project's own checks failing on a bad input), the listed miss of the release 1.2 bench (`make eco1-misses`), and the flow from synthesis through placement with the flow checks, equivalence and the floorplan check, followed by the scan shift check on the placed netlist and the early sign-off checks on the placed design.
-It ends with a line `ci: N passed, M failed`. From a clean checkout of commit ba2b38b it printed `ci: 18 passed, 0 failed` in 24 minutes 25 seconds, while the release 1.2 sign-off of `make signoff` shared the machine. It first checks that 10 GB are free, since a run on a full disk stops part way with write errors (`CI_NEED_GB` sets the figure).
+It ends with a line `ci: N passed, M failed`. From a clean checkout of commit 7ad2bf1, with the machine to itself, it printed `ci: 18 passed, 0 failed` in 21 minutes 4 seconds. It first checks that 10 GB are free, since a run on a full disk stops part way with write errors (`CI_NEED_GB` sets the figure).
 
 Other targets:
 
