@@ -47,7 +47,7 @@ $(ECO1_PATCH_DIR)/patch.tcl: $(ECO1_STAGE_KEYS)/patch.key
 	  --tcl $(ECO1_PATCH_DIR)/patch.part --report $(ECO1_PATCH_DIR)/patch.rpt > $(ECO1_PATCH_DIR)/patch.log 2>&1 \
 	  || { tail -30 $(ECO1_PATCH_DIR)/patch.log; exit 1; }
 	@mv $(ECO1_PATCH_DIR)/patch.part $@
-	@grep -E '^(changed registers|cells added|gates reused|cells removed|nets added)' $(ECO1_PATCH_DIR)/patch.rpt
+	@grep -E '^(changed registers|cells added|gates reused|nets taken|cells removed|nets added)' $(ECO1_PATCH_DIR)/patch.rpt
 
 eco1-patch: $(ECO1_PATCH_DIR)/patch.tcl
 

@@ -290,12 +290,14 @@ class Miter:
             names[(tag, current)] = term
         return names[(tag, net)]
 
-    def equal(self, old, old_net, new, new_net):
+    def equal(self, old, old_net, new, new_net, inverse=False):
         lines = []
         names = {}
         leaves = {}
         old_term = self.cone(old, old_net, "o", lines, names, leaves)
         new_term = self.cone(new, new_net, "n", lines, names, leaves)
+        if inverse:
+            new_term = f"(not {new_term})"
         text = "\n".join([f"(declare-const {key} Bool)" for key in leaves.values()] + lines
                          + [f"(assert (not (= {old_term} {new_term})))", "(check-sat)", ""])
         result = subprocess.run([self.solver, "-in", "-T:120"], input=text, capture_output=True, text=True)
@@ -635,6 +637,7 @@ class Patch:
         self.added = Counter()
         self.reused = set()
         self.new_nets = 0
+        self.by_value = None
         self.ties = {}
         self.load_changes = Counter()
         # Gates of the 1.1 synthesis that the database still holds, by their
@@ -645,6 +648,62 @@ class Patch:
             driver = database.drivers.get(net)
             if driver and driver[0] in old.cells and database.kind(driver[0]) == "gate":
                 self.by_structure.setdefault(number, []).append(driver)
+
+    def index_functions(self, simulator, miter):
+        """Index the gate outputs of the database by their simulated values.
+
+        A net of the new netlist that simulates like a database net, or like its
+        complement, is proved equal by the solver and then taken from the database
+        (through one new inverter for a complement), so that logic which the new
+        synthesis only restructured is not built again.
+        """
+        self.simulator = simulator
+        self.miter = miter
+        self.new_values = simulator.run(self.new)
+        self.by_value = defaultdict(list)
+        for net, value in simulator.run(self.database).items():
+            driver = self.database.drivers.get(net)
+            if not driver or not driver[0] or self.database.kind(driver[0]) not in ("gate", "buffer"):
+                continue
+            if value not in (0, simulator.mask):
+                self.by_value[value].append(net)
+        self.functions_tried = {}
+        self.taken_equal = 0
+        self.taken_inverse = 0
+        self.refuted = 0
+
+    def take_function(self, net):
+        """A database pin that carries the function of a new net, or None."""
+        if net in self.functions_tried:
+            return self.functions_tried[net]
+        found = None
+        value = self.new_values.get(net)
+        # Try a few candidates only, since a value that many nets share is a weak key
+        for inverse, key in ((False, value), (True, None if value is None else value ^ self.simulator.mask)):
+            for candidate in self.by_value.get(key, [])[:4]:
+                try:
+                    same = self.miter.equal(self.database, candidate, self.new, net, inverse=inverse)
+                except PatchError:
+                    same = False
+                if not same:
+                    self.refuted += 1
+                    continue
+                name, pin = self.database.drivers[candidate]
+                self.reused.add(name)
+                found = self.database_pin(name, pin)
+                if inverse:
+                    inverter = f"{self.prefix}_inv_{self.taken_inverse + 1}"
+                    self.make_cell(inverter, "INVx1_ASAP7_75t_R", ["Y"])
+                    self.steps.append(("connect", inverter, "A", found))
+                    found = ("pin", inverter, "Y")
+                    self.taken_inverse += 1
+                else:
+                    self.taken_equal += 1
+                break
+            if found is not None:
+                break
+        self.functions_tried[net] = found
+        return found
 
     def database_pin(self, name, pin):
         if name not in self.database.cells:
@@ -704,6 +763,10 @@ class Patch:
         for old_name, old_pin in self.by_structure.get(number, []):
             self.reused.add(old_name)
             return self.database_pin(old_name, old_pin)
+        if name not in self.made and self.by_value is not None:
+            found = self.take_function(net)
+            if found is not None:
+                return found
         if name not in self.made:
             master, connections = self.new.cells[name]
             directions = self.structure.pins[master]
@@ -964,6 +1027,9 @@ def write_report(path, changes, patch, registers):
     for kind, count in sorted(patch.added.items()):
         lines.append(f"  {kind} {count}")
     lines.append(f"gates reused from the database: {len(patch.reused)}")
+    if patch.by_value is not None:
+        lines.append(f"nets taken by function: {patch.taken_equal}, as a complement: {patch.taken_inverse}, "
+                     f"candidates refuted: {patch.refuted}")
     lines.append(f"cells removed: {len(patch.removed)}")
     for name in patch.removed:
         lines.append(f"  {name} {patch.database.cells[name][0]}")
@@ -982,6 +1048,9 @@ def main():
     parser.add_argument("--expect", action="append", default=[],
                         help="regular expression of the registers that may change (every change must match one)")
     parser.add_argument("--prefix", default="eco1")
+    parser.add_argument("--structure-only", action="store_true",
+                        help="reuse database gates by structure alone, not by function")
+    parser.add_argument("--patterns", type=int, default=512, help="random patterns that key the function search")
     parser.add_argument("--tcl", required=True)
     parser.add_argument("--report", required=True)
     args = parser.parse_args()
@@ -1032,6 +1101,9 @@ def main():
         print("building the patch", flush=True)
         database_ids, _ = structure.label(database)
         patch = Patch(old, new, database, structure, database_ids, new_ids, args.prefix)
+        if not args.structure_only:
+            print("simulating both netlists to find logic that computes the same", flush=True)
+            patch.index_functions(Simulator(structure, functions, width=args.patterns), miter)
         patch.build(registers)
         patch.build_gates(gates)
         patch.sweep()
@@ -1041,7 +1113,7 @@ def main():
         write_tcl(args.tcl, patch, registers)
         for line in write_report(args.report, changes, patch, registers):
             if not line.startswith("  "):
-                print(line)
+                print(line, flush=True)
     except PatchError as error:
         print(f"FAIL functional patch: {error}", file=sys.stderr)
         return 1

@@ -47,3 +47,39 @@ def test_missing_leaf(tmp_path):
     result = run(tmp_path, database="database_missing.v")
     assert result.returncode != 0
     assert "register r1 is missing in the database" in result.stderr
+
+
+FUNCTION = ROOT / "tests/cases/eco_patch_function"
+
+
+def run_function(tmp_path, *extra):
+    command = [sys.executable, str(SCRIPT), "--old", str(FUNCTION / "old.v"), "--new", str(FUNCTION / "new.v"),
+               "--database", str(FUNCTION / "database.v"), "--lef", str(CASES / "cells.lef"),
+               "--liberty", str(CASES / "cells.lib"), "--expect", "r[345]",
+               "--tcl", str(tmp_path / "patch.tcl"), "--report", str(tmp_path / "patch.rpt"), *extra]
+    print("running the patch on restructured logic", " ".join(extra))
+    result = subprocess.run(command, capture_output=True, text=True)
+    assert result.returncode == 0, result.stderr
+    return (tmp_path / "patch.tcl").read_text(), (tmp_path / "patch.rpt").read_text()
+
+
+def test_logic_taken_by_function(tmp_path):
+    patch, report = run_function(tmp_path)
+    assert "nets taken by function: 1, as a complement: 1, candidates refuted: 0" in report
+    assert "connect_pin {r3$_DFF_P_} D [pin_net {_1_} Y]" in patch
+    assert "connect_pin {eco1_inv_1} A [pin_net {_1_} Y]" in patch
+    assert "NAND2" not in patch
+
+
+def test_logic_by_structure_only(tmp_path):
+    patch, report = run_function(tmp_path, "--structure-only")
+    assert "nets taken by function" not in report
+    assert "NAND2xp5_ASAP7_75t_R" in patch
+
+
+def test_value_collision_refuted(tmp_path):
+    # With two patterns a OR b simulates like a AND b, and the solver must refuse it
+    patch, report = run_function(tmp_path, "--patterns", "2")
+    assert "candidates refuted: 3" in report
+    assert "connect_pin {eco1_1} A [[$block findBTerm {a}] getNet]" in patch
+    assert "connect_pin {r5$_DFF_P_} D [pin_net {eco1_1} Y]" in patch

@@ -1,0 +1,28 @@
+module top(clk, a, b, c, y);
+  input clk;
+  input a;
+  input b;
+  input c;
+  output y;
+  wire q1;
+  wire q2;
+  wire q3;
+  wire q4;
+  wire q5;
+  wire n1;
+  wire n2;
+  wire n5;
+  wire n6;
+  wire n7;
+  DFFHQNx1_ASAP7_75t_R \r1$_DFF_P_  (.CLK(clk), .D(n1), .QN(q1));
+  DFFHQNx1_ASAP7_75t_R \r2$_DFF_P_  (.CLK(clk), .D(n2), .QN(q2));
+  DFFHQNx1_ASAP7_75t_R \r3$_DFF_P_  (.CLK(clk), .D(n6), .QN(q3));
+  DFFHQNx1_ASAP7_75t_R \r4$_DFF_P_  (.CLK(clk), .D(n5), .QN(q4));
+  DFFHQNx1_ASAP7_75t_R \r5$_DFF_P_  (.CLK(clk), .D(n7), .QN(q5));
+  AND2x2_ASAP7_75t_R _1_ (.A(a), .B(b), .Y(n1));
+  OR2x2_ASAP7_75t_R _2_ (.A(q1), .B(c), .Y(n2));
+  INVx1_ASAP7_75t_R _3_ (.A(q2), .Y(y));
+  NAND2xp5_ASAP7_75t_R _11_ (.A(a), .B(b), .Y(n5));
+  INVx1_ASAP7_75t_R _12_ (.A(n5), .Y(n6));
+  OR2x2_ASAP7_75t_R _13_ (.A(a), .B(b), .Y(n7));
+endmodule
