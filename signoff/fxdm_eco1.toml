@@ -195,35 +195,12 @@ except = [
   "u_regs._1937_",
   "u_regs._1936_",
   "u_regs._1913_",
-  "u_regs._1164_",
   "u_regs._1940_",
   "u_regs._1939_",
   "u_regs._1838_",
   "u_regs._1938_",
   "u_regs._1976_",
   "u_regs._1975_",
-  "u_regs._1823_",
-  "u_regs._1802_",
-  "u_regs._1797_",
-  "u_regs._1720_",
-  "u_regs._1722_",
-  "u_regs._1796_",
-  "u_regs._1795_",
-  "u_regs._1793_",
-  "u_regs._1794_",
-  "u_regs._1801_",
-  "u_regs._1800_",
-  "u_regs._1799_",
-  "u_regs._1822_",
-  "u_regs._1806_",
-  "u_regs._1804_",
-  "u_regs._1805_",
-  "u_regs._1812_",
-  "u_regs._1726_",
-  "u_regs._1807_",
-  "u_regs._1811_",
-  "u_regs._1810_",
-  "u_regs._1809_",
   "u_regs._1954_",
   "u_regs._1606_",
   "u_regs._1881_",
@@ -244,39 +221,13 @@ except = [
   "u_regs._1934_",
   "u_regs._1973_",
   "u_regs._1970_",
-  "u_regs._1782_",
-  "u_regs._1780_",
-  "u_regs._1707_",
-  "u_regs._1781_",
-  "u_regs._1779_",
-  "u_regs._1551_",
-  "u_regs._1967_",
-  "u_regs._1708_",
-  "u_regs._1783_",
-  "u_regs._1966_",
-  "u_regs._1784_",
-  "u_regs._1947_",
   "u_regs._1972_",
   "u_regs._1952_",
   "u_regs._1951_",
-  "u_regs._1865_",
-  "u_regs._1864_",
-  "u_regs._1950_",
-  "u_regs._1878_",
   "u_regs._1876_",
   "u_regs._1605_",
   "u_regs._1877_",
   "u_regs._1612_",
-  "u_regs._1971_",
-  "u_regs._1969_",
-  "u_regs._1714_",
-  "u_regs._1789_",
-  "u_regs._1968_",
-  "u_regs._1791_",
-  "u_regs._1948_",
-  "u_regs._1788_",
-  "u_regs._1786_",
-  "u_regs._1787_",
   "load_slew11451",
   "rebuffer5690",
   "rebuffer5691",
@@ -301,17 +252,6 @@ except = [
   "u_regs._1758_",
   "u_regs._1757_",
   "u_regs._1699_",
-  "u_regs._1756_",
-  "u_regs._1755_",
-  "u_regs._1703_",
-  "u_regs._1754_",
-  "u_regs._1704_",
-  "u_regs._1753_",
-  "u_regs._1751_",
-  "u_regs._1701_",
-  "u_regs._1749_",
-  "u_regs._1748_",
-  "u_regs._1746_",
   "u_regs._1621_",
   "u_regs._1745_",
   "u_regs._1744_",
@@ -319,7 +259,6 @@ except = [
   "u_regs._1694_",
   "u_regs._1695_",
   "u_regs._1742_",
-  "u_regs._1548_",
   "u_regs._1964_",
   "u_regs._1963_",
   "u_regs._1604_",
@@ -327,8 +266,6 @@ except = [
   "u_regs._1871_",
   "u_regs._1961_",
   "u_regs._1875_",
-  "u_regs._1874_",
-  "u_regs._1873_",
   "rebuffer11993",
   "rebuffer11992",
   "u_regs._1917_",
@@ -446,6 +383,7 @@ except = [
   "u_regs._1995_",
   "u_regs._2002_",
   "u_regs._1999_",
+  "u_regs._1282_",
   "u_regs._2000_",
   "u_regs._1998_",
   "u_regs._1994_",
@@ -471,7 +409,6 @@ except = [
   "u_regs._2006_",
   "u_regs._2005_",
   "u_regs._1983_",
-  "u_regs._1930_",
   "u_regs._1957_",
   "hold25500",
   "hold17898",
@@ -493,10 +430,6 @@ except = [
   "u_regs._1869_",
   "u_regs._1593_",
   "u_regs._1956_",
-  "u_regs._1955_",
-  "u_regs._1611_",
-  "u_regs._1862_",
-  "u_regs._1863_",
   "u_regs._1883_",
   "u_regs._1625_",
   "rebuffer5727",
@@ -505,31 +438,7 @@ except = [
   "u_regs._1622_",
   "u_regs._1483_",
   "u_regs._1882_",
-  "u_regs._1922_",
-  "u_regs._1921_",
-  "u_regs._1813_",
-  "u_regs._1815_",
-  "u_regs._1918_",
-  "u_regs._1920_",
-  "u_regs._1817_",
-  "u_regs._1919_",
   "u_regs._1821_",
-  "u_regs._1820_",
-  "u_regs._1771_",
-  "u_regs._1769_",
-  "u_regs._1689_",
-  "u_regs._1778_",
-  "u_regs._1773_",
-  "u_regs._1690_",
-  "u_regs._1692_",
-  "u_regs._1819_",
-  "u_regs._1772_",
-  "u_regs._1741_",
-  "u_regs._1684_",
-  "u_regs._1739_",
-  "u_regs._1737_",
-  "u_regs._1736_",
-  "u_regs._1544_",
   "u_regs._1923_",
   "u_regs._1679_",
   "u_regs._1516_",
