@@ -99,8 +99,11 @@ The sign-off counts new and removed nets with the nets whose wires changed.
    * - ``eco1``
      - ``eco1a`` with twin clock gates, after repair
      - 3,276
+   * - ``eco1f``
+     - ``eco1`` with the patch taking logic by function (run record ``31_functional_patch.rst``), after repair
+     - 2,673
 
 Of the 2,566 nets of ``r4``, 849 are new (813 of the patch, 36 spare ties), 306 removed, 743 existing nets that the patch connects to, about 80 scan, enable and clock nets, 133 nets that lost loads, and 518 untouched nets that the detailed router moved around the new cells.
 The spare cells cost 149.
 The register port fix adds 115 cells and removes 150 more, and its new logic needed 233 setup buffers at its first repair, which takes the count over the target.
-The count stays open in ``signoff/pending`` at 3,276.
+The count stayed open in ``signoff/pending`` at 3,276 until the patch took logic from the database by function, which brought it to 2,673 in build ``eco1f`` (run record ``31_functional_patch.rst``).
