@@ -714,10 +714,16 @@ class Patch:
 
     def make_cell(self, name, master, outputs):
         """Create a cell with a new net on each output."""
+        # A database that an earlier change made holds names of its own prefix
+        if name in self.database.cells:
+            raise PatchError(f"cell {name} is already in the database: give the change another --prefix")
         self.steps.append(("make", name, master))
         for pin in outputs:
             self.new_nets += 1
-            self.steps.append(("connect", name, pin, ("new", f"{self.prefix}_net_{self.new_nets}")))
+            net = f"{self.prefix}_net_{self.new_nets}"
+            if net in self.database.drivers or net in self.database.loads:
+                raise PatchError(f"net {net} is already in the database: give the change another --prefix")
+            self.steps.append(("connect", name, pin, ("new", net)))
         self.added[function(master)] += 1
 
     def leaf_net(self, leaf, net):

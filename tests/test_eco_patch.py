@@ -83,3 +83,22 @@ def test_value_collision_refuted(tmp_path):
     assert "candidates refuted: 3" in report
     assert "connect_pin {eco1_1} A [[$block findBTerm {a}] getNet]" in patch
     assert "connect_pin {r5$_DFF_P_} D [pin_net {eco1_1} Y]" in patch
+
+
+def test_name_taken_in_database(tmp_path):
+    # A database that carries an earlier change already holds cells of its prefix
+    database = (FUNCTION / "database.v").read_text().replace(
+        "endmodule", " INVx1_ASAP7_75t_R eco1_inv_1 (.A(a));\nendmodule")
+    (tmp_path / "database.v").write_text(database)
+    command = [sys.executable, str(SCRIPT), "--old", str(FUNCTION / "old.v"), "--new", str(FUNCTION / "new.v"),
+               "--database", str(tmp_path / "database.v"), "--lef", str(CASES / "cells.lef"),
+               "--liberty", str(CASES / "cells.lib"), "--expect", "r[345]",
+               "--tcl", str(tmp_path / "patch.tcl"), "--report", str(tmp_path / "patch.rpt")]
+    print("running the patch on a database that holds a cell of its prefix")
+    result = subprocess.run(command, capture_output=True, text=True)
+    assert result.returncode != 0
+    assert "cell eco1_inv_1 is already in the database" in result.stderr
+    command[command.index("--expect")] = "--prefix"
+    command[command.index("r[345]")] = "eco2"
+    command += ["--expect", "r[345]"]
+    assert subprocess.run(command, capture_output=True, text=True).returncode == 0
