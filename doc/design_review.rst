@@ -306,7 +306,7 @@ The marks stand about 120 um from ``rdata_qtr[8:0]`` and from ``clear`` (at x of
    * - R5-5
      - While the group stays aligned, the far end gives port 0 the lower instance number for 16 frames across a multiframe start (the swap run with 1,000 in place of 3,000 core cycles of settling, or the case ``swap_short``). The lanes keep the order of the swap set at the reload, but ``fxdm_caltab`` orders the group calendar, and picks the calendar in use, by the instance numbers as they arrive (``lower1`` from ``inst_num1 < inst_num0``). The deinterleaver copies that calendar at the next multiframe start and keeps it for the whole multiframe, so every block of group slot 2k goes to the client of slot 2k+1 and the other way round (``lane 0 sends round 1024 slot 0 as client 1, expected client 3``, 23,270 errors in the case). Instance numbers that become equal while aligned drop the group calendar's ready flag, and the deinterleaver then deletes every block of the multiframe. The specification says that the swap holds until the next reload, and the interface description promises no block lost or misrouted while both instances stay locked, but the definition of the group calendar does not say which instance numbers order it. Present since release 1.0.
      - medium
-     - Not fixed in release 1.2. The proposed fix takes the aligned flag and the swap from realignment into ``fxdm_caltab`` through two quarter-rate flip-flops and, while aligned, orders the calendar by the swap and keeps it ready with equal numbers (about 8 cells). Without the flip-flops a core-clock path would reach every group calendar register within one core period, where the core to quarter-rate crossing has 38.4 ps of setup slack at SS. The fix was simulated on the RTL only: the case and the 12 bench runs pass with it, and the deinterleaver unit test, extended with order changes while aligned, fails on each of two mutants of it. Synthesis of the fixed copy gives 2 more registers in ``u_caltab`` and no more cells there (120,970 cells in all, against 121,859, because the synthesis of the whole block moves by a few hundred cells with any change). The patch script of release 1.2, run on the build ``eco1`` database, rebuilds the cones of all 326 registers of the calendar tables (4,154 cells added and 4,056 removed, proved equal to the fixed netlist), because every one of them reads the order. A patch at the order signal alone would be far smaller, but whether synthesis kept that signal as one net was not checked. The fix has not been timed or placed. Until it is applied, the integration guide tells you how to see the condition.
+     - Not fixed in release 1.2. The proposed fix takes the aligned flag and the swap from realignment into ``fxdm_caltab`` through two quarter-rate flip-flops and, while aligned, orders the calendar by the swap and keeps it ready with equal numbers (about 8 cells). Without the flip-flops a core-clock path would reach every group calendar register within one core period, where the core to quarter-rate crossing has 38.4 ps of setup slack at SS. The fix was simulated on the RTL only: the case and the 12 bench runs pass with it, and the deinterleaver unit test, extended with order changes while aligned, fails on each of two mutants of it. Synthesis of the fixed copy gives 2 more registers in ``u_caltab`` and no more cells there (120,970 cells in all, against 121,859, because the synthesis of the whole block moves by a few hundred cells with any change). The patch script of release 1.2, run on the build ``eco1`` database, rebuilds the cones of all 326 registers of the calendar tables (4,154 cells added and 4,056 removed, proved equal to the fixed netlist), because every one of them reads the order. A patch at the order signal alone would be far smaller, but whether synthesis kept that signal as one net was not checked. The later patch script, which takes logic from the database by function, built a patch of the fix on build ``eco1f`` but stopped at its final proof, where the solver gave no answer for one register within 120 s (run record ``31_functional_patch.rst``). The fix has not been timed or placed. Until it is applied, the integration guide tells you how to see the condition.
      - Listed miss ``swap_short`` (``eco/miss_swap_short.patch``, ``make eco1-misses``, which CI runs): it fails on release 1.2 with the error above, and the target fails once the case passes.
 
 The case was found by a probe of the testbench and then analysed on the RTL.

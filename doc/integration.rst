@@ -14,47 +14,47 @@ Figures of the whole sign-off name the build that it ran on.
 Changes in release 1.2
 ----------------------
 
-Release 1.2 is an engineering change on the routed layout of release 1.1 (build ``eco1``, made from build ``rel13``; release notes, section Release 1.2).
+Release 1.2 is an engineering change on the routed layout of release 1.1 (build ``eco1f``, made from build ``rel13``; release notes, section Release 1.2).
 It adds the read-only registers ``HIGH_WATER[0]`` to ``HIGH_WATER[7]`` at byte addresses 0x00A0 to 0x00BC, which give the largest number of blocks that each client has held since the last clear or core reset (interface description, sections Registers and High-water marks).
 The register port now sees a core reset through a plain synchronizer on clk_mgmt, up to two clk_mgmt cycles later than before, and a transfer whose access came before the reset can still be acknowledged with its data in those cycles (interface description, section Register port).
 Every other register, the latency, the throughput and the egress order stay as in release 1.1.
 
 Nothing changes at the block's edge: the outline, the pins and their shapes and order, the power grid and its pins are those of release 1.1, which the sign-off's frozen check holds against the release 1.1 layout.
 No release 1.1 cell moves or changes size.
-The change adds 2,045 cells in free sites by the sign-off's count, among them 36 clusters of spare cells (floorplan description, section Spare cells), and removes 458.
+The change adds 1,870 cells in free sites by the sign-off's count, among them 36 clusters of spare cells (floorplan description, section Spare cells), and removes 367.
 
 .. list-table::
    :header-rows: 1
 
    * - Item
      - Release 1.1 (build ``rel13``)
-     - Release 1.2 (build ``eco1``)
+     - Release 1.2 (build ``eco1f``)
    * - Insertion delay, clk_core / clk_half / clk_qtr / clk_mgmt, SS
      - 338.2 / 367.9 / 386.6 / 176.8 ps
-     - 340.7 / 368.4 / 386.2 / 178.9 ps
+     - 340.6 / 367.8 / 386.2 / 178.5 ps
    * - Insertion delay, clk_core / clk_half / clk_qtr / clk_mgmt, FF
      - 223.2 / 239.9 / 247.0 / 119.0 ps
-     - 225.5 / 241.0 / 248.7 / 120.9 ps
+     - 225.6 / 240.6 / 248.5 / 120.7 ps
    * - Insertion delay of clk_scan in shift mode, SS / FF
      - 345.0 / 227.4 ps
-     - 347.4 / 229.7 ps
+     - 347.3 / 229.8 ps
    * - Worst skew at a crossing, SS / FF
      - 72.6 / 44.5 ps
-     - 72.1 / 42.7 ps
+     - 72.0 / 42.4 ps
    * - Power at the workload, TT
      - 98.8 mW
-     - 87.9 mW on the shorter workload run of the release 1.2 bench; the cells of the change and the spares draw 0.27 mW of it
+     - 87.9 mW on the shorter workload run of the release 1.2 bench
    * - Worst setup, SS
      - +56.8 ps
-     - +12.4 ps
+     - +20.2 ps
    * - Worst hold, FF, func / shift
      - +4.8 / +1.8 ps
      - +6.9 / +6.0 ps
 
-The release 1.2 figures of the clock trees come from the clock report of build ``eco1``, on the parasitics of the sign-off's extractor, which the release 1.2 hand-off SPEF also carries.
+The release 1.2 figures of the clock trees come from the clock report of build ``eco1f``, on the parasitics of the sign-off's extractor, which the release 1.2 hand-off SPEF also carries.
 The release 1.1 figures come from the clock report of build ``r14``, whose SPEF is the router's own extraction.
-In the whole sign-off of build ``eco1`` the tightest setup path runs inside the client count adder, from ``u_cbuf.client_blocks[1][0]`` to ``u_cbuf.client_blocks[1][8]``, with +12.4 ps at SS in the functional mode, since the counts now also feed the high-water compare.
-The tightest hold path runs from ``u_xbar.x_data[259]`` into ``u_cbuf.g_bank[3].u_bank.block_data[55]`` with +6.0 ps in shift mode at FF, and +6.9 ps in the functional mode at FF (between entries of a client queue).
+In the whole sign-off of build ``eco1f`` the tightest setup path runs inside the client count adder, from ``u_cbuf.client_blocks[1][0]`` to ``u_cbuf.client_blocks[1][8]``, with +20.2 ps at SS in the functional mode, since the counts now also feed the high-water compare.
+The tightest hold path runs from ``u_xbar.x_data[81]`` into ``u_cbuf.g_bank[1].u_bank.block_data[13]`` with +6.0 ps in shift mode at FF, and +6.9 ps in the functional mode at FF (between entries of a client queue).
 
 Changes from release 1.0
 ------------------------
@@ -517,7 +517,7 @@ Known limits of the release
 ---------------------------
 
 Release 1.1 is not signed off, because its cell count at synthesis misses the release target: the whole sign-off of build ``rel13`` passed every other check (release notes, section Release 1.1).
-Release 1.2 is not signed off either: its sign-off, in the whole run of build ``eco1`` and in ``make signoff`` from a clean checkout, leaves the nets rerouted and one undecided equivalence point open, which an own proof decides (release notes, section Release 1.2).
+Release 1.2 is not signed off either: its whole sign-off of build ``eco1f`` leaves one undecided equivalence point open, which an own proof decides (release notes, section Release 1.2).
 The items below are open in the design review or not covered by the sign-off.
 
 .. list-table::
@@ -534,7 +534,7 @@ The items below are open in the design review or not covered by the sign-off.
      - Design review, finding R5-5
    * - The tightest hold inside the block is +1.8 ps in release 1.1 and +6.0 ps in release 1.2, in shift mode at FF, from the write crossbar's data registers into the client buffer's block registers
      - Flat timing of the chip with other parasitics or clock arrivals can read these endpoints as misses; time the shift mode flat at FF before tape-out, on a SPEF from the same extractor as sign-off (the release 1.1 hand-off SPEF is the router's own extraction, which reads short nets up to 16% heavier)
-     - Sign-off slack, whole runs of builds ``rel13`` and ``eco1``; run record ``25_hold_correlation.rst``
+     - Sign-off slack, whole runs of builds ``rel13`` and ``eco1f``; run record ``25_hold_correlation.rst``
    * - The sign-off's DRC deck samples only part of the die's windows, at most 282 of 703 in the whole run and a second draw together
      - Only your chip-level DRC checks the rest of the block's GDS
      - Note in the report of the sign-off's DRC check

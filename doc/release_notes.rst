@@ -16,23 +16,24 @@ The release 1.1 RTL, testbench, constraints and flow stay as they are, and make 
 ``eco/high_water.patch`` changes the RTL, model, unit tests, testbench and design description, and make applies it to a copy under ``build/fxdm/eco1/source``.
 The stages ``flow/eco1_*.tcl`` synthesize that copy, take the logic that differs from the release 1.1 netlist, place it in free sites with no release 1.1 cell moved, hang the new registers on twin gates of their clock leaves, stitch them into scan chain 5, place 36 clusters of spare cells, route the touched nets and repair timing as the sign-off times it.
 The release 1.1 finish script then fills the rows and writes the views.
-The layout of the release is build ``eco1``, made by ``make eco1-final`` at commit 8a0501e.
+The patch script takes a net from the database wherever the solver proves it equal, or complementary, to a net of the new netlist, so that logic which the new synthesis only restructured is not built again.
+The layout of the release is build ``eco1f``, made by ``make eco1-final`` at commit 4d5ebba.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
      - Release 1.1 (build ``rel13``)
-     - Release 1.2 (build ``eco1``)
+     - Release 1.2 (build ``eco1f``)
    * - Cells added by the change
      - 
-     - 2,045 by the sign-off's count; the flow counts 2,081: 929 of the patch (74 flip-flops), 1,044 spare cells, 4 twin clock gates and 104 repair cells
+     - 1,870 by the sign-off's count; the flow counts 1,906: 728 of the patch (74 flip-flops and 7 inverters of complements taken from the database), 1,044 spare cells, 4 twin clock gates and 130 repair cells
    * - Cells removed and moved
      - 
-     - 458 removed (the old next-state logic of the changed registers), 0 moved, 0 resized
+     - 367 removed (the old next-state logic of the changed registers), 0 moved, 0 resized
    * - Nets rerouted
      - 
-     - 3,276 of 141,670 routed nets (2.3%), against the target of 2,833
+     - 2,673 of 141,670 routed nets (1.9%), against the target of 2,833
    * - Spare cells
      - none
      - 36 clusters: 216 inverters, 72 buffers, 108 NAND2, 72 NOR2, 72 each of AOI21, AOI22, OAI21, OAI22 and AO22, 144 scan flip-flops, 36 tie-high and 36 tie-low cells
@@ -41,7 +42,7 @@ The layout of the release is build ``eco1``, made by ``make eco1-final`` at comm
      - 23,719 (72 marks and 2 synchronizer stages)
    * - Worst setup, SS
      - +56.8 ps
-     - +12.4 ps
+     - +20.2 ps
    * - Worst hold, FF, func / shift
      - +4.8 ps / +1.8 ps
      - +6.9 ps / +6.0 ps
@@ -53,13 +54,13 @@ The layout of the release is build ``eco1``, made by ``make eco1-final`` at comm
      - 1.06% / 0.93%
    * - Insertion delay, clk_core / clk_half / clk_qtr, SS
      - 338.2 / 367.9 / 386.6 ps
-     - 338.2 / 369.4 / 386.7 ps
+     - 340.6 / 367.8 / 386.2 ps
    * - Worst skew at a crossing, SS
      - 72.6 ps
-     - 73.3 ps
+     - 72.0 ps
    * - Port registers from their mean arrival, shift, SS
      - 20.5 ps
-     - 20.2 ps
+     - 20.4 ps
    * - Mutants caught, all modules / control
      - 26 of 30 / 16 of 20
      - 30 of 30 / 18 of 20
@@ -75,7 +76,8 @@ The release 1.1 flow keeps its own extraction, so that its database does not cha
 Building the releases
 ~~~~~~~~~~~~~~~~~~~~~
 
-In a clean checkout of commit 8a0501e or later, ``make final`` builds the release 1.1 layout and ``make eco1-final`` the release 1.2 layout in ``build/fxdm/eco1/final/``.
+In a clean checkout of commit 4d5ebba or later, ``make final`` builds the release 1.1 layout and ``make eco1-final`` the release 1.2 layout in ``build/fxdm/eco1/final/``.
+Commits 8a0501e to d450c8e build the earlier layout of the change, build ``eco1``, with the same command.
 ``make eco1-handoff`` writes and checks the release 1.2 views, and ``make eco1-handoff-reports`` its divider edge and domain slack tables.
 ``make signoff`` builds both layouts and runs both configurations, each followed by the project's own checks on its layout.
 Release 1.1 is also built by a clean checkout of commit 8770750, and release 1.0 as the section Release 1.0 says.
@@ -83,15 +85,18 @@ Release 1.1 is also built by a clean checkout of commit 8770750, and release 1.0
 Verification and sign-off
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The whole sign-off of build ``eco1`` (``signoff run signoff/fxdm_eco1.toml -j 10 --record``, in the project's checkout beside the locked limits, so the lock was compared) took 1 hour 46 minutes and printed ``SIGNOFF FAIL fxdm_eco1 (not signed off): 27 passed; failed: equiv; open: goals; not applicable: antenna, rebuilt, levels, faults, record`` (run record ``runs/27_signoff_eco1.rst``, figures in ``runs/signoff.csv``).
+The whole sign-off of build ``eco1f`` (``signoff run signoff/fxdm_eco1.toml -j 8 --record``, in the project's checkout beside the locked limits, so the lock was compared) took 2 hours 17 minutes and printed ``SIGNOFF FAIL fxdm_eco1 (not signed off): 27 passed; failed: goals; open: equiv; not applicable: antenna, rebuilt, levels, faults, record`` (run record ``runs/32_signoff_eco1f.rst``, figures in ``runs/signoff.csv``).
+Every goal passed, the nets rerouted with 2,673 against 2,833, and the goals check failed only because ``signoff/pending`` still listed the nets rerouted as open; that row is removed.
 The frozen check passed: no release 1.1 cell moved or changed size, and the ports, pins, pin order and outline are those of release 1.1.
-Slack passed in both modes at SS, TT and FF, with +12.4 ps of setup and +6.0 ps of hold at worst, and the electrical, clocks, drc, lvs, power, ir, gatesim, rtl, crossings, coverage and mutants checks passed.
-Two items stay open, both listed in ``signoff/pending``: the nets rerouted (3,276 against 2,833), and one register that the equivalence check leaves undecided (``u_cbuf.g_bank[5].u_bank.more_free``), which the change does not touch. The second row was added while the run was under way, so the run counts that check as failed (run record ``runs/27_signoff_eco1.rst``).
+Slack passed in both modes at SS, TT and FF, with +20.2 ps of setup and +6.0 ps of hold at worst, and the electrical, clocks, drc, lvs, power, ir, gatesim, rtl, crossings, coverage and mutants checks passed.
+One item stays open, listed in ``signoff/pending``: one register that the equivalence check leaves undecided (``u_cbuf.g_bank[5].u_bank.more_free``), which the change does not touch.
 An own proof of that register's next state, cone by cone, decides it equal in all eight banks (``make eco1-cone-proof``, run record ``runs/28_cone_proof.rst``).
-The project's own checks on build ``eco1`` passed: the clock report, the slack report between domains, the reset check, the divider edge check and the scan shift check through all 16 chains with the spare flops kept out, and ``make eco1-handoff`` passed its view check with 7.0 ps (SS) and 3.5 ps (FF) against 10 ps.
+The project's own checks on build ``eco1f`` passed: the clock report, the slack report between domains, the reset check, the divider edge check and the scan shift check through all 16 chains with the spare flops kept out, and ``make eco1-handoff`` passed its view check with 7.0 ps (SS) and 3.5 ps (FF) against 10 ps.
 
-``make signoff`` from a clean checkout of commit 6eb73a4, beside the locked limits, rebuilt both layouts with the same final DEF and netlist, byte for byte, and printed ``SIGNOFF OPEN fxdm (not signed off): 27 passed; open: goals`` and ``SIGNOFF OPEN fxdm_eco1 (not signed off): 27 passed; open: equiv, goals``, with the project's own checks passing on both layouts, in 4 hours 3 minutes (run record ``runs/30_make_signoff_clean.rst``).
-The release bars were not applied to release 1.2, since they allow nothing open.
+``make eco1`` in a clean clone of commit 4d5ebba rebuilt the release 1.1 layout and build ``eco1f`` with the same final DEF and netlist, byte for byte.
+``make signoff`` from a clean checkout was last run on commit 6eb73a4, which builds the earlier layout ``eco1`` (run record ``runs/30_make_signoff_clean.rst``), and has not been run on build ``eco1f``.
+
+The release bars on build ``eco1f`` (``signoff run signoff/fxdm_eco1.toml --release -j 8``) had passed every check that had reported after 1 hour 57 minutes, with the equivalence point counted as failed, and had not ended when this was written. They allow nothing open, so they cannot pass while the equivalence row stands.
 Release 1.2 is **not signed off**.
 
 Open items of release 1.2
@@ -103,9 +108,6 @@ Open items of release 1.2
    * - Item
      - Figure
      - Cause
-   * - Nets rerouted
-     - 3,276 against 2,833, in ``signoff/pending``
-     - The HIGH_WATER change alone met the target (2,747). The register port fix of finding R5-1 changes 32 more registers and the handshake, and its repair buffers and the router's moves around the new cells add the rest (run record ``runs/26_eco1_change.rst``).
    * - Equivalence of ``u_cbuf.g_bank[5].u_bank.more_free``
      - Undecided, in ``signoff/pending`` as a fault of the checker
      - The change does not touch the register's logic, but the synthesis of the patched copy rebuilt its cone (a count of free bits compared with a summed reserve), and the proof between the two structures does not end at the checker's budget, also with sign-off 1.6d. Standing in: ``make eco1-cone-proof`` proves the register's next state in all eight banks equal between the final netlist and the new synthesis, cone by cone and with no conflict budget (run record ``runs/28_cone_proof.rst``); the patch's simulation of the whole database and the sign-off's comparison with the RTL by random cycles also cover it.

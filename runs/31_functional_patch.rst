@@ -90,3 +90,8 @@ The patch change alone meets the target, so the flow has no such step.
 
 The router's own command that brings a database to a new netlist was also tried on the release 1.1 database with the synthesis of the patched copy.
 It matched registers by name and kind only, replaced 27,393 cells and changed the pins of 48,526 nets, so it was not used.
+
+The same script was run on the fix of finding R5-5 (design review), from the synthesis of the fixed patched copy against the database of build ``eco1f``, with the prefix ``eco2``.
+Its first attempt, with the prefix ``eco1``, failed its own simulation of the patched database, because the new cells took the names of the release 1.2 cells; the script now stops on a name that the database already holds.
+The second attempt built the patch but stopped at the final proof of one changed register, where the solver gave no answer within its 120 s, so no patch size is claimed for that fix.
+The patch that rebuilt whole cones for the same fix on build ``eco1`` had proved every register; whether the taken nets are what slows this proof was not checked.
