@@ -96,7 +96,8 @@ The project's own checks on build ``eco1f`` passed: the clock report, the slack 
 ``make eco1`` in a clean clone of commit 4d5ebba rebuilt the release 1.1 layout and build ``eco1f`` with the same final DEF and netlist, byte for byte.
 ``make signoff`` from a clean checkout was last run on commit 6eb73a4, which builds the earlier layout ``eco1`` (run record ``runs/30_make_signoff_clean.rst``), and has not been run on build ``eco1f``.
 
-The release bars on build ``eco1f`` (``signoff run signoff/fxdm_eco1.toml --release -j 8``) had passed every check that had reported after 1 hour 57 minutes, with the equivalence point counted as failed, and had not ended when this was written. They allow nothing open, so they cannot pass while the equivalence row stands.
+The release bars on build ``eco1f`` (``signoff run signoff/fxdm_eco1.toml --release -j 8``, 2 hours 20 minutes) printed ``SIGNOFF FAIL fxdm_eco1 (not signed off): 29 passed; failed: equiv; not applicable: antenna, rebuilt, levels, faults`` (run record ``runs/33_release_eco1f.rst``).
+They fail on the equivalence point alone, because they count every item of ``signoff/pending`` as failed; every goal and the record comparison passed.
 Release 1.2 is **not signed off**.
 
 Open items of release 1.2

@@ -53,3 +53,4 @@ calendar_order_probe,simulation,,,,,,,,,29_calendar_order.rst
 make_signoff_clean,sign-off,12.4,0.0,6.0,,0,121859,20358,55.7,30_make_signoff_clean.rst
 functional_patch,ECO repair,20.2,0.0,6.1,,,,,,31_functional_patch.rst
 eco1f_signoff,sign-off,20.2,0.0,6.0,,0,121859,20355,,32_signoff_eco1f.rst
+release_eco1f,release bars,20.2,0.0,6.0,,0,121859,20355,,33_release_eco1f.rst

@@ -23,7 +23,11 @@ The whole sign-off of build `eco1f`, in this checkout beside the locked limits (
 
 Every goal passed. The goals check failed only on the row of `signoff/pending` that still listed the nets rerouted as open, now removed, since the nets rerouted came to 2,673 against 2,833. One item stays open in `signoff/pending`: one register that the equivalence check leaves undecided, which the change does not touch and an own proof decides (`runs/28_cone_proof.rst`). Every other check passed, and so did the project's own checks on the layout. `make eco1` from a clean clone of commit 4d5ebba rebuilt both layouts byte for byte (final DEF and netlist). `make signoff` from a clean checkout was last run on commit 6eb73a4, the earlier layout `eco1` (`runs/30_make_signoff_clean.rst`), and not on build `eco1f`.
 
-The release bars on the same build (`signoff run signoff/fxdm_eco1.toml --release -j 8`) had passed every check that had reported after 1 hour 57 minutes, with the equivalence point counted as failed, and had not ended when this was written; they allow nothing open, so they cannot pass while the equivalence row stands.
+The release bars on the same build (`signoff run signoff/fxdm_eco1.toml --release -j 8`, 2 hours 20 minutes, `runs/33_release_eco1f.rst`) printed:
+
+    SIGNOFF FAIL fxdm_eco1 (not signed off): 29 passed; failed: equiv; not applicable: antenna, rebuilt, levels, faults
+
+They fail on the equivalence point alone, because they count every item of `signoff/pending` as failed; every goal and the record comparison passed.
 
 | Target | Limit | Release 1.2 | Source |
 |---|---|---|---|
@@ -66,7 +70,7 @@ Open:
 - Instance numbers whose order changes while the group stays aligned misroute whole multiframes, because the group calendar follows the numbers as they arrive while the lanes keep the order set at realignment; equal numbers while aligned delete whole multiframes (design review, finding R5-5, present since release 1.0). It was found by a probe of the bench and analysed on the RTL. A fix of about 8 cells passes in RTL simulation but is not in release 1.2, and the case stays in as a listed miss (`make eco1-misses`, run by CI). The integration guide tells you how to see the condition.
 - A client that was withheld until its queue held 256 blocks cannot drain while a client on most of the other slots runs at the full rate (design review, finding R3-1), as in releases 1.0 and 1.1.
 - The DRC deck samples a share of the die's windows in each run, and no dynamic IR drop has been analysed.
-- The release bars cannot pass while the equivalence point stands in `signoff/pending`; their run on build `eco1f` had not ended when this was written.
+- The release bars fail on the equivalence point alone, which stands in `signoff/pending` (`runs/33_release_eco1f.rst`).
 - `make signoff` from a clean checkout has not been run on build `eco1f`: it takes about 4 hours for both releases.
 
 The block is flat, so the flat timing that the sign-off command reads is its sign-off timing.
