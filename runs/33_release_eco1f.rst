@@ -2,7 +2,7 @@ Release bars on release 1.2, build eco1f
 ========================================
 
 With the record of the whole run of build ``eco1f`` committed (run record ``32_signoff_eco1f.rst``, commit a5a7daf), the release bars ran in the project's checkout beside the locked limits: ``signoff run signoff/fxdm_eco1.toml -j 8 --release -D flow=build/fxdm``.
-It took 2 hours 20 minutes, with two CI runs on the machine for 30 minutes of it.
+It took 2 hours 20 minutes, with a CI run on the machine for 29 minutes of it.
 
 .. code-block:: text
 
