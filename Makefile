@@ -147,15 +147,47 @@ FORCE:
 # Clock trees, routing and hand-off
 include flow/route.mk
 
-# Release 1.2, an ECO on the routed release 1.1 database
-include flow/eco1_source.mk
-include flow/eco1.mk
+# Top-level bench: the locked testbench with the bench patch, in a copy of the
+# source whose design description points at the copy
+BENCH_SOURCE := $(BUILD_DIR)/bench/source
+BENCH_PATCH  := tests/bench/fxdm_tb.patch
+BENCH_COPIED := rtl tb sim model tests/unit tests/test_model.py tests/run_bench.sh tests/cases/stream_golden.hex design.json
+BENCH_FILES  := $(shell find $(BENCH_COPIED) -type f | LC_ALL=C sort)
+
+.PHONY: bench-source bench units
+
+$(KEY_DIR)/bench.key: $(BENCH_PATCH) $(BENCH_FILES) scripts/eco_source.py FORCE
+	$(call content_key,$(BENCH_SOURCE))
+
+$(BENCH_SOURCE)/design.json: $(KEY_DIR)/bench.key
+	@rm -rf $(BENCH_SOURCE) && mkdir -p $(BENCH_SOURCE)
+	@tar cf - $(BENCH_COPIED) | tar xf - -C $(BENCH_SOURCE)
+	@patch -p1 -s --no-backup-if-mismatch -d $(BENCH_SOURCE) < $(BENCH_PATCH)
+	@$(PYTHON) scripts/eco_source.py --copy $(BENCH_SOURCE)
+
+bench-source: $(BENCH_SOURCE)/design.json
+
+# The bench's runs, as the sign-off's bench check lists them
+bench: $(BENCH_SOURCE)/design.json
+	@cd $(BENCH_SOURCE) && BUILD_DIR=$(abspath $(BUILD_DIR))/bench/run bash tests/run_bench.sh
+
+# Unit testbenches and model tests
+units:
+	@for script in tests/unit/run_*.sh; do \
+	  name=$$(basename $$script .sh); \
+	  BUILD_DIR=$(abspath $(BUILD_DIR))/unit/$${name#run_} bash $$script || exit 1; \
+	done
+	@$(PYTHON) -m pytest -q -p no:cacheprovider tests/test_model.py
 
 # Slack of the path groups between clock domains
 domain-slack: $(FINAL_DIR)/$(DESIGN).gds
 	@TIMER="$(PNR)" THREADS=$(THREADS) $(PYTHON) scripts/domain_slack.py \
 	  --def $(FINAL_DIR)/$(DESIGN)_final.def --spef $(FINAL_DIR)/$(DESIGN).spef \
 	  --out $(FINAL_DIR)/domains
+
+# The project's own checks on the final layout
+.PHONY: own-checks
+own-checks: clock-report domain-slack gate-checks
 
 # Four-state reset check, divider edge check and scan shift on the final netlist
 gate-checks: $(FINAL_DIR)/$(DESIGN).gds
@@ -183,16 +215,13 @@ handoff-reports: $(FINAL_DIR)/$(DESIGN).gds
 	  ls -l runs/handoff_divider_edges.rst runs/handoff_domain_slack.rst; \
 	  exit $$status
 
-# Whole sign-off of both releases from a clean build, each followed by the
-# project's own checks on its layout. Release 1.1 stays open on its cell target,
-# which exits 0, so release 1.2 follows it.
+# Whole sign-off from a clean build, followed by the project's own checks on
+# the layout. The cell target stays open, which exits 0, so the checks follow.
 # SIGNOFF_FLAGS=--release applies the release bars, under which nothing may be open.
 SIGNOFF_FLAGS ?=
 # Eight jobs left at least 14 GB of 47 GB free, with a CI run beside them.
 SIGNOFF_JOBS  ?= 8
-signoff: $(FINAL_DIR)/$(DESIGN).gds $(ECO1_FINAL)/$(DESIGN).gds
+signoff: $(FINAL_DIR)/$(DESIGN).gds $(BENCH_SOURCE)/design.json
 	signoff run signoff/fxdm.toml -j $(SIGNOFF_JOBS) --record $(SIGNOFF_FLAGS) -D flow=$(BUILD_DIR)
-	$(MAKE) clock-report domain-slack gate-checks
-	signoff run signoff/fxdm_eco1.toml -j $(SIGNOFF_JOBS) --record $(SIGNOFF_FLAGS) -D flow=$(BUILD_DIR)
-	$(MAKE) eco1-checks
+	$(MAKE) own-checks
 

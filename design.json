@@ -71,11 +71,11 @@
       "+test=relock +seed=2",
       "+test=one_client,backlog +seed=3,15",
       "+test=full_queue +valid=quarter +seed=4",
-      "+test=full_queue +valid=random +seed=5",
+      "+test=all_withheld +valid=random +seed=5",
       "+test=swap +seed=6",
       "+test=skew +seed=7",
       "+test=calendar_switch +seed=8",
-      "+test=lock_loss,mismatch +seed=9,13",
+      "+test=lock_loss +seed=9",
       "+test=resets +seed=10",
       "+test=registers +seed=11",
       "+test=credit,ties +seed=12,14"

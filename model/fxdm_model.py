@@ -237,6 +237,66 @@ def block_position(block, lower_instance):
     return calendar_round * GROUP_SLOTS + 2 * slot + (0 if instance == lower_instance else 1)
 
 
+# Client buffer high-water marks
+
+CLIENTS = 8
+QUEUE_BLOCKS = 256
+HIGH_WATER_ADDRESS = 0x00A0
+QUARTER_EDGES = 4
+
+
+def high_water_address(client):
+    return HIGH_WATER_ADDRESS + 4 * client
+
+
+class HighWater:
+    """HIGH_WATER[c] as the register port returns it.
+
+    Edges are core edges, numbered so that a quarter-rate edge is a multiple
+    of four. A client's count is taken at every half-rate edge (even numbers).
+    A read or a clear happens at its access edge, a quarter-rate edge.
+    """
+
+    def __init__(self, clients=CLIENTS):
+        self.clients = clients
+        self.reset(0)
+
+    def reset(self, edge):
+        """A core reset that ends at an edge: every mark and count restarts from 0."""
+        self.clear_edge = edge
+        self.taken = [(edge, [0] * self.clients)]
+
+    def take(self, edge, counts):
+        """Counts of every client taken at a half-rate edge."""
+        if edge % 2:
+            raise ValueError("counts are taken at half-rate edges, not at edge %d" % edge)
+        if any(count < 0 or count > QUEUE_BLOCKS for count in counts):
+            raise ValueError("a client holds 0 to %d blocks" % QUEUE_BLOCKS)
+        if self.taken and edge <= self.taken[-1][0]:
+            raise ValueError("counts must be taken in edge order")
+        self.taken.append((edge, list(counts)))
+
+    def clear(self, edge):
+        """CONTROL.CLEAR at its access edge: the counts up to that edge are forgotten."""
+        self._check_access(edge)
+        self.clear_edge = edge
+        self.taken = [(taken_edge, counts) for taken_edge, counts in self.taken if taken_edge > edge]
+
+    def read(self, edge, client):
+        """Value of a read at its access edge, or None where no count falls in its window."""
+        self._check_access(edge)
+        window = [counts[client] for taken_edge, counts in self.taken
+                  if self.clear_edge < taken_edge <= edge - QUARTER_EDGES or taken_edge == self.clear_edge]
+        if not window:
+            return None
+        return max(window)
+
+    @staticmethod
+    def _check_access(edge):
+        if edge % QUARTER_EDGES:
+            raise ValueError("an access edge is a quarter-rate edge, not edge %d" % edge)
+
+
 # Golden data for the testbench
 
 def golden_config():

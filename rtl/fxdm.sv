@@ -348,6 +348,7 @@ module fxdm (
 
   // Client buffer and egress
   logic [127:0] overflow_count;
+  logic [71:0]  high_water;
   logic [15:0]  parity_count;
   logic [4:0]   lat_max;
   logic [4:0]   lat_min;
@@ -374,6 +375,7 @@ module fxdm (
     .eg_valid       (eg_valid),
     .eg_ready       (eg_ready),
     .overflow_count (overflow_count),
+    .high_water     (high_water),
     .parity_count   (parity_count),
     .lat_max        (lat_max),
     .lat_min        (lat_min),
@@ -422,6 +424,7 @@ module fxdm (
     .frame_count0   (frame_count0),
     .frame_count1   (frame_count1),
     .overflow_count (overflow_count),
+    .high_water     (high_water),
     .gcal_a_valid   (gcal_a_valid),
     .gcal_a_client  (gcal_a_client),
     .gcal_b_valid   (gcal_b_valid),

@@ -23,6 +23,7 @@ module fxdm_cbuf #(
   output logic [3:0]          eg_valid,
   output logic                eg_ready,
   output logic [127:0]        overflow_count,
+  output logic [71:0]         high_water,
   output logic [15:0]         parity_count,
   output logic [4:0]          lat_max,
   output logic [4:0]          lat_min,
@@ -150,6 +151,31 @@ module fxdm_cbuf #(
 
   for (genvar c = 0; c < CLIENTS; c++) begin : g_blocks_check
     assert property (@(posedge clk) disable iff (rst) client_blocks[c] <= 9'd256);
+  end
+
+  // Keep each client's largest count since the last clear. A clear restarts
+  // the maximum from the count held at that edge, so a client that keeps its
+  // blocks through the clear still shows them.
+  logic [8:0] high_water_base [CLIENTS];
+  logic [8:0] high_water_count [CLIENTS];
+
+  always_comb begin
+    for (int c = 0; c < CLIENTS; c++) begin
+      high_water_base[c] = clear ? 9'd0 : high_water_count[c];
+      high_water[9*c +: 9] = high_water_count[c];
+    end
+  end
+
+  always_ff @(posedge client_blocks_clock) begin
+    for (int c = 0; c < CLIENTS; c++) begin
+      if (rst) begin
+        high_water_count[c] <= '0;
+      end else if (client_blocks[c] > high_water_base[c]) begin
+        high_water_count[c] <= client_blocks[c];
+      end else begin
+        high_water_count[c] <= high_water_base[c];
+      end
+    end
   end
 
   // Queue push pipeline

@@ -44,6 +44,7 @@ module fxdm_regs (
   input  logic [15:0]  frame_count0,
   input  logic [15:0]  frame_count1,
   input  logic [127:0] overflow_count,
+  input  logic [71:0]  high_water,
   input  logic [39:0]  gcal_a_valid,
   input  logic [119:0] gcal_a_client,
   input  logic [39:0]  gcal_b_valid,
@@ -69,6 +70,7 @@ module fxdm_regs (
   localparam logic [13:0] ADDR_OTN_FRAMES0   = 14'h001D;
   localparam logic [13:0] ADDR_OTN_FRAMES1   = 14'h001E;
   localparam logic [13:0] ADDR_OVERFLOW      = 14'h0020;
+  localparam logic [13:0] ADDR_HIGH_WATER    = 14'h0028;
   localparam logic [13:0] ADDR_CAL_A         = 14'h0040;
   localparam logic [13:0] ADDR_CAL_B         = 14'h0080;
 
@@ -103,7 +105,18 @@ module fxdm_regs (
   logic        hold_write;
   logic        ack_level;
   logic        irq_level;
+  logic        core_reset_seen;
   logic [31:0] rdata_qtr;
+
+  // Take the core reset state on clk_mgmt edges. rst_core_mgmt rises with the
+  // pin at any time, so only this synchronizer samples it, and every handshake
+  // register sees the reset at the same edge.
+  fxdm_sync u_core_reset_sync (
+    .clk   (clk_mgmt),
+    .set_n (1'b1),
+    .d     (rst_core_mgmt),
+    .q     (core_reset_seen)
+  );
 
   // Return the acknowledge and interrupt levels
   fxdm_sync u_ack_sync (
@@ -122,12 +135,13 @@ module fxdm_regs (
 
   // Decide the handshake steps
   assign idle = !req_level && !pending && !ack_seen;
-  assign accept = reg_req && !reg_ack && armed && idle && !rst_core_mgmt && !rst_mgmt;
-  assign finish = req_level && ack_seen && !rst_core_mgmt;
-  assign reissue = pending && !req_level && !ack_seen && !rst_core_mgmt;
+  assign accept = reg_req && !reg_ack && armed && idle && !core_reset_seen && !rst_mgmt;
+  assign finish = req_level && ack_seen && !core_reset_seen;
+  assign reissue = pending && !req_level && !ack_seen && !core_reset_seen;
 
   // Run the handshake. A request that the core reset catches is withdrawn and
-  // issued again once the core is out of reset, since the reset undoes it.
+  // issued again once the core is out of reset, since the reset undoes it. An
+  // acknowledge seen before core_reset_seen rises still finishes its request.
   always_ff @(posedge clk_mgmt) begin
     if (rst_mgmt) begin
       req_level <= 1'b0;
@@ -138,7 +152,7 @@ module fxdm_regs (
       if (accept) begin
         req_level <= 1'b1;
         pending <= 1'b1;
-      end else if (rst_core_mgmt) begin
+      end else if (core_reset_seen) begin
         req_level <= 1'b0;
       end else if (finish) begin
         req_level <= 1'b0;
@@ -148,7 +162,7 @@ module fxdm_regs (
       end
 
       reg_ack <= reg_req && (reg_ack || finish);
-      reg_irq <= irq_seen && !rst_core_mgmt;
+      reg_irq <= irq_seen && !core_reset_seen;
     end
   end
 
@@ -209,7 +223,9 @@ module fxdm_regs (
     .q     (req_seen)
   );
 
-  assign access = req_seen && !ack_level;
+  // Take no access in reset, so that rdata_qtr keeps the data of an access
+  // made before the reset until the management side has taken it
+  assign access = req_seen && !ack_level && !rst_qtr;
   assign write = access && hold_write;
 
   // Acknowledge once per request
@@ -223,6 +239,7 @@ module fxdm_regs (
 
   // Decode the address
   logic       at_overflow;
+  logic       at_high_water;
   logic       at_cal_a;
   logic       at_cal_b;
   logic       at_client;
@@ -231,6 +248,7 @@ module fxdm_regs (
 
   assign slot = hold_addr[5:0];
   assign at_overflow = hold_addr[13:3] == ADDR_OVERFLOW[13:3];
+  assign at_high_water = hold_addr[13:3] == ADDR_HIGH_WATER[13:3];
   assign at_client = hold_addr >= ADDR_CLIENT_NUM && hold_addr < ADDR_CLIENT_NUM + 14'd8;
   assign client = 3'(hold_addr - ADDR_CLIENT_NUM);
   assign at_cal_a = hold_addr[13:6] == ADDR_CAL_A[13:6] && slot < 6'd40;
@@ -270,6 +288,9 @@ module fxdm_regs (
         if (at_overflow) begin
           read_data = {16'd0, overflow_count[16*hold_addr[2:0] +: 16]};
         end
+        if (at_high_water) begin
+          read_data = {23'd0, high_water[9*hold_addr[2:0] +: 9]};
+        end
         if (at_cal_a) begin
           read_data = {28'd0, gcal_a_valid[slot], gcal_a_client[3*slot +: 3]};
         end
@@ -280,25 +301,20 @@ module fxdm_regs (
     endcase
   end
 
-  // Capture the read data at the access
-  logic rdata_qtr_load;
+  // Capture the read data at the access. This register has no reset, because
+  // the management side can still take it in the first clk_mgmt cycles of a
+  // core reset, for a read whose acknowledge it saw before the reset.
   logic rdata_qtr_clock;
-
-  assign rdata_qtr_load = rst_qtr || access;
 
   fxdm_clock_gate u_rdata_qtr_gate (
     .clk         (clk_qtr),
-    .enable      (rdata_qtr_load),
+    .enable      (access),
     .test_enable (test_enable),
     .clk_gated   (rdata_qtr_clock)
   );
 
   always_ff @(posedge rdata_qtr_clock) begin
-    if (rst_qtr) begin
-      rdata_qtr <= 32'd0;
-    end else begin
-      rdata_qtr <= hold_write ? 32'd0 : read_data;
-    end
+    rdata_qtr <= hold_write ? 32'd0 : read_data;
   end
 
   // Write the calendar repetitions

@@ -44,8 +44,11 @@ mkdir -p "$done_dir"
 
 # Tests that need the placed design wait for the flow
 flow_tests=(tests/test_flow_checks.py tests/test_equiv.py tests/gates tests/scan)
+# The scripts of the release 1.2 engineering change stay in the tree, but the
+# current layout does not use them, so their tests are not part of CI
+eco1_tests=(tests/test_eco_patch.py tests/test_cone_proof.py tests/test_run_misses.py)
 other_tests=(tests)
-for test in "${flow_tests[@]}"; do
+for test in "${flow_tests[@]}" "${eco1_tests[@]}"; do
     other_tests+=("--ignore=$test")
 done
 
@@ -57,8 +60,7 @@ for script in "${unit_scripts[@]}"; do
 done
 
 # Steps in the order of the log
-order=("${units[@]}" pytest flow scan-shift pytest-flow eco1-misses signoff-function eco1-source eco1-function
-       eco1-units signoff-early)
+order=("${units[@]}" pytest flow scan-shift pytest-flow bench-source signoff-function signoff-early)
 
 # Run one named step, keep its log, and record its status and times
 step() {
@@ -88,16 +90,12 @@ set -m
 lanes=()
 trap 'for lane in "${lanes[@]}"; do kill -- -"$lane" 2> /dev/null; done; exit 130' INT TERM HUP
 
-# Check the locked limits, design description, testbench, mutants and coverage
+# Apply the bench patch to a copy, then check the locked limits, design
+# description, testbench, mutants and coverage
 (
+    step bench-source make bench-source
     step signoff-function signoff run signoff/fxdm.toml -j "$function_jobs" \
         --only lock,design,bench,mutants,coverage --out build/signoff/ci-function
-
-    # Apply the release 1.2 patch to a copy and check its design, bench and unit tests
-    step eco1-source make eco1-source
-    step eco1-function signoff run signoff/fxdm_eco1.toml -j "$function_jobs" \
-        --only lock,design,bench --out build/signoff/ci-eco1-function
-    step eco1-units make eco1-units
 ) &
 lanes+=($!)
 
@@ -123,9 +121,6 @@ lanes+=($flow_lane)
     step scan-shift python3 tests/scan/shift_check.py --netlist build/fxdm/place/3_place.v \
         --chains build/fxdm/place/scan_chains.txt --build build/ci/scan_shift
     step pytest-flow python3 -m pytest -q "${flow_tests[@]}"
-
-    # Check that each listed miss of the release 1.2 bench still fails as listed
-    step eco1-misses make eco1-misses
 ) &
 lanes+=($!)
 

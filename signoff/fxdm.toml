@@ -1,5 +1,9 @@
+# Sign-off of the whole layout of the current source
+
 include = "signoff/fxdm.limits.toml"
-design = "design.json"
+# The bench is the locked top-level testbench with tests/bench/fxdm_tb.patch,
+# in a copy of the source that make bench-source writes.
+design = "$flow/bench/source/design.json"
 patience = 3
 
 [vars]
@@ -44,7 +48,7 @@ reason = "registers are word aligned, so the two low address bits are ignored, a
 scheme = "reset"
 from = ["rst_core_n"]
 to = ["u_clkgen.u_core_mgmt_sync.g_reset.u_first", "u_clkgen.u_core_mgmt_sync.g_reset.u_second"]
-reason = "the register port sees the core reset at once through its own reset synchronizer on clk_mgmt"
+reason = "the core reset reaches the register port through its own reset synchronizer on clk_mgmt, whose output the handshake takes through a second, plain synchronizer"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -73,10 +77,14 @@ reason = "in shift mode the core reset synchronizer runs on clk_scan and still t
 module = "fxdm_clock_register"
 reason = "the divided clocks must rise in the simulation step of the core edge, which the cell's own model gives and a flop rewritten from the RTL does not"
 
-# Release 1.1 targets of power and size
+# Targets of power, hold margin and size, as for release 1.2
 [[goal]]
 figure = "power_mw"
-max = 144.0
+max = 100.8
+
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.005
 
 [[goal]]
 figure = "synth_cells"

@@ -275,3 +275,123 @@ def test_golden_file_is_current():
         lines = [line.strip() for line in golden if line.strip() and not line.startswith("//")]
     expected = ["%01x%07x%032x" % entry for entry in model.golden_entries(model.golden_config())]
     assert lines == expected
+
+
+# High-water marks
+
+def registered_marks(steps, clients=1):
+    """Marks as the client buffer's registers keep them.
+
+    Each step is (counts, clear) for one core edge, with counts taken at even
+    edges and clear the level of the quarter-rate clear in the core cycle
+    before the edge. At each even edge a mark takes the larger of itself, or 0
+    in a clear, and the count held until that edge. Returns the mark held
+    after each edge.
+    """
+    marks = [0] * clients
+    held = [0] * clients
+    history = []
+    for edge, (counts, clear) in enumerate(steps):
+        if edge % 2 == 0:
+            marks = [max(0 if clear else mark, count) for mark, count in zip(marks, held)]
+            held = list(counts)
+        history.append(list(marks))
+    return history
+
+
+def test_high_water_address():
+    assert model.high_water_address(0) == 0x00A0
+    assert model.high_water_address(7) == 0x00BC
+
+
+def test_high_water_reset_value():
+    marks = model.HighWater()
+    for client in range(model.CLIENTS):
+        assert marks.read(4, client) == 0
+
+
+def test_high_water_read_lags_one_quarter_cycle():
+    print("checking which counts a read includes")
+    marks = model.HighWater(clients=1)
+    for edge, count in ((2, 10), (4, 20), (6, 30), (8, 40)):
+        marks.take(edge, [count])
+    assert marks.read(8, 0) == 20
+    assert marks.read(12, 0) == 40
+
+
+def test_high_water_clear_with_new_largest_count():
+    print("checking a clear that meets a new largest count")
+    marks = model.HighWater(clients=2)
+    counts = {2: [50, 5], 4: [60, 6], 6: [70, 7], 8: [100, 8], 10: [90, 30], 12: [80, 9], 14: [80, 9]}
+    for edge in range(2, 9, 2):
+        marks.take(edge, counts[edge])
+    marks.clear(8)
+    for edge in range(10, 15, 2):
+        marks.take(edge, counts[edge])
+
+    # The largest count of client 0 at the access edge is forgotten, and the
+    # new largest count of client 1 in the middle of the clear's cycle is kept
+    assert marks.read(16, 0) == 90
+    assert marks.read(16, 1) == 30
+
+
+def test_high_water_held_at_limit():
+    marks = model.HighWater(clients=1)
+    for edge in range(2, 41, 2):
+        marks.take(edge, [model.QUEUE_BLOCKS])
+    assert marks.read(40, 0) == model.QUEUE_BLOCKS
+    marks.clear(40)
+    for edge in range(42, 49, 2):
+        marks.take(edge, [model.QUEUE_BLOCKS])
+    assert marks.read(48, 0) == model.QUEUE_BLOCKS
+    with pytest.raises(ValueError):
+        marks.take(50, [model.QUEUE_BLOCKS + 1])
+
+
+def test_high_water_core_reset():
+    marks = model.HighWater(clients=1)
+    for edge in range(2, 21, 2):
+        marks.take(edge, [edge])
+    assert marks.read(20, 0) == 16
+    marks.reset(40)
+    assert marks.read(44, 0) == 0
+    marks.take(42, [3])
+    marks.take(44, [1])
+    assert marks.read(48, 0) == 3
+
+
+def test_high_water_matches_registers():
+    print("comparing the register view with the marks' registers over random counts and clears")
+    generator = random.Random(16)
+    clients = 3
+    edges = 4000
+    counts = [0] * clients
+    steps = []
+    clear_edges = []
+    next_clear = 40
+    for edge in range(edges):
+        if edge > 0 and edge % 2 == 0:
+            counts = [min(model.QUEUE_BLOCKS, max(0, count + generator.randint(-8, 8))) for count in counts]
+        if edge % 4 == 0 and edge >= next_clear:
+            clear_edges.append(edge)
+            next_clear = edge + generator.randrange(8, 120, 4)
+        clear = bool(clear_edges) and clear_edges[-1] < edge <= clear_edges[-1] + 4
+        steps.append((list(counts), clear))
+    history = registered_marks(steps, clients)
+
+    marks = model.HighWater(clients=clients)
+    compared = 0
+    for edge in range(edges):
+        if edge > 0 and edge % 2 == 0:
+            marks.take(edge, steps[edge][0])
+        # Compare a read at each quarter-rate edge with what the registers held
+        # before it, once the handshake could have brought a read after a clear
+        recent = [clear for clear in clear_edges if clear < edge]
+        if edge % 4 == 0 and edge >= 8 and (not recent or edge >= recent[-1] + 8):
+            for client in range(clients):
+                assert marks.read(edge, client) == history[edge - 1][client]
+            compared += 1
+        if edge in clear_edges:
+            marks.clear(edge)
+    print("compared %d reads" % compared)
+    assert compared > 500

@@ -52,7 +52,9 @@ module cbuf_cases_tb;
   logic [11:0]  eg_client;
   logic [3:0]   eg_valid;
   logic         eg_ready;
+  logic         clear = 1'b0;
   logic [127:0] overflow_count;
+  logic [71:0]  high_water;
   logic [15:0]  parity_count;
   logic [4:0]   lat_max;
   logic [4:0]   lat_min;
@@ -64,7 +66,7 @@ module cbuf_cases_tb;
     .rst            (rst),
     .phase          (phase),
     .cycle          (cycle),
-    .clear          (1'b0),
+    .clear          (clear),
     .x_valid        (x_valid),
     .x_client       (x_client),
     .x_data         (x_data),
@@ -79,6 +81,7 @@ module cbuf_cases_tb;
     .eg_valid       (eg_valid),
     .eg_ready       (eg_ready),
     .overflow_count (overflow_count),
+    .high_water     (high_water),
     .parity_count   (parity_count),
     .lat_max        (lat_max),
     .lat_min        (lat_min),
@@ -106,6 +109,7 @@ module cbuf_cases_tb;
   // One crossbar word as the model sees it, lane by lane
   typedef struct packed {
     logic [7:0]   valid;
+    logic [7:0]   parity;
     logic [23:0]  client;
     logic [23:0]  bank;
     logic [191:0] number;
@@ -137,6 +141,7 @@ module cbuf_cases_tb;
   int    first_lost [CLIENTS];
   int    lost_seen [CLIENTS];
   int    history_start;
+  int    overflow_base [CLIENTS];
   int    case_errors;
   int    errors;
 
@@ -196,6 +201,29 @@ module cbuf_cases_tb;
   int    count_history [CLIENTS][HISTORY];
   bit    count_flagged [CLIENTS];
 
+  // High-water model. The counts taken at half-rate edges are kept for a few
+  // edges, and a read at a quarter-rate edge includes those up to the
+  // quarter-rate edge before it and after the last clear's access edge.
+  localparam int MARK_HISTORY = 16;
+
+  int    taken_edge [MARK_HISTORY];
+  int    taken_count [CLIENTS][MARK_HISTORY];
+  int    mark [CLIENTS];
+  bit    mark_known;
+  int    folded_edge;
+  int    clear_edge;
+  int    before_clear [CLIENTS];
+  int    at_clear [CLIENTS];
+  bit    clear_request;
+  bit    clear_next;
+  int    reset_edges;
+  int    mark_checks;
+  int    case_mark_checks;
+  int    clears_done;
+  int    forgotten_events;
+  int    new_max_events;
+  bit    mark_flagged [CLIENTS];
+
   // The entry that each write uses is not seen at the ports, so it is taken
   // from the bank's own memory enable and address inside the design.
   logic [BANKS-1:0] bank_write;
@@ -214,8 +242,13 @@ module cbuf_cases_tb;
     end
   endtask
 
+  // OVERFLOW as counted since the last reset, over any clears
   function automatic int overflow_of(input int c);
-    return int'(overflow_count[16*c +: 16]);
+    return int'(overflow_count[16*c +: 16]) + overflow_base[c];
+  endfunction
+
+  function automatic int high_water_of(input int c);
+    return int'(high_water[9*c +: 9]);
   endfunction
 
   function automatic int backlog_of(input int c);
@@ -286,6 +319,7 @@ module cbuf_cases_tb;
       seen_entry[b] = -1;
     end
     for (int c = 0; c < CLIENTS; c++) begin
+      overflow_base[c] = 0;
       buffered[c] = 0;
       decided[c] = 0;
       model_drops[c] = 0;
@@ -322,9 +356,17 @@ module cbuf_cases_tb;
     end
   endtask
 
+  // Keep a drop that a clear removes from OVERFLOW apart. The counters are
+  // cleared from the first core edge after the clear's access edge A to the
+  // next quarter-rate edge, so they miss the drops of the half-rate cycle from
+  // A and the even-cycle drops of the one from A + 2.
+  task automatic count_cleared_drop(input int c, input bit odd);
+    if (now <= clear_edge || (now == clear_edge + 2 && !odd)) overflow_base[c]++;
+  endtask
+
   // Write or drop one block. The count is the client's blocks in the buffer
   // at the start of the half-rate cycle plus those ahead in the same word.
-  task automatic model_write(input int b, input int c, input int number, input int count);
+  task automatic model_write(input int b, input int c, input int number, input int count, input bit odd);
     int chunk;
     int entry;
     int free_now;
@@ -344,6 +386,7 @@ module cbuf_cases_tb;
     // Apply the queue limit, noting drops that only the blocks ahead in the
     // word cause, and those that a count after this cycle's reads would pass
     if (count >= QUEUE) begin
+      count_cleared_drop(c, odd);
       if (step_start_count[c] < QUEUE) ahead_limit_events++;
       if (count - step_reads[c] < QUEUE) read_limit_events++;
       fate[c][number] = LIMIT_DROP;
@@ -363,6 +406,7 @@ module cbuf_cases_tb;
           fail($sformatf("the model drops block %0d of client %0d in bank %0d, where it holds only %0d blocks",
                          number, c, b, blocks_in_bank[b][c]));
         end
+        count_cleared_drop(c, odd);
         fate[c][number] = CHUNK_DROP;
         fate_detail[c][number] = 10000 * chunks_held[b][c] + 100 * free_now + unused_now;
         model_drops[c]++;
@@ -414,7 +458,9 @@ module cbuf_cases_tb;
       step_start_count[k] = buffered[k];
       step_reads[k] = 0;
       ahead[k] = 0;
+      taken_count[k][now % MARK_HISTORY] = buffered[k];
     end
+    taken_edge[now % MARK_HISTORY] = now;
     for (int k = 0; k < BANKS; k++) begin
       step_freed[k] = -1;
       step_reader[k] = -1;
@@ -438,7 +484,7 @@ module cbuf_cases_tb;
       if (narrowed.valid[l]) begin
         c = int'(narrowed.client[3*l +: 3]);
         b = int'(narrowed.bank[3*l +: 3]);
-        model_write(b, c, int'(narrowed.number[24*l +: 24]), step_start_count[c] + ahead[c]);
+        model_write(b, c, int'(narrowed.number[24*l +: 24]), step_start_count[c] + ahead[c], narrowed.parity[l]);
         ahead[c]++;
         expect_client[b] = c;
         expect_number[b] = int'(narrowed.number[24*l +: 24]);
@@ -490,15 +536,99 @@ module cbuf_cases_tb;
     end
   endtask
 
+  // Fold the counts taken up to an edge into the high-water model
+  task automatic mark_fold(input int last);
+    int value;
+    for (int e = folded_edge + 1; e <= last; e++) begin
+      if (taken_edge[e % MARK_HISTORY] == e) begin
+        for (int c = 0; c < CLIENTS; c++) begin
+          value = taken_count[c][e % MARK_HISTORY];
+          if (e <= clear_edge) begin
+            if (value > before_clear[c]) before_clear[c] = value;
+            if (e == clear_edge) at_clear[c] = value;
+          end else begin
+            if (e == clear_edge + 2 && clears_done > 0) begin
+              if (value > before_clear[c]) new_max_events++;
+              if (at_clear[c] > value) forgotten_events++;
+            end
+            if (value > mark[c]) mark[c] = value;
+          end
+        end
+        if (e > clear_edge) mark_known = 1'b1;
+      end
+    end
+    if (last > folded_edge) folded_edge = last;
+  endtask
+
+  // Compare HIGH_WATER with the model as a read at the next quarter-rate edge
+  // would take it, then start a clear there if one was asked for
+  task automatic mark_check();
+    int edge_next;
+    edge_next = now + 1;
+    mark_fold(edge_next - 4);
+    if (mark_known) begin
+      mark_checks++;
+      case_mark_checks++;
+      for (int c = 0; c < CLIENTS; c++) begin
+        if (high_water_of(c) != mark[c] && !mark_flagged[c]) begin
+          mark_flagged[c] = 1'b1;
+          fail($sformatf("client %0d: HIGH_WATER is %0d before the quarter-rate edge at cycle %0d, where the model has %0d (last clear at cycle %0d)",
+                         c, high_water_of(c), edge_next, mark[c], clear_edge));
+        end
+      end
+    end
+    clear_next = clear_request;
+    if (clear_request) begin
+      clear_request = 1'b0;
+      clears_done++;
+      for (int c = 0; c < CLIENTS; c++) begin
+        before_clear[c] = mark[c];
+        mark[c] = 0;
+        overflow_base[c] = model_drops[c];
+      end
+      mark_known = 1'b0;
+      clear_edge = edge_next;
+      history_start = edge_next + 8;
+    end
+  endtask
+
+  // Hold the model's mark at 0 through a core reset, and check the reset value
+  task automatic mark_reset();
+    for (int c = 0; c < CLIENTS; c++) begin
+      mark[c] = 0;
+      if (reset_edges >= 2 && high_water_of(c) != 0) fail($sformatf("client %0d: HIGH_WATER is %0d in a core reset", c, high_water_of(c)));
+    end
+    for (int k = 0; k < MARK_HISTORY; k++) taken_edge[k] = -1;
+    mark_known = 1'b1;
+    folded_edge = now;
+    clear_edge = now;
+    clear_request = 1'b0;
+    clear_next = 1'b0;
+  endtask
+
   // Model each half-rate cycle at its even cycle, and check its writes at
   // the odd one, after the write of either parity has been made
   always @(negedge clk) begin
     if (rst) begin
       model_reset();
+      mark_reset();
+      reset_edges++;
     end else begin
+      reset_edges = 0;
       if (!phase[0]) model_step();
       observe_writes();
       if (phase[0]) check_addresses();
+      if (phase == 2'd3) mark_check();
+    end
+  end
+
+  // Raise the clear for one quarter-rate cycle from a quarter-rate edge, as
+  // the register file does
+  always @(posedge clk) begin
+    if (rst) begin
+      clear <= 1'b0;
+    end else if (phase == 2'd3) begin
+      clear <= clear_next;
     end
   end
 
@@ -572,6 +702,7 @@ module cbuf_cases_tb;
             par[bank] = odd_lane;
             stamp[5*bank +: 5] = 5'(int'(cycle) + 3 + int'(odd_lane) - LATENCY);
             word.valid[l] = 1'b1;
+            word.parity[l] = odd_lane;
             word.client[3*l +: 3] = 3'(owner);
             word.bank[3*l +: 3] = 3'(bank);
             word.number[24*l +: 24] = 24'(sent[owner]);
@@ -618,7 +749,7 @@ module cbuf_cases_tb;
     int          then;
 
     if (rst) history_start = now + 1;
-    if (!rst && $isunknown({eg_data, eg_client, eg_valid, eg_ready, overflow_count})) begin
+    if (!rst && $isunknown({eg_data, eg_client, eg_valid, eg_ready, overflow_count, high_water})) begin
       fail("unknown output");
     end
     if (!rst) begin
@@ -800,6 +931,8 @@ module cbuf_cases_tb;
   task automatic begin_case(input string title);
     $display("cbuf_cases_tb: %s", title);
     case_errors = 0;
+    case_mark_checks = 0;
+    for (int c = 0; c < CLIENTS; c++) mark_flagged[c] = 1'b0;
     egress_delay_min = UNLIMITED;
     egress_delay_max = -UNLIMITED;
     delay_flagged = 1'b0;
@@ -1088,6 +1221,8 @@ module cbuf_cases_tb;
   // Reset the core with every bank partly full, then fill one queue afresh
   task automatic reset_case();
     int used;
+    int mark_before;
+    int mark_after;
     string name;
     name = "partly-full";
     begin_case("Core reset with every bank partly full, then a fresh fill");
@@ -1100,7 +1235,11 @@ module cbuf_cases_tb;
     end
     $display("cbuf_cases_tb: %s: core reset at cycle %0d, bank 0 holds %0d chunks, client 0 %0d blocks", name, now,
              CHUNKS - free_count(0), backlog_of(0));
+    mark_before = high_water_of(0);
+    if (mark_before == 0) fail($sformatf("%s: HIGH_WATER of client 0 is 0 before the reset", name));
     restart("four-in-eight", 1, -1, 2, 16, 1'b1);
+    mark_after = high_water_of(0);
+    if (mark_after != 0) fail($sformatf("%s: HIGH_WATER of client 0 is %0d after the reset", name, mark_after));
     limit[1] = QUEUE + 14;
     wait_sent(1, limit[1], 20000);
     wait_cycles(60);
@@ -1109,8 +1248,8 @@ module cbuf_cases_tb;
       if (c != 1 && model_drops[c] != 0) fail($sformatf("%s: client %0d loses block %0d", name, c, model_first_drop[c]));
     end
     drain_all(name, 4000);
-    report($sformatf("reset %s", name), $sformatf("client 1 first drop at block %0d after the reset",
-                                                  model_first_drop[1]));
+    report($sformatf("reset %s", name), $sformatf("client 1 first drop at block %0d after the reset, HIGH_WATER of client 0 %0d before it and %0d after",
+                                                  model_first_drop[1], mark_before, mark_after));
   endtask
 
   // Change the calendar while a withheld client holds 200 blocks
@@ -1280,6 +1419,88 @@ module cbuf_cases_tb;
     report($sformatf("turnover %s", pattern), $sformatf("%0d phases of 500 cycles, %0d blocks dropped as the model gives", phases, dropped));
   endtask
 
+  // Clear HIGH_WATER at random quarter-rate edges while client 1's count
+  // rises and falls, so that clears meet both a new largest count and a
+  // largest count that the clear forgets
+  task automatic high_water_clear_case(input int run_cycles);
+    int start;
+    int forgotten;
+    int new_max;
+    int clears;
+    int checks;
+    begin_case("HIGH_WATER cleared at random quarter-rate edges while client 1 on slots 0 to 3 of every eight is withheld and released in turn");
+    restart("four-in-eight", 1, -1, 2, 20, 1'b0);
+    drain_percent[1] = 250;
+    traffic = 1'b1;
+    forgotten = forgotten_events;
+    new_max = new_max_events;
+    clears = clears_done;
+    checks = mark_checks;
+    start = now;
+    while (now - start < run_cycles) begin
+      if (buffered[1] > 160) begin
+        adapter_on[1] = 1'b1;
+      end else if ($urandom_range(0, 99) == 0) begin
+        adapter_on[1] = !adapter_on[1];
+      end
+      if ($urandom_range(0, 39) == 0) clear_request = 1'b1;
+      wait_cycles(1);
+    end
+    forgotten = forgotten_events - forgotten;
+    new_max = new_max_events - new_max;
+    clears = clears_done - clears;
+    checks = mark_checks - checks;
+    $display("cbuf_cases_tb: high-water clear: %0d clears, %0d counts above the earlier largest taken just after a clear, %0d larger counts forgotten at a clear",
+             clears, new_max, forgotten);
+    if (new_max == 0) fail("high-water clear: no clear met a new largest count");
+    if (forgotten == 0) fail("high-water clear: no clear forgot a larger count taken at its access edge");
+    if (model_drops[1] != 0) fail($sformatf("high-water clear: client 1 drops block %0d", model_first_drop[1]));
+    drain_all("high-water clear", 6000);
+    report("high-water clear", $sformatf("%0d clears, %0d new largest counts just after a clear, %0d larger counts forgotten, %0d reads compared",
+                                         clears, new_max, forgotten, checks));
+  endtask
+
+  // Hold client 1 at 256 blocks while its blocks keep arriving, with a clear
+  // in between
+  task automatic high_water_full_case();
+    int start;
+    int dropped_before;
+    int dropped_held;
+    int raw_before;
+    int raw_after;
+    string name;
+    name = "high-water full";
+    begin_case("HIGH_WATER of client 1 on slots 0 to 3 of every eight, withheld, held at 256 blocks while it keeps dropping");
+    restart("four-in-eight", 1, -1, 2, 20, 1'b0);
+    traffic = 1'b1;
+    start = now;
+    while (model_drops[1] < 100 && now - start < 20000) wait_cycles(1);
+    wait_cycles(20);
+    dropped_before = overflow_of(1);
+    for (int k = 0; k < 8; k++) begin
+      if (high_water_of(1) != QUEUE) fail($sformatf("%s: HIGH_WATER of client 1 is %0d while it drops", name, high_water_of(1)));
+      wait_cycles(25);
+    end
+    dropped_held = overflow_of(1) - dropped_before;
+    if (dropped_held == 0) fail($sformatf("%s: OVERFLOW of client 1 stops at %0d", name, dropped_before));
+
+    // Clear while it is held at 256
+    raw_before = int'(overflow_count[16 +: 16]);
+    clear_request = 1'b1;
+    wait_cycles(40);
+    raw_after = int'(overflow_count[16 +: 16]);
+    if (raw_after >= raw_before) fail($sformatf("%s: OVERFLOW of client 1 goes from %0d to %0d over a clear", name, raw_before, raw_after));
+    if (high_water_of(1) != QUEUE) fail($sformatf("%s: HIGH_WATER of client 1 is %0d after a clear at 256 blocks", name, high_water_of(1)));
+    wait_cycles(200);
+    if (int'(overflow_count[16 +: 16]) <= raw_after) fail($sformatf("%s: OVERFLOW of client 1 stops after the clear", name));
+    if (high_water_of(1) != QUEUE) fail($sformatf("%s: HIGH_WATER of client 1 is %0d after the clear", name, high_water_of(1)));
+    $display("cbuf_cases_tb: %s: HIGH_WATER of client 1 stays %0d while OVERFLOW counts %0d drops, and %0d again after a clear",
+             name, QUEUE, dropped_held, high_water_of(1));
+    drain_all(name, 6000);
+    report(name, $sformatf("HIGH_WATER stays 256 while OVERFLOW counts %0d drops in 200 cycles, OVERFLOW %0d to %0d over a clear, HIGH_WATER 256 after it",
+                           dropped_held, raw_before, raw_after));
+  endtask
+
   // Run the cases
   initial begin
     int seed;
@@ -1287,12 +1508,14 @@ module cbuf_cases_tb;
     int fills;
     int stalls;
     int turnover_phases;
+    int mark_cycles;
 
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     if (!$value$plusargs("cycles=%d", run_cycles)) run_cycles = 40000;
     if (!$value$plusargs("fills=%d", fills)) fills = 4;
     if (!$value$plusargs("stalls=%d", stalls)) stalls = 1;
     if (!$value$plusargs("turnover=%d", turnover_phases)) turnover_phases = 16;
+    if (!$value$plusargs("mark_cycles=%d", mark_cycles)) mark_cycles = 12000;
     void'($urandom(seed));
     $display("cbuf_cases_tb: seed %0d", seed);
     errors = 0;
@@ -1314,11 +1537,18 @@ module cbuf_cases_tb;
     stall_case(run_cycles, stalls);
     turnover_case("interleaved", -1, turnover_phases);
     turnover_case("ten-slots", 0, turnover_phases);
+    high_water_clear_case(mark_cycles);
+    high_water_full_case();
 
     // Mismatched addresses fail the case they occur in, so this only counts
     begin_case("Write addresses of every case");
     if (address_checks == 0) fail("no write address was compared with the model");
     report("address all-cases", $sformatf("%0d writes use the chunk and entry that the model gives", address_checks));
+
+    // Mismatched HIGH_WATER values fail the case they occur in, so this only counts
+    begin_case("HIGH_WATER of every case");
+    if (mark_checks == 0) fail("no HIGH_WATER value was compared with the model");
+    report("high-water all-cases", $sformatf("%0d quarter-rate edges at which every HIGH_WATER matches the model", mark_checks));
 
     $display("cbuf_cases_tb: DONE with %0d errors", errors);
     $finish;

@@ -85,6 +85,7 @@ module regs_tb;
   logic [15:0]  frame_count0 = 16'd0;
   logic [15:0]  frame_count1 = 16'd0;
   logic [127:0] overflow_count = 128'd0;
+  logic [71:0]  high_water = 72'd0;
   logic [39:0]  gcal_a_valid = 40'd0;
   logic [119:0] gcal_a_client = 120'd0;
   logic [39:0]  gcal_b_valid = 40'd0;
@@ -131,6 +132,7 @@ module regs_tb;
     .frame_count0   (frame_count0),
     .frame_count1   (frame_count1),
     .overflow_count (overflow_count),
+    .high_water     (high_water),
     .gcal_a_valid   (gcal_a_valid),
     .gcal_a_client  (gcal_a_client),
     .gcal_b_valid   (gcal_b_valid),
@@ -145,6 +147,7 @@ module regs_tb;
   localparam logic [15:0] IRQ_STATUS = 16'h0050;
   localparam logic [15:0] IRQ_ENABLE = 16'h0054;
   localparam logic [15:0] OVERFLOW = 16'h0080;
+  localparam logic [15:0] HIGH_WATER = 16'h00A0;
 
   int errors = 0;
   int checks = 0;
@@ -182,6 +185,9 @@ module regs_tb;
     if (word >= 14'h20 && word < 14'h28) begin
       return {16'd0, overflow_count[16*(word - 14'h20) +: 16]};
     end
+    if (word >= 14'h28 && word < 14'h30) begin
+      return {23'd0, high_water[9*(word - 14'h28) +: 9]};
+    end
     if (word >= 14'h40 && word < 14'h68) begin
       return {28'd0, gcal_a_valid[word - 14'h40], gcal_a_client[3*(word - 14'h40) +: 3]};
     end
@@ -215,13 +221,18 @@ module regs_tb;
   bit  ack_was = 1'b0;
   real ack_rise_time = 0.0;
 
-  bit core_reset_was = 1'b0;
-
-  always @(negedge clk_mgmt) begin
-    core_reset_was = rst_core_mgmt;
-  end
+  // Count the clk_mgmt edges that have seen the core reset. An acknowledge can
+  // still rise at the first two, for an access made before the reset.
+  int  core_reset_edges = 0;
+  bit  req_at_edge = 1'b0;
+  bit  ack_at_edge = 1'b0;
+  bit  mgmt_reset_at_edge = 1'b0;
 
   always @(posedge clk_mgmt) begin
+    core_reset_edges = rst_core_mgmt ? core_reset_edges + 1 : 0;
+    req_at_edge = reg_req;
+    ack_at_edge = reg_ack;
+    mgmt_reset_at_edge = rst_mgmt;
     #0.1;
     if (reg_ack && !ack_was) begin
       ack_rises++;
@@ -229,18 +240,143 @@ module regs_tb;
       if (!reg_req) begin
         fail("reg_ack rose without reg_req");
       end
-      if (core_reset_was) begin
-        fail("reg_ack rose while the core was in reset");
+      if (core_reset_edges > 2) begin
+        fail($sformatf("reg_ack rose at the clk_mgmt edge %0d of a core reset", core_reset_edges));
       end
+    end
+    if (ack_at_edge && req_at_edge && !mgmt_reset_at_edge && !reg_ack) begin
+      fail("reg_ack fell while reg_req was high");
     end
     ack_was = reg_ack;
   end
 
+  // Note the first access edge after first_access_mark accesses
+  int  first_access_mark = 0;
+  real first_access_time = 0.0;
+
   always @(negedge clk_qtr_i) begin
     if (!rst_qtr && dut.access) begin
       accesses++;
+      if (accesses == first_access_mark + 1) begin
+        first_access_time = $realtime + 1.88;
+      end
     end
   end
+
+  // Check that the handshake decisions change only at clk_mgmt edges, since
+  // they are made from clk_mgmt registers alone, and the accept decision also
+  // from reg_req. A decision that changes between edges can be split between
+  // the registers that take it at the next edge.
+  real mgmt_edge_time = 0.0;
+  real req_changes [$];
+  real decision_changes [$];
+  string decision_names [$];
+
+  always @(reg_req) begin
+    req_changes.push_back($realtime);
+  end
+
+  always @(dut.accept) begin
+    decision_changes.push_back($realtime);
+    decision_names.push_back("accept");
+  end
+
+  always @(dut.finish) begin
+    decision_changes.push_back($realtime);
+    decision_names.push_back("finish");
+  end
+
+  always @(dut.reissue) begin
+    decision_changes.push_back($realtime);
+    decision_names.push_back("reissue");
+  end
+
+  always @(posedge clk_mgmt_i) begin
+    bit with_request;
+    for (int k = 0; k < decision_changes.size(); k++) begin
+      with_request = 1'b0;
+      foreach (req_changes[r]) begin
+        with_request |= decision_names[k] == "accept" && req_changes[r] == decision_changes[k];
+      end
+      if (decision_changes[k] > mgmt_edge_time && decision_changes[k] < $realtime && !with_request) begin
+        fail($sformatf("%s changed at %0.3f ns, between clk_mgmt edges", decision_names[k], decision_changes[k]));
+      end
+    end
+    decision_changes.delete();
+    decision_names.delete();
+    req_changes.delete();
+    mgmt_edge_time = $realtime;
+  end
+
+  // Count core edges, and note the clear in each core cycle
+  int core_edges = 0;
+  bit clear_in_cycle = 1'b0;
+
+  always @(negedge clk_core_i) begin
+    core_edges++;
+    clear_in_cycle = clear;
+  end
+
+  // Keep the marks as the client buffer does while emulate_marks is set. At
+  // every core edge that starts a half-rate cycle each mark takes the larger
+  // of itself, or 0 in a clear, and the count held until that edge, and a
+  // new count is taken. Each count runs up or down by up to eight blocks an
+  // edge and turns at random, so that it often falls below its largest value.
+  localparam int COUNT_HISTORY = 16;
+
+  bit emulate_marks = 1'b0;
+  int mark_count [8] = '{default: 0};
+  bit mark_falling [8] = '{default: 1'b0};
+  int taken_edge [COUNT_HISTORY] = '{default: -1};
+  int taken_count [8][COUNT_HISTORY];
+
+  always @(posedge clk_core_i) begin
+    int base;
+    #0.1;
+    if (rst_core) begin
+      mark_count = '{default: 0};
+    end else if (emulate_marks && !phase[0]) begin
+      for (int c = 0; c < 8; c++) begin
+        base = clear_in_cycle ? 0 : int'(high_water[9*c +: 9]);
+        high_water[9*c +: 9] = 9'(mark_count[c] > base ? mark_count[c] : base);
+        if ($urandom_range(0, 31) == 0) mark_falling[c] = !mark_falling[c];
+        mark_count[c] += mark_falling[c] ? -int'($urandom_range(0, 8)) : int'($urandom_range(0, 8));
+        if (mark_count[c] <= 0) begin
+          mark_count[c] = 0;
+          mark_falling[c] = 1'b0;
+        end
+        if (mark_count[c] >= 256) begin
+          mark_count[c] = 256;
+          mark_falling[c] = 1'b1;
+        end
+        taken_count[c][core_edges % COUNT_HISTORY] = mark_count[c];
+      end
+      taken_edge[core_edges % COUNT_HISTORY] = core_edges;
+    end
+  end
+
+  // Expected marks from the interface description: a read at access edge R
+  // returns the largest count taken after the last clear's access edge and no
+  // later than R - 4. Only the clears that the test asks for count.
+  int model_marks [8] = '{default: 0};
+  bit model_known = 1'b1;
+  int folded_edge = 0;
+  int model_clear_edge = 0;
+  int clears_asked = 0;
+  int marks_expected [8];
+  bit marks_expected_known;
+
+  task automatic fold_marks(input int last);
+    for (int e = folded_edge + 1; e <= last; e++) begin
+      if (taken_edge[e % COUNT_HISTORY] == e && e > model_clear_edge) begin
+        for (int c = 0; c < 8; c++) begin
+          if (taken_count[c][e % COUNT_HISTORY] > model_marks[c]) model_marks[c] = taken_count[c][e % COUNT_HISTORY];
+        end
+        model_known = 1'b1;
+      end
+    end
+    if (last > folded_edge) folded_edge = last;
+  endtask
 
   // Note the OTN_FRAMES0 input at the quarter-rate edge that takes each access
   bit          access_seen = 1'b0;
@@ -250,9 +386,29 @@ module regs_tb;
     access_seen = !rst_qtr && dut.access;
   end
 
+  logic [71:0] marks_at_access;
+  int          access_edge;
+
   always @(posedge clk_qtr_i) begin
+    if (rst_qtr) begin
+      model_marks = '{default: 0};
+      model_known = 1'b1;
+      model_clear_edge = core_edges;
+      folded_edge = core_edges;
+    end
+    fold_marks(core_edges - 4);
     if (access_seen) begin
       frames_at_access = frame_count0;
+      marks_at_access = high_water;
+      access_edge = core_edges;
+      marks_expected = model_marks;
+      marks_expected_known = model_known;
+      if (dut.hold_write && dut.hold_addr == CONTROL[15:2] && dut.hold_wdata[0] && clears_asked > 0) begin
+        clears_asked--;
+        model_marks = '{default: 0};
+        model_known = 1'b0;
+        model_clear_edge = core_edges;
+      end
     end
   end
 
@@ -407,6 +563,7 @@ module regs_tb;
     frame_count0 = 16'd0;
     frame_count1 = 16'd0;
     overflow_count = 128'd0;
+    high_water = 72'd0;
     {gcal_a_valid, gcal_b_valid} = 80'd0;
     {gcal_a_client, gcal_b_client} = 240'd0;
   end
@@ -546,6 +703,9 @@ module regs_tb;
       frame_count0 = 16'($urandom);
       frame_count1 = 16'($urandom);
       overflow_count = {$urandom, $urandom, $urandom, $urandom};
+      for (int c = 0; c < 8; c++) begin
+        high_water[9*c +: 9] = 9'($urandom_range(0, 256));
+      end
       gcal_a_valid = {8'($urandom), $urandom};
       gcal_b_valid = {8'($urandom), $urandom};
       gcal_a_client = {24'($urandom), $urandom, $urandom, $urandom};
@@ -556,7 +716,7 @@ module regs_tb;
           read_check(16'(4 * word + round));
         end
       end
-      for (int word = 16'h20; word < 16'h28; word++) begin
+      for (int word = 16'h20; word < 16'h30; word++) begin
         read_check(16'(4 * word));
       end
       for (int word = 16'h40; word < 16'hB0; word++) begin
@@ -680,9 +840,130 @@ module regs_tb;
     step = 3;
   end
 
+  // Transfers caught by a core reset, by the handshake step that the reset falls in
+  string caught_names [4] = '{"before accept", "between accept and access",
+                              "between access and acknowledge", "after the acknowledge"};
+  int    caught_count [4] = '{default: 0};
+  int    caught_repeated [4] = '{default: 0};
+  real   edge_offsets [6] = '{-0.005, -0.002, -0.001, 0.001, 0.002, 0.005};
+
+  // Raise a request just after a clk_mgmt edge, so that the next edge accepts
+  // it, and start a core reset at the given time from that edge. A write goes
+  // to CLIENT_NUM[2]. A read of OTN_FRAMES0 sees one value before the reset and
+  // another after it, and holds its request for 12 clk_mgmt cycles after the
+  // acknowledge. The transfer must be acknowledged once. Either it finished
+  // before the reset, with the data of its last access and no access after the
+  // reset, or it is carried out once after the reset and acknowledged then.
+  task automatic caught_transfer(input bit reading, input real offset);
+    logic [15:0] value;
+    logic [15:0] before_reset;
+    logic [15:0] after_reset;
+    real         accept_time;
+    real         reset_time;
+    real         release_time;
+    int          acks_before;
+    int          accesses_before;
+    int          accesses_at_release;
+    int          repeated;
+    int          step_index;
+    string       what;
+
+    // Set the register or the status input
+    value = 16'($urandom) | 16'h1;
+    before_reset = 16'($urandom) | 16'h1;
+    after_reset = before_reset ^ 16'h8000;
+    if (reading) begin
+      core_step();
+      frame_count0 = before_reset;
+    end else begin
+      model_client[2] = before_reset;
+      write_reg(CLIENT_NUM + 16'd8, {16'd0, before_reset});
+    end
+
+    // Run the transfer and the reset
+    @(posedge clk_mgmt);
+    #0.001;
+    accept_time = $realtime + 4.999;
+    reset_time = accept_time + offset;
+    release_time = 0.0;
+    acks_before = ack_rises;
+    accesses_before = accesses;
+    accesses_at_release = 0;
+    first_access_mark = accesses;
+    first_access_time = 0.0;
+    start_now = 1'b1;
+    hold_request = reading;
+    fork
+      transfer(!reading, reading ? 16'h0074 : CLIENT_NUM + 16'd8, {16'd0, value}, 1'b0);
+      begin
+        #(reset_time - $realtime);
+        core_reset(16);
+        @(negedge rst_qtr);
+        release_time = $realtime;
+        accesses_at_release = accesses;
+        frame_count0 = after_reset;
+      end
+      begin
+        wait (reg_ack || abort);
+        repeat (12) @(posedge clk_mgmt);
+        hold_request = 1'b0;
+      end
+    join
+    start_now = 1'b0;
+    abort = 1'b0;
+    wait_core_ready();
+    repeat (20) @(posedge clk_mgmt);
+
+    // Find the step that the reset fell in
+    if (reset_time < accept_time) begin
+      step_index = 0;
+    end else if (first_access_time == 0.0 || reset_time < first_access_time) begin
+      step_index = 1;
+    end else if (ack_rises == acks_before || reset_time < ack_rise_time - 0.1) begin
+      step_index = 2;
+    end else begin
+      step_index = 3;
+    end
+    repeated = accesses - accesses_at_release;
+    caught_count[step_index]++;
+    caught_repeated[step_index] += repeated;
+    what = $sformatf("%s caught by a core reset %0.3f ns from its accept edge (%s)",
+                     reading ? "read" : "write", offset, caught_names[step_index]);
+
+    // Check the acknowledge and the accesses
+    checks++;
+    if (ack_rises != acks_before + 1) begin
+      fail($sformatf("%s: %0d acknowledges", what, ack_rises - acks_before));
+    end
+    checks++;
+    if (repeated > 1) begin
+      fail($sformatf("%s: %0d accesses after the reset", what, repeated));
+    end
+    checks++;
+    if (repeated == 1 && ack_rise_time < release_time) begin
+      fail($sformatf("%s: acknowledged before the reset ended, and carried out again after it", what));
+    end
+    checks++;
+    if (accesses == accesses_before) begin
+      fail($sformatf("%s: acknowledged with no access", what));
+    end
+
+    // Check the read data, and the register after a write
+    if (reading) begin
+      expect_equal({what, ", against the status at its last access"}, bus_rdata, {16'd0, frames_at_access});
+      if (repeated == 1) begin
+        expect_equal({what, ", against the status after the reset"}, bus_rdata, {16'd0, after_reset});
+      end
+    end
+    model_reset();
+    if (!reading && repeated == 1) begin
+      model_client[2] = value;
+    end
+    read_check(CLIENT_NUM + 16'd8);
+    read_check(ID);
+  endtask
+
   initial begin
-    int acks_before;
-    int done_before;
     wait (step == 3);
 
     // A core reset clears the registers and reg_irq
@@ -697,7 +978,7 @@ module regs_tb;
       fail("reg_irq low before the core reset");
     end
     rst_core_n = 1'b0;
-    repeat (2) @(posedge clk_mgmt);
+    repeat (3) @(posedge clk_mgmt);
     #0.1;
     checks++;
     if (reg_irq) begin
@@ -713,58 +994,28 @@ module regs_tb;
     read_check(IRQ_STATUS);
     $display("regs_tb: core reset values checked");
 
-    // A transfer caught by a core reset at every point. Even offsets write CLIENT_NUM[2],
-    // odd ones read it back.
-    done_before = 0;
-    for (int offset = 0; offset < 96; offset++) begin
-      logic [15:0] value;
-      logic [15:0] old_value;
-      real reset_time;
-      int accesses_at_release;
-      bit acked_before;
-      bit reading;
-      reading = offset % 2 == 1;
-      old_value = 16'($urandom) | 16'h1;
-      value = 16'($urandom) | 16'h1;
-      model_client[2] = old_value;
-      write_reg(CLIENT_NUM + 16'd8, {16'd0, old_value});
-      acks_before = ack_rises;
-      accesses_at_release = 0;
-      reset_time = 0.0;
-      fork
-        transfer(!reading, CLIENT_NUM + 16'd8, {16'd0, value}, 1'b0);
-        begin
-          @(posedge reg_req);
-          #(offset * 0.49);
-          reset_time = $realtime;
-          core_reset(16);
-          @(negedge rst_qtr);
-          accesses_at_release = accesses;
-        end
-      join
-      wait_core_ready();
-      repeat (20) @(posedge clk_mgmt);
-      acked_before = ack_rise_time - 0.1 < reset_time;
-      done_before += int'(acked_before);
-      checks++;
-      if (ack_rises != acks_before + 1) begin
-        fail($sformatf("%0d acknowledges for one request", ack_rises - acks_before));
-      end
-      checks++;
-      if (accesses - accesses_at_release != (acked_before ? 0 : 1)) begin
-        fail($sformatf("request caught %0.2f ns in: %0d accesses after the reset", offset * 0.49,
-                       accesses - accesses_at_release));
-      end
-      if (reading) begin
-        expect_equal("read caught by a core reset", bus_rdata, acked_before ? {16'd0, old_value} : 32'd0);
-      end
-      model_reset();
-      if (!reading && !acked_before) begin
-        model_client[2] = value;
-      end
-      check_config();
+    // A transfer caught by a core reset at each step of its handshake. The reset
+    // falls in 0.25 ns steps from one clk_mgmt cycle before the accept edge to
+    // after the acknowledge, and 1, 2 and 5 ps either side of every clk_mgmt edge.
+    for (int k = 0; k < 160; k++) begin
+      caught_transfer(1'b0, -4.75 + 0.25 * k);
+      caught_transfer(1'b1, -4.75 + 0.25 * k);
     end
-    $display("regs_tb: transfers caught by a core reset checked, %0d of 96 done before it", done_before);
+    foreach (edge_offsets[k]) begin
+      for (int edge_index = -1; edge_index < 8; edge_index++) begin
+        if (edge_index >= 0 || edge_offsets[k] > 0.0) begin
+          caught_transfer(1'b0, 5.0 * edge_index + edge_offsets[k]);
+          caught_transfer(1'b1, 5.0 * edge_index + edge_offsets[k]);
+        end
+      end
+    end
+    model_reset();
+    check_config();
+    for (int i = 0; i < 4; i++) begin
+      $display("regs_tb: core reset %s: %0d transfers, %0d finished before it, %0d carried out after it",
+               caught_names[i], caught_count[i], caught_count[i] - caught_repeated[i], caught_repeated[i]);
+    end
+    $display("regs_tb: transfers caught by a core reset checked");
     step = 4;
   end
 
@@ -928,9 +1179,136 @@ module regs_tb;
     step = 6;
   end
 
+  // HIGH_WATER reads while the marks move, around a clear and each reset
+  task automatic mark_read_check(input string what, input int c);
+    logic [31:0] rdata;
+    read_reg(HIGH_WATER + 16'(4 * c), rdata);
+    expect_equal($sformatf("%s, HIGH_WATER[%0d] against its value at the access edge", what, c), rdata,
+                 {23'd0, marks_at_access[9*c +: 9]});
+    if (marks_expected_known) begin
+      expect_equal($sformatf("%s, HIGH_WATER[%0d] against the counts since the last clear", what, c), rdata,
+                   32'(marks_expected[c]));
+    end
+  endtask
+
+  initial begin
+    int clears_before;
+    int accesses_before;
+    int done_before;
+    wait (step == 6);
+    emulate_marks = 1'b1;
+    repeat (40) @(posedge clk_qtr_i);
+
+    // Reads while the marks move in every half-rate cycle
+    for (int k = 0; k < 16; k++) begin
+      mark_read_check("moving marks", k % 8);
+    end
+    $display("regs_tb: HIGH_WATER read while the marks move checked");
+
+    // Clears between reads, while the counts go up and down
+    for (int k = 0; k < 12; k++) begin
+      clears_asked++;
+      write_reg(CONTROL, 32'h1);
+      repeat ($urandom_range(0, 3)) @(posedge clk_qtr_i);
+      mark_read_check("after a clear", $urandom_range(0, 7));
+      mark_read_check("after a clear", $urandom_range(0, 7));
+    end
+    $display("regs_tb: HIGH_WATER around a clear checked");
+
+    // A clear held through a management reset clears the marks once
+    clears_before = clears;
+    clears_asked++;
+    hold_request = 1'b1;
+    fork
+      transfer(1'b1, CONTROL, 32'h1, 1'b0);
+      begin
+        @(posedge reg_ack);
+        #3;
+        rst_mgmt_n = 1'b0;
+        #40;
+        rst_mgmt_n = 1'b1;
+        @(negedge rst_mgmt);
+        repeat (30) @(posedge clk_mgmt);
+        hold_request = 1'b0;
+      end
+    join
+    for (int c = 0; c < 8; c++) begin
+      mark_read_check("after a management reset during a held clear", c);
+    end
+    checks++;
+    if (clears != clears_before + 1) begin
+      fail($sformatf("a clear held through a management reset gave %0d clears", clears - clears_before));
+    end
+
+    // A management reset in each management cycle of a HIGH_WATER read
+    clears_before = clears;
+    for (int start = 0; start < 14; start++) begin
+      accesses_before = accesses;
+      fork
+        transfer(1'b0, HIGH_WATER + 16'(4 * (start % 8)), 32'd0, 1'b0);
+        begin
+          @(posedge reg_req);
+          repeat (start) @(posedge clk_mgmt);
+          #(0.4 + (start % 4) * 1.03);
+          rst_mgmt_n = 1'b0;
+          abort = 1'b1;
+          #40;
+          rst_mgmt_n = 1'b1;
+        end
+      join
+      abort = 1'b0;
+      while (rst_mgmt) @(posedge clk_mgmt);
+      checks++;
+      if (accesses > accesses_before + 1) begin
+        fail("a read cut by a management reset was carried out twice");
+      end
+      mark_read_check("after a management reset during a read", start % 8);
+    end
+    checks++;
+    if (clears != clears_before) begin
+      fail($sformatf("management resets during reads gave %0d clears", clears - clears_before));
+    end
+    $display("regs_tb: HIGH_WATER across management resets checked");
+
+    // A HIGH_WATER read caught by a core reset at every point returns the
+    // marks at its access edge if it finished before the reset, and 0 if it
+    // was carried out again after the reset
+    emulate_marks = 1'b0;
+    done_before = 0;
+    for (int offset = 0; offset < 48; offset++) begin
+      logic [8:0] value;
+      int accesses_at_release;
+      bit finished_before;
+      core_step();
+      value = 9'($urandom_range(1, 256));
+      high_water[45 +: 9] = value;
+      accesses_at_release = 0;
+      fork
+        transfer(1'b0, HIGH_WATER + 16'd20, 32'd0, 1'b0);
+        begin
+          @(posedge reg_req);
+          #(offset * 0.98);
+          core_reset(16);
+          @(negedge rst_qtr);
+          accesses_at_release = accesses;
+        end
+      join
+      wait_core_ready();
+      repeat (4) @(posedge clk_mgmt);
+      finished_before = accesses == accesses_at_release;
+      done_before += int'(finished_before);
+      expect_equal("HIGH_WATER read caught by a core reset", bus_rdata,
+                   finished_before ? {23'd0, marks_at_access[45 +: 9]} : 32'd0);
+    end
+    model_reset();
+    check_config();
+    $display("regs_tb: HIGH_WATER reads caught by a core reset checked, %0d of 48 done before it", done_before);
+    step = 7;
+  end
+
   // Report
   initial begin
-    wait (step == 6);
+    wait (step == 7);
     $display("regs_tb: %0d checks", checks);
     if (errors == 0) begin
       $display("PASS regs_tb: %0d checks", checks);
