@@ -72,9 +72,9 @@
       "+test=one_client,backlog +seed=3,15",
       "+test=full_queue +valid=quarter +seed=4",
       "+test=all_withheld +valid=random +seed=5",
-      "+test=swap +seed=6",
-      "+test=skew +seed=7",
-      "+test=calendar_switch +seed=8",
+      "+test=swap,swap_short,equal_short +seed=6,16,17",
+      "+test=skew,swap_short_skew,equal_short_skew +seed=7,18,19",
+      "+test=calendar_switch,client_switch +seed=8,20",
       "+test=lock_loss +seed=9",
       "+test=resets +seed=10",
       "+test=registers +seed=11",

@@ -70,6 +70,7 @@ module fxdm (
   // Configuration and status
   logic [9:0]   cal_reps;
   logic [127:0] client_num;
+  logic         client_num_written;
   logic         clear;
 
   // Ingress and block lock
@@ -124,6 +125,7 @@ module fxdm (
   logic         cal_valid0;
   logic [319:0] cal_a0;
   logic [319:0] cal_b0;
+  logic         cal_changed0;
   logic [15:0]  crc_err0;
   logic [3:0]   blk_tag1;
   logic         oh_lock1;
@@ -134,6 +136,7 @@ module fxdm (
   logic         cal_valid1;
   logic [319:0] cal_a1;
   logic [319:0] cal_b1;
+  logic         cal_changed1;
   logic [15:0]  crc_err1;
 
   fxdm_ohlock u_ohlock0 (
@@ -156,6 +159,7 @@ module fxdm (
     .cal_valid  (cal_valid0),
     .cal_a      (cal_a0),
     .cal_b      (cal_b0),
+    .cal_changed (cal_changed0),
     .crc_err    (crc_err0)
   );
 
@@ -179,6 +183,7 @@ module fxdm (
     .cal_valid  (cal_valid1),
     .cal_a      (cal_a1),
     .cal_b      (cal_b1),
+    .cal_changed (cal_changed1),
     .crc_err    (crc_err1)
   );
 
@@ -259,6 +264,7 @@ module fxdm (
   logic [119:0] gcal_b_client;
   logic         gcal_sel;
   logic         gcal_ready;
+  logic         gcal_stable;
 
   fxdm_caltab u_caltab (
     .test_enable   (scan_en),
@@ -274,13 +280,19 @@ module fxdm (
     .c_bit1        (c_bit1),
     .inst_num0     (inst_num0),
     .inst_num1     (inst_num1),
+    .aligned       (aligned),
+    .swap          (swap),
     .client_num    (client_num),
+    .client_num_written (client_num_written),
+    .cal_changed0  (cal_changed0),
+    .cal_changed1  (cal_changed1),
     .gcal_a_valid  (gcal_a_valid),
     .gcal_a_client (gcal_a_client),
     .gcal_b_valid  (gcal_b_valid),
     .gcal_b_client (gcal_b_client),
     .gcal_sel      (gcal_sel),
-    .gcal_ready    (gcal_ready)
+    .gcal_ready    (gcal_ready),
+    .gcal_stable   (gcal_stable)
   );
 
   // Deinterleaver
@@ -308,6 +320,7 @@ module fxdm (
     .gcal_b_client (gcal_b_client),
     .gcal_sel      (gcal_sel),
     .gcal_ready    (gcal_ready),
+    .gcal_stable   (gcal_stable),
     .d_valid       (d_valid),
     .d_client      (d_client),
     .d_data        (d_data),
@@ -399,6 +412,7 @@ module fxdm (
     .reg_irq        (reg_irq),
     .cal_reps       (cal_reps),
     .client_num     (client_num),
+    .client_num_written (client_num_written),
     .clear          (clear),
     .block_lock     ({block_lock1, block_lock0}),
     .oh_lock        ({oh_lock1, oh_lock0}),

@@ -14,13 +14,19 @@ module fxdm_caltab (
   input  logic         c_bit1,
   input  logic [7:0]   inst_num0,
   input  logic [7:0]   inst_num1,
+  input  logic         aligned,
+  input  logic         swap,
   input  logic [127:0] client_num,
+  input  logic         client_num_written,
+  input  logic         cal_changed0,
+  input  logic         cal_changed1,
   output logic [39:0]  gcal_a_valid,
   output logic [119:0] gcal_a_client,
   output logic [39:0]  gcal_b_valid,
   output logic [119:0] gcal_b_client,
   output logic         gcal_sel,
-  output logic         gcal_ready
+  output logic         gcal_ready,
+  output logic         gcal_stable
 );
 
   // The tables are rebuilt in five parts of four instance slots each, one part per cycle. This keeps 128
@@ -53,10 +59,24 @@ module fxdm_caltab (
     return found;
   endfunction
 
-  // Order the instances by instance number
+  // Order the instances as realignment set them while aligned, and by instance number otherwise. The
+  // aligned flag and the swap come from the core clock through a flop each, so that no core-clock path
+  // reaches the table registers.
+  logic aligned_qtr;
+  logic swap_qtr;
   logic lower1;
 
-  assign lower1 = inst_num1 < inst_num0;
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      aligned_qtr <= 1'b0;
+      swap_qtr <= 1'b0;
+    end else begin
+      aligned_qtr <= aligned;
+      swap_qtr <= swap;
+    end
+  end
+
+  assign lower1 = aligned_qtr ? swap_qtr : inst_num1 < inst_num0;
 
   // Match the entries of this part
   logic [15:0] entry_a0 [PART_SLOTS];
@@ -137,13 +157,41 @@ module fxdm_caltab (
   logic lower1_last;
   logic rebuilding;
 
-  assign usable = cal_valid0 & cal_valid1 & (inst_num0 != inst_num1) & (lower1 == lower1_last);
+  assign usable = cal_valid0 & cal_valid1 & (aligned_qtr | inst_num0 != inst_num1) & (lower1 == lower1_last);
 
   always_ff @(posedge clk) begin
     if (rst) begin
       lower1_last <= 1'b0;
     end else begin
       lower1_last <= lower1;
+    end
+  end
+
+  // Track the parts not rebuilt since an input last changed. The deinterleaver copies the tables at a
+  // multiframe start only while none is left, so that it never takes a table built from two sets of inputs.
+  logic [PARTS-1:0] this_part;
+  logic             input_changed;
+  logic [PARTS-1:0] unbuilt;
+  logic [PARTS-1:0] unbuilt_next;
+
+  always_comb begin
+    this_part = '0;
+    for (int p = 0; p < PARTS; p++) begin
+      if (part == 3'(p)) begin
+        this_part[p] = 1'b1;
+      end
+    end
+    input_changed = client_num_written | cal_changed0 | cal_changed1 | (lower1 != lower1_last);
+    unbuilt_next = (input_changed ? '1 : unbuilt) & ~this_part;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      unbuilt <= '1;
+      gcal_stable <= 1'b0;
+    end else begin
+      unbuilt <= unbuilt_next;
+      gcal_stable <= unbuilt_next == '0;
     end
   end
 

@@ -16,6 +16,7 @@ module fxdm_deint (
   input  logic [119:0] gcal_b_client,
   input  logic         gcal_sel,
   input  logic         gcal_ready,
+  input  logic         gcal_stable,
   output logic [7:0]   d_valid,
   output logic [23:0]  d_client,
   output logic [543:0] d_data,
@@ -37,6 +38,14 @@ module fxdm_deint (
   logic [5:0] lane_slot [LANES];
   logic       after_last_slot;
   logic [2:0] round;
+
+  // Take a new calendar at a multiframe start only while the tables are whole, and keep the one in use
+  // for another multiframe otherwise. A calendar that is not ready is taken at once. The choice is data
+  // to the table registers, and their gates open at every multiframe start, so that no quarter-rate
+  // register drives a half-rate gate enable.
+  logic take_new;
+
+  assign take_new = gcal_stable | ~gcal_ready;
 
   // Find the restarts of this word
   logic             restarted [LANES];
@@ -60,7 +69,7 @@ module fxdm_deint (
       end
       restarted[l] = restart_seen;
       restart_offset[l] = 3'(l) - restart_lane;
-      copied[l] = mfs_seen;
+      copied[l] = mfs_seen & take_new;
     end
   end
 
@@ -188,7 +197,7 @@ module fxdm_deint (
     if (rst) begin
       table_valid <= '0;
       cal_in_use <= 1'b0;
-    end else begin
+    end else if (take_new) begin
       table_valid <= new_valid;
       cal_in_use <= gcal_sel;
     end
@@ -202,7 +211,9 @@ module fxdm_deint (
   );
 
   always_ff @(posedge table_client_clock) begin
-    table_client <= new_client;
+    if (take_new) begin
+      table_client <= new_client;
+    end
   end
 
   // Register the word with its clients

@@ -20,6 +20,7 @@ module fxdm_ohlock (
   output logic         cal_valid,
   output logic [319:0] cal_a,
   output logic [319:0] cal_b,
+  output logic         cal_changed,
   output logic [15:0]  crc_err
 );
 
@@ -502,6 +503,25 @@ module fxdm_ohlock (
         cal_b[16 * f +: 16] <= field_word[2][31:16];
       end
     end
+  end
+
+  // Flag a calendar entry that changes, so that the group calendar knows when its tables are rebuilt
+  logic [31:0] stored_entry;
+
+  always_comb begin
+    stored_entry = '0;
+    for (int f = 0; f < 20; f++) begin
+      if (frame_slot == 5'(f)) begin
+        stored_entry = {cal_b[16 * f +: 16], cal_a[16 * f +: 16]};
+      end
+    end
+  end
+
+  always_ff @(posedge clk_qtr) begin
+    if (rst_qtr)
+      cal_changed <= 1'b0;
+    else
+      cal_changed <= calendar_frame && field_word[2][31:0] != stored_entry;
   end
 
   // Mark the slots received since multiframe lock

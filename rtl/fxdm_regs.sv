@@ -18,6 +18,7 @@ module fxdm_regs (
 
   output logic [9:0]   cal_reps,
   output logic [127:0] client_num,
+  output logic         client_num_written,
   output logic         clear,
 
   input  logic [1:0]   block_lock,
@@ -358,6 +359,15 @@ module fxdm_regs (
       end else begin
         client_num[16*c +: 16] <= hold_wdata[15:0];
       end
+    end
+  end
+
+  // Flag the first cycle of a new client number, so that the group calendar knows when its tables are rebuilt
+  always_ff @(posedge clk_qtr) begin
+    if (rst_qtr) begin
+      client_num_written <= 1'b0;
+    end else begin
+      client_num_written <= write && at_client;
     end
   end
 

@@ -82,6 +82,7 @@ module deint_tb;
   logic [119:0] gcal_b_client;
   logic         gcal_sel;
   logic         gcal_ready;
+  logic         gcal_stable;
   logic [7:0]   d_valid;
   logic [23:0]  d_client;
   logic [543:0] d_data;
@@ -131,13 +132,19 @@ module deint_tb;
     .c_bit1        (c_bit1),
     .inst_num0     (inst_num0),
     .inst_num1     (inst_num1),
+    .aligned       (1'b0),
+    .swap          (1'b0),
     .client_num    (client_num),
+    .client_num_written (1'b0),
+    .cal_changed0  (1'b0),
+    .cal_changed1  (1'b0),
     .gcal_a_valid  (gcal_a_valid),
     .gcal_a_client (gcal_a_client),
     .gcal_b_valid  (gcal_b_valid),
     .gcal_b_client (gcal_b_client),
     .gcal_sel      (gcal_sel),
-    .gcal_ready    (gcal_ready)
+    .gcal_ready    (gcal_ready),
+    .gcal_stable   (gcal_stable)
   );
 
   fxdm_deint u_deint (
@@ -156,6 +163,7 @@ module deint_tb;
     .gcal_b_client (gcal_b_client),
     .gcal_sel      (gcal_sel),
     .gcal_ready    (gcal_ready),
+    .gcal_stable   (gcal_stable),
     .d_valid       (d_valid),
     .d_client      (d_client),
     .d_data        (d_data),
