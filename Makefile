@@ -194,7 +194,7 @@ gate-checks: $(FINAL_DIR)/$(DESIGN).gds
 	@$(PYTHON) tests/gates/reset_check.py --netlist $(FINAL_DIR)/$(DESIGN).v --build $(FINAL_DIR)/reset_check
 	@$(PYTHON) tests/gates/edge_check.py --rtl --netlist $(FINAL_DIR)/$(DESIGN).v --build $(FINAL_DIR)/edge_check
 	@$(PYTHON) tests/scan/shift_check.py --netlist $(FINAL_DIR)/$(DESIGN).v \
-	  --chains $(PLACE_DIR)/scan_chains.txt --build $(FINAL_DIR)/shift_check
+	  --chains $(PLACE_DIR)/scan_chains.txt --spares 'spare_*_flop_*' --build $(FINAL_DIR)/shift_check
 
 # Divider edge and domain slack tables of the final layout for runs/. Both checks run
 # and both tables are copied before a failure stops make, since each table states

@@ -26,3 +26,7 @@ At later commits the source is no longer release 1.1 and some of the scripts hav
      - The sign-off configuration of release 1.2, with its frozen table and goals
    * - ``tests/test_eco_patch.py``, ``tests/test_cone_proof.py``, ``tests/test_run_misses.py``, ``tests/run_misses.sh``
      - Tests of those scripts, which CI no longer runs
+
+The spare cells and the timing of the routed repair as sign-off reads it came from the change and are now part of the main flow (``flow/spares.tcl``, ``flow/timing_scenes.tcl``, ``flow/extract.tcl``).
+
+The spare cells and the timing of the routed repair as sign-off reads it came from the change and are now part of the main flow (``flow/spares.tcl``, ``flow/timing_scenes.tcl``, ``flow/extract.tcl``).

@@ -274,9 +274,11 @@ puts "clock tree roots: $tree_nets"
 
 # No tree is made later to spare hold buffers on paths into it, since the divided
 # trees set how late the core tree must end, and repair mends hold afterwards.
+# The quarter-rate registers lie in the west half, far from the clock pins on
+# the south edge, and a slew aim of 70 ps there takes a level out of their tree.
 set_wire_rc -clock -layer M5
 set cts_max_skew 40
-set cts_max_slew 55
+set cts_max_slew 70
 set clock_buffers {BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
 clock_tree_synthesis -clk_nets $tree_nets -buf_list $clock_buffers -root_buf BUFx24_ASAP7_75t_SL \
   -sink_clustering_size 24 -sink_clustering_max_diameter 40 -max_slew $cts_max_slew \
@@ -288,10 +290,9 @@ write_db $stage_dir/4_1_tree.odb
 # The divided trees start about 120 ps after the core tree, behind the divider
 # register and two gates, and cover nearly as much of the core, so they end
 # later. Buffers at the core root bring the latest core register to 50 ps ahead
-# of the latest divided register, which keeps both the insertion delay of the
-# core tree and the skew at the crossings within their limits. In the outline of
-# the pooled client buffer a lead of 40 ps left the core tree at 352.9 ps at the
-# slow corner, over its 350 ps, with 56 ps of skew at the crossings against 80.
+# of the latest divided register, which keeps the skew at the crossings within
+# its limit, but no buffer takes the core tree past 355 ps by this estimate,
+# which has read the routed core tree 9 to 18 ps late, against its limit of 350.
 proc latest_arrival {clock} {
   set latest 0.0
   foreach pin [all_registers -clock [get_clocks $clock] -rise_clock [get_clocks $clock] -clock_pins] {
@@ -304,11 +305,13 @@ proc latest_arrival {clock} {
 }
 estimate_parasitics -placement
 set core_lead 50.0
+set core_cap 355.0
 set divided_latest [expr {max([latest_arrival clk_half], [latest_arrival clk_qtr])}]
 set core_latest [latest_arrival clk_core]
 set step 0.0
 set core_delays {}
-while {$divided_latest - $core_latest - $core_lead > $step / 2 && [llength $core_delays] < 8} {
+while {$divided_latest - $core_latest - $core_lead > $step / 2 && $core_latest + $step <= $core_cap
+       && [llength $core_delays] < 8} {
   lappend core_delays [insert_buffer -buffer_cell BUFx4f_ASAP7_75t_SL -load_pins [get_pins clkbuf_core_root/A] \
     -location [list [expr {$root_x / double($dbu)}] [expr {$root_y / double($dbu)}]] \
     -buffer_name clkbuf_core_delay -net_name clknet_core_delay]
@@ -342,6 +345,9 @@ set cts_hold_margin 5
 repair_timing -hold -hold_margin $cts_hold_margin
 repair_timing -setup -setup_margin $setup_margin
 detailed_placement
+
+# Spare cells in the sites that placement and repair leave free
+source $flow_dir/spares.tcl
 check_placement -verbose
 write_db $stage_dir/4_cts.odb
 write_def $stage_dir/4_cts.def

@@ -4,29 +4,13 @@ set ::clock_tree_built 1
 source [file join [file dirname [info script]] setup.tcl]
 set stage_dir $::env(STAGE_DIR)
 
-# Load both modes at both corners
+# Load both modes at both corners, on wires extracted as sign-off extracts them
 # Shift mode brings the scan enable and the scan clock through every mux, so its
 # hold checks are repaired here with the functional ones.
-set fast_libs [string map {_SS_ _FF_} $::env(SLOW_LIBS)]
-foreach lib $fast_libs {
-  read_liberty $lib
-}
-set_mode func
-read_sdc -mode func $::env(SDC_FUNC)
-read_sdc -mode shift $::env(SDC_SHIFT)
-define_scene ss -mode func -liberty [concat $::env(SLOW_LIBS) $::env(MACRO_LIBS)]
-define_scene ff -mode func -liberty [concat $fast_libs $::env(MACRO_LIBS)]
-define_scene shift_ss -mode shift -liberty [concat $::env(SLOW_LIBS) $::env(MACRO_LIBS)]
-define_scene shift_ff -mode shift -liberty [concat $fast_libs $::env(MACRO_LIBS)]
+source $flow_dir/timing_scenes.tcl
 set scenes {ss ff shift_ss shift_ff}
-
-# Time by the tables alone, as sign-off does
-source $::env(PNR_HOOK_PLAIN)
-set_propagated_clock [all_clocks]
 set_routing_layers -signal $signal_layers -clock $clock_layers
-
-# Time the extracted routes
-extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
+extract_scenes
 set before [open $stage_dir/before.rpt w]
 foreach scene $scenes {
   puts $before [format "%s setup WNS %.1f ps TNS %.1f ps, hold WNS %.1f ps TNS %.1f ps" $scene \
@@ -131,10 +115,10 @@ puts [format "core reset into the management synchronizer: %d buffers, removal s
 # round costs a detailed route. The scan enable tree is repaired here first:
 # earlier stages see scan_en only as the functional mode's constant, and with
 # the gates' test enables on it, sign-off read 405 ps of slew on its inverters
-# (build rel12) against the limit of 320 ps. Hold keeps 5 ps in hand, since
-# sign-off read 2 ps less hold in shift mode at FF than this stage.
+# (build rel12) against the limit of 320 ps. Hold keeps 6 ps in hand, since
+# this timing can read up to 0.3 ps above sign-off near the worst ends.
 set eco_slew_margin 10
-set eco_hold_margin 5
+set eco_hold_margin 6
 set eco_rounds 2
 for {set round 1} {$round <= $eco_rounds} {incr round} {
   global_route -start_incremental
@@ -145,7 +129,7 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   global_route -end_incremental
   detailed_route -output_drc $stage_dir/route_drc.rpt \
     -bottom_routing_layer M2 -top_routing_layer M7 -droute_end_iter 64 -verbose 1
-  extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
+  extract_scenes
   set setup_wns [worst_slack -max -scene ss]
   puts [format "routed repair round %d: setup WNS %.1f ps" $round $setup_wns]
   if {$setup_wns >= 0} {

@@ -14,7 +14,7 @@ export FAST_LIBS
 .PHONY: cts route eco final clock-report layout-image floorplan-image handoff
 
 # Clock trees, then setup and hold repair at both corners
-$(KEY_DIR)/cts.key: $(PLACE_DIR)/3_place.odb $(SDC_FUNC) $(FLOW_COMMON) flow/cts.tcl FORCE
+$(KEY_DIR)/cts.key: $(PLACE_DIR)/3_place.odb $(SDC_FUNC) $(FLOW_COMMON) flow/cts.tcl flow/spares.tcl FORCE
 	$(call content_key,$(PNR_VERSION) $(FAST_LIBS))
 
 $(CTS_DIR)/4_cts.odb: $(KEY_DIR)/cts.key
@@ -44,7 +44,7 @@ route: $(ROUTE_DIR)/5_route.odb
 
 # Scripted repair of the last violations on the routed database
 $(KEY_DIR)/eco.key: $(ROUTE_DIR)/5_route.odb $(SDC_FUNC) $(SDC_SHIFT) $(FLOW_COMMON) flow/eco.tcl \
-                    tools/hooks/pnr_plain.tcl FORCE
+                    flow/timing_scenes.tcl flow/extract.tcl tools/hooks/pnr_plain.tcl tools/hooks/pnr_inputs.tcl FORCE
 	$(call content_key,$(PNR_VERSION) $(FAST_LIBS))
 
 $(ECO_DIR)/6_eco.odb: $(KEY_DIR)/eco.key
@@ -57,10 +57,11 @@ $(ECO_DIR)/6_eco.odb: $(KEY_DIR)/eco.key
 
 eco: $(ECO_DIR)/6_eco.odb
 
-# Fill, final DEF, netlist, parasitics and abstract, then a timing view a corner
-# in a session of its own, and the GDS from the DEF and the cell layouts
+# Fill, final DEF, netlist and abstract, the parasitics by sign-off's extractor,
+# then a timing view a corner in a session of its own, and the GDS from the DEF
+# and the cell layouts
 $(KEY_DIR)/final.key: $(ECO_DIR)/6_eco.odb $(SDC_FUNC) $(SDC_SHIFT) $(FLOW_COMMON) flow/finish.tcl \
-                      tools/hooks/pnr_plain.tcl FORCE
+                      flow/extract.tcl tools/hooks/pnr_plain.tcl FORCE
 	$(call content_key,$(PNR_VERSION) $(FAST_LIBS) $(CELL_GDS))
 
 $(FINAL_DIR)/$(DESIGN).gds: $(KEY_DIR)/final.key
@@ -69,6 +70,10 @@ $(FINAL_DIR)/$(DESIGN).gds: $(KEY_DIR)/final.key
 	@INPUT_DB=$(ECO_DIR)/6_eco.odb STAGE_DIR=$(FINAL_DIR) \
 	  $(PNR_RUN) -log $(FINAL_DIR)/finish.log flow/finish.tcl > /dev/null \
 	  || { tail -30 $(FINAL_DIR)/finish.log; exit 1; }
+	@# Extract the hand-off parasitics as sign-off does, before the timing views
+	@EXTRACT_DEF=$(FINAL_DIR)/$(DESIGN)_final.def EXTRACT_SPEF=$(FINAL_DIR)/$(DESIGN).spef \
+	  $(EXTRACT_RUN) flow/extract.tcl > $(FINAL_DIR)/extract.log 2>&1 \
+	  || { tail -30 $(FINAL_DIR)/extract.log; exit 1; }
 	@for corner in ss ff; do \
 	  libs="$(SLOW_LIBS)"; [ $$corner = ff ] && libs="$(FAST_LIBS)"; \
 	  INPUT_DB=$(FINAL_DIR)/6_final.odb STAGE_DIR=$(FINAL_DIR) VIEW_CORNER=$$corner SLOW_LIBS="$$libs" \

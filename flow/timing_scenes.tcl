@@ -1,9 +1,9 @@
 # Timing scenes as sign-off reads them
 
 set stage_dir $::env(STAGE_DIR)
-set extract_script [file join [file dirname [file normalize [info script]]] eco1_extract.tcl]
+set extract_script [file join [file dirname [file normalize [info script]]] extract.tcl]
 
-# Check the variables that only the ECO stages export
+# Check the variables that the make rules export
 foreach {name meaning} {
   EXTRACT_RUN "the command that runs sign-off's extractor on a script"
   PNR_HOOK_INPUTS "the router's hook for gate inputs on one net"
@@ -16,8 +16,8 @@ foreach {name meaning} {
 
 # Extract the routed wires as sign-off does
 # The router's own extraction reads about 15% more capacitance than sign-off on
-# short nets and up to 8% less on some clock trunks, which hid 3 ps of hold at FF
-# in release 1.1. The wires are therefore extracted by sign-off's extractor from a
+# short nets and up to 8% less on some clock trunks, which hides about 3 ps of
+# hold at FF. The wires are therefore extracted by sign-off's extractor from a
 # DEF of the database. The first call after this file is sourced returns at once,
 # since the file has just read them.
 proc extract_scenes {} {

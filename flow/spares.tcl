@@ -25,9 +25,8 @@ set spare_mix {
 set spare_tie TIELOx1_ASAP7_75t_R
 
 # Collect the free stretches of every row
-# A row's occupied spans come from every placed cell, the cells of the change
-# included. The macro pin channels are open to spares, so that a change at a
-# macro's pins finds them close by.
+# A row's occupied spans come from every placed cell. The macro pin channels
+# are open to spares, so that a change at a macro's pins finds them close by.
 set row_spans {}
 foreach row [$block getRows] {
   set box [$row getBBox]
