@@ -187,7 +187,7 @@ domain-slack: $(FINAL_DIR)/$(DESIGN).gds
 
 # The project's own checks on the final layout
 .PHONY: own-checks
-own-checks: clock-report domain-slack gate-checks
+own-checks: clock-report macro-paths domain-slack gate-checks
 
 # Four-state reset check, divider edge check and scan shift on the final netlist
 gate-checks: $(FINAL_DIR)/$(DESIGN).gds
@@ -196,23 +196,28 @@ gate-checks: $(FINAL_DIR)/$(DESIGN).gds
 	@$(PYTHON) tests/scan/shift_check.py --netlist $(FINAL_DIR)/$(DESIGN).v \
 	  --chains $(PLACE_DIR)/scan_chains.txt --spares 'spare_*_flop_*' --build $(FINAL_DIR)/shift_check
 
-# Divider edge and domain slack tables of the final layout for runs/. Both checks run
-# and both tables are copied before a failure stops make, since each table states
-# its own result.
+# Divider edge, domain slack and macro path tables of the final layout for runs/.
+# Every check runs and every table is copied before a failure stops make, since
+# each table states its own result.
 EDGE_TABLE  = $(FINAL_DIR)/edge_check/divider_edges.rst
 SLACK_TABLE = $(FINAL_DIR)/domains/domain_slack.rst
+MACRO_TABLE = $(FINAL_DIR)/macros/macro_paths.rst
 
 handoff-reports: $(FINAL_DIR)/$(DESIGN).gds
-	@rm -f $(EDGE_TABLE) $(SLACK_TABLE)
+	@rm -f $(EDGE_TABLE) $(SLACK_TABLE) $(MACRO_TABLE)
 	@status=0; \
 	  $(PYTHON) tests/gates/edge_check.py --rtl --netlist $(FINAL_DIR)/$(DESIGN).v --build $(FINAL_DIR)/edge_check \
 	    --table $(EDGE_TABLE) || status=1; \
 	  TIMER="$(PNR)" THREADS=$(THREADS) $(PYTHON) scripts/domain_slack.py \
 	    --def $(FINAL_DIR)/$(DESIGN)_final.def --spef $(FINAL_DIR)/$(DESIGN).spef \
 	    --out $(FINAL_DIR)/domains --table $(SLACK_TABLE) || status=1; \
+	  TIMER="$(PNR)" THREADS=$(THREADS) $(PYTHON) scripts/macro_paths.py \
+	    --def $(FINAL_DIR)/$(DESIGN)_final.def --spef $(FINAL_DIR)/$(DESIGN).spef \
+	    --out $(FINAL_DIR)/macros || status=1; \
 	  [ ! -f $(EDGE_TABLE) ] || cp $(EDGE_TABLE) runs/handoff_divider_edges.rst; \
 	  [ ! -f $(SLACK_TABLE) ] || cp $(SLACK_TABLE) runs/handoff_domain_slack.rst; \
-	  ls -l runs/handoff_divider_edges.rst runs/handoff_domain_slack.rst; \
+	  [ ! -f $(MACRO_TABLE) ] || cp $(MACRO_TABLE) runs/handoff_macro_paths.rst; \
+	  ls -l runs/handoff_divider_edges.rst runs/handoff_domain_slack.rst runs/handoff_macro_paths.rst; \
 	  exit $$status
 
 # Whole sign-off from a clean build, followed by the project's own checks on

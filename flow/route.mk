@@ -99,6 +99,14 @@ clock-report: $(FINAL_DIR)/$(DESIGN).gds
 	  --def $(FINAL_DIR)/$(DESIGN)_final.def --spef $(FINAL_DIR)/$(DESIGN).spef \
 	  --out $(FINAL_DIR)/clocks
 
+# Setup and hold of the macro read and input paths on the final layout, at both
+# corners in both modes, with a what-if pass on the kit's cell ratios
+.PHONY: macro-paths
+macro-paths: $(FINAL_DIR)/$(DESIGN).gds
+	@TIMER="$(PNR)" THREADS=$(THREADS) $(PYTHON) scripts/macro_paths.py \
+	  --def $(FINAL_DIR)/$(DESIGN)_final.def --spef $(FINAL_DIR)/$(DESIGN).spef \
+	  --out $(FINAL_DIR)/macros
+
 # Picture of the routed layout for the run records
 layout-image: $(FINAL_DIR)/$(DESIGN).gds
 	@INPUT_DEF=$(FINAL_DIR)/$(DESIGN)_final.def IMAGE=runs/$(DESIGN)_routed.png \
