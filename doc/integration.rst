@@ -462,7 +462,7 @@ Rate adapter and register port
 ------------------------------
 
 The rate adapter grants credit per client on eg_credit, 0 to 7 blocks a core cycle, and only while eg_ready is high.
-The block registers eg_credit at the port, so a credit given in core cycle *t* can send a block in cycle *t* + 12 at the earliest, and the adapter's buffer must hold that loop's blocks besides its own margin.
+The block registers eg_credit at the port, so a credit given in core cycle *t* can send a block in cycle *t* + 9 at the earliest, and the adapter's buffer must hold that loop's blocks besides its own margin.
 At the full 40-slot rate the block must pass 3,125 M blocks/s with no lost block.
 On the RTL of commit 0b08e88, ``test=workload`` printed ``throughput_mblocks_s`` 3199.7 and ``lost_blocks`` 0 in the sign-off's function checks.
 The whole credit protocol, the egress order and the outcome where requests meet are in the interface description, sections Egress and Where requests meet.

@@ -148,18 +148,21 @@ Egress
 
 A lane carries a block in every cycle in which its eg_valid bit is high.
 Valid lanes are packed from lane 0 upward.
-Each client's blocks leave in the group calendar's order, in lane order within a cycle and in cycle order between cycles, with no block repeated or lost while both instances stay locked and the client has credit.
+Each client's blocks leave in the group calendar's order, in lane order within a cycle and in cycle order between cycles, with no block repeated or lost while both instances stay locked and the client's credit keeps pace with its slots.
 A block is sent only against a credit.
 
 The blocks of different clients interleave as the read scheduler of the specification's client buffer grants the banks.
 Where two clients request one bank in one half-rate cycle, the request nearer the head of its client's read window is read.
 At equal positions a client whose read window holds five or more positions is read first, then the client with the larger age estimate, and at equal estimates the client that comes first in a rotating order of the eight clients, whose first client advances by one every half-rate cycle.
-The age estimate of a client is L(*n*) - L(*a*), where *n* is the number of its blocks in the buffer and *a* the number of its blocks that reached the buffer, written or dropped, in the last complete window of 64 half-rate cycles.
+The age estimate of a client is L(*n*) - L(*a*), taken three half-rate cycles before the bank read that it ranks.
+*n* is the client's queue count as it stands then, which counts a block from the third half-rate cycle after its bank write to the half-rate cycle before its read.
+*a* is the number of its blocks that reached the banks, written or dropped, in the last window of 64 half-rate cycles that ended two or more half-rate cycles before then.
+For *a*, a block counts in the half-rate cycle in which its bank writes or drops it, and the windows follow one another from the last half-rate cycle of a core reset.
 L(0) = 0, and for *x* of 1 or more, L(*x*) = 8 *e* + *f*, where *e* is the position of the leading one of *x* and *f* the three bits below it, read as a number from 0 to 7 with bits below bit 0 taken as 0.
 Two clients with windows of fewer than five positions, equal lengths and equal arrival counts therefore tie, also when neither received a block in the window, and the rotating order decides.
 
 The rate adapter grants credits on eg_credit only while eg_ready is high.
-A credit given in core cycle *t* is taken into a register at the port and counted one cycle later, and it can send a block at the earliest in cycle *t* + 12, so the adapter's buffer must hold the blocks of that loop as well as its own margin.
+A credit given in core cycle *t* is taken into a register at the port and counted one cycle later, and it can send a block at the earliest in cycle *t* + 9, so the adapter's buffer must hold the blocks of that loop as well as its own margin.
 When eg_ready falls, all credit that the block had counted is cancelled, and the adapter must treat all of its outstanding credit as cancelled too.
 When eg_ready rises, the adapter grants its free space afresh.
 Credits given in a cycle in which eg_ready is low are ignored.
@@ -185,6 +188,7 @@ reg_ack rises once for each request either way, and it never rises from the thir
 reg_irq is low from that third edge on.
 
 rst_mgmt_n resets the handshake.
+The master must hold reg_req low while rst_mgmt_n is low.
 A write that has already passed to the quarter-rate side when rst_mgmt_n falls completes with its own address and data.
 A request whose internal request has not reached the quarter-rate side may be carried out once or not at all.
 reg_ack stays low after rst_mgmt_n until the internal acknowledge has fallen.
@@ -217,7 +221,7 @@ All registers are cleared to their reset values by rst_core_n.
      - CONTROL
      - RW
      - 0
-     - [0] CLEAR, write 1 to clear every saturating counter, the latency monitor and ``HIGH_WATER``; reads 0
+     - [0] CLEAR, write 1 to clear every counter but ``OTN_FRAMES0/1``, the latency monitor and ``HIGH_WATER``; reads 0
    * - 0x0010 + 4 *i*
      - CLIENT_NUM[i]
      - RW
@@ -227,7 +231,7 @@ All registers are cleared to their reset values by rst_core_n.
      - STATUS
      - RO
      - 0
-     - [0], [1] block lock of ports 0 and 1; [2], [3] frame lock; [4], [5] multiframe lock; [6], [7] calendars valid; [8] aligned; [9] swapped (port 1 had the lower instance number at the last realignment); [10] group mismatch and [11] equal instance numbers, both judged only while both instances are frame locked with valid calendars; [12] calendar in use (0 is A); [13] group calendar ready
+     - [0], [1] block lock of ports 0 and 1; [2], [3] frame lock; [4], [5] multiframe lock; [6], [7] calendars valid; [8] aligned; [9] swapped (port 1 had the lower instance number at the last realignment; 0 while not aligned); [10] group mismatch and [11] equal instance numbers, both judged only while both instances are frame locked with valid calendars; [12] calendar in use (0 is A); [13] group calendar ready (both calendars valid, and the instance numbers different or the group aligned; low for five quarter-rate cycles after the instance order changes, while the tables are rebuilt)
    * - 0x0044
      - GROUP_NUM0
      - RO
@@ -309,8 +313,8 @@ All registers are cleared to their reset values by rst_core_n.
      - 0
      - The same for calendar B
 
-Counters count up to 0xFFFF and stay there.
-A write to ``CONTROL`` with bit 0 set clears them all in one quarter-rate cycle.
+``OTN_FRAMES0/1`` wrap.
+The other counters count up to 0xFFFF and stay there, and a write to ``CONTROL`` with bit 0 set clears them in one quarter-rate cycle.
 
 The register file takes ``STATUS`` and the interrupt events at quarter-rate edges.
 ``STATUS[10]`` and ``STATUS[11]`` hold the comparison made in the core cycle before, so they fall one core cycle after either instance loses frame lock, ahead of its calendars valid bit, which falls at the next quarter-rate edge.
@@ -355,11 +359,13 @@ Where requests meet
    * - An ``IRQ_STATUS`` event in the cycle of a write that clears the same bit
      - The bit stays set
    * - A write to ``CLIENT_NUM`` while traffic flows
-     - ``CAL_A`` and ``CAL_B`` follow within six quarter-rate cycles, and the data follows at the next multiframe start
+     - ``CAL_A`` and ``CAL_B`` follow within six quarter-rate cycles, and the data follows at the first multiframe start after that. Every multiframe goes by the old numbers or by the new, never by a mix of the two
    * - A write to ``CAL_REPS`` while traffic flows
-     - Takes effect at the next overhead block, and frame lock is normally lost and regained
+     - Takes effect at the next overhead block, and frame lock is normally lost and regained. *N* is taken at every overhead position, whether found by the search or expected by a count, so a write sets the distance from the next such position on. When the far end changes *N*, blocks are released on the old positions until frame or multiframe lock is lost, normally within five frames of the change
    * - A calendar update from the overhead while the group calendar is in use
      - The calendar in use changes only at a multiframe start; the other one may change at any time
+   * - New instance numbers from the far end while the group is aligned
+     - The group calendar keeps the order of the last realignment (``STATUS[9]``) and stays ready with equal numbers, so no block is lost or misrouted. The new order takes effect at the next realignment
    * - A bank write and a bank read in one half-rate cycle
      - Each takes its own core cycle, so they never meet
    * - Two clients with a block in one bank in one half-rate cycle

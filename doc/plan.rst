@@ -113,7 +113,7 @@ Group calendar
 The group calendar has 40 slots.
 Group slot 2 *k* is slot *k* of the instance with the lower instance number, and group slot 2 *k* + 1 is slot *k* of the other instance.
 While the group is aligned, the lower instance is the one that was lower at the last realignment (``STATUS[9]``), whatever numbers arrive later, so the calendar keeps the order of the lanes, and equal numbers while aligned do not make the group calendar invalid.
-Releases 1.0 to 1.2 order the calendar by the numbers as they arrive, which the design review lists as finding R5-5.
+While not aligned, the numbers as they arrive give the order.
 A calendar round is the 40 group slots 0 to 39 in turn.
 A slot goes to client *i* when its client number equals ``CLIENT_NUM[i]``, the lowest *i* winning when several match.
 An unused or unavailable slot, or one that matches no client, is deleted.
@@ -382,6 +382,7 @@ While frame locked, every block at an overhead position is tagged as overhead, a
 
 Frame 0 of a multiframe is the first frame with OMF at 0 after a frame with OMF at 1.
 Multiframe lock is gained when the next OMF change, from 0 to 1, comes exactly 16 frames after frame 0, and lost when two frames in a row carry the wrong OMF, or with frame lock.
+A frame whose start is missed carries no OMF, so it counts as neither right nor wrong while multiframe locked, and while searching it restarts the search for frame 0.
 While multiframe locked, the position 0 block of frame 0 is tagged as the multiframe start.
 
 Positions 0 to 2 of each frame go to the quarter-rate part, which checks the CRC.
@@ -404,7 +405,7 @@ Realignment needs both instances in multiframe lock with valid calendars, equal 
 It then waits for the multiframe start of each instance, takes the buffer address of each as an anchor, and in one core cycle reloads both read pointers to the anchors.
 If the two multiframe starts are more than 570 blocks apart, the later one is used with the next multiframe start of the other instance, and the usable skew between the instances is therefore 570 blocks (about 290 core cycles).
 The swap is set at the reload, so that pair lane 0 always carries the instance with the lower instance number.
-It holds until the next reload, so instance numbers that change while the group stays aligned change neither the lane order nor ``STATUS[9]``.
+It holds while the group stays aligned, so instance numbers that change meanwhile change neither the lane order nor ``STATUS[9]``.
 A group or instance mismatch is shown in ``STATUS``, and the block does not realign while it lasts.
 
 From the reload on, pair *j* holds block *j* after each anchor, and leaves exactly *D* = 6 core cycles after the later of its two stamps.
@@ -425,7 +426,14 @@ The calendar in use changes only at a multiframe start, when the deinterleaver c
 The C value that the lower instance received in the last good frame before the multiframe start selects the calendar for the whole multiframe that follows.
 The overhead unit takes C only from good frames 16 to 31, so the value of the last good frame before a multiframe start holds until the middle of the next multiframe.
 The deinterleaver reads it up to 290 core cycles after the start has passed the overhead unit, and frame 0 of the new multiframe must not replace it first.
-A change of ``CLIENT_NUM`` reaches the group calendars within six quarter-rate cycles and the data at the next multiframe start.
+The group calendar tables are rebuilt in five parts of eight group slots, one part each quarter-rate cycle, so a table holds a mix of old and new entries for up to five quarter-rate cycles after one of its inputs changes.
+The inputs are ``CLIENT_NUM``, the calendar entries of both instances and the instance order.
+A change of any of them marks every part as stale, and a part is fresh again once it has been rebuilt.
+At a multiframe start the deinterleaver copies the selected table only while no part is stale, and otherwise keeps the calendar in use, with its calendar-in-use bit, for one more multiframe.
+A write to ``CLIENT_NUM`` therefore reaches the group calendars within six quarter-rate cycles, and the data at the first multiframe start after that, and every multiframe goes by one calendar, the old or the new.
+The group calendar is ready while both calendars are valid and the instance numbers differ or the group is aligned, once the tables have been rebuilt whole since the instance order last changed.
+A calendar that is not ready is copied at once, so its slots are deleted from the next multiframe start on.
+A change of order shortly before a realignment can thus delete the first multiframe after it (design review, finding R6-2).
 
 A block in slot *s* is written to bank (*s* + *r*) mod 8.
 The round offset *r* advances by one at each calendar round and is latched once per half-rate cycle, with the value that holds at the word's first lane.
@@ -569,7 +577,7 @@ Requests at equal positions go first to a client whose window holds five or more
 A busy client's window grows to five positions as soon as it falls behind, so a client with a long backlog cannot hold it off a bank for long.
 A client reads the longest prefix of its window whose banks it was given, so its blocks always leave in queue order.
 
-The age of a queue is estimated as its length divided by the client's arrival rate, the number of blocks that it received in the last complete window of 64 half-rate cycles.
+The age of a queue is estimated as the client's queue count divided by its arrival rate, the number of blocks that it received in a window of 64 half-rate cycles, both as the interface description defines them (section Egress).
 The division is done on base-2 logarithms with three fraction bits, and every pair of clients is ranked one core cycle ahead of the grant, so that the grant itself compares single bits.
 A client that received no block in the last window counts as a rate of one.
 Age is used rather than length because a one-slot client that is as far behind as a four-slot client holds only a quarter as many blocks, and ranked by length it keeps losing its head bank to the larger clients.
@@ -580,8 +588,9 @@ When the second is withheld to 256 blocks and then given credit, ranking by age 
 With a window of five positions first, the first client loses nothing, and the second cannot drain its backlog while the first runs at its full rate, so it holds about 256 blocks and loses the blocks that arrive beyond them.
 A client's stall therefore never costs another client a block, and the stalled client drains as far as the banks have reads to spare.
 
-The egress stage takes the blocks read in one half-rate cycle, orders them by client and, within a client, by queue order, and sends them on lanes 0 to 3 over the next two core cycles.
+The egress stage takes the blocks read in one half-rate cycle, orders them by client index, lowest first, and within a client by queue order, and sends them on lanes 0 to 3 in the second half-rate cycle after the read, the first four in its first core cycle and the rest in its second.
 A client's blocks thus leave in lane order within a cycle and in cycle order between cycles.
+A block is on the egress lanes 4 or 5 core cycles after the start of the half-rate cycle in which its bank is read, which is 3 to 5 core cycles after the bank read itself.
 
 Credits
 ~~~~~~~
@@ -647,7 +656,7 @@ Parity, overflow and errors
 
 Parity is generated at the deskew write and checked as each block leaves the egress.
 A block with a parity error is still sent, and counted in ``PARITY_ERR``.
-Counters saturate at 0xFFFF and are cleared together by ``CONTROL.CLEAR``, which also clears the high-water marks.
+Counters saturate at 0xFFFF, except ``OTN_FRAMES0/1``, which wrap, and ``CONTROL.CLEAR`` clears every counter but ``OTN_FRAMES0/1`` together with the high-water marks.
 
 Resets
 ------
