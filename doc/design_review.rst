@@ -306,11 +306,32 @@ The marks stand about 120 um from ``rdata_qtr[8:0]`` and from ``clear`` (at x of
    * - R5-5
      - While the group stays aligned, the far end gives port 0 the lower instance number for 16 frames across a multiframe start (the swap run with 1,000 in place of 3,000 core cycles of settling, or the case ``swap_short``). The lanes keep the order of the swap set at the reload, but ``fxdm_caltab`` orders the group calendar, and picks the calendar in use, by the instance numbers as they arrive (``lower1`` from ``inst_num1 < inst_num0``). The deinterleaver copies that calendar at the next multiframe start and keeps it for the whole multiframe, so every block of group slot 2k goes to the client of slot 2k+1 and the other way round (``lane 0 sends round 1024 slot 0 as client 1, expected client 3``, 23,270 errors in the case). Instance numbers that become equal while aligned drop the group calendar's ready flag, and the deinterleaver then deletes every block of the multiframe. The specification says that the swap holds until the next reload, and the interface description promises no block lost or misrouted while both instances stay locked, but the definition of the group calendar does not say which instance numbers order it. Present since release 1.0.
      - medium
-     - Not fixed in release 1.2. The proposed fix takes the aligned flag and the swap from realignment into ``fxdm_caltab`` through two quarter-rate flip-flops and, while aligned, orders the calendar by the swap and keeps it ready with equal numbers (about 8 cells). Without the flip-flops a core-clock path would reach every group calendar register within one core period, where the core to quarter-rate crossing has 38.4 ps of setup slack at SS. The fix was simulated on the RTL only: the case and the 12 bench runs pass with it, and the deinterleaver unit test, extended with order changes while aligned, fails on each of two mutants of it. Synthesis of the fixed copy gives 2 more registers in ``u_caltab`` and no more cells there (120,970 cells in all, against 121,859, because the synthesis of the whole block moves by a few hundred cells with any change). The patch script of release 1.2, run on the build ``eco1`` database, rebuilds the cones of all 326 registers of the calendar tables (4,154 cells added and 4,056 removed, proved equal to the fixed netlist), because every one of them reads the order. A patch at the order signal alone would be far smaller, but whether synthesis kept that signal as one net was not checked. The later patch script, which takes logic from the database by function, built a patch of the fix on build ``eco1f`` but stopped at its final proof, where the solver gave no answer for one register within 120 s (run record ``31_functional_patch.rst``). The fix has not been timed or placed. Until it is applied, the integration guide tells you how to see the condition.
-     - Listed miss ``swap_short`` (``eco/miss_swap_short.patch``, ``make eco1-misses``, which CI runs): it fails on release 1.2 with the error above, and the target fails once the case passes.
+     - Fixed in release 1.3. ``fxdm_caltab`` takes the aligned flag and the swap from realignment through a quarter-rate flip-flop each and, while aligned, orders the group calendar and picks the calendar in use by the swap, and keeps the calendar ready with equal numbers. Without the flip-flops a core-clock path would reach every group calendar register within one core period.
+     - Bench runs ``swap_short``, ``swap_short_skew``, ``equal_short`` and ``equal_short_skew`` (order changed across a multiframe start, and numbers made equal, with no skew and with 570 blocks of skew), which check STATUS, ``INST_NUM``, ``CAL_A``, ``CAL_B`` and every block of the multiframes around the change. Case c of ``tests/unit/run_calendar.sh`` changes the order and makes the numbers equal while aligned with either swap, then loses and regains alignment in the other order. Each fails on the release 1.2 RTL.
 
-The case was found by a probe of the testbench and then analysed on the RTL.
-The wrong order starts at slot 0 of the first multiframe whose calendar copy sees the changed numbers, which at zero skew are the numbers of frame 31 of the multiframe before, and it ends at the first multiframe start after the order is back, so it always covers whole multiframes.
-A window that ends in frame 31 still misroutes the whole next multiframe.
-With skew between the instances the copy can fall in the 20 to 36 core cycles in which the calendar is rebuilt and not ready, and then deletes a multiframe; this is reasoned from the RTL and was not simulated, and neither was a change of order with different calendar-in-use bits on the two instances.
-The reference model has no lock, reload or swap, so it cannot show the case.
+The wrong order started at slot 0 of the first multiframe whose calendar copy saw the changed numbers and ended at the first multiframe start after the order was back, so it always covered whole multiframes.
+
+Release 1.3 findings
+--------------------
+
+These were found in simulation of the release 1.2 RTL with the top-level testbench and with the unit testbench of the calendar tables and the deinterleaver.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R6-1
+     - A write to ``CLIENT_NUM`` whose quarter-rate access edge falls in the 6 to 20 core cycles before a multiframe start reaches the deinterleaver. ``fxdm_caltab`` rebuilds the group calendars in five parts of eight group slots, one part each quarter-rate cycle, and the deinterleaver copied all 40 slots at the multiframe start from whatever the tables held, so the whole multiframe went by a mix of old and new client numbers (for example slots 0 to 23 to client 0 and slots 24 to 39 to client 1). A change of calendar entries on both instances, one quarter-rate cycle apart, or of the instance order, mixed the tables in the same way.
+     - high
+     - Fixed in release 1.3. The calendar tables mark every part stale when any input changes (a ``CLIENT_NUM`` write flagged by ``fxdm_regs``, a changed calendar entry flagged by either ``fxdm_ohlock``, or a change of order) and report ``gcal_stable`` once every part has been rebuilt. The deinterleaver copies the selected table at a multiframe start only while it is stable or not ready, and otherwise keeps the calendar in use, with its calendar-in-use bit, for one more multiframe (specification, section Widening, deinterleaving and bank rotation).
+     - Bench run ``client_switch``, with a write at each of the 24 core cycles before a multiframe start reaches the deinterleaver, judged all old or all new for every multiframe. Cases a and b of ``tests/unit/run_calendar.sh``: ``CLIENT_NUM`` and calendar entry changes at every even offset from 40 core cycles before to 8 after the copy, one entry on each instance, and a calendar switch. Both fail on the release 1.2 RTL, and the unit testbench fails on a stable flag tied high, one part early, and on each input left out of the stale mark but two (only the second instance's entry flag, since an overhead unit changes one entry a frame, and the order change, which also drops the ready flag).
+   * - R6-2
+     - The instance numbers change order while the group is not aligned, and the group realigns within the following rebuild of the tables. The ready flag falls for that rebuild, because the order changed, and the first multiframe start after the realignment copies a calendar that is not ready, so every block of that multiframe is deleted.
+     - low
+     - Not fixed. Keeping the old table instead would send that multiframe by the order from before the realignment, which misroutes it, so the deletion stays. A fix would apply the order at the copy, from tables kept by instance.
+     - Listed miss ``d just before realignment`` of ``tests/unit/run_calendar.sh``, which fails as listed and fails the script once it passes.
