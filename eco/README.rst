@@ -28,5 +28,3 @@ At later commits the source is no longer release 1.1 and some of the scripts hav
      - Tests of those scripts, which CI no longer runs
 
 The spare cells and the timing of the routed repair as sign-off reads it came from the change and are now part of the main flow (``flow/spares.tcl``, ``flow/timing_scenes.tcl``, ``flow/extract.tcl``).
-
-The spare cells and the timing of the routed repair as sign-off reads it came from the change and are now part of the main flow (``flow/spares.tcl``, ``flow/timing_scenes.tcl``, ``flow/extract.tcl``).
