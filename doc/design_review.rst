@@ -329,7 +329,7 @@ These were found in simulation of the release 1.2 RTL with the top-level testben
      - A write to ``CLIENT_NUM`` whose quarter-rate access edge falls in the 6 to 20 core cycles before a multiframe start reaches the deinterleaver. ``fxdm_caltab`` rebuilds the group calendars in five parts of eight group slots, one part each quarter-rate cycle, and the deinterleaver copied all 40 slots at the multiframe start from whatever the tables held, so the whole multiframe went by a mix of old and new client numbers (for example slots 0 to 23 to client 0 and slots 24 to 39 to client 1). A change of calendar entries on both instances, one quarter-rate cycle apart, or of the instance order, mixed the tables in the same way.
      - high
      - Fixed in release 1.3. The calendar tables mark every part stale when any input changes (a ``CLIENT_NUM`` write flagged by ``fxdm_regs``, a changed calendar entry flagged by either ``fxdm_ohlock``, or a change of order) and report ``gcal_stable`` once every part has been rebuilt. The deinterleaver copies the selected table at a multiframe start only while it is stable or not ready, and otherwise keeps the calendar in use, with its calendar-in-use bit, for one more multiframe (specification, section Widening, deinterleaving and bank rotation).
-     - Bench run ``client_switch``, with a write at each of the 24 core cycles before a multiframe start reaches the deinterleaver, judged all old or all new for every multiframe. Cases a and b of ``tests/unit/run_calendar.sh``: ``CLIENT_NUM`` and calendar entry changes at every even offset from 40 core cycles before to 8 after the copy, one entry on each instance, and a calendar switch. Both fail on the release 1.2 RTL, and the unit testbench fails on a stable flag tied high, one part early, and on each input left out of the stale mark but two (only the second instance's entry flag, since an overhead unit changes one entry a frame, and the order change, which also drops the ready flag).
+     - Bench run ``client_switch``, with a write at each of the 24 core cycles before a multiframe start reaches the deinterleaver, judged all old or all new for every multiframe. Cases a and b of ``tests/unit/run_calendar.sh``: ``CLIENT_NUM`` and calendar entry changes at every even offset from 40 core cycles before to 8 after the copy, one entry on each instance, and a calendar switch. Both fail on the release 1.2 RTL, and the unit testbench fails on a stable flag tied high, one part early, and on each input left out of the stale mark but the order change, which cannot change an output because an order change also drops the ready flag until a whole rebuild has passed.
    * - R6-2
      - The instance numbers change order while the group is not aligned, and the group realigns within the following rebuild of the tables. The ready flag falls for that rebuild, because the order changed, and the first multiframe start after the realignment copies a calendar that is not ready, so every block of that multiframe is deleted.
      - low

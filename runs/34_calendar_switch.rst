@@ -66,11 +66,13 @@ Mutants of the change, each built by hand and run with seeds 1 and 2:
    * - copy ignores ``gcal_ready``
      - case b not ready
    * - only ``cal_changed1`` left out
-     - survives
+     - survived the first testbench; caught by the sweep outcome check
    * - order change left out of the stale mark
      - survives
 
-An overhead unit changes at most one entry a frame, so the second instance's flag alone cannot expose a mixed table, and an order change also drops the ready flag for a rebuild.
+A single entry lies in one part, so leaving out one instance's flag never lets a copy take a table that no input state gave.
+It does let a copy take such a change before its part was due, and the testbench now requires every single change from 6 to 20 core cycles before a copy to wait a multiframe and every earlier one to be taken at that copy, which the mutant fails (``sweep b in use: a change 6 core cycles before the copy of multiframe 146 gave N, expected D``).
+The order-change mutant cannot change an output: an order change drops the ready flag until a whole rebuild has passed, and the deinterleaver copies a calendar that is not ready at once, so the stale mark decides no copy that the ready flag does not already decide.
 
 The top-level bench patch adds ``client_switch``: instances 6 and 7 with every calendar entry on client number X, ``CLIENT_NUM[0]`` and ``CLIENT_NUM[1]`` at X, and writes of X and Z in turn to ``CLIENT_NUM[0]`` with the access edge at each of the 24 core cycles before a multiframe start reaches the deinterleaver.
 The bench places the edges from the ports alone, and a probe build checked every predicted access and copy edge against the design.

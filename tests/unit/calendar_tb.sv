@@ -20,6 +20,10 @@ module calendar_tb;
   // the deinterleaver to this many after it
   localparam int LAST_OFFSET = 40;
   localparam int FIRST_OFFSET = -8;
+  // A single change from DEFER_FIRST to DEFER_LAST core cycles before a copy waits a multiframe, and an
+  // earlier one is taken at that copy
+  localparam int DEFER_FIRST = 6;
+  localparam int DEFER_LAST = 20;
   localparam logic [7:0] MAGIC = 8'hA5;
 
   // Clocks, edges aligned as the clock generator makes them
@@ -1257,6 +1261,7 @@ module calendar_tb;
   // Report each sweep: at every offset from the change to the copy, whether the new calendar was in use from
   // that start (N), from the next one (D), came too late for that start (A), or a multiframe failed (X)
   function automatic void report_sweeps();
+    case_name = "sweep outcomes";
     for (int sweep = 0; sweep < sweep_names.size(); sweep++) begin
       string line;
       bit    covered [int];
@@ -1296,6 +1301,16 @@ module calendar_tb;
           outcome = "L";
         end
         line = $sformatf("%s %0d%s", line, offset, outcome);
+
+        // A single change leaves every part stale until all five have been rebuilt, so a copy up to 20 core
+        // cycles after it keeps the calendar in use and a later copy takes the new one
+        if (sweep != sweep_b_both && offset >= DEFER_FIRST) begin
+          checks++;
+          if (offset <= DEFER_LAST && outcome != "D" || offset > DEFER_LAST && outcome != "N") begin
+            report($sformatf("sweep %s: a change %0d core cycles before the copy of multiframe %0d gave %s, expected %s",
+                             sweep_names[sweep], offset, multiframe, outcome, offset <= DEFER_LAST ? "D" : "N"));
+          end
+        end
       end
       $display("calendar_tb: sweep %s, offset from change to copy in core cycles and outcome:%s", sweep_names[sweep],
                line);
