@@ -968,6 +968,8 @@ module calendar_tb;
   int ready_checks = 0;
   bit ready_failing = 1'b0;
 
+  int usable_lost_time = -1000;
+
   function automatic void check_tables(input int t);
     logic [39:0]  a_valid;
     logic [119:0] a_client;
@@ -975,6 +977,17 @@ module calendar_tb;
     logic [119:0] b_client;
     logic [39:0]  wrong_a;
     logic [39:0]  wrong_b;
+
+    // Allow gcal_ready only once a whole rebuild of the five parts has passed since the calendar became usable
+    if (!model_ready()) begin
+      usable_lost_time = t;
+    end else begin
+      checks++;
+      if (gcal_ready === 1'b1 && t - usable_lost_time < 20) begin
+        report($sformatf("gcal_ready rose %0d core cycles after the calendar became usable, before a whole rebuild",
+                         t - usable_lost_time));
+      end
+    end
 
     // Hold gcal_ready high at every edge while aligned with valid calendars
     if (aligned && cal_valid0 && cal_valid1 && t - valid_change_time >= READY_SETTLE_CYCLES) begin
