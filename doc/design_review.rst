@@ -220,6 +220,7 @@ The mutants below survived the check run on the RTL of commit 0b08e88 (the clock
 The whole sign-off of build ``rel12`` (RTL of commit e86a382) drew the same changes as 22 and 27 under the numbers 20 and 28, and did not draw 91 and 108; its survivors were 6, 7, 20, 28, 90, 96, 97 and 107 (26 of 30 caught over all modules, 16 of 20 in control logic).
 The whole sign-off of build ``rel13``, on the same RTL, caught the same counts and left the same survivors.
 The bench of release 1.2 adds cases for mutants 6, 7, 20, 28, 90 and 96 (the all-withheld run, a STATUS read during block lock, read times of OTN_FRAMES0, and a realignment onto an old fetched word), and the whole sign-off of build ``eco1`` caught 30 of 30 and 18 of 20, with 97 and 107 the only survivors.
+The whole sign-off of build ``r13`` (release 1.3 RTL) caught 30 of 30 and 17 of 20, proved mutant 91 equivalent, and left 97, 105 and 109; rows 105 and 109 carry the numbers of that run.
 Each row gives the reason why no input sequence at the ports can tell the mutant from the design, the unit test that catches it, or the state that a test must reach to catch it.
 The unit tests under ``tests/unit`` are not part of that check, so a mutant that only they catch still counts as a survivor in its figures.
 
@@ -259,7 +260,13 @@ The unit tests under ``tests/unit`` are not part of that check, so a mutant that
      - No output can change. Outside reset the tail's clock gate opens only in even cycles, where the load condition holds anyway, so the mutant differs only in reset. A core reset clears the client's chunk count, and while the count is 0 the tail is not read: the write takes a new chunk and restarts the list, which loads the tail before any later write uses it.
    * - 108
      - In bank 7, the next-chunk field of chunk 23 is also written when the writing client's list is empty after the half-rate cycle and its old tail is chunk 23.
-     - The output can change, but no test catches it yet. A client whose list in bank 7 has emptied keeps chunk 23 as its old tail while chunk 23 returns to the free chunks. If another client then takes chunk 23, links a chunk behind it and has not read it out when the first client writes to bank 7 again, the link behind chunk 23 points to the first client's new chunk, and the other client's list goes on in it. This needs 23 lower chunks of the bank in use when chunk 23 is taken, and the first client away from bank 7 while the other writes nine blocks there. Over all the cases of ``tests/unit/run_cbuf_cases.sh`` with seed 1, the two turnover cases included, a list of bank 7 restarts with the old tail 23 only twice, both times with chunk 23 free.
+     - The output can change, as for mutant 109 below, in which every old tail chunk of bank 7 takes the change. ``tests/unit/run_cbuf_cases.sh`` catches it in the case list restart bank 7 (``restart: client 1 received 69 of 71, 0 dropped, 2 missing``).
+   * - 105
+     - In the calendar tables, ``rebuilding`` is held at 1, so the ready flag rises at the next last part once the calendar is usable, before all five parts have been rebuilt.
+     - The tables hold entries built from the same calendars either way, so the copy differs only when the group calendar becomes usable within five quarter-rate cycles before a multiframe start, which the top-level bench does not place. ``tests/unit/run_calendar.sh`` catches it: ``gcal_ready rose 4 core cycles after the calendar became usable, before a whole rebuild``.
+   * - 109
+     - In bank 7, a write that restarts a client's emptied list also writes the next-chunk field of its old tail chunk (``!empty_after`` taken as 1 in ``chunk_linked``).
+     - The output can change: a client that has emptied its list in bank 7 keeps its old tail chunk, which returns to the free chunks, and if another client takes that chunk and links a chunk behind it, the restart overwrites that link and the other client's list goes on elsewhere. The top-level bench does not reach that state. ``tests/unit/run_cbuf_cases.sh`` catches it in the case list restart bank 7 (``restart: client 1 received 69 of 71, 0 dropped, 2 missing``), and in the switch and high-water clear cases, whose first write to a bank after a reset restarts behind an old tail that holds no value from a reset.
 
 Release 1.2 review
 ------------------

@@ -10,7 +10,8 @@ Outline
 -------
 
 The core is a 2:1 rectangle, long side west to east, sized for 52% utilization counting macros, scan flops and tap cells.
-The figures come from the synthesis of release 1.1 with its clock gates at commit 84c2ee4; the release RTL of commit af52600 synthesizes to 120,489 cells and 16,640 um2, 0.2% more, which leaves the outline as it is.
+The figures come from the synthesis of release 1.1 with its clock gates at commit 84c2ee4.
+The RTL of release 1.3 synthesizes to 123,078 cells and 16,843 um2, 1.4% more, which leaves the outline as it is.
 
 .. list-table::
    :header-rows: 1
@@ -34,7 +35,6 @@ At 52% this asks for 65,404 um2, or 361.7 um by 180.8 um.
 Both sides are rounded down to a multiple of 2.16 um, the common pitch of the 0.27 um rows and the 0.048 um M4 tracks, so that a macro flush with either core edge keeps its pins on track.
 The core is 360.72 um by 179.28 um (64,670 um2, 52.6%), with a 2.16 um margin to the die on every side, so the die is 365.04 um by 183.60 um (67,021 um2).
 ``scripts/check_floorplan.py`` holds the starting utilization to 52% within two points, so you must derive the outline again if a later synthesis moves the area by more than about 4%.
-Release 1.0 had a core of 367.20 um by 183.60 um (die 69,816 um2) for 132,543 cells and 17,666 um2 of standard cells, and before that a core of 349.92 um by 174.96 um for the synthesis before the client buffer's pooled chunks.
 
 Regions
 -------
@@ -189,7 +189,7 @@ Chains are numbered core, half-rate, quarter-rate and management in that order, 
      - Flops per chain
    * - 0 to 10
      - clk_core
-     - about 1,460
+     - about 1,740
    * - 11, 12
      - clk_half
      - about 1,070
@@ -206,7 +206,10 @@ Clock trees
 The clock pins are at the middle of the south edge.
 The core clock mux, the divider registers with their buffers and muxes, and the reset synchronizers are moved next to the pins before the trees are built, so that the core tree and the divided trees leave from one place.
 The core registers hang on a root buffer of their own beside the core mux, and the trees are built from that buffer and from the half-rate, quarter-rate and management muxes.
-The divided trees start about 120 ps after the core tree, behind a divider register and two gates, so delay buffers at the core root bring the latest core register to 50 ps ahead of the latest divided register.
+The tree builder aims at 70 ps of slew, which builds the tree of the quarter-rate registers, in the west half and far from the clock pins, five levels deep.
+The divided trees start about 120 ps after the core tree, behind a divider register and two gates, so delay buffers at the core root bring the latest core register to within 50 ps of the latest divided register.
+No buffer takes the core tree past 355 ps by the placement estimate, because that estimate reads the routed core tree 9 to 18 ps late and the limit is 350 ps.
+In build ``r13`` two buffers leave the latest core register at 350.8 ps by that estimate, 58.4 ps ahead of the latest divided register, and the routed core tree ends at 338.7 ps at SS.
 
 The clock gates, those of the macros included, are sinks of their trees.
 Before the trees are built, the flip-flops of each gate are cut into parts of at most 32 within a half-perimeter of 40 um, and each part gets a copy of the gate on the same enable, at the middle of its flip-flops.
@@ -216,13 +219,14 @@ The tree builder balances every gate against the ungated registers by the delay 
 Spare cells
 -----------
 
-From release 1.2 the layout carries clusters of spare cells, so that you can make a small change later in the metal layers alone.
-``flow/eco1_spares.tcl`` adds them to the routed database once the cells of the release 1.2 change are placed, and before the legalizer runs with every release 1.1 cell locked.
-Each cluster starts from the free site nearest to its point on a regular grid over the core, and its cells take the free sites nearest to that one, so no placed cell moves.
+The layout carries 36 clusters of spare cells, so that you can make a small change later in the metal layers alone.
+``flow/spares.tcl`` adds them in the tree stage, after its repair and detailed placement, in the sites that are left free, so no placed cell moves.
+Each cluster's tie cell takes the free site nearest to its point on a regular grid over the core, and its other cells take the free sites nearest to the tie.
+Routing, the routed repair and fill then run with the spares in place.
 Cells are named ``spare_<cluster>_<kind>_<n>``, with clusters numbered row by row from the south-west corner.
 
-The size of a cluster follows from the HIGH_WATER change of release 1.2.
-One client's 9-bit register synthesizes to 9 flops, 45 gates of next-state logic (15 inverters, 17 AND-OR and OR-AND gates, 9 NOR and OR gates, 2 AND and majority gates and 2 buffers) and about 5 gates of the read multiplexer, so each register bit costs a flop and five or six gates.
+The mix of a cluster was sized on the HIGH_WATER registers when they were added in release 1.2 (interface description, section High-water marks).
+In that synthesis one client's 9-bit register took 9 flops, 45 gates of next-state logic (15 inverters, 17 AND-OR and OR-AND gates, 9 NOR and OR gates, 2 AND and majority gates and 2 buffers) and about 5 gates of the read multiplexer, so each register bit costs a flop and five or six gates.
 A cluster holds a change of four such bits in the simple gates below.
 Complex gates are replaced by an AOI or OAI gate and an inverter, and the kit has no multiplexer cell, so an AO22 gate with a spare inverter on its select serves as one.
 
@@ -266,7 +270,7 @@ Complex gates are replaced by an AOI or OAI gate and an inverter, and the kit ha
 All spares are regular threshold, like most of the logic, and the 36 clusters leak about 0.2 uW at the typical corner.
 
 The pitch follows from the wire that a setup path can afford at the slow corner.
-Paths into the client count registers, which the HIGH_WATER logic reads, have a median setup slack of 200 ps at SS on the 1.1 layout against the 941 ps core period (76 ps at the tenth percentile).
+Paths into the client count registers, which the HIGH_WATER logic reads, had a median setup slack of 200 ps at SS on the release 1.1 layout against the 941 ps core period (76 ps at the tenth percentile).
 A change through spares typically adds two gate levels, and a NAND2x1, AOI21x1 or OAI21x1 with a few fF of load takes 39 to 51 ps at SS, so two levels cost about 90 ps.
 With the 20 ps that repair keeps in hand, about 90 ps is left for the wire to the cluster and back.
 A BUFx2-sized driver on M2 to M4 wire (the platform's ``setRC.tcl`` gives 34 ohm and 0.176 fF per um on average) adds the delays below at SS, so each leg may be about 47 um long.
@@ -288,7 +292,7 @@ A BUFx2-sized driver on M2 to M4 wire (the platform's ``setRC.tcl`` gives 34 ohm
 A square grid of pitch *p* leaves a point at most *p* from its nearest grid point, measured along x and y, and a cluster spreads over about 5 um, so the pitch is 40 um.
 This gives 9 by 4 clusters at 40.08 um by 44.82 um over the 360.72 um by 179.28 um core.
 Points that fall on a macro move into its pin channel or the nearest open row.
-On the 1.1 layout every row site, channels included, lies within 42.6 um of a cluster, and every cell of a cluster within 5.7 um of its tie cell.
+In the final DEF of build ``r13`` every row site, channels included, lies within 42.5 um of a cluster's tie cell, and every cell of a cluster within 6.3 um of its tie cell.
 
 .. list-table::
    :header-rows: 1
@@ -308,11 +312,12 @@ On the 1.1 layout every row site, channels included, lies within 42.6 um of a cl
 
 Every input but the flops' clock is tied to the cluster's TIELO cell, and every output is left open.
 The flops' clock pins join the nearest leaf net of the ungated core clock tree, because a register with a tied clock is an unclocked register to the timer, and the sign-off's check of unconstrained logic fails on it.
+In build ``r13`` the 144 flops hang on 38 of the 123 leaves.
 Their data, scan data and scan enable are tied low, so they never toggle and cost only the clock pin's power.
 The gates and the tie cells are dont_touch, so that repair never sizes, moves or removes them.
-The flops are not, because a dont_touch flop stops the clock tree builder.
-To use a spare flop on another clock, you move its clock pin to the nearest leaf net of that domain whose sinks arrive close to the branch mean, as release 1.2 does for its own registers.
-A change that keeps the flop out of the scan chains leaves its scan enable tied low.
+The flops are not, because a dont_touch flop stops the clock tree builder if a later stage runs it.
+To use a spare flop on another clock, you move its clock pin to the nearest leaf net of that domain whose sinks arrive close to the branch mean.
+The spare flops are in no scan chain, and the scan shift check leaves them out, so a change that keeps a flop out of the chains leaves its scan enable tied low.
 
 Running the flow
 ----------------

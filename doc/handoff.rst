@@ -27,7 +27,7 @@ The make target fails if any check fails, and the check's report stays in ``buil
    * - ``fxdm_power.v``
      - Flat netlist with the supply pins and tap cells, fill cells left out
    * - ``fxdm.spef``
-     - Parasitics of the routed layout
+     - Parasitics of the routed layout, written by the open extractor that the sign-off runs, with the same rules and via resistances (``flow/extract.tcl``)
    * - ``fxdm_func_ss.sdc``, ``fxdm_func_ff.sdc``, ``fxdm_shift_ss.sdc``, ``fxdm_shift_ff.sdc``
      - Constraints of the block, one file for each mode and corner
    * - ``fxdm_scan_chains.txt``
@@ -60,6 +60,12 @@ In shift mode you must time the block flat.
 Read ``fxdm.v`` (or ``fxdm_power.v``) with ``fxdm.spef`` into your chip timing run, and take ``fxdm_shift_ss.sdc`` or ``fxdm_shift_ff.sdc`` as the block's constraints at that corner.
 No Liberty view covers shift mode, since in it every register runs on ``clk_scan`` through the scan clock muxes, which the functional views hold off.
 Chain 15 runs on the management clock branch and chains 0 to 14 on the core, half-rate and quarter-rate branches, all on ``clk_scan`` in shift mode.
+
+The Liberty views of the SRAM macros are characterized at one operating point only, tt_1.0_25.0 (process 1, 0.7 V, 25 C), and the block is timed at SS and FF with those views unchanged and a macro derate of 0.9 early and 1.1 late.
+Every slack of a macro read or input path is therefore an estimate, in the block's sign-off as in your flat timing.
+``make handoff-reports`` writes the table Slack of the SRAM macro paths of the final layout, both modes at SS and FF, to ``runs/handoff_macro_paths.rst``.
+On build ``r13`` the estimates are at least +124.5 ps of setup (macro inputs at SS) and +6.5 ps of hold (macro inputs at FF), and the read paths have at least +129.0 ps of hold and +520.6 ps of setup (chip integration guide, section Timing).
+Time these paths again with views of your SRAM at SS and FF.
 
 Constraints
 -----------

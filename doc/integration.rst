@@ -5,150 +5,62 @@ Khunjerab-FXDM demaps one 200G FlexE group, carried as two 100G instances over O
 The line chip carries eight of these blocks, one for each FlexE group, each taking its two payload streams from the OTN deframer on its west side and giving its blocks to the rate adapter on its east side.
 You receive it as a flat hardened block with a GDS, an abstract, timing views, netlists, parasitics and constraints for both modes (hand-off views description, section Building the hand-off).
 
-Every figure below names the build or run that it comes from.
-Release 1.2 keeps the outline, pins, grid and clock trees of release 1.1, so the sections after Changes in release 1.2 apply to both releases except where they say otherwise.
-The layout of release 1.1 is build ``rel13``, which ``make signoff`` built and judged in a clean checkout of commit 8770750.
-Its final DEF, netlist and SPEF are byte for byte those of build ``r14`` (``make final`` at commit 5350e45), from which the hand-off views were written, and up to routing it is byte for byte build ``rel12`` (commit e86a382), so the outline, pins, grid, clock trees and scan chains below name ``rel12`` and apply to the release unchanged.
-Figures of the whole sign-off name the build that it ran on.
+The layout of release 1.3 is build ``r13``, the clean build of commit 6445c38 that the whole sign-off judged.
+The outline, pins, grid, clock trees and scan chains below are those of its final DEF, and every other figure names the report or run that it comes from.
 
-Changes in release 1.2
+Changes in release 1.3
 ----------------------
 
-Release 1.2 is an engineering change on the routed layout of release 1.1 (build ``eco1f``, made from build ``rel13``; release notes, section Release 1.2).
-It adds the read-only registers ``HIGH_WATER[0]`` to ``HIGH_WATER[7]`` at byte addresses 0x00A0 to 0x00BC, which give the largest number of blocks that each client has held since the last clear or core reset (interface description, sections Registers and High-water marks).
-The register port now sees a core reset through a plain synchronizer on clk_mgmt, up to two clk_mgmt cycles later than before, and a transfer whose access came before the reset can still be acknowledged with its data in those cycles (interface description, section Register port).
-Every other register, the latency, the throughput and the egress order stay as in release 1.1.
+Release 1.3 changes how the group calendar follows its inputs (release notes, section Release 1.3):
 
-Nothing changes at the block's edge: the outline, the pins and their shapes and order, the power grid and its pins are those of release 1.1, which the sign-off's frozen check holds against the release 1.1 layout.
-No release 1.1 cell moves or changes size.
-The change adds 1,870 cells in free sites by the sign-off's count, among them 36 clusters of spare cells (floorplan description, section Spare cells), and removes 367.
+- A write to ``CLIENT_NUM``, a calendar update from the overhead or a change of instance order reaches the client data only at a multiframe start at which the group calendar has been rebuilt whole, so every multiframe goes by the old calendar or by the new one and is never split between them (design review, finding R6-1). The tables take up to five quarter-rate cycles to rebuild, and a change that lands in that time before a multiframe start takes effect one multiframe later.
+- While the group is aligned, the group calendar keeps the instance order of the last realignment (``STATUS[9]``) and stays ready with equal instance numbers, so new instance numbers from the far end no longer misroute or delete whole multiframes (design review, finding R5-5). The new order takes effect at the next realignment.
+- ``STATUS[13]`` (group calendar ready) therefore stays set while the group is aligned and both calendars are valid, whatever instance numbers arrive (interface description, section Registers).
+
+Every other register, the latency, the throughput and the egress order stay as in release 1.2.
+
+Release 1.3 is a whole new layout of the current source, not an engineering change on the release 1.2 layout, so every cell is placed and every net routed afresh.
+The outline, the pin edges and layers, and the power grid and its pins are those of release 1.2.
+The ingress and egress pin spans move by up to 13.9 um (section Pins).
+The 36 clusters of spare cells stay, and the main flow now places them (floorplan description, section Spare cells).
 
 .. list-table::
    :header-rows: 1
 
    * - Item
-     - Release 1.1 (build ``rel13``)
      - Release 1.2 (build ``eco1f``)
+     - Release 1.3 (build ``r13``)
    * - Insertion delay, clk_core / clk_half / clk_qtr / clk_mgmt, SS
-     - 338.2 / 367.9 / 386.6 / 176.8 ps
      - 340.6 / 367.8 / 386.2 / 178.5 ps
+     - 338.7 / 359.5 / 379.5 / 171.6 ps
    * - Insertion delay, clk_core / clk_half / clk_qtr / clk_mgmt, FF
-     - 223.2 / 239.9 / 247.0 / 119.0 ps
      - 225.6 / 240.6 / 248.5 / 120.7 ps
+     - 222.4 / 233.0 / 250.5 / 114.8 ps
    * - Insertion delay of clk_scan in shift mode, SS / FF
-     - 345.0 / 227.4 ps
      - 347.3 / 229.8 ps
+     - 345.9 / 226.7 ps
    * - Worst skew at a crossing, SS / FF
-     - 72.6 / 44.5 ps
-     - 72.0 / 42.4 ps
+     - 72.0 / 42.4 ps, measured on one path per endpoint
+     - 69.9 / 42.9 ps over every launching register, and 64.0 / 42.9 ps on one path per endpoint
    * - Power at the workload, TT
-     - 98.8 mW
-     - 87.9 mW on the shorter workload run of the release 1.2 bench
+     - 87.9 mW
+     - 87.6 mW on the same workload run
    * - Worst setup, SS
-     - +56.8 ps
      - +20.2 ps
+     - +72.7 ps
    * - Worst hold, FF, func / shift
-     - +4.8 / +1.8 ps
      - +6.9 / +6.0 ps
+     - +6.5 ps / +5.8 ps
 
-The release 1.2 figures of the clock trees come from the clock report of build ``eco1f``, on the parasitics of the sign-off's extractor, which the release 1.2 hand-off SPEF also carries.
-The release 1.1 figures come from the clock report of build ``r14``, whose SPEF is the router's own extraction.
-In the whole sign-off of build ``eco1f`` the tightest setup path runs inside the client count adder, from ``u_cbuf.client_blocks[1][0]`` to ``u_cbuf.client_blocks[1][8]``, with +20.2 ps at SS in the functional mode, since the counts now also feed the high-water compare.
-The tightest hold path runs from ``u_xbar.x_data[81]`` into ``u_cbuf.g_bank[1].u_bank.block_data[13]`` with +6.0 ps in shift mode at FF, and +6.9 ps in the functional mode at FF (between entries of a client queue).
-
-Changes from release 1.0
-------------------------
-
-Release 1.1 clocks most register groups and every SRAM macro through clock gates, and the smaller synthesis that results sets a smaller outline (specification, sections Clock gating and Size, and floorplan description, section Outline).
-The value of every register in every cycle is that of release 1.0, so the ports, their protocols and their budgets are unchanged.
-Release 1.0 is build ``final3`` (commit 2a578d0).
-For the pins, the change is the shift of the first and the last pin of each span (section Pins).
-
-.. list-table::
-   :header-rows: 1
-
-   * - Item
-     - Release 1.0
-     - Release 1.1
-     - Change
-   * - Core
-     - 367.20 um by 183.60 um (67,418 um2)
-     - 360.72 um by 179.28 um (64,670 um2)
-     - 6.48 um narrower, 4.32 um lower
-   * - Die
-     - 371.52 um by 187.92 um (69,816 um2)
-     - 365.04 um by 183.60 um (67,021 um2)
-     - 2,795 um2 (4.0%) smaller
-   * - Ingress pins, instance port 0, west edge
-     - y 122.5 to 156.7
-     - y 128.2 to 155.4
-     - +5.7 um and -1.3 um
-   * - Ingress pins, instance port 1, west edge
-     - y 29.5 to 69.0
-     - y 28.4 to 61.5
-     - -1.1 um and -7.5 um
-   * - Egress pins, east edge
-     - y 4.1 to 162.5
-     - y 3.4 to 144.5
-     - -0.7 um and -18.0 um, with the edge 6.48 um further west
-   * - Register port pins, north edge
-     - x 178.1 to 213.9
-     - x 175.4 to 209.5
-     - -2.7 um and -4.4 um, with the edge 4.32 um further south
-   * - Clock and reset pins, south edge
-     - x 193.1 to 193.5
-     - x 189.5 to 189.9
-     - -3.6 um
-   * - scan_in pins, south edge
-     - x 178.1 to 191.9
-     - x 175.4 to 176.8
-     - -2.7 um and -15.1 um
-   * - scan_out, scan_mode and scan_en pins, south edge
-     - x 200.1 to 208.1
-     - x 196.5 to 198.4
-     - -3.6 um and -9.7 um
-   * - Latest sink of clk_core, SS and FF
-     - 339.0 ps, 228.7 ps
-     - 338.2 ps, 223.2 ps
-     - -0.8 ps, -5.5 ps
-   * - Latest sink of clk_half, SS and FF
-     - 349.5 ps, 227.3 ps
-     - 367.9 ps, 239.9 ps
-     - +18.4 ps, +12.6 ps
-   * - Latest sink of clk_qtr, SS and FF
-     - 376.3 ps, 245.4 ps
-     - 386.6 ps, 247.0 ps
-     - +10.3 ps, +1.6 ps
-   * - Latest sink of clk_mgmt, SS and FF
-     - 167.7 ps, 113.8 ps
-     - 176.8 ps, 119.0 ps
-     - +9.1 ps, +5.2 ps
-   * - Latest sink of clk_scan in shift mode, SS and FF
-     - 346.7 ps, 233.2 ps
-     - 345.0 ps, 227.4 ps
-     - -1.7 ps, -5.8 ps
-   * - Clock gates
-     - None
-     - 1,567 gate cells after the tree stage's copies, and the clock of each macro gated with its chip enable
-     - Nothing at the ports
-   * - Power at the workload
-     - 160.1 mW
-     - 98.8 mW (whole sign-off of build ``rel13``)
-     - 61.3 mW less, most of it in the macros, whose clocks are gated
-   * - Static IR drop
-     - VDD 1.70%, VSS 1.53%
-     - VDD 1.20%, VSS 1.05% (whole sign-off of build ``rel13``)
-     - Less drop, with the same grid and less current
-
-Every clock still meets its insertion delay and skew targets at both corners (section Clocks).
-The static drop is the block's whole share of the 3% limit, so the budget of your own grid follows from the release 1.1 figure (section Power and IR drop).
+The clock figures of both releases come from the clock report on the parasitics of the sign-off's extractor.
+Power and slack come from the whole sign-off of each build.
 
 Outline and placement
 ---------------------
 
 The block is a 2:1 rectangle with its long side west to east, so that it sits in the chip's datapath row between the deframer and the rate adapter.
 The SRAM macros line its north and south core edges, and the datapath runs west to east between them (floorplan description, section Regions).
-The outline is derived in the floorplan description, section Outline, and the sizes below are those of the abstract and the final DEF of build ``rel12`` (commit e86a382).
+The outline is derived in the floorplan description, section Outline, and the sizes below are those of the abstract and the final DEF of build ``r13``.
 
 .. list-table::
    :header-rows: 1
@@ -168,7 +80,7 @@ Pins
 ----
 
 Signal pins are on M4 on the west and east edges and on M5 on the north and south edges.
-The spans below are pin centres in die coordinates, from the abstract and the final DEF of build ``rel12`` (commit e86a382).
+The spans below are pin centres in die coordinates, from the final DEF of build ``r13``.
 The pins are placed afresh in every build, so take them from the abstract that you receive.
 
 .. list-table::
@@ -183,17 +95,17 @@ The pins are placed afresh in every build, so take them from the abstract that y
      - ig0_data, ig0_valid, ig0_fs
      - West, north half
      - M4
-     - y 128.2 to 155.4
+     - y 121.1 to 152.7
    * - Ingress, instance port 1
      - ig1_data, ig1_valid, ig1_fs
      - West, south half
      - M4
-     - y 28.4 to 61.5
+     - y 24.7 to 75.4
    * - Egress
      - eg_data, eg_client, eg_valid, eg_ready, eg_credit
      - East
      - M4
-     - y 3.4 to 144.5
+     - y 4.0 to 137.7
    * - Register port
      - reg_req, reg_write, reg_addr, reg_wdata, reg_ack, reg_rdata, reg_irq
      - North
@@ -261,7 +173,7 @@ Supply pins and power grid
 The block has one supply, ``VDD``, and one ground, ``VSS``.
 Their pins are vertical M9 straps that run over the core from south to north, in pairs with a 1 um gap and ``VSS`` on the west.
 The block's own grid runs from these pins down to the M1 and M2 rails, and the macros join it through a macro grid of M5 straps (floorplan description, section Power grid).
-The table below gives the widths and pitches of that section, with the counts and positions from the final DEF of build ``rel12`` (commit e86a382).
+The table below gives the widths and pitches of that section, with the counts and positions from the final DEF of build ``r13``.
 
 .. list-table::
    :header-rows: 1
@@ -346,10 +258,11 @@ The gates are sinks of the trees, each reached about one gate delay before the r
 
 The timing views carry the block's clock tree as ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs, and the hand-off constraints count every port delay from the clock edge at the pin.
 Your tree must arrive at clk_core so that the block's port registers, at the pin arrival plus the figures below, line up with the deframer's and rate adapter's registers, and at clk_mgmt likewise with the register port master.
-The block holds its port registers within 25 ps of the mean arrival of their clock, and within 16.2 ps in build ``rel12`` (clk_core at SS, functional mode).
+The block holds its port registers within 25 ps of the mean arrival of their clock, and within 20.8 ps in build ``r13`` (clk_scan at SS in shift mode, and 18.6 ps for clk_core at SS in the functional mode).
 
-The figures come from the clock report (``make clock-report``) of build ``rel12`` (commit e86a382) in the functional mode, and for clk_scan in shift mode.
-The latest sink is the insertion delay that the specification limits, and the mean of the port registers, each taken halfway between its early and late arrival, is the figure to balance against.
+The figures come from the clock report (``make clock-report``) of build ``r13`` in the functional mode, and for clk_scan in shift mode.
+The latest sink is the insertion delay that the specification limits.
+The mean of the port registers, each taken halfway between its early and late arrival, is the figure to balance against, and it is taken from the arrivals that the clock report records.
 Skew is taken within each clock's registers and is held to 80 ps.
 
 .. list-table::
@@ -364,49 +277,51 @@ Skew is taken within each clock's registers and is held to 80 ps.
      - Mean of port registers, FF (ps)
      - Target for the latest sink (ps)
    * - clk_core
-     - 338.2
-     - 223.2
-     - 52.6
-     - 31.4
-     - 286.2
-     - 191.5
+     - 338.7
+     - 222.4
+     - 60.5
+     - 34.9
+     - 290.0
+     - 193.0
      - 350
    * - clk_half
-     - 367.9
-     - 239.9
-     - 14.3
-     - 12.1
-     - 337.1
-     - 218.0
+     - 359.5
+     - 233.0
+     - 9.1
+     - 6.7
+     - 330.1
+     - 215.7
      - 420
    * - clk_qtr
-     - 386.6
-     - 247.0
-     - 28.5
-     - 21.5
-     - 343.2
-     - 220.9
+     - 379.5
+     - 250.5
+     - 19.0
+     - 16.0
+     - 337.2
+     - 225.4
      - 420
    * - clk_mgmt
-     - 176.8
-     - 119.0
-     - 12.9
-     - 11.1
-     - 155.8
-     - 105.6
+     - 171.6
+     - 114.8
+     - 9.4
+     - 8.9
+     - 152.4
+     - 101.2
      -
    * - clk_scan
-     - 345.0
-     - 227.4
-     - 52.6
-     - 32.2
-     - 298.3
-     - 195.9
+     - 345.9
+     - 226.7
+     - 60.5
+     - 35.5
+     - 294.7
+     - 193.0
      -
 
-Between clk_core, clk_half and clk_qtr the worst skew at the registers of a crossing is 72.6 ps at SS and 44.5 ps at FF, also against 80 ps.
-A path into the enable of a gate ends at the gate's clock pin, so the 104 gates whose enable is launched on another of these clocks are held to 80 ps too, and their worst skew is 54.5 ps at SS and 29.5 ps at FF.
-Builds ``rel12`` and ``rel13`` meet every clock target at both corners, and their clock reports pass with the same figures.
+Between clk_core, clk_half and clk_qtr the clock report pairs every crossing endpoint with each register in another of these domains that launches a timed path to it, 7,624 pairs at 2,358 endpoints.
+A pair's skew is the launch arrival less the capture arrival, or the other way round for the hold side, and the worst pair is 69.9 ps at SS and 42.9 ps at FF, against 80 ps.
+At SS it runs from ``u_ohlock0.group_num[14]`` on clk_qtr to ``u_align.ready`` on clk_core.
+A path into the enable of a gate ends at the gate's clock pin, so the 84 gates whose enable is launched on another of these clocks are held to 80 ps too, and their worst pair is 21.5 ps at SS and 12.1 ps at FF.
+Build ``r13`` meets every clock target at both corners, and its clock report passes.
 
 Resets
 ------
@@ -423,7 +338,7 @@ What the register port does with a request that meets either reset is given in t
 
 ``make handoff-reports`` runs the divider edge check on the RTL and the final netlist and writes the table Divider edges after every reset to ``runs/``.
 It covers power-up, rst_core_n alone at 16 and at 17 to 33 cycles, both resets together, rst_mgmt_n alone, and rst_core_n in mid-traffic.
-On the RTL of commit 5350e45 and the final netlist of build ``r14`` every case passed with no missed edge.
+On the RTL and the final netlist of build ``r13`` every case passed with no missed edge.
 
 Scan
 ----
@@ -434,7 +349,8 @@ In the functional mode you must hold scan_mode and scan_en low, since the functi
 Every chain stays on one clock branch, so no chain has a lockup latch.
 The scan ports are timed at half the period of the chain's clock, against clk_scan in shift mode and, in the functional mode, against clk_core for chains 0 to 14 and clk_mgmt for chain 15.
 
-The chain lengths below come from the stitched placement of build ``rel12`` (commit e86a382, ``place/scan_chains.txt``, copied into the hand-off as ``fxdm_scan_chains.txt``), with 23,631 flops in all.
+The chain lengths below come from the stitched placement of build ``r13`` (``place/scan_chains.txt``, copied into the hand-off as ``fxdm_scan_chains.txt``), with 23,714 flops in all.
+The 144 spare flops are in no chain.
 
 .. list-table::
    :header-rows: 1
@@ -444,16 +360,16 @@ The chain lengths below come from the stitched placement of build ``rel12`` (com
      - Flops per chain
    * - 0 to 9
      - clk_core
-     - 1,731
+     - 1,737
    * - 10
      - clk_core
-     - 1,722
+     - 1,734
    * - 11, 12
      - clk_half
      - 1,069 and 1,068
    * - 13, 14
      - clk_qtr
-     - 1,197 and 1,196
+     - 1,202
    * - 15
      - clk_mgmt
      - 69
@@ -464,7 +380,7 @@ Rate adapter and register port
 The rate adapter grants credit per client on eg_credit, 0 to 7 blocks a core cycle, and only while eg_ready is high.
 The block registers eg_credit at the port, so a credit given in core cycle *t* can send a block in cycle *t* + 9 at the earliest, and the adapter's buffer must hold that loop's blocks besides its own margin.
 At the full 40-slot rate the block must pass 3,125 M blocks/s with no lost block.
-On the RTL of commit 0b08e88, ``test=workload`` printed ``throughput_mblocks_s`` 3199.7 and ``lost_blocks`` 0 in the sign-off's function checks.
+In the function checks of the whole sign-off of build ``r13``, ``test=workload`` printed ``throughput_mblocks_s`` 3199.4 and ``lost_blocks`` 0.
 The whole credit protocol, the egress order and the outcome where requests meet are in the interface description, sections Egress and Where requests meet.
 
 The register port is a four-phase request and acknowledge handshake on clk_mgmt with a 16-bit byte address and 32-bit data.
@@ -478,14 +394,14 @@ That latency is 14 core cycles, counted from the stamp of the later block of eac
 A block's stamp is the core cycle in which its last bit is in the ingress register.
 It is the same for every block from lock to lock, and the ``LATENCY`` register reports the largest and smallest value seen.
 
-On the RTL of commit 0b08e88, ``test=relock`` printed ``latency_cycles`` 14 and ``latency_spread_cycles`` 0 in the same runs.
+In the same checks, ``test=relock`` printed ``latency_cycles`` 14 and ``latency_spread_cycles`` 0.
 
 Power and IR drop
 -----------------
 
 The sign-off command's power check runs the testbench's sustained workload (``test=workload``) on the final netlist with extracted parasitics, at the typical corner in the functional mode.
-Its static drop check takes ideal supplies on the 17 M9 pin shapes of each rail and 1.5 mW for each macro, against 3% of the 0.7 V supply on each rail.
-The figures of both releases are in the table of section Changes from release 1.0.
+In the whole sign-off of build ``r13`` it gave 87.6 mW, an estimate for the macros' share, which rests on the abstract SRAM model.
+Its static drop check takes ideal supplies on the 17 M9 pin shapes of each rail and 1.5 mW for each macro, against 3% of the 0.7 V supply on each rail, and gave 0.99% on VDD and 0.92% on VSS.
 
 The 3% limit covers the whole drop from the chip's supply to the block's cells, and in a hierarchy it is shared out between the levels, because their drops add.
 The block's share is its whole static drop as the sign-off measures it, since the drop of the chip grid at the block's pins adds to it.
@@ -497,27 +413,56 @@ Views, modes and corners
 
 ``make handoff`` collects the views into ``build/fxdm/handoff/`` and checks them against the layout.
 Which view covers which mode and corner, and how to time the shift mode flat, is in the hand-off views description, sections Modes and corners and Constraints.
-Build the hand-off of build ``r14`` with the constraint writer of commit 5350e45, or of any other commit from f3903f4 on.
-The writer of commit 0b08e88 leaves the bound from clk_core to the management-side core reset synchronizer unresolved in the stand-alone constraints, and the view check stops on it.
 
-Beside the divider edge table (see Resets), ``make handoff-reports`` writes the table Slack between clock domains to ``runs/``.
+Timing
+------
+
+Beside the divider edge table (see Resets), ``make handoff-reports`` writes the table Slack between clock domains to ``runs/handoff_domain_slack.rst``.
 It gives the worst slack and endpoint count of every path group between clk_core, clk_half, clk_qtr and clk_mgmt at SS and FF, for setup and hold.
 Shift mode has no such group, since every register runs on clk_scan in it.
-On build ``r14`` every group met setup and hold at both corners, the tightest being the hold from clk_qtr to clk_half at FF with 17.7 ps.
-The view check of ``make handoff`` on build ``r14`` passed, with 90 figures at SS and 86 at FF within 7.0 ps and 3.5 ps of flat timing, against 10 ps.
+On build ``r13`` every group meets setup and hold at both corners, the tightest being the hold from clk_core to clk_qtr at FF with 14.3 ps.
 
-After routed repair, the flow's own timing of build ``r14`` reads +45.3 ps of setup and +19.8 ps of hold slack at SS and +5.3 ps of hold at FF in the functional mode, and +5.0 ps of hold at FF in shift mode.
-In shift mode the removal check of rst_core_n into the clk_mgmt-side reset synchronizer has 28.2 ps of slack.
+The SRAM macros' timing views are characterized at one operating point only, tt_1.0_25.0 (process 1, 0.7 V, 25 C), and every timing run of the block reads them unchanged at SS and FF, with a macro derate of 0.9 early and 1.1 late.
+Every slack of a path that starts or ends at a macro is therefore an estimate.
+``make macro-paths`` times these paths apart, and ``make handoff-reports`` writes its table Slack of the SRAM macro paths to ``runs/handoff_macro_paths.rst``.
+The estimates of build ``r13`` in the functional mode are below, and shift mode gives the same hold and more than 9 ns of setup.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Paths
+     - Endpoints
+     - Setup, SS (ps)
+     - Hold, SS (ps)
+     - Setup, FF (ps)
+     - Hold, FF (ps)
+   * - Read, from a macro clock pin to the registers
+     - 1,894
+     - 520.6
+     - 129.0
+     - 590.1
+     - 154.1
+   * - Input, to the macro address, data, write enable and chip enable pins
+     - 2,102
+     - 124.5
+     - 78.0
+     - 429.1
+     - 6.5
+
+The tightest is the hold into ``u_cbuf.g_bank[6].u_bank.u_high.u_macro/wd_in[32]`` at FF.
+A pass that moves the macro arcs by the kit's own cell ratio at each corner instead of the macro derate (1.515 at SS and 0.722 at FF, from BUFx4_ASAP7_75t_R) leaves every macro path at +20.4 ps or more, and decides nothing.
+
+After routed repair, the flow's own timing of build ``r13``, on the wires as the sign-off extracts them, reads +72.7 ps of setup and +26.4 ps of hold at SS and +6.5 ps of hold at FF in the functional mode, and +6.0 ps of hold at FF in shift mode.
+The tightest hold at FF is the macro input above in the functional mode, and the client buffer's block registers (``u_cbuf.g_bank[0].u_bank.block_data[17]``) in shift mode.
+In shift mode the removal check of rst_core_n into the clk_mgmt-side reset synchronizer has 24.8 ps of slack.
 These are the flow's estimate, and the sign-off's slack check is the figure that counts.
-The sign-off's slack check in the whole run of build ``rel13`` passed all 48 items: worst setup +56.8 ps (functional mode, SS), worst hold +1.8 ps (shift mode, FF) and +4.8 ps in the functional mode at FF.
-On build ``rel12``, before the routed repair of commit 5350e45, it missed hold in shift mode at FF by 2.0 ps at 12 endpoints.
-Release 1.0 (build ``final3``) had +120.7 ps of setup and +9.1 ps of hold.
+In the whole sign-off of build ``r13`` the worst setup is +72.7 ps (functional mode, SS), and the worst hold at FF is +6.5 ps in the functional mode, at the macro input above, and +5.8 ps in shift mode, into the client buffer's block registers.
 
 Known limits of the release
 ---------------------------
 
-Release 1.1 is not signed off, because its cell count at synthesis misses the release target: the whole sign-off of build ``rel13`` passed every other check (release notes, section Release 1.1).
-Release 1.2 is not signed off either: its whole sign-off of build ``eco1f`` leaves one undecided equivalence point open, which an own proof decides (release notes, section Release 1.2).
+Release 1.3 is not signed off, because its cell count at synthesis, 123,078, misses the release target of 96,000, which stays open in ``signoff/pending``.
+The whole sign-off of build ``r13`` printed ``SIGNOFF OPEN fxdm (not signed off): 27 passed; open: goals; not applicable: frozen, antenna, rebuilt, levels, faults, record`` (release notes, section Release 1.3).
 The items below are open in the design review or not covered by the sign-off.
 
 .. list-table::
@@ -529,13 +474,16 @@ The items below are open in the design review or not covered by the sign-off.
    * - A client withheld to 256 blocks and then given credit cannot drain while a client on 35 slots runs at its full rate, and loses the blocks beyond its 256
      - A client whose credit was withheld until its queue filled drains only as fast as the other clients leave bank reads free
      - Design review, case R3-1
-   * - Instance numbers whose order changes while the group stays aligned misroute whole multiframes, and equal instance numbers while aligned delete whole multiframes (releases 1.0 to 1.2)
-     - The far end must not change the group's instance numbers while the group is up. You can see the condition while ``STATUS[8]`` (aligned) is set: the order of the two numbers in ``INST_NUM`` differs from ``STATUS[9]`` (swapped), or ``STATUS[11]`` (equal instance numbers) is set. The block recovers at the first multiframe start after the order is back. A core reset realigns the group on the new order
-     - Design review, finding R5-5
-   * - The tightest hold inside the block is +1.8 ps in release 1.1 and +6.0 ps in release 1.2, in shift mode at FF, from the write crossbar's data registers into the client buffer's block registers
-     - Flat timing of the chip with other parasitics or clock arrivals can read these endpoints as misses; time the shift mode flat at FF before tape-out, on a SPEF from the same extractor as sign-off (the release 1.1 hand-off SPEF is the router's own extraction, which reads short nets up to 16% heavier)
-     - Sign-off slack, whole runs of builds ``rel13`` and ``eco1f``; run record ``25_hold_correlation.rst``
-   * - The sign-off's DRC deck samples only part of the die's windows, at most 282 of 703 in the whole run and a second draw together
+   * - The instance numbers change order while the group is not aligned, and the group realigns while the calendar tables are rebuilt for that change (five quarter-rate cycles), so the first multiframe after the realignment is deleted
+     - The clients receive no block of that multiframe, and from the next multiframe start on the group runs normally
+     - Design review, finding R6-2, and the listed miss of ``tests/unit/run_calendar.sh``
+   * - Hold at FF has a small margin inside the block, +5.8 ps in shift mode and +6.5 ps in the functional mode, where the flow reads +6.0 ps into the client buffer's block registers and +6.5 ps into a client buffer macro input
+     - Flat timing of the chip with other parasitics or clock arrivals can read these endpoints as misses, so time the shift mode flat at FF before tape-out, on the hand-off SPEF, which comes from the sign-off's extractor
+     - Sign-off slack, whole run of build ``r13``, and the flow's timing after routed repair
+   * - Every slack of a macro path is an estimate on SRAM views characterized at tt_1.0_25.0 (0.7 V, 25 C) alone
+     - Time the macro read and input paths again with views of your SRAM at SS and FF, first the input hold at FF (section Timing)
+     - Macro path report of build ``r13``
+   * - The sign-off's DRC deck samples only part of the die's windows, 141 of the 703 in the whole run of build ``r13``
      - Only your chip-level DRC checks the rest of the block's GDS
      - Note in the report of the sign-off's DRC check
    * - Dynamic drop is not analysed

@@ -4,6 +4,112 @@ Khunjerab-FXDM release notes
 Khunjerab-FXDM demaps one 200G FlexE group, carried as two 100G instances over OTN, into up to eight client queues that the rate adapter drains against credits.
 It is one flat ASAP7 block with 22 SRAM macros, clocked at 1062.5 MHz, with its half-rate and quarter-rate clocks divided on the block, and the line chip carries eight of them.
 
+Release 1.3
+-----------
+
+Release 1.3 switches the group calendar at a multiframe start only to a calendar that has been rebuilt whole from one set of inputs.
+A write to ``CLIENT_NUM``, a calendar update from the overhead or a change of instance order near a multiframe start no longer splits that multiframe between the old and the new client numbers, and a change that lands while the tables are rebuilt for a multiframe start takes effect one multiframe later (design review, finding R6-1).
+While the group is aligned, the group calendar keeps the instance order of the last realignment and stays ready with equal instance numbers, so new instance numbers from the far end no longer misroute or delete whole multiframes (design review, finding R5-5).
+``STATUS[13]`` (group calendar ready) therefore stays set while the group is aligned and both calendars are valid, whatever instance numbers arrive (interface description, sections Registers and Where requests meet).
+Nothing else at the ports changes: latency, throughput, egress order and every other register stay as in release 1.2.
+
+The release is a whole new layout of the current source, made by the main flow from synthesis to GDS, and no longer an engineering change.
+The HIGH_WATER registers and the plain synchronizer of the core reset into the register port are part of the RTL, model and tests.
+The locked top-level testbench keeps its release 1.1 state, and ``tests/bench/fxdm_tb.patch`` turns it into the current bench, which ``make bench-source`` applies in a copy under ``build/fxdm/bench/source/``.
+The main flow places the 36 clusters of spare cells after the tree stage's repair (floorplan description, section Spare cells), the routed repair times the wires as the sign-off extracts them and keeps 6 ps of hold in hand, and the hand-off SPEF comes from the same extractor.
+The tree stage aims at 70 ps of slew and takes the core tree no later than 355 ps by its estimate (floorplan description, section Clock trees).
+The outline, the pin edges and layers and the power grid are those of release 1.2, and the pins are placed afresh (chip integration guide, section Changes in release 1.3).
+``signoff/fxdm.toml`` signs off this layout with the targets of release 1.2: at most 100.8 mW, at least +5 ps of hold and at most 96,000 cells at synthesis.
+The layout of the release is build ``r13``, the clean build of commit 6445c38 that the whole sign-off judged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.2 (build ``eco1f``)
+     - Release 1.3 (build ``r13``)
+   * - Cells at synthesis
+     - 121,859
+     - 123,078
+   * - Registers
+     - 23,719
+     - 23,730 (11 more for the calendar switch)
+   * - Spare cells
+     - 36 clusters: 216 inverters, 72 buffers, 108 NAND2, 72 NOR2, 72 each of AOI21, AOI22, OAI21, OAI22 and AO22, 144 scan flip-flops, 36 tie-high and 36 tie-low cells
+     - The same 36 clusters, placed by the main flow, with the flops on 38 leaves of the core tree
+   * - Worst setup, SS
+     - +20.2 ps
+     - +72.7 ps
+   * - Worst hold, FF, func / shift
+     - +6.9 ps / +6.0 ps
+     - +6.5 ps / +5.8 ps
+   * - Power at the workload, TT
+     - 87.9 mW
+     - 87.6 mW on the same workload run
+   * - Static IR drop, VDD / VSS
+     - 1.06% / 0.93%
+     - 0.99% / 0.92%
+   * - Insertion delay, clk_core / clk_half / clk_qtr, SS
+     - 340.6 / 367.8 / 386.2 ps
+     - 338.7 / 359.5 / 379.5 ps
+   * - Worst skew at a crossing, SS
+     - 72.0 ps, measured on one path per endpoint
+     - 69.9 ps over every launching register, and 64.0 ps on one path per endpoint
+   * - Port registers from their mean arrival, shift, SS
+     - 20.4 ps
+     - 20.8 ps
+   * - Mutants caught, all modules / control
+     - 30 of 30 / 18 of 20
+     - 30 of 30 / 17 of 20
+
+The power of both releases is an estimate for the macros' share, which rests on the abstract SRAM model.
+The clock figures of build ``r13`` come from its clock report, which now pairs every launching register with each crossing endpoint and gate enable, and also gives the worst path of each endpoint alone, as earlier releases measured it.
+
+Building the release
+~~~~~~~~~~~~~~~~~~~~
+
+In a clean checkout of commit 6445c38 or later, ``make final`` builds the release 1.3 layout in ``build/fxdm/final/`` (build ``r13`` was made at 8 threads), ``make handoff`` the views, ``make handoff-reports`` the tables Divider edges after every reset, Slack between clock domains and Slack of the SRAM macro paths, and ``make signoff`` the whole sign-off with the project's own checks after it (``make own-checks``).
+Releases 1.2 and 1.1 build in a clean checkout of commit ef02d82, where ``make eco1`` builds the release 1.1 layout and then the release 1.2 change on it, and ``make final`` the release 1.1 layout alone (``eco/README.rst``).
+
+Verification and sign-off
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The whole sign-off of build ``r13`` took 2 hours 22 minutes and printed ``SIGNOFF OPEN fxdm (not signed off): 27 passed; open: goals; not applicable: frozen, antenna, rebuilt, levels, faults, record``.
+The one listed open item is the cell target, 123,078 cells at synthesis against 96,000 (``signoff/pending``), and the line lists no other item as failed or open.
+Worst setup is +72.7 ps (functional mode, SS, into a free-count register of the client buffer), and worst hold at FF is +6.5 ps in the functional mode, into a write data pin of a client buffer macro and so an estimate on the typical-only macro view, and +5.8 ps in shift mode, from the write crossbar's data into the client buffer's block registers.
+The equivalence check passed (6 of 6 items), coverage reached 99.3% of lines and 98.6% of branches, and the DRC check ran its deck on 141 of the 703 windows, with no marker beyond a stock block's rules.
+
+The project's own checks on build ``r13`` passed: the clock report (every limit met, clk_core 338.7 ps, clk_half 359.5 ps and clk_qtr 379.5 ps at SS, worst crossing pair 69.9 ps and worst gate-enable pair 21.5 ps), the macro path report (every macro path meets setup and hold at the constrained derate, as estimated on the typical-only views), the slack report between domains, the four-state reset check and the divider edge check on the RTL and the final netlist.
+The scan shift check through all 16 chains, with the spare flops kept out, passed with 23,714 flops shifted.
+The view check of ``make handoff`` passed, with the views within 6.4 ps of flat timing at SS and 3.5 ps at FF against 10 ps.
+
+Release 1.3 is **not signed off**, because the cell target is missed.
+
+Open items of release 1.3
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Figure
+     - Cause
+   * - Cells at synthesis
+     - 123,078 against the release target of 96,000, in ``signoff/pending``
+     - As in release 1.1, per register (section Open items of release 1.1), and the HIGH_WATER registers and the calendar switch add the rest.
+   * - Client withheld on a five-slot bank pattern (design review, case R3-1)
+     - As in release 1.0
+     - The client buffer's scheduler is unchanged.
+   * - Order change just before a realignment (design review, finding R6-2)
+     - The first multiframe after the realignment is deleted
+     - The instance order changes while the group is not aligned, and the group realigns while the tables are rebuilt for that change, so the first multiframe start copies a calendar that is not ready. Keeping the old table instead would misroute that multiframe. The case ``d just before realignment`` of ``tests/unit/run_calendar.sh`` stays in as a listed miss.
+   * - Macro path slack
+     - Estimates, at least +6.5 ps (input hold at FF), on the macro path report of build ``r13``
+     - The SRAM views are characterized at tt_1.0_25.0 (process 1, 0.7 V, 25 C) only and are read unchanged at SS and FF.
+   * - DRC sampling and dynamic IR drop
+     - The whole run checked 141 of the 703 windows
+     - The sign-off's DRC check runs its deck on a sample of windows, and only the static drop is checked.
+
 Release 1.2
 -----------
 
@@ -55,7 +161,7 @@ The layout of the release is build ``eco1f``, made by ``make eco1-final`` at com
    * - Insertion delay, clk_core / clk_half / clk_qtr, SS
      - 338.2 / 367.9 / 386.6 ps
      - 340.6 / 367.8 / 386.2 ps
-   * - Worst skew at a crossing, SS
+   * - Worst skew at a crossing, SS, measured on one path per endpoint
      - 72.6 ps
      - 72.0 ps
    * - Port registers from their mean arrival, shift, SS
@@ -76,10 +182,10 @@ The release 1.1 flow keeps its own extraction, so that its database does not cha
 Building the releases
 ~~~~~~~~~~~~~~~~~~~~~
 
-In a clean checkout of commit 4d5ebba or later, ``make final`` builds the release 1.1 layout and ``make eco1-final`` the release 1.2 layout in ``build/fxdm/eco1/final/``.
+In a clean checkout of any commit from 4d5ebba to ef02d82, ``make final`` builds the release 1.1 layout and ``make eco1-final`` the release 1.2 layout in ``build/fxdm/eco1/final/``.
 Commits 8a0501e to d450c8e build the earlier layout of the change, build ``eco1``, with the same command.
 ``make eco1-handoff`` writes and checks the release 1.2 views, and ``make eco1-handoff-reports`` its divider edge and domain slack tables.
-``make signoff`` builds both layouts and runs both configurations, each followed by the project's own checks on its layout.
+At those commits ``make signoff`` builds both layouts and runs both configurations, each followed by the project's own checks on its layout.
 Release 1.1 is also built by a clean checkout of commit 8770750, and release 1.0 as the section Release 1.0 says.
 
 Verification and sign-off
@@ -157,7 +263,7 @@ Later commits change only documents, run records and pictures.
    * - Insertion delay, clk_core / clk_half / clk_qtr, SS
      - 339.0 / 349.5 / 376.3 ps
      - 338.2 / 367.9 / 386.6 ps
-   * - Worst skew at a crossing, SS
+   * - Worst skew at a crossing, SS, measured on one path per endpoint
      - 66.5 ps
      - 72.6 ps at registers, 54.5 ps at gate enables
    * - Static IR drop, VDD / VSS
@@ -170,7 +276,7 @@ Later commits change only documents, run records and pictures.
 Building release 1.1
 ~~~~~~~~~~~~~~~~~~~~
 
-``make final`` in a clean checkout of commit 5350e45 or later builds the release layout (byte for byte at 8 threads) in ``build/fxdm/final/``, ``make handoff`` the views, and ``make signoff`` the whole sign-off with the project's own checks after it.
+``make final`` in a clean checkout of any commit from 5350e45 to ef02d82 builds the release layout (byte for byte at 8 threads) in ``build/fxdm/final/``, ``make handoff`` the views, and ``make signoff`` the whole sign-off with the project's own checks after it.
 The hand-off constraints need the writer of commit f3903f4 or later, which every later commit has.
 
 Verification and sign-off
@@ -179,7 +285,7 @@ Verification and sign-off
 The whole sign-off of build ``rel13`` (``make signoff`` in a clean checkout of commit 8770750, beside the locked limits, 3 hours 6 minutes at 8 threads and 3 jobs) printed ``SIGNOFF OPEN fxdm (not signed off): 27 passed; open: goals; not applicable: frozen, antenna, rebuilt, levels, faults, record``, with the lock compared (run record ``runs/24_signoff_rel13.rst``, figures in ``runs/signoff.csv``).
 The one open item is the cell target, listed in ``signoff/pending``.
 Worst setup is +56.8 ps (functional mode, SS) and worst hold +1.8 ps (shift mode, FF), and the electrical, clocks, drc, lvs, power and ir checks passed.
-The project's own checks after it passed: the clock report (every limit met; clk_core 338.2 ps, clk_half 367.9 ps, clk_qtr 386.6 ps at SS; worst crossing 72.6 ps and worst gate-enable crossing 54.5 ps), the slack report between domains, the reset check, the divider edge check and the scan shift check through all 16 chains.
+The project's own checks after it passed: the clock report (every limit met; clk_core 338.2 ps, clk_half 367.9 ps, clk_qtr 386.6 ps at SS; worst crossing 72.6 ps and worst gate-enable crossing 54.5 ps, each measured on one path per endpoint), the slack report between domains, the reset check, the divider edge check and the scan shift check through all 16 chains.
 ``make handoff`` on build ``r14`` passed its view check with 7.0 ps (SS) and 3.5 ps (FF) against 10 ps.
 
 The first whole run, of build ``rel12`` at commit e86a382, failed the electrical check (244 pins of the scan enable tree over the 320 ps slew limit) and the slack check (hold in shift mode at FF, -2.0 ps at 12 endpoints), because the routed repair ran no electrical repair and kept no hold margin (``runs/23_signoff_rel12.rst``).
@@ -287,7 +393,7 @@ The whole sign-off of build ``final3`` is reported in the next section.
      - Setup +29.4 ps and hold +20.6 ps at SS, hold +3.5 ps at FF, shift-mode hold +0.6 ps at FF, and +38.7 ps at the shift-mode removal check of rst_core_n into the clk_mgmt-side reset synchronizer
      - Build ``final3``
    * - Clock report, both modes at SS and FF
-     - Every limit met: clk_core insertion 339.0 ps at SS against 350 ps, skew at most 37.8 ps within a clock and 66.5 ps at crossings, port registers within 20.7 ps of the mean
+     - Every limit met: clk_core insertion 339.0 ps at SS against 350 ps, skew at most 37.8 ps within a clock and 66.5 ps at crossings on one path per endpoint, port registers within 20.7 ps of the mean
      - Build ``final3``, chip integration guide, section Clocks
    * - Slack between clock domains
      - Every path group meets setup and hold at SS and FF, the tightest being hold from clk_half to clk_core at FF with 31.3 ps

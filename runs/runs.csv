@@ -54,3 +54,6 @@ make_signoff_clean,sign-off,12.4,0.0,6.0,,0,121859,20358,55.7,30_make_signoff_cl
 functional_patch,ECO repair,20.2,0.0,6.1,,,,,,31_functional_patch.rst
 eco1f_signoff,sign-off,20.2,0.0,6.0,,0,121859,20355,,32_signoff_eco1f.rst
 release_eco1f,release bars,20.2,0.0,6.0,,0,121859,20355,,33_release_eco1f.rst
+calendar_switch,simulation,,,,,,123078,,,34_calendar_switch.rst
+layout_r13,routed repair,72.7,0.0,6.0,,0,123078,,53.9,35_layout_r13.rst
+signoff_r13,sign-off,72.7,0.0,5.8,,0,123078,20622,,36_signoff_r13.rst

@@ -1218,6 +1218,116 @@ module cbuf_cases_tb;
                                          reused, emptied, needed));
   endtask
 
+  // Tell whether a chunk is in a client's list in a bank with a chunk behind it
+  function automatic bit linked_behind(input int b, input int c, input int k);
+    int chunk;
+    chunk = head_chunk[b][c];
+    for (int n = 1; n < chunks_held[b][c]; n++) begin
+      if (chunk == k) return 1'b1;
+      chunk = next_chunk[b][chunk];
+    end
+    return 1'b0;
+  endfunction
+
+  // Wait until every block sent has been written or dropped in the model
+  task automatic wait_decided(input int timeout);
+    bit busy;
+    int start;
+    start = now;
+    do begin
+      wait_cycles(1);
+      busy = 1'b0;
+      for (int c = 0; c < CLIENTS; c++) busy |= decided[c] != sent[c];
+    end while (busy && now - start < timeout);
+  endtask
+
+  // Restart a list whose old tail chunk another client holds with a chunk
+  // linked behind it. Clients 2 to 7, withheld, fill the chunks below the old
+  // tail, the last few a block at a time so that the count is exact. Client 0,
+  // with credit on slot 0 alone, is stopped after its eighth block in the bank,
+  // so that its list there empties. Client 1, withheld, then takes the freed
+  // chunk and links the next one behind it before client 0 writes to the bank
+  // again, and its blocks are read out only after that.
+  task automatic restart_case(input int bank, input int tail);
+    int start;
+    int filler;
+    int first_chunk;
+    int behind;
+    int restart_chunk;
+    string name;
+    name = "restart";
+    begin_case($sformatf("List of client 0 in bank %0d restarted while client 1 holds its old tail chunk %0d with a chunk behind it",
+                         bank, tail));
+    restart("one-slot", -1, -1, 32'hFE, 20, 1'b0);
+    for (int c = 0; c < CLIENTS; c++) limit[c] = c >= 2 ? QUEUE : 0;
+    traffic = 1'b1;
+
+    // Fill the chunks below the old tail
+    start = now;
+    while (CHUNKS - free_count(bank) < tail - 3 && now - start < 4000) wait_cycles(1);
+    for (int c = 2; c < CLIENTS; c++) limit[c] = sent[c];
+    wait_decided(40);
+    filler = 2;
+    while (CHUNKS - free_count(bank) < tail && now - start < 8000) begin
+      if (sent[filler] < QUEUE) begin
+        limit[filler] = sent[filler] + 1;
+        while (decided[filler] < limit[filler] && now - start < 8000) wait_cycles(1);
+      end
+      filler = filler == CLIENTS - 1 ? 2 : filler + 1;
+    end
+    $display("cbuf_cases_tb: %s: clients 2 to 7 hold %0d chunks of bank %0d at cycle %0d, lowest free chunk %0d", name,
+             CHUNKS - free_count(bank), bank, now, lowest_free(bank));
+    if (lowest_free(bank) != tail) fail($sformatf("%s: the lowest free chunk of bank %0d is %0d", name, bank, lowest_free(bank)));
+
+    // Let client 0 fill one chunk of the bank and read it out
+    limit[0] = UNLIMITED;
+    start = now;
+    while (bank_share[0][bank] < CHUNK_SIZE && now - start < 2000) wait_cycles(1);
+    limit[0] = sent[0];
+    first_chunk = tail_chunk[bank][0];
+    while (chunks_held[bank][0] != 0 && now - start < 2000) wait_cycles(1);
+    wait_decided(40);
+    $display("cbuf_cases_tb: %s: client 0 emptied its list in bank %0d at cycle %0d, old tail chunk %0d after %0d blocks there",
+             name, bank, now, tail_chunk[bank][0], bank_share[0][bank]);
+    if (first_chunk != tail || chunks_held[bank][0] != 0 || bank_share[0][bank] != CHUNK_SIZE) begin
+      fail($sformatf("%s: client 0 took chunk %0d and holds %0d chunks after %0d blocks in bank %0d", name, first_chunk,
+                     chunks_held[bank][0], bank_share[0][bank], bank));
+    end
+
+    // Let client 1 take the freed chunk and link one behind it
+    limit[1] = UNLIMITED;
+    start = now;
+    while (!linked_behind(bank, 1, tail) && now - start < 2000) wait_cycles(1);
+    limit[1] = sent[1];
+    wait_decided(40);
+    behind = next_chunk[bank][tail];
+    $display("cbuf_cases_tb: %s: client 1 holds chunk %0d with chunk %0d behind it at cycle %0d, %0d of its blocks in bank %0d",
+             name, tail, behind, now, blocks_in_bank[bank][1], bank);
+    if (!linked_behind(bank, 1, tail)) fail($sformatf("%s: client 1 links no chunk behind chunk %0d", name, tail));
+
+    // Restart the list of client 0
+    limit[0] = UNLIMITED;
+    start = now;
+    while (chunks_held[bank][0] == 0 && now - start < 2000) wait_cycles(1);
+    limit[0] = sent[0];
+    wait_decided(40);
+    restart_chunk = head_chunk[bank][0];
+    $display("cbuf_cases_tb: %s: client 0 restarted its list in bank %0d with chunk %0d at cycle %0d", name, bank,
+             restart_chunk, now);
+    if (chunks_held[bank][0] == 0 || restart_chunk == tail || restart_chunk == behind) begin
+      fail($sformatf("%s: client 0 holds %0d chunks in bank %0d, the first chunk %0d", name, chunks_held[bank][0], bank,
+                     restart_chunk));
+    end
+
+    // Check that nothing was dropped, then read every block out
+    for (int c = 0; c < CLIENTS; c++) begin
+      if (model_drops[c] != 0) fail($sformatf("%s: client %0d loses block %0d", name, c, model_first_drop[c]));
+    end
+    drain_all(name, 6000);
+    report($sformatf("list %s", name), $sformatf("bank %0d, client 0 restarts with chunk %0d after old tail %0d, client 1 reads %0d blocks through chunks %0d and %0d",
+                                            bank, restart_chunk, tail, received[1], tail, behind));
+  endtask
+
   // Reset the core with every bank partly full, then fill one queue afresh
   task automatic reset_case();
     int used;
@@ -1539,6 +1649,7 @@ module cbuf_cases_tb;
     turnover_case("ten-slots", 0, turnover_phases);
     high_water_clear_case(mark_cycles);
     high_water_full_case();
+    restart_case(7, 23);
 
     // Mismatched addresses fail the case they occur in, so this only counts
     begin_case("Write addresses of every case");
