@@ -263,8 +263,8 @@ module fxdm (
   logic [39:0]  gcal_b_valid;
   logic [119:0] gcal_b_client;
   logic         gcal_sel;
+  logic         gcal_lower;
   logic         gcal_ready;
-  logic         gcal_stable;
 
   fxdm_caltab u_caltab (
     .test_enable   (scan_en),
@@ -291,8 +291,8 @@ module fxdm (
     .gcal_b_valid  (gcal_b_valid),
     .gcal_b_client (gcal_b_client),
     .gcal_sel      (gcal_sel),
-    .gcal_ready    (gcal_ready),
-    .gcal_stable   (gcal_stable)
+    .gcal_lower    (gcal_lower),
+    .gcal_ready    (gcal_ready)
   );
 
   // Deinterleaver
@@ -319,8 +319,8 @@ module fxdm (
     .gcal_b_valid  (gcal_b_valid),
     .gcal_b_client (gcal_b_client),
     .gcal_sel      (gcal_sel),
+    .gcal_lower    (gcal_lower),
     .gcal_ready    (gcal_ready),
-    .gcal_stable   (gcal_stable),
     .d_valid       (d_valid),
     .d_client      (d_client),
     .d_data        (d_data),
@@ -424,6 +424,7 @@ module fxdm (
     .inst_mismatch  (inst_mismatch),
     .cal_in_use     (cal_in_use),
     .gcal_ready     (gcal_ready),
+    .gcal_lower     (gcal_lower),
     .group_num0     (group_num0),
     .group_num1     (group_num1),
     .inst_num0      (inst_num0),

@@ -25,12 +25,13 @@ module fxdm_caltab (
   output logic [39:0]  gcal_b_valid,
   output logic [119:0] gcal_b_client,
   output logic         gcal_sel,
-  output logic         gcal_ready,
-  output logic         gcal_stable
+  output logic         gcal_lower,
+  output logic         gcal_ready
 );
 
   // The tables are rebuilt in five parts of four instance slots each, one part per cycle. This keeps 128
-  // comparators instead of 640, and a change reaches the tables within six cycles.
+  // comparators instead of 640. Each table holds its entries by instance (entry m of instance i at 2m+i),
+  // so that the instance order is applied where a table is read and an order change needs no rebuild.
   localparam int PARTS = 5;
   localparam int PART_SLOTS = 4;
 
@@ -61,7 +62,7 @@ module fxdm_caltab (
 
   // Order the instances as realignment set them while aligned, and by instance number otherwise. The
   // aligned flag and the swap come from the core clock through a flop each, so that no core-clock path
-  // reaches the table registers.
+  // reaches the quarter-rate registers.
   logic aligned_qtr;
   logic swap_qtr;
   logic lower1;
@@ -103,14 +104,19 @@ module fxdm_caltab (
     end
 
     for (int m = 0; m < PART_SLOTS; m++) begin
-      group_a[2*m] = client_of(lower1 ? entry_a1[m] : entry_a0[m], client_num);
-      group_a[2*m+1] = client_of(lower1 ? entry_a0[m] : entry_a1[m], client_num);
-      group_b[2*m] = client_of(lower1 ? entry_b1[m] : entry_b0[m], client_num);
-      group_b[2*m+1] = client_of(lower1 ? entry_b0[m] : entry_b1[m], client_num);
+      group_a[2*m] = client_of(entry_a0[m], client_num);
+      group_a[2*m+1] = client_of(entry_a1[m], client_num);
+      group_b[2*m] = client_of(entry_b0[m], client_num);
+      group_b[2*m+1] = client_of(entry_b1[m], client_num);
     end
   end
 
-  // Write the eight group slots of each part in its own cycle, one gate per part
+  logic [39:0]  build_a_valid;
+  logic [119:0] build_a_client;
+  logic [39:0]  build_b_valid;
+  logic [119:0] build_b_client;
+
+  // Write the eight slots of each part in its own cycle, one gate per part
   for (genvar p = 0; p < PARTS; p++) begin : g_part
     localparam int FIRST = 2*PART_SLOTS*p;
 
@@ -128,51 +134,59 @@ module fxdm_caltab (
 
     always_ff @(posedge gcal_clock) begin
       if (rst) begin
-        gcal_a_valid[FIRST +: 2*PART_SLOTS] <= '0;
-        gcal_a_client[3*FIRST +: 6*PART_SLOTS] <= '0;
-        gcal_b_valid[FIRST +: 2*PART_SLOTS] <= '0;
-        gcal_b_client[3*FIRST +: 6*PART_SLOTS] <= '0;
+        build_a_valid[FIRST +: 2*PART_SLOTS] <= '0;
+        build_a_client[3*FIRST +: 6*PART_SLOTS] <= '0;
+        build_b_valid[FIRST +: 2*PART_SLOTS] <= '0;
+        build_b_client[3*FIRST +: 6*PART_SLOTS] <= '0;
       end else begin
         for (int m = 0; m < 2*PART_SLOTS; m++) begin
-          gcal_a_valid[FIRST + m] <= group_a[m][3];
-          gcal_a_client[3*(FIRST + m) +: 3] <= group_a[m][2:0];
-          gcal_b_valid[FIRST + m] <= group_b[m][3];
-          gcal_b_client[3*(FIRST + m) +: 3] <= group_b[m][2:0];
+          build_a_valid[FIRST + m] <= group_a[m][3];
+          build_a_client[3*(FIRST + m) +: 3] <= group_a[m][2:0];
+          build_b_valid[FIRST + m] <= group_b[m][3];
+          build_b_client[3*(FIRST + m) +: 3] <= group_b[m][2:0];
         end
       end
     end
   end
 
-  // Select the calendar named by the lower instance
+  // Select the calendar named by the lower instance, and give the order with it
   always_ff @(posedge clk) begin
     if (rst) begin
       gcal_sel <= 1'b0;
+      gcal_lower <= 1'b0;
     end else begin
       gcal_sel <= lower1 ? c_bit1 : c_bit0;
+      gcal_lower <= lower1;
     end
   end
 
-  // Report ready after one whole rebuild with valid calendars and a fixed instance order
+  // Note a whole rebuild with valid calendars and a known instance order
   logic usable;
-  logic lower1_last;
   logic rebuilding;
+  logic built_ready;
 
-  assign usable = cal_valid0 & cal_valid1 & (aligned_qtr | inst_num0 != inst_num1) & (lower1 == lower1_last);
+  assign usable = cal_valid0 & cal_valid1 & (aligned_qtr | inst_num0 != inst_num1);
 
   always_ff @(posedge clk) begin
-    if (rst) begin
-      lower1_last <= 1'b0;
+    if (rst || !usable) begin
+      rebuilding <= 1'b0;
+      built_ready <= 1'b0;
     end else begin
-      lower1_last <= lower1;
+      if (part == 3'd0) begin
+        rebuilding <= 1'b1;
+      end
+      if (rebuilding && part == 3'(PARTS - 1)) begin
+        built_ready <= 1'b1;
+      end
     end
   end
 
-  // Track the parts not rebuilt since an input last changed. The deinterleaver copies the tables at a
-  // multiframe start only while none is left, so that it never takes a table built from two sets of inputs.
+  // Track the parts not rebuilt since an input last changed
   logic [PARTS-1:0] this_part;
   logic             input_changed;
   logic [PARTS-1:0] unbuilt;
   logic [PARTS-1:0] unbuilt_next;
+  logic             built_stable;
 
   always_comb begin
     this_part = '0;
@@ -181,31 +195,54 @@ module fxdm_caltab (
         this_part[p] = 1'b1;
       end
     end
-    input_changed = client_num_written | cal_changed0 | cal_changed1 | (lower1 != lower1_last);
+    input_changed = client_num_written | cal_changed0 | cal_changed1;
     unbuilt_next = (input_changed ? '1 : unbuilt) & ~this_part;
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
       unbuilt <= '1;
-      gcal_stable <= 1'b0;
+      built_stable <= 1'b0;
     end else begin
       unbuilt <= unbuilt_next;
-      gcal_stable <= unbuilt_next == '0;
+      built_stable <= unbuilt_next == '0;
     end
   end
 
+  // Copy the tables whenever every part is built from the same inputs, so that the deinterleaver always
+  // reads one whole set of inputs, the last or the one before, whatever changes next to its copy
+  logic commit_load;
+  logic commit_clock;
+
+  assign commit_load = rst || built_stable;
+
+  fxdm_clock_gate u_commit_gate (
+    .clk         (clk),
+    .enable      (commit_load),
+    .test_enable (test_enable),
+    .clk_gated   (commit_clock)
+  );
+
+  always_ff @(posedge commit_clock) begin
+    if (rst) begin
+      gcal_a_valid <= '0;
+      gcal_a_client <= '0;
+      gcal_b_valid <= '0;
+      gcal_b_client <= '0;
+    end else begin
+      gcal_a_valid <= build_a_valid;
+      gcal_a_client <= build_a_client;
+      gcal_b_valid <= build_b_valid;
+      gcal_b_client <= build_b_client;
+    end
+  end
+
+  // Report ready from the first copy of a whole rebuild with usable inputs until they are no longer usable
   always_ff @(posedge clk) begin
     if (rst || !usable) begin
-      rebuilding <= 1'b0;
       gcal_ready <= 1'b0;
-    end else begin
-      if (part == 3'd0) begin
-        rebuilding <= 1'b1;
-      end
-      if (rebuilding && part == 3'(PARTS - 1)) begin
-        gcal_ready <= 1'b1;
-      end
+    end else if (built_stable) begin
+      gcal_ready <= built_ready;
     end
   end
 

@@ -15,8 +15,8 @@ module fxdm_deint (
   input  logic [39:0]  gcal_b_valid,
   input  logic [119:0] gcal_b_client,
   input  logic         gcal_sel,
+  input  logic         gcal_lower,
   input  logic         gcal_ready,
-  input  logic         gcal_stable,
   output logic [7:0]   d_valid,
   output logic [23:0]  d_client,
   output logic [543:0] d_data,
@@ -38,14 +38,6 @@ module fxdm_deint (
   logic [5:0] lane_slot [LANES];
   logic       after_last_slot;
   logic [2:0] round;
-
-  // Take a new calendar at a multiframe start only while the tables are whole, and keep the one in use
-  // for another multiframe otherwise. A calendar that is not ready is taken at once. The choice is data
-  // to the table registers, and their gates open at every multiframe start, so that no quarter-rate
-  // register drives a half-rate gate enable.
-  logic take_new;
-
-  assign take_new = gcal_stable | ~gcal_ready;
 
   // Find the restarts of this word
   logic             restarted [LANES];
@@ -69,18 +61,25 @@ module fxdm_deint (
       end
       restarted[l] = restart_seen;
       restart_offset[l] = 3'(l) - restart_lane;
-      copied[l] = mfs_seen & take_new;
+      copied[l] = mfs_seen;
     end
   end
 
-  // Take the new calendar from the selected table
+  // Take the new calendar from the selected table, lower instance first. The tables hold their entries
+  // by instance, so the order swaps each pair of slots.
   logic [SLOTS-1:0] new_valid;
   logic [2:0]       new_client [SLOTS];
+  logic [SLOTS-1:0] sel_valid;
+  logic [2:0]       sel_client [SLOTS];
 
   always_comb begin
     for (int s = 0; s < SLOTS; s++) begin
-      new_valid[s] = gcal_ready & (gcal_sel ? gcal_b_valid[s] : gcal_a_valid[s]);
-      new_client[s] = gcal_sel ? gcal_b_client[3*s +: 3] : gcal_a_client[3*s +: 3];
+      sel_valid[s] = gcal_sel ? gcal_b_valid[s] : gcal_a_valid[s];
+      sel_client[s] = gcal_sel ? gcal_b_client[3*s +: 3] : gcal_a_client[3*s +: 3];
+    end
+    for (int s = 0; s < SLOTS; s++) begin
+      new_valid[s] = gcal_ready & sel_valid[s ^ 32'(gcal_lower)];
+      new_client[s] = sel_client[s ^ 32'(gcal_lower)];
     end
   end
 
@@ -197,7 +196,7 @@ module fxdm_deint (
     if (rst) begin
       table_valid <= '0;
       cal_in_use <= 1'b0;
-    end else if (take_new) begin
+    end else begin
       table_valid <= new_valid;
       cal_in_use <= gcal_sel;
     end
@@ -211,9 +210,7 @@ module fxdm_deint (
   );
 
   always_ff @(posedge table_client_clock) begin
-    if (take_new) begin
-      table_client <= new_client;
-    end
+    table_client <= new_client;
   end
 
   // Register the word with its clients

@@ -31,6 +31,7 @@ module fxdm_regs (
   input  logic         inst_mismatch,
   input  logic         cal_in_use,
   input  logic         gcal_ready,
+  input  logic         gcal_lower,
   input  logic [19:0]  group_num0,
   input  logic [19:0]  group_num1,
   input  logic [7:0]   inst_num0,
@@ -246,8 +247,11 @@ module fxdm_regs (
   logic       at_client;
   logic [2:0] client;
   logic [5:0] slot;
+  logic [5:0] entry;
 
+  // Read the group slot from the tables, which hold their entries by instance
   assign slot = hold_addr[5:0];
+  assign entry = {slot[5:1], slot[0] ^ gcal_lower};
   assign at_overflow = hold_addr[13:3] == ADDR_OVERFLOW[13:3];
   assign at_high_water = hold_addr[13:3] == ADDR_HIGH_WATER[13:3];
   assign at_client = hold_addr >= ADDR_CLIENT_NUM && hold_addr < ADDR_CLIENT_NUM + 14'd8;
@@ -293,10 +297,10 @@ module fxdm_regs (
           read_data = {23'd0, high_water[9*hold_addr[2:0] +: 9]};
         end
         if (at_cal_a) begin
-          read_data = {28'd0, gcal_a_valid[slot], gcal_a_client[3*slot +: 3]};
+          read_data = {28'd0, gcal_a_valid[entry], gcal_a_client[3*entry +: 3]};
         end
         if (at_cal_b) begin
-          read_data = {28'd0, gcal_b_valid[slot], gcal_b_client[3*slot +: 3]};
+          read_data = {28'd0, gcal_b_valid[entry], gcal_b_client[3*entry +: 3]};
         end
       end
     endcase

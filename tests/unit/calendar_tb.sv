@@ -12,18 +12,19 @@ module calendar_tb;
   localparam int MF_OVERHEADS = 8;
   // The group calendars follow an input within six quarter-rate cycles
   localparam int SETTLE_CYCLES = 24;
-  localparam int READY_SETTLE_CYCLES = 64;
-  // A multiframe may keep the calendar before a change only if the tables changed within six quarter-rate
-  // cycles before its start reached the deinterleaver
-  localparam int LATE_CYCLES = 24;
+  // A rebuild of the five parts takes five quarter-rate cycles, so a change that no other follows as soon
+  // reaches every copy made 26 core cycles or more after it, and none made 4 or fewer after it
+  localparam int REBUILD_CYCLES = 20;
+  localparam int NEW_BY_CYCLES = 26;
+  localparam int OLD_UNTIL_CYCLES = 4;
+  // gcal_ready rises at the first copy of the tables after a whole rebuild, so no later than this after
+  // the inputs become usable and after the last table input changed
+  localparam int READY_USABLE_CYCLES = 40;
+  localparam int READY_CHANGE_CYCLES = 24;
   // Sweep the change over every even offset from this many core cycles before the multiframe start reaches
   // the deinterleaver to this many after it
   localparam int LAST_OFFSET = 40;
   localparam int FIRST_OFFSET = -8;
-  // A single change from DEFER_FIRST to DEFER_LAST core cycles before a copy waits a multiframe, and an
-  // earlier one is taken at that copy
-  localparam int DEFER_FIRST = 6;
-  localparam int DEFER_LAST = 20;
   localparam logic [7:0] MAGIC = 8'hA5;
 
   // Clocks, edges aligned as the clock generator makes them
@@ -95,8 +96,8 @@ module calendar_tb;
   logic [39:0]  gcal_b_valid;
   logic [119:0] gcal_b_client;
   logic         gcal_sel;
+  logic         gcal_lower;
   logic         gcal_ready;
-  logic         gcal_stable;
   logic [7:0]   d_valid;
   logic [23:0]  d_client;
   logic [543:0] d_data;
@@ -124,58 +125,6 @@ module calendar_tb;
     .w_stamp    (w_stamp)
   );
 
-  // Build with RELEASED_PORTS to run the bench on the port lists of release 1.2
-`ifdef RELEASED_PORTS
-  assign gcal_stable = 1'b1;
-
-  fxdm_caltab u_caltab (
-    .test_enable   (1'b0),
-    .clk           (clk_qtr),
-    .rst           (rst_qtr),
-    .cal_a0        (cal_a0),
-    .cal_b0        (cal_b0),
-    .cal_a1        (cal_a1),
-    .cal_b1        (cal_b1),
-    .cal_valid0    (cal_valid0),
-    .cal_valid1    (cal_valid1),
-    .c_bit0        (c_bit0),
-    .c_bit1        (c_bit1),
-    .inst_num0     (inst_num0),
-    .inst_num1     (inst_num1),
-    .client_num    (client_num),
-    .gcal_a_valid  (gcal_a_valid),
-    .gcal_a_client (gcal_a_client),
-    .gcal_b_valid  (gcal_b_valid),
-    .gcal_b_client (gcal_b_client),
-    .gcal_sel      (gcal_sel),
-    .gcal_ready    (gcal_ready)
-  );
-
-  fxdm_deint u_deint (
-    .test_enable   (1'b0),
-    .clk           (clk_half),
-    .rst           (rst_half),
-    .w_valid       (w_valid),
-    .w_data        (w_data),
-    .w_first       (w_first),
-    .w_mfs         (w_mfs),
-    .w_par         (w_par),
-    .w_stamp       (w_stamp),
-    .gcal_a_valid  (gcal_a_valid),
-    .gcal_a_client (gcal_a_client),
-    .gcal_b_valid  (gcal_b_valid),
-    .gcal_b_client (gcal_b_client),
-    .gcal_sel      (gcal_sel),
-    .gcal_ready    (gcal_ready),
-    .d_valid       (d_valid),
-    .d_client      (d_client),
-    .d_data        (d_data),
-    .d_par         (d_par),
-    .d_stamp       (d_stamp),
-    .d_rot         (d_rot),
-    .cal_in_use    (cal_in_use)
-  );
-`else
   fxdm_caltab u_caltab (
     .test_enable        (1'b0),
     .clk                (clk_qtr),
@@ -201,8 +150,8 @@ module calendar_tb;
     .gcal_b_valid       (gcal_b_valid),
     .gcal_b_client      (gcal_b_client),
     .gcal_sel           (gcal_sel),
-    .gcal_ready         (gcal_ready),
-    .gcal_stable        (gcal_stable)
+    .gcal_lower         (gcal_lower),
+    .gcal_ready         (gcal_ready)
   );
 
   fxdm_deint u_deint (
@@ -220,8 +169,8 @@ module calendar_tb;
     .gcal_b_valid  (gcal_b_valid),
     .gcal_b_client (gcal_b_client),
     .gcal_sel      (gcal_sel),
+    .gcal_lower    (gcal_lower),
     .gcal_ready    (gcal_ready),
-    .gcal_stable   (gcal_stable),
     .d_valid       (d_valid),
     .d_client      (d_client),
     .d_data        (d_data),
@@ -230,7 +179,6 @@ module calendar_tb;
     .d_rot         (d_rot),
     .cal_in_use    (cal_in_use)
   );
-`endif
 
   // Random numbers
   int unsigned seed = 32'h1234_5678;
@@ -447,20 +395,25 @@ module calendar_tb;
   function automatic logic [127:0] random_clients();
     logic [127:0] numbers;
     for (int i = 0; i < 8; i++) begin
-      logic [15:0] number;
-      bit          fresh;
-      do begin
-        number = 16'(random_word());
-        fresh = number != 16'h0000 && number != 16'hFFFF && number != 16'hDEAD;
-        for (int j = 0; j < i; j++) begin
-          if (numbers[16*j +: 16] == number) begin
-            fresh = 1'b0;
-          end
-        end
-      end while (!fresh);
-      numbers[16*i +: 16] = number;
+      numbers[16*i +: 16] = fresh_number(numbers, i);
     end
     return numbers;
+  endfunction
+
+  // Draw a client number that is neither reserved nor among the first count numbers
+  function automatic logic [15:0] fresh_number(input logic [127:0] numbers, input int count);
+    logic [15:0] number;
+    bit          fresh;
+    do begin
+      number = 16'(random_word());
+      fresh = number != 16'h0000 && number != 16'hFFFF && number != 16'hDEAD;
+      for (int j = 0; j < count; j++) begin
+        if (numbers[16*j +: 16] == number) begin
+          fresh = 1'b0;
+        end
+      end
+    end while (!fresh);
+    return number;
   endfunction
 
   // Fill one instance calendar with clients, unused, unavailable and unmatched slots
@@ -516,6 +469,22 @@ module calendar_tb;
     plan_calendars(t, calendar[0], calendar[1], calendar[2], calendar[3]);
   endfunction
 
+  // Give instance slot k of A0, A1, B0 and B1 clients k + r, k + r + 3, k + r + 1 and k + r + 4 modulo 7,
+  // for a random r. Every group slot then names a different client for each calendar and instance order, so
+  // that a wrong calendar or order shows in every slot, and client 7 is used by no slot.
+  function automatic void plan_distinct_calendars(input int t, input logic [127:0] numbers);
+    logic [319:0] calendar [4];
+    int           rotation;
+    rotation = random_below(7);
+    for (int k = 0; k < 20; k++) begin
+      calendar[0][16*k +: 16] = numbers[16*((k + rotation) % 7) +: 16];
+      calendar[1][16*k +: 16] = numbers[16*((k + rotation + 1) % 7) +: 16];
+      calendar[2][16*k +: 16] = numbers[16*((k + rotation + 3) % 7) +: 16];
+      calendar[3][16*k +: 16] = numbers[16*((k + rotation + 4) % 7) +: 16];
+    end
+    plan_calendars(t, calendar[0], calendar[1], calendar[2], calendar[3]);
+  endfunction
+
   function automatic Event plan_entry(input int t, input int instance_number, input bit use_b, input int slot);
     Event        item;
     int          which;
@@ -549,15 +518,19 @@ module calendar_tb;
     item.note = name;
   endfunction
 
-  // Sweeps of one change against a multiframe start
+  // Sweeps of one change against a multiframe start. A strict sweep changes the calendar that the
+  // multiframe goes by, so its outcome also shows whether the new tables were taken.
   string sweep_names [$];
+  bit    sweep_strict [$];
   Event  sweep_changes [$];
 
   int    sweep_first [$];
   int    sweep_last [$];
 
-  function automatic int new_sweep(input string name, input int first = FIRST_OFFSET, input int last = LAST_OFFSET);
+  function automatic int new_sweep(input string name, input bit strict, input int first = FIRST_OFFSET,
+                                   input int last = LAST_OFFSET);
     sweep_names.push_back(name);
+    sweep_strict.push_back(strict);
     sweep_first.push_back(first);
     sweep_last.push_back(last);
     return sweep_names.size() - 1;
@@ -575,6 +548,9 @@ module calendar_tb;
     item.planned_multiframe = multiframe;
     sweep_changes.push_back(item);
   endfunction
+
+  // Multiframes of which every slot must be sent, each to its client
+  bit whole_multiframe [int];
 
   // End the stream part way through a multiframe, as a lock loss does, and drop alignment
   function automatic void plan_loss();
@@ -599,10 +575,10 @@ module calendar_tb;
     void'(plan_multiframe(-1));
   endfunction
 
-  int sweep_a;
-  int sweep_b_in_use;
-  int sweep_b_switch;
-  int sweep_b_both;
+  // Set C of each instance at the middle of the last planned multiframe, for the start that follows it
+  function automatic void plan_c_next(input int c0, input int c1);
+    void'(plan_pair_event(quarter_at(mf_mid_cycle[build_multiframe]), EV_CBITS, c0, c1));
+  endfunction
 
   function automatic void plan_scenario();
     logic [127:0] numbers;
@@ -610,7 +586,10 @@ module calendar_tb;
     logic [319:0] all_x;
     logic [15:0]  number_x;
     logic [15:0]  number_z;
+    logic [15:0]  spare [2];
     int           multiframe;
+    int           sweep;
+    int           c;
     int           t;
     Event         item;
 
@@ -655,12 +634,12 @@ module calendar_tb;
     void'(plan_pair_event(t, EV_CBITS, 0, 0));
     void'(plan_multiframe(-1));
     void'(plan_multiframe(-1));
-    sweep_a = new_sweep("a");
+    sweep = new_sweep("a", 1'b1);
     for (int step = 0; step < SWEEP_STEPS; step++) begin
       t = plan_start_after(sweep_offset(step), step % 2, multiframe);
       same_numbers[15:0] = (same_numbers[15:0] == number_x) ? number_z : number_x;
       item = plan_clients(t, same_numbers);
-      record_sweep(item, sweep_a, multiframe);
+      record_sweep(item, sweep, multiframe);
       void'(plan_multiframe(-1));
     end
 
@@ -672,11 +651,11 @@ module calendar_tb;
     plan_random_calendars(t, numbers);
     void'(plan_multiframe(-1));
     void'(plan_multiframe(-1));
-    sweep_b_in_use = new_sweep("b in use");
+    sweep = new_sweep("b in use", 1'b1);
     for (int step = 0; step < SWEEP_STEPS; step++) begin
       t = plan_start_after(sweep_offset(step), step % 2, multiframe);
       item = plan_entry(t, (step / 2) % 2, 1'b0, random_below(20));
-      record_sweep(item, sweep_b_in_use, multiframe);
+      record_sweep(item, sweep, multiframe);
       void'(plan_multiframe(-1));
     end
 
@@ -684,7 +663,7 @@ module calendar_tb;
     // can deliver them with few calendar repetitions. Go through every ordered pair of two of the five
     // groups of four instance slots, at every even offset from 6 to 24 core cycles.
     plan_case(quarter_at(mf_mid_cycle[build_multiframe]), "b both");
-    sweep_b_both = new_sweep("b both", 6, 24);
+    sweep = new_sweep("b both", 1'b1, 6, 24);
     for (int step = 0; step < 100; step++) begin
       int first_group;
       int second_group;
@@ -694,7 +673,7 @@ module calendar_tb;
       first_instance = (step / 20) % 2;
       t = plan_start_after(6 + 2 * ((step + step / 20) % 10), step % 2, multiframe);
       item = plan_entry(t, first_instance, 1'b0, 4 * first_group + random_below(4));
-      record_sweep(item, sweep_b_both, multiframe);
+      record_sweep(item, sweep, multiframe);
       void'(plan_entry(t + 4, 1 - first_instance, 1'b0, 4 * second_group + random_below(4)));
       void'(plan_multiframe(-1));
     end
@@ -703,11 +682,11 @@ module calendar_tb;
     t = quarter_at(mf_mid_cycle[build_multiframe]);
     plan_case(t, "b switch");
     void'(plan_pair_event(t, EV_CBITS, 1, 1));
-    sweep_b_switch = new_sweep("b switch");
+    sweep = new_sweep("b switch", 1'b1);
     for (int step = 0; step < SWEEP_STEPS; step++) begin
       t = plan_start_after(sweep_offset(step), step % 2, multiframe);
       item = plan_entry(t, (step / 2) % 2, 1'b1, random_below(20));
-      record_sweep(item, sweep_b_switch, multiframe);
+      record_sweep(item, sweep, multiframe);
       multiframe = plan_multiframe(-1);
       void'(plan_pair_event(quarter_at(mf_mid_cycle[multiframe]), EV_CBITS, 0, 0));
       multiframe = plan_multiframe(-1);
@@ -716,8 +695,8 @@ module calendar_tb;
       end
     end
 
-    // Case b: the calendars of instance 1 become invalid in the window of a CLIENT_NUM change, which must
-    // not hold the calendar in use, and valid again well before the second multiframe start after
+    // Case b: the calendars of instance 1 become invalid in the window of a CLIENT_NUM change, and valid
+    // again well before the second multiframe start after
     plan_case(quarter_at(mf_mid_cycle[build_multiframe]), "b not ready");
     for (int step = 0; step < 6; step++) begin
       t = plan_start_after(8 + 4 * step, step % 2, multiframe);
@@ -728,6 +707,19 @@ module calendar_tb;
       void'(plan_multiframe(-1));
       t = plan_start_after(80, random_below(2), multiframe);
       void'(plan_pair_event(t, EV_VALID, 1, 1));
+    end
+
+    // Case b: the calendars of instance 1 become valid with a new entry of calendar A, the calendar in use,
+    // and another entry of instance 0 follows four quarter-rate cycles later, so that the tables are copied
+    // only well after a whole rebuild. Sweep the multiframe start from 26 to 48 core cycles after the first.
+    plan_case(quarter_at(mf_mid_cycle[build_multiframe]), "b valid with update");
+    for (int step = 0; step < 24; step++) begin
+      t = plan_start_after(26 + 2 * (step / 2), step % 2, multiframe);
+      void'(plan_pair_event(t - 40, EV_VALID, 1, 0));
+      void'(plan_pair_event(t, EV_VALID, 1, 1));
+      void'(plan_entry(t, 1, 1'b0, random_below(20)));
+      void'(plan_entry(t + 16, 0, 1'b0, random_below(20)));
+      void'(plan_multiframe(-1));
     end
 
     // Case c: loss, the numbers change order while not aligned, and realignment with port 0 lower
@@ -764,16 +756,119 @@ module calendar_tb;
     void'(plan_multiframe(-1));
     plan_numbers_at(8, 1, 8);
 
-    // Case d: the numbers change order while not aligned, shortly before a realignment, so that the first
-    // multiframe start after it comes 14 or 60 core cycles after the change
+    // Case a: CLIENT_NUM written with the numbers it holds next to a multiframe start at which C of the
+    // lower instance, port 1, changes. The multiframe after it keeps C, so that every swept start switches.
+    numbers = random_clients();
+    t = quarter_at(mf_mid_cycle[build_multiframe]);
+    plan_case(t, "a same number");
+    void'(plan_clients(t, numbers));
+    plan_distinct_calendars(t, numbers);
+    void'(plan_pair_event(t, EV_CBITS, 1, 0));
+    void'(plan_multiframe(-1));
+    void'(plan_multiframe(-1));
+    sweep = new_sweep("a same number", 1'b0);
+    c = 0;
+    for (int step = 0; step < SWEEP_STEPS; step++) begin
+      c = 1 - c;
+      plan_c_next(1 - c, c);
+      t = plan_start_after(sweep_offset(step), (step + step / 2) % 2, multiframe);
+      item = plan_clients(t, numbers);
+      record_sweep(item, sweep, multiframe);
+      void'(plan_multiframe(-1));
+    end
+
+    // Case a: the number of client 7, which no slot uses, moves to another number that no slot uses, next
+    // to a multiframe start at which C changes
+    spare[0] = fresh_number(numbers, 8);
+    numbers[16*7 +: 16] = spare[0];
+    spare[1] = fresh_number(numbers, 8);
+    t = quarter_at(mf_mid_cycle[build_multiframe]);
+    plan_case(t, "a unused client");
+    void'(plan_clients(t, numbers));
+    void'(plan_multiframe(-1));
+    sweep = new_sweep("a unused client", 1'b0);
+    for (int step = 0; step < SWEEP_STEPS; step++) begin
+      c = 1 - c;
+      plan_c_next(1 - c, c);
+      t = plan_start_after(sweep_offset(step), (step + step / 2) % 2, multiframe);
+      numbers[16*7 +: 16] = spare[(step + 1) % 2];
+      item = plan_clients(t, numbers);
+      record_sweep(item, sweep, multiframe);
+      void'(plan_multiframe(-1));
+    end
+
+    // Case b: the calendars become invalid, so that a multiframe start copies an empty table, as after a
+    // reset, and new calendars arrive during the loss. Overhead updates of calendar B, which is not in use,
+    // then come every 13 quarter-rate cycles, and next to every multiframe start after the realignment.
+    t = quarter_at(mf_mid_cycle[build_multiframe]);
+    plan_case(t, "b every start");
+    void'(plan_pair_event(t, EV_VALID, 0, 0));
     plan_loss();
-    plan_case(build_cycle, "d just before realignment");
-    idle_cycles(200);
-    t = plan_start_after(14, 0, multiframe);
-    void'(plan_pair_event(t, EV_INST, 9, 2));
-    void'(plan_pair_event(t + 1, EV_ALIGN, 1, 1));
+    t = quarter_at(build_cycle + 20);
+    numbers = random_clients();
+    void'(plan_clients(t, numbers));
+    plan_distinct_calendars(t, numbers);
+    void'(plan_pair_event(t, EV_INST, 9, 3));
+    void'(plan_pair_event(t, EV_CBITS, 1, 0));
+    void'(plan_pair_event(t + 40, EV_VALID, 1, 1));
+    for (int update = 0; update < 4; update++) begin
+      void'(plan_entry(t + 80 + 52 * update, update % 2, 1'b1, random_below(20)));
+    end
+    idle_cycles(300);
+    plan_realign(1);
+    sweep = new_sweep("b every start", 1'b0, 6, 24);
+    for (int step = 0; step < 20; step++) begin
+      t = plan_start_after(6 + 2 * (step / 2), step % 2, multiframe);
+      item = plan_entry(t, step % 2, 1'b1, random_below(20));
+      record_sweep(item, sweep, multiframe);
+    end
     void'(plan_multiframe(-1));
+
+    // Case b: the same through a loss and realignment, with C switching at every multiframe start, and each
+    // update next to a start in the calendar that C names from that start
+    plan_loss();
+    t = quarter_at(build_cycle + 8);
+    plan_case(t, "b every switch");
+    for (int update = 0; update < 4; update++) begin
+      void'(plan_entry(t + 52 * update, update % 2, 1'b1, random_below(20)));
+    end
+    void'(plan_pair_event(t + 208, EV_CBITS, 0, 1));
+    idle_cycles(240);
+    plan_realign(1);
+    sweep = new_sweep("b every switch", 1'b1);
+    c = 1;
+    for (int step = 0; step < SWEEP_STEPS; step++) begin
+      t = plan_start_after(sweep_offset(step), step % 2, multiframe);
+      item = plan_entry(t, (step / 2) % 2, c[0], random_below(20));
+      record_sweep(item, sweep, multiframe);
+      c = 1 - c;
+      plan_c_next(1 - c, c);
+    end
     void'(plan_multiframe(-1));
+
+    // Case d: while not aligned, the numbers change order so that port 1 becomes lower, shortly before a
+    // realignment with port 1 lower, at every even offset from 8 to 40 core cycles before the first
+    // multiframe start after it. C of the two instances differs, and the calendars differ in every slot.
+    plan_loss();
+    t = quarter_at(build_cycle);
+    plan_case(t, "d just before realignment");
+    plan_distinct_calendars(t, plan_numbers);
+    sweep = new_sweep("d just before realignment", 1'b0, 8, 40);
+    for (int step = 0; step < 34; step++) begin
+      if (step > 0) begin
+        plan_loss();
+      end
+      void'(plan_pair_event(quarter_at(build_cycle + 4), EV_INST, 3, 9));
+      idle_cycles(60);
+      t = plan_start_after(8 + 2 * (step / 2), step % 2, multiframe);
+      item = plan_pair_event(t, EV_INST, 9, 2);
+      record_sweep(item, sweep, multiframe);
+      void'(plan_pair_event(t + 1 + step % 5, EV_ALIGN, 1, 1));
+      whole_multiframe[multiframe] = 1'b1;
+      void'(plan_multiframe(-1));
+    end
+
+    // Case d: the same 60 core cycles before the first multiframe start
     plan_loss();
     plan_case(build_cycle, "d before realignment");
     idle_cycles(200);
@@ -785,7 +880,12 @@ module calendar_tb;
     idle_cycles(80);
   endfunction
 
-  // Group calendar model. While aligned, the swap set at realignment orders the instances.
+  // Group calendar model. The tables hold each instance's entries in its own slots, entry m of instance i
+  // at 2m + i, and group slot s reads entry s ^ lower1. The quarter-rate copies of the aligned flag and
+  // the swap order the instances while aligned.
+  bit aligned_qtr = 1'b0;
+  bit swap_qtr = 1'b0;
+
   function automatic logic [3:0] client_of(input logic [15:0] number);
     logic [3:0] found;
     found = 4'b0000;
@@ -800,11 +900,11 @@ module calendar_tb;
   endfunction
 
   function automatic bit model_lower1();
-    return aligned ? swap : inst_num1 < inst_num0;
+    return aligned_qtr ? swap_qtr : inst_num1 < inst_num0;
   endfunction
 
-  function automatic bit model_ready();
-    return cal_valid0 && cal_valid1 && (aligned || inst_num0 != inst_num1);
+  function automatic bit model_usable();
+    return cal_valid0 && cal_valid1 && (aligned_qtr || inst_num0 != inst_num1);
   endfunction
 
   function automatic bit model_c();
@@ -813,35 +913,45 @@ module calendar_tb;
 
   function automatic void model_tables(output logic [39:0] a_valid, output logic [119:0] a_client,
                                        output logic [39:0] b_valid, output logic [119:0] b_client);
-    bit lower1;
-    lower1 = model_lower1();
-    for (int g = 0; g < SLOTS; g++) begin
-      bit         from_1;
+    for (int e = 0; e < SLOTS; e++) begin
       logic [3:0] found_a;
       logic [3:0] found_b;
-      from_1 = (g % 2 == 0) ? lower1 : !lower1;
-      found_a = client_of(from_1 ? cal_a1[16*(g/2) +: 16] : cal_a0[16*(g/2) +: 16]);
-      found_b = client_of(from_1 ? cal_b1[16*(g/2) +: 16] : cal_b0[16*(g/2) +: 16]);
-      a_valid[g] = found_a[3];
-      a_client[3*g +: 3] = found_a[2:0];
-      b_valid[g] = found_b[3];
-      b_client[3*g +: 3] = found_b[2:0];
+      found_a = client_of((e % 2 == 1) ? cal_a1[16*(e/2) +: 16] : cal_a0[16*(e/2) +: 16]);
+      found_b = client_of((e % 2 == 1) ? cal_b1[16*(e/2) +: 16] : cal_b0[16*(e/2) +: 16]);
+      a_valid[e] = found_a[3];
+      a_client[3*e +: 3] = found_a[2:0];
+      b_valid[e] = found_b[3];
+      b_client[3*e +: 3] = found_b[2:0];
     end
   endfunction
 
-  // Configuration history, one entry per set of changes at one core edge
+  // Put a table into group order
+  function automatic void group_order(input logic [39:0] valid, input logic [119:0] client, input bit lower1,
+                                      output logic [39:0] group_valid, output logic [119:0] group_client);
+    for (int s = 0; s < SLOTS; s++) begin
+      int e;
+      e = s ^ int'(lower1);
+      group_valid[s] = valid[e];
+      group_client[3*s +: 3] = valid[e] ? client[3*e +: 3] : 3'd0;
+    end
+  endfunction
+
+  // Configuration history, one entry per set of changes at one core edge. Alignment changes are entered
+  // at the quarter-rate edge that takes them, as if the quarter-rate inputs had changed there.
   int           config_time [$];
   logic [39:0]  config_a_valid [$];
   logic [119:0] config_a_client [$];
   logic [39:0]  config_b_valid [$];
   logic [119:0] config_b_client [$];
   bit           config_c [$];
-  bit           config_ready [$];
-  bit           config_tables_changed [$];
+  bit           config_lower [$];
+  bit           config_usable [$];
+  int           config_usable_since [$];
+  int           config_last_input [$];
   int           last_change_time = -1000;
   bit           tables_failing = 1'b0;
 
-  function automatic void push_config(input int t);
+  function automatic void push_config(input int t, input bit input_changed);
     logic [39:0]  a_valid;
     logic [119:0] a_client;
     logic [39:0]  b_valid;
@@ -855,33 +965,33 @@ module calendar_tb;
     config_b_valid.push_back(b_valid);
     config_b_client.push_back(b_client);
     config_c.push_back(model_c());
-    config_ready.push_back(model_ready());
-    config_tables_changed.push_back(last < 0 || a_valid != config_a_valid[last] || b_valid != config_b_valid[last] ||
-                                    (a_client & spread(a_valid)) != (config_a_client[last] & spread(a_valid)) ||
-                                    (b_client & spread(b_valid)) != (config_b_client[last] & spread(b_valid)));
+    config_lower.push_back(model_lower1());
+    config_usable.push_back(model_usable());
+    config_usable_since.push_back((last >= 0 && config_usable[last] && model_usable()) ? config_usable_since[last] : t);
+    config_last_input.push_back(input_changed ? t : (last >= 0 ? config_last_input[last] : -1000));
   endfunction
 
-  function automatic logic [119:0] spread(input logic [39:0] valid);
-    logic [119:0] mask;
-    for (int s = 0; s < SLOTS; s++) begin
-      mask[3*s +: 3] = {3{valid[s]}};
+  // The calendar that a copy takes from the tables of configuration j, with C and the order of configuration i
+  function automatic void selected(input int j, input int i, output logic [39:0] valid, output logic [119:0] client);
+    if (config_c[i]) begin
+      group_order(config_b_valid[j], config_b_client[j], config_lower[i], valid, client);
+    end else begin
+      group_order(config_a_valid[j], config_a_client[j], config_lower[i], valid, client);
     end
-    return mask;
   endfunction
 
-  // The calendar that the deinterleaver copies from configuration i
-  function automatic void selected(input int i, output logic [39:0] valid, output logic [119:0] client);
-    valid = config_c[i] ? config_b_valid[i] : config_a_valid[i];
-    client = config_c[i] ? config_b_client[i] : config_a_client[i];
-    if (!config_ready[i]) begin
-      valid = '0;
+  // A configuration is copied into the tables if no other table input changes within a whole rebuild after it
+  function automatic bit settled(input int j);
+    for (int k = j + 1; k < config_time.size() && config_time[k] < config_time[j] + REBUILD_CYCLES; k++) begin
+      if (config_last_input[k] == config_time[k]) begin
+        return 1'b0;
+      end
     end
+    return 1'b1;
   endfunction
 
   // Apply the changes of one core edge
-  int  valid_change_time = -1000;
-
-  function automatic void apply_event(input Event item, input int t);
+  function automatic void apply_event(input Event item, input int t, inout bit input_changed);
     if (item.kind != EV_CASE && item.kind != EV_ALIGN && t % 4 != 0) begin
       report($sformatf("a quarter-rate input is planned off a quarter-rate edge (kind %0d)", item.kind));
     end
@@ -893,10 +1003,12 @@ module calendar_tb;
       EV_CLIENTS: begin
         client_num = item.numbers;
         client_num_written = 1'b1;
+        input_changed = 1'b1;
       end
       EV_CALENDARS: begin
         cal_changed0 = cal_changed0 | cal_a0 != item.calendar[0] | cal_b0 != item.calendar[1];
         cal_changed1 = cal_changed1 | cal_a1 != item.calendar[2] | cal_b1 != item.calendar[3];
+        input_changed = input_changed | cal_changed0 | cal_changed1;
         cal_a0 = item.calendar[0];
         cal_b0 = item.calendar[1];
         cal_a1 = item.calendar[2];
@@ -914,6 +1026,7 @@ module calendar_tb;
         end else begin
           cal_changed1 = 1'b1;
         end
+        input_changed = 1'b1;
       end
       EV_INST: begin
         inst_num0 = 8'(item.a);
@@ -928,7 +1041,6 @@ module calendar_tb;
       EV_VALID: begin
         cal_valid0 = item.a[0];
         cal_valid1 = item.b[0];
-        valid_change_time = t;
         $display("calendar_tb: core cycle %0d, calendars valid %0d and %0d", t, item.a, item.b);
       end
       default: begin
@@ -942,14 +1054,26 @@ module calendar_tb;
 
   function automatic void apply_events(input int t);
     bit changed;
+    bit input_changed;
+
+    // Take the alignment that the quarter-rate edge of this cycle sampled
+    if (t % 4 == 0 && (aligned_qtr != aligned || swap_qtr != swap)) begin
+      aligned_qtr = aligned;
+      swap_qtr = swap;
+      push_config(t, 1'b0);
+      last_change_time = t;
+      tables_failing = 1'b0;
+    end
+
     changed = 1'b0;
+    input_changed = 1'b0;
     while (next_event < schedule.size() && schedule[next_event].t <= t) begin
       Event item;
       item = schedule[next_event];
       if (item.t < t) begin
         report($sformatf("event of core cycle %0d applied late", item.t));
       end
-      apply_event(item, t);
+      apply_event(item, t, input_changed);
       if (item.kind != EV_CASE) begin
         changed = 1'b1;
         item.config_index = config_time.size();
@@ -957,91 +1081,113 @@ module calendar_tb;
       next_event++;
     end
     if (changed) begin
-      push_config(t);
+      push_config(t, input_changed);
       last_change_time = t;
       tables_failing = 1'b0;
     end
   endfunction
 
-  // Check the group calendars, the selection and the ready flag at a quarter-rate edge
+  // Check the group calendars, the selection, the order and the ready flag at a quarter-rate edge, against
+  // the configuration that the edge took
   int table_checks = 0;
   int ready_checks = 0;
+  int ready_rises = 0;
+  bit ready_before = 1'b0;
   bit ready_failing = 1'b0;
+  bit select_failing = 1'b0;
 
-  int usable_lost_time = -1000;
-
-  function automatic void check_tables(input int t);
+  function automatic bit tables_differ(input int i, input string when);
+    logic [39:0]  seen_a_valid;
+    logic [119:0] seen_a_client;
+    logic [39:0]  seen_b_valid;
+    logic [119:0] seen_b_client;
     logic [39:0]  a_valid;
     logic [119:0] a_client;
     logic [39:0]  b_valid;
     logic [119:0] b_client;
     logic [39:0]  wrong_a;
     logic [39:0]  wrong_b;
+    group_order(gcal_a_valid, gcal_a_client, gcal_lower, seen_a_valid, seen_a_client);
+    group_order(gcal_b_valid, gcal_b_client, gcal_lower, seen_b_valid, seen_b_client);
+    group_order(config_a_valid[i], config_a_client[i], config_lower[i], a_valid, a_client);
+    group_order(config_b_valid[i], config_b_client[i], config_lower[i], b_valid, b_client);
+    for (int s = 0; s < SLOTS; s++) begin
+      wrong_a[s] = seen_a_valid[s] !== a_valid[s] || seen_a_client[3*s +: 3] !== a_client[3*s +: 3];
+      wrong_b[s] = seen_b_valid[s] !== b_valid[s] || seen_b_client[3*s +: 3] !== b_client[3*s +: 3];
+    end
+    checks++;
+    if (wrong_a != '0 || wrong_b != '0) begin
+      report($sformatf("%s, CAL_A differs in group slots %s and CAL_B in group slots %s (lower instance %0d)", when,
+                       slot_list(wrong_a), slot_list(wrong_b), config_lower[i]), !tables_failing);
+      tables_failing = 1'b1;
+      return 1'b1;
+    end
+    return 1'b0;
+  endfunction
 
-    // Allow gcal_ready only once a whole rebuild of the five parts has passed since the calendar became usable
-    if (!model_ready()) begin
-      usable_lost_time = t;
+  function automatic void check_tables(input int t);
+    int i;
+    if (t < 8) begin
+      return;
+    end
+    i = config_at_or_before(t - 4);
+
+    // Check the calendar that C names and the instance order, one quarter-rate cycle after their inputs
+    checks += 2;
+    if (gcal_sel !== config_c[i] || gcal_lower !== config_lower[i]) begin
+      report($sformatf("gcal_sel %b and gcal_lower %b, expected C %b and lower instance %0d", gcal_sel, gcal_lower,
+                       config_c[i], config_lower[i]), !select_failing);
+      select_failing = 1'b1;
     end else begin
-      checks++;
-      if (gcal_ready === 1'b1 && t - usable_lost_time < 20) begin
+      select_failing = 1'b0;
+    end
+
+    // Lower gcal_ready one quarter-rate cycle after the inputs become unusable and never otherwise, and raise
+    // it only after a whole rebuild, at the latest at the first copy of the tables after one
+    ready_checks++;
+    checks++;
+    if (!config_usable[i]) begin
+      if (gcal_ready !== 1'b0) begin
+        report($sformatf("gcal_ready %b, expected 0 (instance numbers %0d and %0d, calendars valid %b%b, aligned %b)",
+                         gcal_ready, inst_num0, inst_num1, cal_valid0, cal_valid1, aligned_qtr), !ready_failing);
+        ready_failing = 1'b1;
+      end else begin
+        ready_failing = 1'b0;
+      end
+    end else if (ready_before && gcal_ready !== 1'b1) begin
+      report($sformatf("gcal_ready falls while the inputs stay usable (instance numbers %0d and %0d, aligned %b, swap %b)",
+                       inst_num0, inst_num1, aligned_qtr, swap_qtr), !ready_failing);
+      ready_failing = 1'b1;
+    end else if (!ready_before && gcal_ready === 1'b1) begin
+      ready_rises++;
+      if (t - config_usable_since[i] < REBUILD_CYCLES) begin
         report($sformatf("gcal_ready rose %0d core cycles after the calendar became usable, before a whole rebuild",
-                         t - usable_lost_time));
+                         t - config_usable_since[i]));
       end
+      ready_failing = 1'b0;
+    end else if (gcal_ready !== 1'b1 && t >= config_usable_since[i] + READY_USABLE_CYCLES &&
+                 t >= config_last_input[i] + READY_CHANGE_CYCLES) begin
+      report($sformatf("gcal_ready %b %0d core cycles after the calendar became usable and %0d after its last change",
+                       gcal_ready, t - config_usable_since[i], t - config_last_input[i]), !ready_failing);
+      ready_failing = 1'b1;
+    end else begin
+      ready_failing = 1'b0;
     end
+    ready_before = gcal_ready === 1'b1;
 
-    // Hold gcal_ready high at every edge while aligned with valid calendars
-    if (aligned && cal_valid0 && cal_valid1 && t - valid_change_time >= READY_SETTLE_CYCLES) begin
-      ready_checks++;
-      checks++;
-      if (gcal_ready !== 1'b1) begin
-        report($sformatf("gcal_ready %b while aligned (instance numbers %0d and %0d, swap %0b)", gcal_ready,
-                         inst_num0, inst_num1, swap), !ready_failing);
-        ready_failing = 1'b1;
-      end else begin
-        ready_failing = 1'b0;
-      end
-    end else if (t - last_change_time >= READY_SETTLE_CYCLES) begin
-      ready_checks++;
-      checks++;
-      if (gcal_ready !== model_ready()) begin
-        report($sformatf("gcal_ready %b, expected %b (instance numbers %0d and %0d, calendars valid %b%b, aligned %b)",
-                         gcal_ready, model_ready(), inst_num0, inst_num1, cal_valid0, cal_valid1, aligned),
-               !ready_failing);
-        ready_failing = 1'b1;
-      end else begin
-        ready_failing = 1'b0;
-      end
-    end
-
+    // Check the tables once every input has settled
     if (t - last_change_time < SETTLE_CYCLES) begin
       return;
     end
-    model_tables(a_valid, a_client, b_valid, b_client);
-    wrong_a = '0;
-    wrong_b = '0;
-    for (int s = 0; s < SLOTS; s++) begin
-      wrong_a[s] = gcal_a_valid[s] !== a_valid[s] || (a_valid[s] && gcal_a_client[3*s +: 3] !== a_client[3*s +: 3]);
-      wrong_b[s] = gcal_b_valid[s] !== b_valid[s] || (b_valid[s] && gcal_b_client[3*s +: 3] !== b_client[3*s +: 3]);
-    end
     table_checks++;
-    checks++;
-    if (wrong_a != '0 || wrong_b != '0) begin
-      report($sformatf("%0d core cycles after the last change, CAL_A differs in slots %s and CAL_B in slots %s (lower instance %0d)",
-                       t - last_change_time, slot_list(wrong_a), slot_list(wrong_b), model_lower1()), !tables_failing);
-      tables_failing = 1'b1;
-    end
-    checks++;
-    if (gcal_sel !== model_c()) begin
-      report($sformatf("gcal_sel %b, expected C %b of instance %0d", gcal_sel, model_c(), model_lower1()),
-             !tables_failing);
-      tables_failing = 1'b1;
-    end
+    void'(tables_differ(i, $sformatf("%0d core cycles after the last change", t - last_change_time)));
   endfunction
 
   // Observe the deinterleaver: the copy edge of each multiframe, and the mapping of every block
   logic [7:0]   taken_valid = '0;
   int           copy_edge [int];
   string        copy_case [int];
+  bit           copy_ready [int];
   int           copy_pending_edge = -1;
   int           copy_pending_multiframe = -1;
   int           use_multiframe = -1;
@@ -1118,7 +1264,8 @@ module calendar_tb;
       end
     end
 
-    // Note the word that the deinterleaver takes at the next half-rate edge
+    // Note the word that the deinterleaver takes at the next half-rate edge, with the gcal_ready that it
+    // sees there, which no quarter-rate edge changes before it
     taken_valid = w_valid;
     for (int l = 0; l < LANES; l++) begin
       if (w_valid[l] && w_first[l] && w_mfs[l]) begin
@@ -1126,12 +1273,15 @@ module calendar_tb;
         copy_pending_multiframe = int'(w_data[68*l+6 +: 16]);
         copy_edge[copy_pending_multiframe] = t + 2;
         copy_case[copy_pending_multiframe] = case_name;
+        copy_ready[copy_pending_multiframe] = gcal_ready === 1'b1;
       end
     end
   endfunction
 
-  // Judge each multiframe once its blocks have left: one calendar for all of it, from a configuration that
-  // the deinterleaver could see, never older than the one before, and late only after a table change
+  // Judge each multiframe once its blocks have left. It must go by the calendar that C names at its start,
+  // in the instance order of that start, from the tables of one configuration, never older than the newest
+  // one that had time to reach the tables or than the one of the multiframe before. A multiframe copied
+  // while gcal_ready is low deletes every block.
   int  judged_next = 0;
   int  multiframes_judged = 0;
   int  chosen [int];
@@ -1155,11 +1305,11 @@ module calendar_tb;
     return i;
   endfunction
 
-  function automatic logic [39:0] differing_slots(input int i, input int multiframe);
+  function automatic logic [39:0] differing_slots(input int j, input int i, input int multiframe);
     logic [39:0]  valid;
     logic [119:0] client;
     logic [39:0]  wrong;
-    selected(i, valid, client);
+    selected(j, i, valid, client);
     for (int s = 0; s < SLOTS; s++) begin
       wrong[s] = seen_slots[multiframe][s] && (seen_valid[multiframe][s] != valid[s] ||
                  (valid[s] && seen_client[multiframe][3*s +: 3] != client[3*s +: 3]));
@@ -1167,20 +1317,11 @@ module calendar_tb;
     return wrong;
   endfunction
 
-  function automatic bit fits(input int i, input int multiframe);
-    if (differing_slots(i, multiframe) != '0) begin
-      return 1'b0;
-    end
-    return !seen_c.exists(multiframe) || seen_c[multiframe] == int'(config_c[i]);
-  endfunction
-
   function automatic void judge(input int multiframe);
-    int  edge_time;
-    int  newest;
-    int  previous;
-    int  lowest;
-    int  found;
-    bit  window;
+    int edge_time;
+    int newest;
+    int lowest;
+    int found;
     if (!seen_slots.exists(multiframe)) begin
       return;
     end
@@ -1195,38 +1336,71 @@ module calendar_tb;
                        edge_time, mf_copy_plan[multiframe]));
     end
     newest = config_before(edge_time);
-    previous = (multiframe > 0 && copy_edge.exists(multiframe - 1)) ? config_before(copy_edge[multiframe - 1]) : 0;
-    window = 1'b0;
-    for (int i = 0; i < config_time.size(); i++) begin
-      if (config_tables_changed[i] && config_time[i] > edge_time - LATE_CYCLES && config_time[i] < edge_time) begin
-        window = 1'b1;
-      end
-    end
-    // A calendar that is not ready is copied at once
-    if (!config_ready[newest]) begin
-      window = 1'b0;
-    end
-    lowest = window ? config_at_or_before(edge_time - LATE_CYCLES) : newest;
-    if (lowest < previous) begin
-      lowest = previous;
-    end
-    if (lowest < last_chosen) begin
-      lowest = last_chosen;
-    end
-
-    found = -1;
-    for (int i = newest; i >= lowest && found < 0; i--) begin
-      if (fits(i, multiframe)) begin
-        found = i;
-      end
-    end
-    // Keeping the calendar of the multiframe before is allowed once, after a change within the window
-    if (found < 0 && window && last_chosen >= previous && fits(last_chosen, multiframe)) begin
-      found = last_chosen;
-    end
-
     multiframes_judged++;
+
+    // Take the calendar that C names at this start
     checks++;
+    if (!seen_c.exists(multiframe) || seen_c[multiframe] != int'(config_c[newest])) begin
+      string in_use;
+      in_use = !seen_c.exists(multiframe) ? "unknown" : (seen_c[multiframe] != 0) ? "B" : "A";
+      report($sformatf("multiframe %0d, copied at core cycle %0d, goes by calendar %s while C names %s",
+                       multiframe, edge_time, in_use, config_c[newest] ? "B" : "A"));
+    end
+
+    // Check every slot of a multiframe that must send them all
+    if (whole_multiframe.exists(multiframe)) begin
+      checks++;
+      if (seen_slots[multiframe] != '1 || seen_valid[multiframe] != '1) begin
+        report($sformatf("multiframe %0d, copied at core cycle %0d, sends group slots %s and deletes %s of them",
+                         multiframe, edge_time, slot_list(seen_slots[multiframe]),
+                         slot_list(seen_slots[multiframe] & ~seen_valid[multiframe])));
+      end
+    end
+
+    // Delete every block of a multiframe copied while the calendar is not ready, and let that happen only
+    // while the inputs are unusable or shortly after they become usable
+    checks++;
+    if (!copy_ready[multiframe]) begin
+      chosen[multiframe] = -2;
+      if (seen_valid[multiframe] != '0) begin
+        report($sformatf("multiframe %0d, copied at core cycle %0d while gcal_ready is low, sends group slots %s",
+                         multiframe, edge_time, slot_list(seen_valid[multiframe])));
+      end
+      if (config_usable[newest] && edge_time > config_usable_since[newest] + READY_USABLE_CYCLES + 2 &&
+          edge_time > config_last_input[newest] + READY_CHANGE_CYCLES + 2) begin
+        report($sformatf("multiframe %0d, copied at core cycle %0d, deletes every block although the calendars have been usable since core cycle %0d",
+                         multiframe, edge_time, config_usable_since[newest]));
+      end
+      return;
+    end
+    if (!config_usable[newest]) begin
+      report($sformatf("multiframe %0d is copied with gcal_ready high although the calendars are not usable",
+                       multiframe));
+    end
+
+    // Find the newest tables that fit, from the oldest configuration that has surely reached them on, and
+    // built since the inputs became usable
+    lowest = last_chosen;
+    for (int j = newest; j >= 0 && config_usable[j]; j--) begin
+      if (j < lowest) begin
+        break;
+      end
+      if (j == 0 || !config_usable[j-1]) begin
+        lowest = j;
+      end
+    end
+    for (int j = config_time.size() - 1; j > lowest; j--) begin
+      if (config_time[j] <= edge_time - NEW_BY_CYCLES && settled(j)) begin
+        lowest = j;
+        break;
+      end
+    end
+    found = -1;
+    for (int j = newest; j >= lowest && found < 0; j--) begin
+      if (differing_slots(j, newest, multiframe) == '0) begin
+        found = j;
+      end
+    end
     chosen[multiframe] = found;
     if (found >= 0) begin
       last_chosen = found;
@@ -1237,23 +1411,17 @@ module calendar_tb;
       logic [39:0] against_old;
       logic [39:0] against_new;
       string       what;
-      against_old = differing_slots(last_chosen, multiframe);
-      against_new = differing_slots(newest, multiframe);
+      against_old = differing_slots(lowest, newest, multiframe);
+      against_new = differing_slots(newest, newest, multiframe);
       if (seen_valid[multiframe] == '0) begin
         what = "deletes every block";
       end else begin
-        what = $sformatf("differs from the calendar in use before in slots %s and from the newest calendar in slots %s",
+        what = $sformatf("differs from the old tables in slots %s and from the new in slots %s",
                          slot_list(against_old), slot_list(against_new));
       end
-      report($sformatf("multiframe %0d, copied at core cycle %0d, %s (cal_in_use %0d, expected %0d or %0d; last change at core cycle %0d)",
-                       multiframe, edge_time, what, seen_c.exists(multiframe) ? seen_c[multiframe] : -1,
-                       config_c[last_chosen], config_c[newest], config_time[newest]));
-      for (int i = last_chosen + 1; i <= newest; i++) begin
-        if (fits(i, multiframe)) begin
-          report($sformatf("multiframe %0d matches the calendar of core cycle %0d, which it may not use", multiframe,
-                           config_time[i]));
-        end
-      end
+      report($sformatf("multiframe %0d, copied at core cycle %0d, %s (calendar %s, lower instance %0d, tables of core cycles %0d to %0d)",
+                       multiframe, edge_time, what, config_c[newest] ? "B" : "A", config_lower[newest],
+                       config_time[lowest], config_time[newest]));
     end
   endfunction
 
@@ -1271,23 +1439,25 @@ module calendar_tb;
     case_name = current;
   endfunction
 
-  // Report each sweep: at every offset from the change to the copy, whether the new calendar was in use from
-  // that start (N), from the next one (D), came too late for that start (A), or a multiframe failed (X)
+  // Report each sweep: at every offset from the change to the copy, whether the new tables were in use from
+  // that start (N) or from the next one (O), came later (L), or the multiframe was deleted (E) or failed (X)
   function automatic void report_sweeps();
-    case_name = "sweep outcomes";
     for (int sweep = 0; sweep < sweep_names.size(); sweep++) begin
       string line;
       bit    covered [int];
       bit    pair_covered [int];
-      int    largest_deferred;
+      int    largest_old;
+      case_name = sweep_names[sweep];
       line = "";
-      largest_deferred = -1000;
+      largest_old = -1000;
       covered.delete();
       pair_covered.delete();
       foreach (sweep_changes[k]) begin
-        Event item;
-        int   multiframe;
-        int   offset;
+        Event  item;
+        int    multiframe;
+        int    offset;
+        int    now_chosen;
+        int    next_chosen;
         string outcome;
         item = sweep_changes[k];
         if (item.sweep != sweep) begin
@@ -1301,35 +1471,44 @@ module calendar_tb;
         offset = copy_edge[multiframe] - item.t;
         covered[offset] = 1'b1;
         pair_covered[mf_first_cycle[multiframe] - item.t] = 1'b1;
-        if (chosen[multiframe] < 0 || chosen[multiframe + 1] < 0) begin
+        now_chosen = chosen[multiframe];
+        next_chosen = chosen[multiframe + 1];
+        if (now_chosen == -1) begin
           outcome = "X";
-        end else if (chosen[multiframe] >= item.config_index) begin
+        end else if (now_chosen == -2) begin
+          outcome = "E";
+        end else if (now_chosen >= item.config_index) begin
           outcome = "N";
-        end else if (chosen[multiframe + 1] >= item.config_index) begin
-          outcome = (item.t + 4 < copy_edge[multiframe]) ? "D" : "A";
-          if (outcome == "D" && offset > largest_deferred) begin
-            largest_deferred = offset;
+        end else if (next_chosen >= item.config_index || next_chosen == -2) begin
+          outcome = "O";
+          if (offset > largest_old) begin
+            largest_old = offset;
           end
+        end else if (next_chosen == -1) begin
+          outcome = "X";
         end else begin
           outcome = "L";
         end
         line = $sformatf("%s %0d%s", line, offset, outcome);
 
-        // A single change leaves every part stale until all five have been rebuilt, so a copy up to 20 core
-        // cycles after it keeps the calendar in use and a later copy takes the new one
-        if (sweep != sweep_b_both && offset >= DEFER_FIRST) begin
-          checks++;
-          if (offset <= DEFER_LAST && outcome != "D" || offset > DEFER_LAST && outcome != "N") begin
-            report($sformatf("sweep %s: a change %0d core cycles before the copy of multiframe %0d gave %s, expected %s",
-                             sweep_names[sweep], offset, multiframe, outcome, offset <= DEFER_LAST ? "D" : "N"));
-          end
+        // Never delete a multiframe in a sweep nor take a change after the next start. Where the change is
+        // to the calendar that the multiframe goes by, keep the old tables at a copy 4 or fewer core cycles
+        // after it, and take the new at a copy 26 or more after it.
+        checks++;
+        if (outcome == "E" || outcome == "L") begin
+          report($sformatf("sweep %s: a change %0d core cycles before the copy of multiframe %0d gave %s",
+                           sweep_names[sweep], offset, multiframe, outcome));
+        end else if (sweep_strict[sweep] && outcome != "X" &&
+                     (offset >= NEW_BY_CYCLES && outcome != "N" || offset <= OLD_UNTIL_CYCLES && outcome != "O")) begin
+          report($sformatf("sweep %s: a change %0d core cycles before the copy of multiframe %0d gave %s, expected %s",
+                           sweep_names[sweep], offset, multiframe, outcome, offset >= NEW_BY_CYCLES ? "N" : "O"));
         end
       end
       $display("calendar_tb: sweep %s, offset from change to copy in core cycles and outcome:%s", sweep_names[sweep],
                line);
-      if (largest_deferred > -1000) begin
-        $display("calendar_tb: sweep %s, largest offset at which the change waited a multiframe: %0d core cycles",
-                 sweep_names[sweep], largest_deferred);
+      if (largest_old > -1000) begin
+        $display("calendar_tb: sweep %s, largest offset at which a multiframe kept the old tables: %0d core cycles",
+                 sweep_names[sweep], largest_old);
       end
       for (int offset = sweep_first[sweep]; offset <= sweep_last[sweep]; offset += 2) begin
         checks++;

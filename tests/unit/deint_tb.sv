@@ -14,7 +14,9 @@ module deint_tb;
   // End the pairs before the first overhead pair at slot 35, so that the first restart comes mid-round
   localparam int PRE_PAIRS = 18;
   localparam int STREAM_START = 260;
-  localparam int SETTLE_CYCLES = 32;
+  // gcal_ready rises at the first copy of the tables after a whole rebuild that starts with part 0, up to ten
+  // quarter-rate cycles after the inputs become usable
+  localparam int SETTLE_CYCLES = 40;
 
   // Clocks, edges aligned
   logic clk_core = 1'b0;
@@ -76,13 +78,16 @@ module deint_tb;
   logic [7:0]   inst_num0 = '0;
   logic [7:0]   inst_num1 = '0;
   logic [127:0] client_num = '0;
+  logic         client_num_written = 1'b0;
+  logic         cal_changed0 = 1'b0;
+  logic         cal_changed1 = 1'b0;
   logic [39:0]  gcal_a_valid;
   logic [119:0] gcal_a_client;
   logic [39:0]  gcal_b_valid;
   logic [119:0] gcal_b_client;
   logic         gcal_sel;
+  logic         gcal_lower;
   logic         gcal_ready;
-  logic         gcal_stable;
   logic [7:0]   d_valid;
   logic [23:0]  d_client;
   logic [543:0] d_data;
@@ -135,16 +140,16 @@ module deint_tb;
     .aligned       (1'b0),
     .swap          (1'b0),
     .client_num    (client_num),
-    .client_num_written (1'b0),
-    .cal_changed0  (1'b0),
-    .cal_changed1  (1'b0),
+    .client_num_written (client_num_written),
+    .cal_changed0  (cal_changed0),
+    .cal_changed1  (cal_changed1),
     .gcal_a_valid  (gcal_a_valid),
     .gcal_a_client (gcal_a_client),
     .gcal_b_valid  (gcal_b_valid),
     .gcal_b_client (gcal_b_client),
     .gcal_sel      (gcal_sel),
-    .gcal_ready    (gcal_ready),
-    .gcal_stable   (gcal_stable)
+    .gcal_lower    (gcal_lower),
+    .gcal_ready    (gcal_ready)
   );
 
   fxdm_deint u_deint (
@@ -162,8 +167,8 @@ module deint_tb;
     .gcal_b_valid  (gcal_b_valid),
     .gcal_b_client (gcal_b_client),
     .gcal_sel      (gcal_sel),
+    .gcal_lower    (gcal_lower),
     .gcal_ready    (gcal_ready),
-    .gcal_stable   (gcal_stable),
     .d_valid       (d_valid),
     .d_client      (d_client),
     .d_data        (d_data),
@@ -288,9 +293,13 @@ module deint_tb;
   bit model_valid [SLOTS];
   int model_client [SLOTS];
 
+  function automatic bit model_lower();
+    return inst_num1 < inst_num0;
+  endfunction
+
   function automatic void group_calendar(input bit use_b);
     bit lower_is_1;
-    lower_is_1 = inst_num1 < inst_num0;
+    lower_is_1 = model_lower();
     for (int g = 0; g < SLOTS; g++) begin
       bit          from_1;
       logic [15:0] number;
@@ -318,7 +327,7 @@ module deint_tb;
   endfunction
 
   function automatic bit lower_c();
-    return (inst_num1 < inst_num0) ? c_bit1 : c_bit0;
+    return model_lower() ? c_bit1 : c_bit0;
   endfunction
 
   // Deinterleaver model, in stream order
@@ -328,6 +337,8 @@ module deint_tb;
   int previous_slot = -1;
   int round_offset = 0;
   bit model_in_use = 0;
+  bit model_copy_lower = 0;
+  int pair_order_blocks [2];
   int calendar_copies = 0;
   int calendar_switches = 0;
 
@@ -351,6 +362,7 @@ module deint_tb;
             calendar_switches++;
           end
           model_in_use = lower_c();
+          model_copy_lower = model_lower();
           calendar_copies++;
         end
       end else begin
@@ -368,6 +380,9 @@ module deint_tb;
       word.slot[l] = slot;
       word.keep[l] = table_valid[slot];
       word.client[l] = table_client[slot];
+      if (table_valid[slot] && (!table_valid[slot ^ 1] || table_client[slot ^ 1] != table_client[slot])) begin
+        pair_order_blocks[model_copy_lower]++;
+      end
       previous_slot = slot;
       next_slot = (slot + 1) % SLOTS;
     end
@@ -397,6 +412,7 @@ module deint_tb;
   int  last_half = 0;
   int  traffic_mode = 0;
   int  blocks_sent = 0;
+  int  rewrites = 0;
 
   function automatic logic [67:0] block_of(input int sequence_number, input bit upper);
     logic [67:0] block;
@@ -424,6 +440,20 @@ module deint_tb;
         client_num[16*0 +: 16] = random_client_number();
         client_num[16*3 +: 16] = client_num[16*1 +: 16];
         $display("deint_tb: multiframe 2 midway, client numbers changed");
+      end
+      4: begin
+        inst_num0 = 8'd3;
+        inst_num1 = 8'd9;
+        c_bit1 = 1'(random_below(2));
+        c_bit0 = 1'(random_below(2));
+        $display("deint_tb: multiframe 4 midway, instance 0 lower");
+      end
+      7: begin
+        inst_num0 = 8'd12;
+        inst_num1 = 8'd4;
+        c_bit1 = 1'(random_below(2));
+        c_bit0 = 1'(random_below(2));
+        $display("deint_tb: multiframe 7 midway, instance 1 lower");
       end
       default: begin
         if (random_below(2) == 0) begin
@@ -513,6 +543,12 @@ module deint_tb;
       next_pair(overhead, mfs, first, first_mfs, known);
       if (!overhead && period_position == 20 * reps / 2 + 1 && overheads_in_mf == MF_OVERHEADS / 2) begin
         midway_change();
+      end
+      // Write CLIENT_NUM with the numbers it holds shortly before every multiframe start from the third on,
+      // which must not put off the calendar that C names
+      if (known >= 0 && multiframe >= 1 && overheads_in_mf == 0 && period_position == 20 * reps - 8) begin
+        client_num_written = 1'b1;
+        rewrites++;
       end
       valid[p] = 1'b1;
       tag[2*p +: 2] = {mfs, overhead};
@@ -604,13 +640,19 @@ module deint_tb;
     if (gcal_sel !== lower_c()) begin
       report($sformatf("gcal_sel %0b, expected %0b", gcal_sel, lower_c()));
     end
+    if (gcal_lower !== model_lower()) begin
+      report($sformatf("gcal_lower %0b, expected %0b", gcal_lower, model_lower()));
+    end
+    // Read group slot s from entry s ^ gcal_lower, as the deinterleaver does
     for (int c = 0; c < 2; c++) begin
       group_calendar(c == 1);
       for (int s = 0; s < SLOTS; s++) begin
+        int         e;
         logic       valid;
         logic [2:0] client;
-        valid = (c == 1) ? gcal_b_valid[s] : gcal_a_valid[s];
-        client = (c == 1) ? gcal_b_client[3*s +: 3] : gcal_a_client[3*s +: 3];
+        e = s ^ int'(gcal_lower);
+        valid = (c == 1) ? gcal_b_valid[e] : gcal_a_valid[e];
+        client = (c == 1) ? gcal_b_client[3*e +: 3] : gcal_a_client[3*e +: 3];
         if (valid !== model_valid[s] || (valid && client !== 3'(model_client[s]))) begin
           report($sformatf("calendar %s slot %0d: valid %0b client %0d, expected %0b %0d",
                            (c == 1) ? "B" : "A", s, valid, client, model_valid[s], model_client[s]));
@@ -618,7 +660,7 @@ module deint_tb;
       end
     end
     calendar_checks++;
-    calendar_checked_with[(inst_num1 < inst_num0) ? 1 : 0] = 1'b1;
+    calendar_checked_with[model_lower()] = 1'b1;
   endtask
 
   // Check the widening, deinterleaver and crossbar registers of one half-rate cycle
@@ -776,11 +818,14 @@ module deint_tb;
              client_blocks[7]);
     $display("deint_tb: %0d calendar copies, %0d switches, %0d calendar checks, %0d of them as ready rose",
              calendar_copies, calendar_switches, calendar_checks, ready_rises);
+    $display("deint_tb: %0d CLIENT_NUM rewrites next to a start, %0d and %0d blocks that the order of a pair decides with instance 0 and 1 lower",
+             rewrites, pair_order_blocks[0], pair_order_blocks[1]);
     if (blocks_checked != blocks_sent) begin
       report($sformatf("%0d blocks sent but %0d checked", blocks_sent, blocks_checked));
     end
-    if (calendar_switches == 0 || ready_rises < 3 || !calendar_checked_with[0] || !calendar_checked_with[1]) begin
-      report("the run missed a calendar switch or an instance order");
+    if (calendar_switches == 0 || ready_rises < 3 || !calendar_checked_with[0] || !calendar_checked_with[1] ||
+        rewrites == 0 || pair_order_blocks[0] == 0 || pair_order_blocks[1] == 0) begin
+      report("the run missed a calendar switch, an instance order or a rewrite next to a start");
     end
     if (errors == 0) begin
       $display("deint_tb: PASS");
@@ -801,13 +846,36 @@ module deint_tb;
     end
   end
 
+  // Flag every table input change until the quarter-rate edge after it, as the register file and the
+  // overhead units do
+  logic [127:0] flagged_numbers = '0;
+  logic [319:0] flagged_calendars [4] = '{default: '0};
+
+  task automatic flag_changes();
+    if (client_num != flagged_numbers) begin
+      client_num_written = 1'b1;
+    end
+    if (cal_a0 != flagged_calendars[0] || cal_b0 != flagged_calendars[1]) begin
+      cal_changed0 = 1'b1;
+    end
+    if (cal_a1 != flagged_calendars[2] || cal_b1 != flagged_calendars[3]) begin
+      cal_changed1 = 1'b1;
+    end
+    flagged_numbers = client_num;
+    flagged_calendars = '{cal_a0, cal_b0, cal_a1, cal_b1};
+  endtask
+
   always @(negedge clk_core) begin
     if (core_edge >= RELEASE_EDGE) begin
       check_cycle(core_edge - RELEASE_EDGE);
       if ((core_edge - RELEASE_EDGE) % 4 == 0) begin
+        client_num_written = 1'b0;
+        cal_changed0 = 1'b0;
+        cal_changed1 = 1'b0;
         setup_step(core_edge - RELEASE_EDGE);
       end
       drive_cycle(core_edge - RELEASE_EDGE);
+      flag_changes();
     end
   end
 

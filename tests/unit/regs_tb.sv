@@ -71,6 +71,7 @@ module regs_tb;
   logic         inst_mismatch = 1'b0;
   logic         cal_in_use = 1'b0;
   logic         gcal_ready = 1'b0;
+  logic         gcal_lower = 1'b0;
   logic [19:0]  group_num0 = 20'd0;
   logic [19:0]  group_num1 = 20'd0;
   logic [7:0]   inst_num0 = 8'd0;
@@ -118,6 +119,7 @@ module regs_tb;
     .inst_mismatch  (inst_mismatch),
     .cal_in_use     (cal_in_use),
     .gcal_ready     (gcal_ready),
+    .gcal_lower     (gcal_lower),
     .group_num0     (group_num0),
     .group_num1     (group_num1),
     .inst_num0      (inst_num0),
@@ -175,10 +177,13 @@ module regs_tb;
     model_irq_enable = 6'd0;
   endtask
 
-  // Expected read data of an address, from the model and the status inputs
+  // Expected read data of an address, from the model and the status inputs. The group calendar tables hold
+  // entry m of instance i at 2m + i, so group slot s is read from entry s ^ gcal_lower.
   function automatic logic [31:0] expected(input logic [15:0] addr);
     logic [13:0] word;
+    int          entry;
     word = addr[15:2];
+    entry = int'(word[5:0]) ^ int'(gcal_lower);
     if (word >= 14'h04 && word < 14'h0C) begin
       return {16'd0, model_client[word - 14'h04]};
     end
@@ -189,10 +194,10 @@ module regs_tb;
       return {23'd0, high_water[9*(word - 14'h28) +: 9]};
     end
     if (word >= 14'h40 && word < 14'h68) begin
-      return {28'd0, gcal_a_valid[word - 14'h40], gcal_a_client[3*(word - 14'h40) +: 3]};
+      return {28'd0, gcal_a_valid[entry], gcal_a_client[3*entry +: 3]};
     end
     if (word >= 14'h80 && word < 14'hA8) begin
-      return {28'd0, gcal_b_valid[word - 14'h80], gcal_b_client[3*(word - 14'h80) +: 3]};
+      return {28'd0, gcal_b_valid[entry], gcal_b_client[3*entry +: 3]};
     end
     case (word)
       14'h00: return 32'h4658444D;
@@ -551,6 +556,7 @@ module regs_tb;
   always @(posedge rst_core) begin
     {block_lock, oh_lock, mf_lock, cal_valid} = 8'd0;
     {aligned, swap, group_mismatch, inst_mismatch, cal_in_use, gcal_ready} = 6'd0;
+    gcal_lower = 1'b0;
     group_num0 = 20'd0;
     group_num1 = 20'd0;
     inst_num0 = 8'd0;
@@ -686,11 +692,12 @@ module regs_tb;
   initial begin
     wait (step == 1);
 
-    // Read-only registers with random status
+    // Read-only registers with random status, and the tables read with each instance order
     for (int round = 0; round < 4; round++) begin
       core_step();
       {block_lock, oh_lock, mf_lock, cal_valid} = 8'($urandom);
       {aligned, swap, group_mismatch, inst_mismatch, cal_in_use, gcal_ready} = 6'($urandom);
+      gcal_lower = 1'(round % 2);
       group_num0 = 20'($urandom);
       group_num1 = 20'($urandom);
       inst_num0 = 8'($urandom);

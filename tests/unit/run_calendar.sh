@@ -9,10 +9,8 @@ start=$(date +%s)
 mkdir -p "$build"
 
 # Cases that the design is known to miss, one name a line. A miss on this list is reported and passes,
-# and a pass on it fails, so that the list is kept true. The calendar tables drop gcal_ready for a rebuild
-# after the instance order changes while not aligned, so a realignment within that rebuild deletes the
-# first multiframe after it.
-known_misses="d just before realignment"
+# and a pass on it fails, so that the list is kept true. No case is listed at present.
+known_misses=""
 
 # Build the widening, calendar and deinterleaver units with their testbench
 echo "run_calendar: building in $build"
