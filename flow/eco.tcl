@@ -25,57 +25,69 @@ report_checks -path_delay max -group_path_count 20 -format end > $stage_dir/befo
 # quarter-rate and management muxes are shorter than the core tree. A buffer
 # chain on the scan input of each of those muxes delays clk_scan until its
 # registers meet the core registers, and the last buffer of each chain takes
-# the size that meets them best. The management branch stops 15 ps ahead of
-# the core registers, close enough for its port registers and early enough
-# for the removal checks of its reset synchronizers, which count from the mean
-# arrival of clk_scan.
-proc shift_mean_arrival {clock} {
+# the size that meets them best. The management branch is aimed by its
+# earliest register, its reset synchronizers, which stop 15 ps ahead of the
+# core registers: early enough for their removal checks, which count from the
+# mean arrival of clk_scan, and close enough for the port registers. Aimed by
+# its mean, a branch with 21 ps of skew of its own put the synchronizers 27.8 ps
+# ahead of the mean of the port registers, over their limit of 25 ps.
+proc shift_arrival {clock kind} {
   set pins [all_registers -clock [get_clocks $clock] -clock_pins]
   set step [expr {max(1, [llength $pins] / 200)}]
   set total 0.0
   set count 0
+  set earliest ""
   for {set index 0} {$index < [llength $pins]} {incr index $step} {
     set pin [lindex $pins $index]
     with_output_to_variable text [list report_arrival -scene shift_ss -digits 3 $pin]
     set at [string first "(clk_scan ^) r " $text]
     if {$at >= 0 && [scan [string range $text [expr {$at + 15}] end] %f:%f early late] == 2} {
-      set total [expr {$total + ($early + $late) / 2}]
+      set arrival [expr {($early + $late) / 2}]
+      set total [expr {$total + $arrival}]
       incr count
+      if {$earliest eq "" || $arrival < $earliest} {
+        set earliest $arrival
+      }
     }
+  }
+  if {$kind eq "earliest"} {
+    return $earliest
   }
   expr {$total / $count}
 }
-set core_mean [shift_mean_arrival clk_core]
+set core_mean [shift_arrival clk_core mean]
 set trim_cells {BUFx3_ASAP7_75t_SL BUFx2_ASAP7_75t_SL BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_R BUFx4_ASAP7_75t_L}
-foreach {clock name lead cell} {clk_half half 0 BUFx4_ASAP7_75t_L clk_qtr qtr 0 BUFx4_ASAP7_75t_L clk_mgmt mgmt 15 BUFx2_ASAP7_75t_SL} {
+foreach {clock name kind lead cell} {clk_half half mean 0 BUFx4_ASAP7_75t_L clk_qtr qtr mean 0 BUFx4_ASAP7_75t_L
+                                     clk_mgmt mgmt earliest 15 BUFx2_ASAP7_75t_SL} {
   set mux u_clkgen.u_${name}_mux.u_mux
   set location [lmap value [[[ord::get_db_block] findInst $mux] getLocation] {expr {$value / 1000.0}}]
-  set mean [shift_mean_arrival $clock]
+  set arrival [shift_arrival $clock $kind]
   set step 0.0
   set added 0
   unset_dont_touch [get_cells $mux]
-  while {$core_mean - $lead - $mean > $step / 2 && $added < 24} {
+  while {$core_mean - $lead - $arrival > $step / 2 && $added < 24} {
     set last [insert_buffer -buffer_cell $cell -load_pins [get_pins $mux/B1] -location $location \
       -buffer_name scan_delay_${name} -net_name scan_delay_${name}]
     incr added
-    set later [shift_mean_arrival $clock]
-    set step [expr {$later - $mean}]
-    set mean $later
+    set later [shift_arrival $clock $kind]
+    set step [expr {$later - $arrival}]
+    set arrival $later
   }
   if {$added > 0} {
     set best $cell
     foreach trial $trim_cells {
       replace_cell $last $trial
-      set trial_mean [shift_mean_arrival $clock]
-      if {abs($core_mean - $lead - $trial_mean) < abs($core_mean - $lead - $mean)} {
+      set trial_arrival [shift_arrival $clock $kind]
+      if {abs($core_mean - $lead - $trial_arrival) < abs($core_mean - $lead - $arrival)} {
         set best $trial
-        set mean $trial_mean
+        set arrival $trial_arrival
       }
     }
     replace_cell $last $best
   }
   set_dont_touch [get_cells $mux]
-  puts [format "scan clock into %s: %d buffers, %.1f ps behind the core registers" $name $added [expr {$core_mean - $mean}]]
+  puts [format "scan clock into %s: %d buffers, %s register %.1f ps behind the core registers" $name $added $kind \
+    [expr {$core_mean - $arrival}]]
 }
 
 # Delay the core reset into the management synchronizer
