@@ -149,16 +149,10 @@ module fxdm_caltab (
     end
   end
 
-  // Select the calendar named by the lower instance, and give the order with it
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      gcal_sel <= 1'b0;
-      gcal_lower <= 1'b0;
-    end else begin
-      gcal_sel <= lower1 ? c_bit1 : c_bit0;
-      gcal_lower <= lower1;
-    end
-  end
+  // Select the calendar named by the lower instance, and give the order with it. Both leave without a
+  // register of their own, so that the order that realignment sets reaches the first copy after it.
+  assign gcal_sel = lower1 ? c_bit1 : c_bit0;
+  assign gcal_lower = lower1;
 
   // Note a whole rebuild with valid calendars and a known instance order
   logic usable;

@@ -868,6 +868,30 @@ module calendar_tb;
       void'(plan_multiframe(-1));
     end
 
+    // Case d: numbers that make port 0 lower at a quarter-rate edge, and a realignment with port 1 lower in
+    // the quarter-rate cycle that follows, before the aligned flag reaches the calendar tables, with the
+    // first multiframe start six or eight core cycles after the new numbers. It must go by the swap.
+    plan_loss();
+    t = quarter_at(build_cycle);
+    plan_case(t, "d just after realignment");
+    plan_distinct_calendars(t, plan_numbers);
+    for (int step = 0; step < 16; step++) begin
+      int copy;
+      int numbers;
+      if (step > 0) begin
+        plan_loss();
+      end
+      void'(plan_pair_event(quarter_at(build_cycle + 4), EV_INST, 9, 2));
+      idle_cycles(60);
+      t = plan_start_after(8, step % 2, multiframe);
+      copy = mf_copy_plan[multiframe];
+      numbers = (copy % 4 == 0) ? copy - 8 : copy - 6;
+      void'(plan_pair_event(numbers, EV_INST, 2, 9));
+      void'(plan_pair_event(numbers + step % 4, EV_ALIGN, 1, 1));
+      whole_multiframe[multiframe] = 1'b1;
+      void'(plan_multiframe(-1));
+    end
+
     // Case d: the same 60 core cycles before the first multiframe start
     plan_loss();
     plan_case(build_cycle, "d before realignment");
@@ -1132,14 +1156,21 @@ module calendar_tb;
     end
     i = config_at_or_before(t - 4);
 
-    // Check the calendar that C names and the instance order, one quarter-rate cycle after their inputs
+    // Check the calendar that C names and the instance order. They follow the C bits and the instance numbers
+    // at once, and the aligned flag and the swap as this quarter-rate edge sampled them.
     checks += 2;
-    if (gcal_sel !== config_c[i] || gcal_lower !== config_lower[i]) begin
-      report($sformatf("gcal_sel %b and gcal_lower %b, expected C %b and lower instance %0d", gcal_sel, gcal_lower,
-                       config_c[i], config_lower[i]), !select_failing);
-      select_failing = 1'b1;
-    end else begin
-      select_failing = 1'b0;
+    begin
+      bit lower_now;
+      bit c_now;
+      lower_now = aligned ? swap : inst_num1 < inst_num0;
+      c_now = lower_now ? c_bit1 : c_bit0;
+      if (gcal_sel !== c_now || gcal_lower !== lower_now) begin
+        report($sformatf("gcal_sel %b and gcal_lower %b, expected C %b and lower instance %0d", gcal_sel, gcal_lower,
+                         c_now, lower_now), !select_failing);
+        select_failing = 1'b1;
+      end else begin
+        select_failing = 1'b0;
+      end
     end
 
     // Lower gcal_ready one quarter-rate cycle after the inputs become unusable and never otherwise, and raise
@@ -1320,6 +1351,7 @@ module calendar_tb;
   function automatic void judge(input int multiframe);
     int edge_time;
     int newest;
+    int sel;
     int lowest;
     int found;
     if (!seen_slots.exists(multiframe)) begin
@@ -1336,15 +1368,16 @@ module calendar_tb;
                        edge_time, mf_copy_plan[multiframe]));
     end
     newest = config_before(edge_time);
+    sel = config_at_or_before(edge_time - 1);
     multiframes_judged++;
 
     // Take the calendar that C names at this start
     checks++;
-    if (!seen_c.exists(multiframe) || seen_c[multiframe] != int'(config_c[newest])) begin
+    if (!seen_c.exists(multiframe) || seen_c[multiframe] != int'(config_c[sel])) begin
       string in_use;
       in_use = !seen_c.exists(multiframe) ? "unknown" : (seen_c[multiframe] != 0) ? "B" : "A";
       report($sformatf("multiframe %0d, copied at core cycle %0d, goes by calendar %s while C names %s",
-                       multiframe, edge_time, in_use, config_c[newest] ? "B" : "A"));
+                       multiframe, edge_time, in_use, config_c[sel] ? "B" : "A"));
     end
 
     // Check every slot of a multiframe that must send them all
@@ -1397,7 +1430,7 @@ module calendar_tb;
     end
     found = -1;
     for (int j = newest; j >= lowest && found < 0; j--) begin
-      if (differing_slots(j, newest, multiframe) == '0) begin
+      if (differing_slots(j, sel, multiframe) == '0) begin
         found = j;
       end
     end
@@ -1411,8 +1444,8 @@ module calendar_tb;
       logic [39:0] against_old;
       logic [39:0] against_new;
       string       what;
-      against_old = differing_slots(lowest, newest, multiframe);
-      against_new = differing_slots(newest, newest, multiframe);
+      against_old = differing_slots(lowest, sel, multiframe);
+      against_new = differing_slots(newest, sel, multiframe);
       if (seen_valid[multiframe] == '0) begin
         what = "deletes every block";
       end else begin
@@ -1420,7 +1453,7 @@ module calendar_tb;
                          slot_list(against_old), slot_list(against_new));
       end
       report($sformatf("multiframe %0d, copied at core cycle %0d, %s (calendar %s, lower instance %0d, tables of core cycles %0d to %0d)",
-                       multiframe, edge_time, what, config_c[newest] ? "B" : "A", config_lower[newest],
+                       multiframe, edge_time, what, config_c[sel] ? "B" : "A", config_lower[sel],
                        config_time[lowest], config_time[newest]));
     end
   endfunction
