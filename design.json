@@ -69,13 +69,13 @@
     "plusargs": [
       "+test=workload +seed=1",
       "+test=relock +seed=2",
-      "+test=one_client,backlog +seed=3,15",
+      "+test=one_client,backlog,client_rewrite +seed=3,15,21",
       "+test=full_queue +valid=quarter +seed=4",
-      "+test=all_withheld +valid=random +seed=5",
+      "+test=all_withheld,entry_update,entry_update_fixed +valid=random +seed=5,22,23",
       "+test=swap,swap_short,equal_short +seed=6,16,17",
       "+test=skew,swap_short_skew,equal_short_skew +seed=7,18,19",
       "+test=calendar_switch,client_switch +seed=8,20",
-      "+test=lock_loss +seed=9",
+      "+test=lock_loss,order_realign +seed=9,24",
       "+test=resets +seed=10",
       "+test=registers +seed=11",
       "+test=credit,ties +seed=12,14"
