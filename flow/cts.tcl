@@ -320,6 +320,33 @@ while {$divided_latest - $core_latest - $core_lead > $step / 2 && $core_latest +
   set step [expr {$later - $core_latest}]
   set core_latest $later
 }
+
+# Trim the last delay buffer
+# A whole buffer moves the core tree by about 14 ps, and stopping half a step
+# short of the aim left the core registers 64 ps ahead of the quarter-rate ones
+# on average in the first release 1.4 build, where the crossing pairs reached
+# 81.7 ps. The last buffer takes the size or threshold that comes closest to
+# the aim within the cap.
+if {[llength $core_delays] > 0} {
+  set last [lindex $core_delays end]
+  set aim [expr {min($divided_latest - $core_lead, $core_cap)}]
+  set best BUFx4f_ASAP7_75t_SL
+  set best_latest $core_latest
+  foreach trial {BUFx3_ASAP7_75t_SL BUFx2_ASAP7_75t_SL BUFx4f_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx2_ASAP7_75t_L
+                 BUFx4f_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx2_ASAP7_75t_R} {
+    replace_cell $last $trial
+    estimate_parasitics -placement
+    set trial_latest [latest_arrival clk_core]
+    if {$trial_latest <= $core_cap && abs($aim - $trial_latest) < abs($aim - $best_latest)} {
+      set best $trial
+      set best_latest $trial_latest
+    }
+  }
+  replace_cell $last $best
+  estimate_parasitics -placement
+  set core_latest [latest_arrival clk_core]
+  puts "last core delay buffer: $best"
+}
 puts [format "core tree delayed by %d buffers: latest core register %.1f ps, latest divided register %.1f ps" \
   [llength $core_delays] $core_latest $divided_latest]
 foreach delay [concat [get_cells clkbuf_core_root] $core_delays] {
