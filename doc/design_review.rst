@@ -335,10 +335,40 @@ These were found in simulation of the release 1.2 RTL with the top-level testben
    * - R6-1
      - A write to ``CLIENT_NUM`` whose quarter-rate access edge falls in the 6 to 20 core cycles before a multiframe start reaches the deinterleaver. ``fxdm_caltab`` rebuilds the group calendars in five parts of eight group slots, one part each quarter-rate cycle, and the deinterleaver copied all 40 slots at the multiframe start from whatever the tables held, so the whole multiframe went by a mix of old and new client numbers (for example slots 0 to 23 to client 0 and slots 24 to 39 to client 1). A change of calendar entries on both instances, one quarter-rate cycle apart, or of the instance order, mixed the tables in the same way.
      - high
-     - Fixed in release 1.3. The calendar tables mark every part stale when any input changes (a ``CLIENT_NUM`` write flagged by ``fxdm_regs``, a changed calendar entry flagged by either ``fxdm_ohlock``, or a change of order) and report ``gcal_stable`` once every part has been rebuilt. The deinterleaver copies the selected table at a multiframe start only while it is stable or not ready, and otherwise keeps the calendar in use, with its calendar-in-use bit, for one more multiframe (specification, section Widening, deinterleaving and bank rotation).
-     - Bench run ``client_switch``, with a write at each of the 24 core cycles before a multiframe start reaches the deinterleaver, judged all old or all new for every multiframe. Cases a and b of ``tests/unit/run_calendar.sh``: ``CLIENT_NUM`` and calendar entry changes at every even offset from 40 core cycles before to 8 after the copy, one entry on each instance, and a calendar switch. Both fail on the release 1.2 RTL, and the unit testbench fails on a stable flag tied high, one part early, and on each input left out of the stale mark but the order change, which cannot change an output because an order change also drops the ready flag until a whole rebuild has passed.
+     - Fixed in release 1.3, in its present form since release 1.4. The calendar tables are rebuilt into a working copy, mark every part stale when a ``CLIENT_NUM`` write (flagged by ``fxdm_regs``) or a changed calendar entry (flagged by either ``fxdm_ohlock``) changes an input, and copy the working copy into the tables that the deinterleaver reads whenever no part is stale. The instance order is applied where the tables are read, so it is no input of the rebuild (specification, section Widening, deinterleaving and bank rotation).
+     - Bench run ``client_switch``, with a write at each of the 24 core cycles before a multiframe start reaches the deinterleaver, judged all old or all new for every multiframe. Cases a and b of ``tests/unit/run_calendar.sh``: ``CLIENT_NUM`` and calendar entry changes at every even offset from 40 core cycles before to 8 after the copy, one entry on each instance, and a calendar switch, with every multiframe judged against the old and the new tables. The unit testbench fails on tables copied at every edge (``differs from the old tables in slots 0-7 and from the new in slots 8-39``).
    * - R6-2
-     - The instance numbers change order while the group is not aligned, and the group realigns within the following rebuild of the tables. The ready flag falls for that rebuild, because the order changed, and the first multiframe start after the realignment copies a calendar that is not ready, so every block of that multiframe is deleted.
+     - The instance numbers change order while the group is not aligned, and the group realigns within the following rebuild of the tables. The ready flag fell for that rebuild, because the order changed, and the first multiframe start after the realignment copied a calendar that was not ready, so every block of that multiframe was deleted.
      - low
-     - Not fixed. Keeping the old table instead would send that multiframe by the order from before the realignment, which misroutes it, so the deletion stays. A fix would apply the order at the copy, from tables kept by instance.
-     - Listed miss ``d just before realignment`` of ``tests/unit/run_calendar.sh``, which fails as listed and fails the script once it passes.
+     - Fixed in release 1.4. The tables keep every entry by instance, and the deinterleaver and the ``CAL_A`` and ``CAL_B`` registers apply the instance order where they read them, so an order change needs no rebuild and no longer lowers the ready flag.
+     - Cases d, d after loss, d before realignment and d just before realignment of ``tests/unit/run_calendar.sh`` (an order change at every offset from 8 to 40 core cycles before the realignment, every slot of the first multiframe after it judged), and bench run ``order_realign``, which changes the leading instance's number in frame 0 of every multiframe and judges the whole first multiframe after four realignments, three of them after block lock losses. Each fails on the release 1.3 RTL.
+
+Release 1.4 findings
+--------------------
+
+These were found in simulation of the release 1.3 RTL and of a first form of its mend, with the top-level testbench and with the unit testbench of the calendar tables and the deinterleaver.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R7-1
+     - A table input change in the five quarter-rate cycles before a multiframe start, at which C names the other calendar. The deinterleaver of release 1.3 took a new table only while every part was rebuilt, and kept the calendar in use and its calendar-in-use bit otherwise, so a ``CLIENT_NUM`` write (also of the value held), a changed entry of either calendar of either instance or an order change put off the switch, and the whole multiframe went by the calendar that C did not name. Entry updates of the calendar not in use that recur next to every multiframe start kept the tables stale at every copy, and no block of any client left.
+     - high
+     - Fixed in release 1.4. The deinterleaver copies the calendar that C names at every multiframe start from the tables, which hold one whole set of inputs at all times (finding R6-1).
+     - Bench runs ``client_rewrite`` (a ``CLIENT_NUM`` write of the value held, and a move of a client that no slot uses, with the access edge at each core cycle from 21 before to 2 after a multiframe start at which C changes), ``entry_update`` and ``entry_update_fixed`` (slot 0 of the calendar not in use moved in frame 0 of every multiframe, with C changing and held, one port leading by 40 to 96 blocks). Cases a same number, a unused client, b every start, b every switch and b switch of ``tests/unit/run_calendar.sh``. Each fails on the release 1.3 RTL.
+   * - R7-2
+     - In the first form of the mend, ``gcal_sel`` and ``gcal_lower`` were registered from the order, which takes the aligned flag and the swap through a quarter-rate flip-flop. An instance number that reached the tables in the quarter-rate cycle after a realignment set the registered order against the swap, and the first copy after the realignment, six core cycles after it, took the calendar with every slot pair swapped, so the whole first multiframe was misrouted.
+     - high
+     - Fixed before release. Both leave ``fxdm_caltab`` without a register of their own, from the quarter-rate copies of the aligned flag and the swap, which hold the swap from four core cycles after the realignment at the latest.
+     - Bench run ``order_realign`` (three of its four realignments misrouted in that form). Case d just after realignment of ``tests/unit/run_calendar.sh``, with the new numbers at a quarter-rate edge, the realignment in the next quarter-rate cycle and the first multiframe start six or eight core cycles after the numbers.
+
+The tables are copied only after five quarter-rate cycles without an input change, so inputs that changed more often than that for a long time would hold the old tables and keep the ready flag from rising.
+Neither source can do so: the register port's four-phase handshake, with a two-flop synchronizer on the request and on the acknowledge, puts more than five quarter-rate cycles between the access edges of two writes, and each instance changes at most one calendar entry a frame.
+No test drives such a run.
+

@@ -231,7 +231,7 @@ All registers are cleared to their reset values by rst_core_n.
      - STATUS
      - RO
      - 0
-     - [0], [1] block lock of ports 0 and 1; [2], [3] frame lock; [4], [5] multiframe lock; [6], [7] calendars valid; [8] aligned; [9] swapped (port 1 had the lower instance number at the last realignment; 0 while not aligned); [10] group mismatch and [11] equal instance numbers, both judged only while both instances are frame locked with valid calendars; [12] calendar in use (0 is A); [13] group calendar ready (both calendars valid, and the instance numbers different or the group aligned; low for five quarter-rate cycles after the instance order changes, while the tables are rebuilt)
+     - [0], [1] block lock of ports 0 and 1; [2], [3] frame lock; [4], [5] multiframe lock; [6], [7] calendars valid; [8] aligned; [9] swapped (port 1 had the lower instance number at the last realignment; 0 while not aligned); [10] group mismatch and [11] equal instance numbers, both judged only while both instances are frame locked with valid calendars; [12] calendar in use (0 is A); [13] group calendar ready (both calendars valid, and the instance numbers different or the group aligned; set six to ten quarter-rate cycles after that starts to hold, once the tables have been rebuilt whole, and cleared one quarter-rate cycle after it stops)
    * - 0x0044
      - GROUP_NUM0
      - RO
@@ -359,13 +359,15 @@ Where requests meet
    * - An ``IRQ_STATUS`` event in the cycle of a write that clears the same bit
      - The bit stays set
    * - A write to ``CLIENT_NUM`` while traffic flows
-     - ``CAL_A`` and ``CAL_B`` follow within six quarter-rate cycles, and the data follows at the first multiframe start after that. Every multiframe goes by the old numbers or by the new, never by a mix of the two
+     - ``CAL_A`` and ``CAL_B`` follow within six quarter-rate cycles, and the data follows at the first multiframe start after that. Every multiframe goes by the calendar that C names, with the old numbers or the new, never by a mix of the two. A write of the value already held changes nothing
    * - A write to ``CAL_REPS`` while traffic flows
      - Takes effect at the next overhead block, and frame lock is normally lost and regained. *N* is taken at every overhead position, whether found by the search or expected by a count, so a write sets the distance from the next such position on. When the far end changes *N*, blocks are released on the old positions until frame or multiframe lock is lost, normally within five frames of the change
    * - A calendar update from the overhead while the group calendar is in use
-     - The calendar in use changes only at a multiframe start; the other one may change at any time
+     - The calendar in use changes only at a multiframe start; the other one may change at any time. A change next to a multiframe start never puts off the switch that C names
    * - New instance numbers from the far end while the group is aligned
      - The group calendar keeps the order of the last realignment (``STATUS[9]``) and stays ready with equal numbers, so no block is lost or misrouted. The new order takes effect at the next realignment
+   * - Instance numbers that change order while the group is not aligned
+     - The group calendar stays ready and takes the new order at the next multiframe start, so a realignment just after the change loses no multiframe
    * - A bank write and a bank read in one half-rate cycle
      - Each takes its own core cycle, so they never meet
    * - Two clients with a block in one bank in one half-rate cycle

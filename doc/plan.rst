@@ -426,14 +426,17 @@ The calendar in use changes only at a multiframe start, when the deinterleaver c
 The C value that the lower instance received in the last good frame before the multiframe start selects the calendar for the whole multiframe that follows.
 The overhead unit takes C only from good frames 16 to 31, so the value of the last good frame before a multiframe start holds until the middle of the next multiframe.
 The deinterleaver reads it up to 290 core cycles after the start has passed the overhead unit, and frame 0 of the new multiframe must not replace it first.
-The group calendar tables are rebuilt in five parts of eight group slots, one part each quarter-rate cycle, so a table holds a mix of old and new entries for up to five quarter-rate cycles after one of its inputs changes.
-The inputs are ``CLIENT_NUM``, the calendar entries of both instances and the instance order.
+The group calendar tables keep every calendar entry by instance, entry *m* of port *i* at position 2 *m* + *i*, and the instance order is applied where a table is read, so a change of order needs no rebuild.
+Group slot 2 *m* + *k* is read from entry *m* of the lower instance for *k* = 0 and of the other instance for *k* = 1.
+The tables are rebuilt in five parts of eight entries, one part each quarter-rate cycle, into a working copy that holds a mix of old and new entries for up to five quarter-rate cycles after one of its inputs changes.
+The inputs are ``CLIENT_NUM`` and the calendar entries of both instances.
 A change of any of them marks every part as stale, and a part is fresh again once it has been rebuilt.
-At a multiframe start the deinterleaver copies the selected table only while no part is stale, and otherwise keeps the calendar in use, with its calendar-in-use bit, for one more multiframe.
-A write to ``CLIENT_NUM`` therefore reaches the group calendars within six quarter-rate cycles, and the data at the first multiframe start after that, and every multiframe goes by one calendar, the old or the new.
-The group calendar is ready while both calendars are valid and the instance numbers differ or the group is aligned, once the tables have been rebuilt whole since the instance order last changed.
-A calendar that is not ready is copied at once, so its slots are deleted from the next multiframe start on.
-A change of order shortly before a realignment can thus delete the first multiframe after it (design review, finding R6-2).
+Whenever no part is stale, the working copy is copied into the tables that the deinterleaver and the ``CAL_A`` and ``CAL_B`` registers read, so those always hold one whole set of inputs, the latest or the one before it.
+At every multiframe start the deinterleaver copies the calendar that C selects, in the instance order of that moment, so a change of a table input next to a multiframe start never puts off a calendar switch.
+A write to ``CLIENT_NUM`` therefore reaches the group calendars within six quarter-rate cycles of its access edge, and the data at the first multiframe start after that, and every multiframe goes by one calendar, with the old numbers or the new.
+The group calendar is ready while both calendars are valid and the instance numbers differ or the group is aligned.
+It becomes ready at the first copy of a whole rebuild made while that holds, six to ten quarter-rate cycles after it starts to hold, and falls one quarter-rate cycle after it stops, and a change of instance order does not lower it.
+A calendar that is not ready is copied with every slot invalid, so its slots are deleted from the next multiframe start on.
 
 A block in slot *s* is written to bank (*s* + *r*) mod 8.
 The round offset *r* advances by one at each calendar round and is latched once per half-rate cycle, with the value that holds at the word's first lane.
