@@ -209,7 +209,8 @@ The core registers hang on a root buffer of their own beside the core mux, and t
 The tree builder aims at 70 ps of slew, which builds the tree of the quarter-rate registers, in the west half and far from the clock pins, five levels deep.
 The divided trees start about 120 ps after the core tree, behind a divider register and two gates, so delay buffers at the core root bring the latest core register to within 50 ps of the latest divided register.
 No buffer takes the core tree past 355 ps by the placement estimate, because that estimate reads the routed core tree 9 to 18 ps late and the limit is 350 ps.
-In build ``r13`` two buffers leave the latest core register at 350.8 ps by that estimate, 58.4 ps ahead of the latest divided register, and the routed core tree ends at 338.7 ps at SS.
+A whole buffer moves the tree by about 14 ps, so the last one takes the size and threshold that bring the latest core register closest to its aim within that cap.
+In build ``r14`` one buffer, a BUFx3 in the low threshold, leaves the latest core register at 349.3 ps by that estimate, 51.7 ps ahead of the latest divided register, and the routed core tree ends at 337.4 ps at SS.
 
 The clock gates, those of the macros included, are sinks of their trees.
 Before the trees are built, the flip-flops of each gate are cut into parts of at most 32 within a half-perimeter of 40 um, and each part gets a copy of the gate on the same enable, at the middle of its flip-flops.

@@ -64,7 +64,7 @@ Chain 15 runs on the management clock branch and chains 0 to 14 on the core, hal
 The Liberty views of the SRAM macros are characterized at one operating point only, tt_1.0_25.0 (process 1, 0.7 V, 25 C), and the block is timed at SS and FF with those views unchanged and a macro derate of 0.9 early and 1.1 late.
 Every slack of a macro read or input path is therefore an estimate, in the block's sign-off as in your flat timing.
 ``make handoff-reports`` writes the table Slack of the SRAM macro paths of the final layout, both modes at SS and FF, to ``runs/handoff_macro_paths.rst``.
-On build ``r13`` the estimates are at least +124.5 ps of setup (macro inputs at SS) and +6.5 ps of hold (macro inputs at FF), and the read paths have at least +129.0 ps of hold and +520.6 ps of setup (chip integration guide, section Timing).
+On build ``r14`` the estimates are at least +127.3 ps of setup (macro inputs at SS) and +9.1 ps of hold (macro inputs at FF), and the read paths have at least +135.3 ps of hold and +522.4 ps of setup (chip integration guide, section Timing).
 Time these paths again with views of your SRAM at SS and FF.
 
 Constraints
@@ -101,7 +101,7 @@ For the timing, the router times ``fxdm.v`` with ``fxdm.spef`` and the functiona
 The sample holds, for each clock port, four inputs and four outputs spread over the port names, the inputs with the largest setup and hold, the outputs with the latest and earliest clock-to-output, every input timed against two clocks, and two inputs without arcs.
 Each view table is read at the clock and data slews of the flat run and, for outputs, at the 5 fF load plus the pin's own capacitance, with the derate applied.
 A figure passes within 10 ps of the flat one.
-That is the hold uncertainty of every clock, so a larger error would use up margin that the chip top relies on, while interpolation and rounding stay within about 7 ps.
+That is the hold uncertainty of every clock, so a larger error would use up margin that the chip top relies on, while interpolation and rounding stayed within 8.1 ps in build ``r14``.
 Arcs between asynchronous clocks, such as those of ``rst_core_n`` against ``clk_mgmt``, are listed in the report but not compared.
 
 ``tests/test_check_views.py`` runs the check on a cut-down block in ``tests/cases/check_views/`` and shows it failing on a pin left out of the abstract, a pin on the wrong layer, moved setup and clock-to-output figures, a missing arc or path, unreadable lines and a missing view.
