@@ -221,6 +221,7 @@ The whole sign-off of build ``rel12`` (RTL of commit e86a382) drew the same chan
 The whole sign-off of build ``rel13``, on the same RTL, caught the same counts and left the same survivors.
 The bench of release 1.2 adds cases for mutants 6, 7, 20, 28, 90 and 96 (the all-withheld run, a STATUS read during block lock, read times of OTN_FRAMES0, and a realignment onto an old fetched word), and the whole sign-off of build ``eco1`` caught 30 of 30 and 18 of 20, with 97 and 107 the only survivors.
 The whole sign-off of build ``r13`` (release 1.3 RTL) caught 30 of 30 and 17 of 20, proved mutant 91 equivalent, and left 97, 105 and 109; rows 105 and 109 carry the numbers of that run.
+The whole sign-off of build ``r14`` (release 1.4 RTL) caught 30 of 30 and 18 of 20, proved its mutant 91 equivalent, and left 97 and 107. Its 97 is the change of row 97 and its 107 the change of row 109, whose survival there has the same cause; the calendar mutant of row 105 was not drawn.
 Each row gives the reason why no input sequence at the ports can tell the mutant from the design, the unit test that catches it, or the state that a test must reach to catch it.
 The unit tests under ``tests/unit`` are not part of that check, so a mutant that only they catch still counts as a survivor in its figures.
 

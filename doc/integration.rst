@@ -5,52 +5,56 @@ Khunjerab-FXDM demaps one 200G FlexE group, carried as two 100G instances over O
 The line chip carries eight of these blocks, one for each FlexE group, each taking its two payload streams from the OTN deframer on its west side and giving its blocks to the rate adapter on its east side.
 You receive it as a flat hardened block with a GDS, an abstract, timing views, netlists, parasitics and constraints for both modes (hand-off views description, section Building the hand-off).
 
-The layout of release 1.3 is build ``r13``, the clean build of commit 6445c38 that the whole sign-off judged.
+The layout of release 1.4 is build ``r14``, the clean build of commit ed0eadc that the whole sign-off judged.
 The outline, pins, grid, clock trees and scan chains below are those of its final DEF, and every other figure names the report or run that it comes from.
 
-Changes in release 1.3
+Changes in release 1.4
 ----------------------
 
-Release 1.3 changes how the group calendar follows its inputs (release notes, section Release 1.3):
+Release 1.4 changes how the deinterleaver takes the group calendar (release notes, section Release 1.4):
 
-- A write to ``CLIENT_NUM``, a calendar update from the overhead or a change of instance order reaches the client data only at a multiframe start at which the group calendar has been rebuilt whole, so every multiframe goes by the old calendar or by the new one and is never split between them (design review, finding R6-1). The tables take up to five quarter-rate cycles to rebuild, and a change that lands in that time before a multiframe start takes effect one multiframe later.
-- While the group is aligned, the group calendar keeps the instance order of the last realignment (``STATUS[9]``) and stays ready with equal instance numbers, so new instance numbers from the far end no longer misroute or delete whole multiframes (design review, finding R5-5). The new order takes effect at the next realignment.
-- ``STATUS[13]`` (group calendar ready) therefore stays set while the group is aligned and both calendars are valid, whatever instance numbers arrive (interface description, section Registers).
+- At every multiframe start the deinterleaver copies the calendar that C names from the calendar tables, which always hold one whole set of inputs, the latest or the one before it. Every multiframe still goes by one calendar built from one set of inputs and is never split between the old and the new client numbers (design review, finding R6-1).
+- A write to ``CLIENT_NUM``, also of the value it already holds, or an entry change of either calendar of either instance, next to a multiframe start no longer puts off the switch that C names, and entry updates next to every multiframe start no longer stop the traffic (design review, finding R7-1).
+- The tables keep their entries by instance, and the instance order is applied where they are read. An instance order change while the group is not aligned therefore no longer lowers ``STATUS[13]`` (group calendar ready), and a realignment just after such a change no longer deletes the first multiframe (design review, finding R6-2).
+- ``STATUS[13]`` is set six to ten quarter-rate cycles after both calendars are valid and the instance numbers differ or the group is aligned, and cleared one quarter-rate cycle after that stops (interface description, section Registers).
 
-Every other register, the latency, the throughput and the egress order stay as in release 1.2.
+While the group is aligned, the group calendar keeps the instance order of the last realignment (``STATUS[9]``), as in release 1.3.
+Every other register, the latency, the throughput and the egress order stay as in release 1.3.
 
-Release 1.3 is a whole new layout of the current source, not an engineering change on the release 1.2 layout, so every cell is placed and every net routed afresh.
-The outline, the pin edges and layers, and the power grid and its pins are those of release 1.2.
-The ingress and egress pin spans move by up to 13.9 um (section Pins).
-The 36 clusters of spare cells stay, and the main flow now places them (floorplan description, section Spare cells).
+Release 1.4 is a whole new layout of the current source, not an engineering change on the release 1.3 layout, so every cell is placed and every net routed afresh.
+The outline, the pin edges and layers, and the power grid and its pins are those of release 1.3.
+The pins are placed afresh, and the ends of the ingress and egress pin spans move by up to 16.0 um (section Pins).
+The span of instance port 1 ends 16.0 um further south, that of instance port 0 lies 1.6 to 3.2 um further north, and the egress span reaches 9.6 um further north.
+The clock trees are built afresh too, and the mean arrival at the clk_mgmt port registers moves most, from 152.4 ps to 229.3 ps at SS, so balance your trees against the figures of section Clocks.
+The 36 clusters of spare cells stay, placed by the main flow (floorplan description, section Spare cells).
 
 .. list-table::
    :header-rows: 1
 
    * - Item
-     - Release 1.2 (build ``eco1f``)
      - Release 1.3 (build ``r13``)
+     - Release 1.4 (build ``r14``)
    * - Insertion delay, clk_core / clk_half / clk_qtr / clk_mgmt, SS
-     - 340.6 / 367.8 / 386.2 / 178.5 ps
      - 338.7 / 359.5 / 379.5 / 171.6 ps
+     - 337.4 / 345.8 / 379.4 / 250.5 ps
    * - Insertion delay, clk_core / clk_half / clk_qtr / clk_mgmt, FF
-     - 225.6 / 240.6 / 248.5 / 120.7 ps
      - 222.4 / 233.0 / 250.5 / 114.8 ps
+     - 228.6 / 222.5 / 245.7 / 179.6 ps
    * - Insertion delay of clk_scan in shift mode, SS / FF
-     - 347.3 / 229.8 ps
      - 345.9 / 226.7 ps
+     - 345.3 / 233.3 ps
    * - Worst skew at a crossing, SS / FF
-     - 72.0 / 42.4 ps, measured on one path per endpoint
      - 69.9 / 42.9 ps over every launching register, and 64.0 / 42.9 ps on one path per endpoint
+     - 61.4 / 36.2 ps over every launching register, and 61.4 / 36.2 ps on one path per endpoint
    * - Power at the workload, TT
-     - 87.9 mW
      - 87.6 mW on the same workload run
+     - 88.1 mW on the same workload run
    * - Worst setup, SS
-     - +20.2 ps
      - +72.7 ps
+     - +84.9 ps
    * - Worst hold, FF, func / shift
-     - +6.9 / +6.0 ps
      - +6.5 ps / +5.8 ps
+     - +6.3 ps / +6.3 ps
 
 The clock figures of both releases come from the clock report on the parasitics of the sign-off's extractor.
 Power and slack come from the whole sign-off of each build.
@@ -60,7 +64,7 @@ Outline and placement
 
 The block is a 2:1 rectangle with its long side west to east, so that it sits in the chip's datapath row between the deframer and the rate adapter.
 The SRAM macros line its north and south core edges, and the datapath runs west to east between them (floorplan description, section Regions).
-The outline is derived in the floorplan description, section Outline, and the sizes below are those of the abstract and the final DEF of build ``r13``.
+The outline is derived in the floorplan description, section Outline, and the sizes below are those of the abstract and the final DEF of build ``r14``.
 
 .. list-table::
    :header-rows: 1
@@ -80,7 +84,7 @@ Pins
 ----
 
 Signal pins are on M4 on the west and east edges and on M5 on the north and south edges.
-The spans below are pin centres in die coordinates, from the final DEF of build ``r13``.
+The spans below are pin centres in die coordinates, from the final DEF of build ``r14``.
 The pins are placed afresh in every build, so take them from the abstract that you receive.
 
 .. list-table::
@@ -95,17 +99,17 @@ The pins are placed afresh in every build, so take them from the abstract that y
      - ig0_data, ig0_valid, ig0_fs
      - West, north half
      - M4
-     - y 121.1 to 152.7
+     - y 124.2 to 154.3
    * - Ingress, instance port 1
      - ig1_data, ig1_valid, ig1_fs
      - West, south half
      - M4
-     - y 24.7 to 75.4
+     - y 26.0 to 59.3
    * - Egress
      - eg_data, eg_client, eg_valid, eg_ready, eg_credit
      - East
      - M4
-     - y 4.0 to 137.7
+     - y 4.2 to 147.3
    * - Register port
      - reg_req, reg_write, reg_addr, reg_wdata, reg_ack, reg_rdata, reg_irq
      - North
@@ -125,7 +129,7 @@ The pins are placed afresh in every build, so take them from the abstract that y
      - scan_out, scan_mode, scan_en
      - South
      - M5
-     - x 196.5 to 198.4
+     - x 196.5 to 198.3
 
 The block's constraints assume that every input is driven by a BUFx2_ASAP7_75t_R and that every output drives 5 fF.
 If your driver is weaker or your load larger, time those ports with the timing views at your own driver and load.
@@ -173,7 +177,7 @@ Supply pins and power grid
 The block has one supply, ``VDD``, and one ground, ``VSS``.
 Their pins are vertical M9 straps that run over the core from south to north, in pairs with a 1 um gap and ``VSS`` on the west.
 The block's own grid runs from these pins down to the M1 and M2 rails, and the macros join it through a macro grid of M5 straps (floorplan description, section Power grid).
-The table below gives the widths and pitches of that section, with the counts and positions from the final DEF of build ``r13``.
+The table below gives the widths and pitches of that section, with the counts and positions from the final DEF of build ``r14``.
 
 .. list-table::
    :header-rows: 1
@@ -258,9 +262,9 @@ The gates are sinks of the trees, each reached about one gate delay before the r
 
 The timing views carry the block's clock tree as ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs, and the hand-off constraints count every port delay from the clock edge at the pin.
 Your tree must arrive at clk_core so that the block's port registers, at the pin arrival plus the figures below, line up with the deframer's and rate adapter's registers, and at clk_mgmt likewise with the register port master.
-The block holds its port registers within 25 ps of the mean arrival of their clock, and within 20.8 ps in build ``r13`` (clk_scan at SS in shift mode, and 18.6 ps for clk_core at SS in the functional mode).
+The block holds its port registers within 25 ps of the mean arrival of their clock, and within 18.7 ps in build ``r14`` (clk_scan at SS in shift mode, and 15.9 ps for clk_core at SS in the functional mode).
 
-The figures come from the clock report (``make clock-report``) of build ``r13`` in the functional mode, and for clk_scan in shift mode.
+The figures come from the clock report (``make clock-report``) of build ``r14`` in the functional mode, and for clk_scan in shift mode.
 The latest sink is the insertion delay that the specification limits.
 The mean of the port registers, each taken halfway between its early and late arrival, is the figure to balance against, and it is taken from the arrivals that the clock report records.
 Skew is taken within each clock's registers and is held to 80 ps.
@@ -277,51 +281,51 @@ Skew is taken within each clock's registers and is held to 80 ps.
      - Mean of port registers, FF (ps)
      - Target for the latest sink (ps)
    * - clk_core
-     - 338.7
-     - 222.4
-     - 60.5
-     - 34.9
-     - 290.0
-     - 193.0
+     - 337.4
+     - 228.6
+     - 35.2
+     - 28.9
+     - 296.9
+     - 200.1
      - 350
    * - clk_half
-     - 359.5
-     - 233.0
-     - 9.1
-     - 6.7
-     - 330.1
-     - 215.7
+     - 345.8
+     - 222.5
+     - 14.5
+     - 12.0
+     - 316.8
+     - 204.8
      - 420
    * - clk_qtr
-     - 379.5
-     - 250.5
-     - 19.0
-     - 16.0
-     - 337.2
-     - 225.4
+     - 379.4
+     - 245.7
+     - 15.6
+     - 14.3
+     - 346.8
+     - 227.0
      - 420
    * - clk_mgmt
-     - 171.6
-     - 114.8
-     - 9.4
-     - 8.9
-     - 152.4
-     - 101.2
+     - 250.5
+     - 179.6
+     - 11.3
+     - 12.3
+     - 229.3
+     - 161.2
      -
    * - clk_scan
-     - 345.9
-     - 226.7
-     - 60.5
-     - 35.5
-     - 294.7
-     - 193.0
+     - 345.3
+     - 233.3
+     - 35.2
+     - 28.9
+     - 302.9
+     - 200.6
      -
 
-Between clk_core, clk_half and clk_qtr the clock report pairs every crossing endpoint with each register in another of these domains that launches a timed path to it, 7,624 pairs at 2,358 endpoints.
-A pair's skew is the launch arrival less the capture arrival, or the other way round for the hold side, and the worst pair is 69.9 ps at SS and 42.9 ps at FF, against 80 ps.
-At SS it runs from ``u_ohlock0.group_num[14]`` on clk_qtr to ``u_align.ready`` on clk_core.
-A path into the enable of a gate ends at the gate's clock pin, so the 84 gates whose enable is launched on another of these clocks are held to 80 ps too, and their worst pair is 21.5 ps at SS and 12.1 ps at FF.
-Build ``r13`` meets every clock target at both corners, and its clock report passes.
+Between clk_core, clk_half and clk_qtr the clock report pairs every crossing endpoint with each register in another of these domains that launches a timed path to it, 11,305 pairs at 2,358 endpoints.
+A pair's skew is the launch arrival less the capture arrival, or the other way round for the hold side, and the worst pair is 61.4 ps at SS and 36.2 ps at FF, against 80 ps.
+Both are hold-side pairs into the overhead unit of port 0, and at SS the worst runs from ``u_ohlock0.held_frame[1]`` on clk_core to ``u_ohlock0.frame_slot[1]`` on clk_qtr.
+A path into the enable of a gate ends at the gate's clock pin, so the 73 gates whose enable is launched on another of these clocks are held to 80 ps too, and their worst pair is 25.8 ps at SS and 10.5 ps at FF.
+Build ``r14`` meets every clock target at both corners, and its clock report passes.
 
 Resets
 ------
@@ -338,7 +342,7 @@ What the register port does with a request that meets either reset is given in t
 
 ``make handoff-reports`` runs the divider edge check on the RTL and the final netlist and writes the table Divider edges after every reset to ``runs/``.
 It covers power-up, rst_core_n alone at 16 and at 17 to 33 cycles, both resets together, rst_mgmt_n alone, and rst_core_n in mid-traffic.
-On the RTL and the final netlist of build ``r13`` every case passed with no missed edge.
+On the RTL and the final netlist of build ``r14`` every case passed with no missed edge.
 
 Scan
 ----
@@ -349,7 +353,7 @@ In the functional mode you must hold scan_mode and scan_en low, since the functi
 Every chain stays on one clock branch, so no chain has a lockup latch.
 The scan ports are timed at half the period of the chain's clock, against clk_scan in shift mode and, in the functional mode, against clk_core for chains 0 to 14 and clk_mgmt for chain 15.
 
-The chain lengths below come from the stitched placement of build ``r13`` (``place/scan_chains.txt``, copied into the hand-off as ``fxdm_scan_chains.txt``), with 23,714 flops in all.
+The chain lengths below come from the stitched placement of build ``r14`` (``place/scan_chains.txt``, copied into the hand-off as ``fxdm_scan_chains.txt``), with 24,033 flops in all.
 The 144 spare flops are in no chain.
 
 .. list-table::
@@ -369,7 +373,7 @@ The 144 spare flops are in no chain.
      - 1,069 and 1,068
    * - 13, 14
      - clk_qtr
-     - 1,202
+     - 1,362 and 1,361
    * - 15
      - clk_mgmt
      - 69
@@ -380,7 +384,7 @@ Rate adapter and register port
 The rate adapter grants credit per client on eg_credit, 0 to 7 blocks a core cycle, and only while eg_ready is high.
 The block registers eg_credit at the port, so a credit given in core cycle *t* can send a block in cycle *t* + 9 at the earliest, and the adapter's buffer must hold that loop's blocks besides its own margin.
 At the full 40-slot rate the block must pass 3,125 M blocks/s with no lost block.
-In the function checks of the whole sign-off of build ``r13``, ``test=workload`` printed ``throughput_mblocks_s`` 3199.4 and ``lost_blocks`` 0.
+In the function checks of the whole sign-off of build ``r14``, ``test=workload`` printed ``throughput_mblocks_s`` 3199.4 and ``lost_blocks`` 0.
 The whole credit protocol, the egress order and the outcome where requests meet are in the interface description, sections Egress and Where requests meet.
 
 The register port is a four-phase request and acknowledge handshake on clk_mgmt with a 16-bit byte address and 32-bit data.
@@ -400,8 +404,8 @@ Power and IR drop
 -----------------
 
 The sign-off command's power check runs the testbench's sustained workload (``test=workload``) on the final netlist with extracted parasitics, at the typical corner in the functional mode.
-In the whole sign-off of build ``r13`` it gave 87.6 mW, an estimate for the macros' share, which rests on the abstract SRAM model.
-Its static drop check takes ideal supplies on the 17 M9 pin shapes of each rail and 1.5 mW for each macro, against 3% of the 0.7 V supply on each rail, and gave 0.99% on VDD and 0.92% on VSS.
+In the whole sign-off of build ``r14`` it gave 88.1 mW, an estimate for the macros' share, which rests on the abstract SRAM model.
+Its static drop check takes ideal supplies on the 17 M9 pin shapes of each rail and 1.5 mW for each macro, against 3% of the 0.7 V supply on each rail, and gave 0.99% on VDD and 0.88% on VSS.
 
 The 3% limit covers the whole drop from the chip's supply to the block's cells, and in a hierarchy it is shared out between the levels, because their drops add.
 The block's share is its whole static drop as the sign-off measures it, since the drop of the chip grid at the block's pins adds to it.
@@ -412,6 +416,7 @@ Views, modes and corners
 ------------------------
 
 ``make handoff`` collects the views into ``build/fxdm/handoff/`` and checks them against the layout.
+On build ``r14`` the check passed, with the timing views within 8.1 ps of flat timing at SS and 4.1 ps at FF, over 94 figures at 26 ports at each corner.
 Which view covers which mode and corner, and how to time the shift mode flat, is in the hand-off views description, sections Modes and corners and Constraints.
 
 Timing
@@ -420,12 +425,12 @@ Timing
 Beside the divider edge table (see Resets), ``make handoff-reports`` writes the table Slack between clock domains to ``runs/handoff_domain_slack.rst``.
 It gives the worst slack and endpoint count of every path group between clk_core, clk_half, clk_qtr and clk_mgmt at SS and FF, for setup and hold.
 Shift mode has no such group, since every register runs on clk_scan in it.
-On build ``r13`` every group meets setup and hold at both corners, the tightest being the hold from clk_core to clk_qtr at FF with 14.3 ps.
+On build ``r14`` every group meets setup and hold at both corners, the tightest being the hold from clk_core to clk_half at FF with 9.4 ps.
 
 The SRAM macros' timing views are characterized at one operating point only, tt_1.0_25.0 (process 1, 0.7 V, 25 C), and every timing run of the block reads them unchanged at SS and FF, with a macro derate of 0.9 early and 1.1 late.
 Every slack of a path that starts or ends at a macro is therefore an estimate.
 ``make macro-paths`` times these paths apart, and ``make handoff-reports`` writes its table Slack of the SRAM macro paths to ``runs/handoff_macro_paths.rst``.
-The estimates of build ``r13`` in the functional mode are below, and shift mode gives the same hold and more than 9 ns of setup.
+The estimates of build ``r14`` in the functional mode are below, and shift mode gives the same hold and more than 9 ns of setup.
 
 .. list-table::
    :header-rows: 1
@@ -438,31 +443,31 @@ The estimates of build ``r13`` in the functional mode are below, and shift mode 
      - Hold, FF (ps)
    * - Read, from a macro clock pin to the registers
      - 1,894
-     - 520.6
-     - 129.0
-     - 590.1
-     - 154.1
+     - 522.4
+     - 135.3
+     - 576.0
+     - 147.5
    * - Input, to the macro address, data, write enable and chip enable pins
      - 2,102
-     - 124.5
-     - 78.0
-     - 429.1
-     - 6.5
+     - 127.3
+     - 78.5
+     - 449.9
+     - 9.1
 
-The tightest is the hold into ``u_cbuf.g_bank[6].u_bank.u_high.u_macro/wd_in[32]`` at FF.
-A pass that moves the macro arcs by the kit's own cell ratio at each corner instead of the macro derate (1.515 at SS and 0.722 at FF, from BUFx4_ASAP7_75t_R) leaves every macro path at +20.4 ps or more, and decides nothing.
+The tightest is the hold into ``u_cbuf.g_bank[2].u_bank.u_low.u_macro/wd_in[2]`` at FF.
+A pass that moves the macro arcs by the kit's own cell ratio at each corner instead of the macro derate (1.515 at SS and 0.722 at FF, from BUFx4_ASAP7_75t_R) leaves every macro path at +23.0 ps or more, and decides nothing.
 
-After routed repair, the flow's own timing of build ``r13``, on the wires as the sign-off extracts them, reads +72.7 ps of setup and +26.4 ps of hold at SS and +6.5 ps of hold at FF in the functional mode, and +6.0 ps of hold at FF in shift mode.
-The tightest hold at FF is the macro input above in the functional mode, and the client buffer's block registers (``u_cbuf.g_bank[0].u_bank.block_data[17]``) in shift mode.
-In shift mode the removal check of rst_core_n into the clk_mgmt-side reset synchronizer has 24.8 ps of slack.
+After routed repair, the flow's own timing of build ``r14``, on the wires as the sign-off extracts them, reads +84.9 ps of setup and +28.0 ps of hold at SS and +6.2 ps of hold at FF in the functional mode, and +6.2 ps of hold at FF in shift mode.
+In both modes the tightest hold at FF is the scan input of an entry of the client buffer's bank-order queue of client 4 (``u_cbuf.g_client[4].queue[284]``).
+In shift mode the removal check of rst_core_n into the clk_mgmt-side reset synchronizer has 28.6 ps of slack.
 These are the flow's estimate, and the sign-off's slack check is the figure that counts.
-In the whole sign-off of build ``r13`` the worst setup is +72.7 ps (functional mode, SS), and the worst hold at FF is +6.5 ps in the functional mode, at the macro input above, and +5.8 ps in shift mode, into the client buffer's block registers.
+In the whole sign-off of build ``r14`` the worst setup is +84.9 ps (functional mode, SS), and the worst hold at FF is +6.3 ps in both modes, on one scan path from ``u_cbuf.g_client[4].queue[201]`` into the scan input of ``u_cbuf.g_client[4].queue[284]``, which the functional mode times as well.
 
 Known limits of the release
 ---------------------------
 
-Release 1.3 is not signed off, because its cell count at synthesis, 123,078, misses the release target of 96,000, which stays open in ``signoff/pending``.
-The whole sign-off of build ``r13`` printed ``SIGNOFF OPEN fxdm (not signed off): 27 passed; open: goals; not applicable: frozen, antenna, rebuilt, levels, faults, record`` (release notes, section Release 1.3).
+Release 1.4 is not signed off, because its cell count at synthesis, 123,634, misses the release target of 96,000, which stays open in ``signoff/pending``.
+The whole sign-off of build ``r14`` printed ``SIGNOFF OPEN fxdm (not signed off): 27 passed; open: goals; not applicable: frozen, antenna, rebuilt, levels, faults, record`` (release notes, section Release 1.4).
 The items below are open in the design review or not covered by the sign-off.
 
 .. list-table::
@@ -474,16 +479,13 @@ The items below are open in the design review or not covered by the sign-off.
    * - A client withheld to 256 blocks and then given credit cannot drain while a client on 35 slots runs at its full rate, and loses the blocks beyond its 256
      - A client whose credit was withheld until its queue filled drains only as fast as the other clients leave bank reads free
      - Design review, case R3-1
-   * - The instance numbers change order while the group is not aligned, and the group realigns while the calendar tables are rebuilt for that change (five quarter-rate cycles), so the first multiframe after the realignment is deleted
-     - The clients receive no block of that multiframe, and from the next multiframe start on the group runs normally
-     - Design review, finding R6-2, and the listed miss of ``tests/unit/run_calendar.sh``
-   * - Hold at FF has a small margin inside the block, +5.8 ps in shift mode and +6.5 ps in the functional mode, where the flow reads +6.0 ps into the client buffer's block registers and +6.5 ps into a client buffer macro input
+   * - Hold at FF has a small margin inside the block, +6.3 ps in shift mode and +6.3 ps in the functional mode, where the flow reads +6.2 ps in both modes into the scan input of an entry of the client buffer's bank-order queue
      - Flat timing of the chip with other parasitics or clock arrivals can read these endpoints as misses, so time the shift mode flat at FF before tape-out, on the hand-off SPEF, which comes from the sign-off's extractor
-     - Sign-off slack, whole run of build ``r13``, and the flow's timing after routed repair
+     - Sign-off slack, whole run of build ``r14``, and the flow's timing after routed repair
    * - Every slack of a macro path is an estimate on SRAM views characterized at tt_1.0_25.0 (0.7 V, 25 C) alone
      - Time the macro read and input paths again with views of your SRAM at SS and FF, first the input hold at FF (section Timing)
-     - Macro path report of build ``r13``
-   * - The sign-off's DRC deck samples only part of the die's windows, 141 of the 703 in the whole run of build ``r13``
+     - Macro path report of build ``r14``
+   * - The sign-off's DRC deck samples only part of the die's windows, 141 of the 703 in the whole run of build ``r14``
      - Only your chip-level DRC checks the rest of the block's GDS
      - Note in the report of the sign-off's DRC check
    * - Dynamic drop is not analysed

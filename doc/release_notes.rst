@@ -4,11 +4,113 @@ Khunjerab-FXDM release notes
 Khunjerab-FXDM demaps one 200G FlexE group, carried as two 100G instances over OTN, into up to eight client queues that the rate adapter drains against credits.
 It is one flat ASAP7 block with 22 SRAM macros, clocked at 1062.5 MHz, with its half-rate and quarter-rate clocks divided on the block, and the line chip carries eight of them.
 
+Release 1.4
+-----------
+
+Release 1.4 copies the group calendar that C names at every multiframe start, from tables that always hold one whole set of inputs, the latest or the one before it.
+A write to ``CLIENT_NUM``, also of the value held, or an entry change of either calendar of either instance, next to a multiframe start, no longer puts off the switch that C names, and entry updates next to every multiframe start no longer stop the traffic (design review, finding R7-1).
+The tables keep their entries by instance, and the instance order is applied where they are read, so an order change while the group is not aligned no longer lowers ``STATUS[13]`` (group calendar ready), and a realignment just after such a change no longer deletes the first multiframe (finding R6-2).
+``STATUS[13]`` is set six to ten quarter-rate cycles after both calendars are valid and the numbers differ or the group is aligned, and cleared one quarter-rate cycle after that stops (interface description, section Registers).
+Nothing else at the ports changes: latency, throughput, egress order and every other register stay as in release 1.3.
+
+The release is a whole new layout of the current source by the main flow.
+The tree stage trims the last core delay buffer to its aim (floorplan description, section Clock trees), and the routed repair aims the management branch of clk_scan by its earliest register, its reset synchronizers, 15 ps ahead of the core registers.
+The outline, the pin edges and layers and the power grid are those of release 1.3, and the pins are placed afresh.
+``signoff/fxdm.toml`` signs off this layout with the targets of release 1.2.
+The layout of the release is build ``r14``, the clean build of commit ed0eadc that the whole sign-off judged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.3 (build ``r13``)
+     - Release 1.4 (build ``r14``)
+   * - Cells at synthesis
+     - 123,078
+     - 123,634
+   * - Registers
+     - 23,730
+     - 24,049 (320 more for the calendar tables that the deinterleaver reads)
+   * - Worst setup, SS
+     - +72.7 ps
+     - +84.9 ps
+   * - Worst hold, FF, func / shift
+     - +6.5 ps / +5.8 ps
+     - +6.3 ps / +6.3 ps
+   * - Power at the workload, TT
+     - 87.6 mW
+     - 88.1 mW on the same workload run
+   * - Static IR drop, VDD / VSS
+     - 0.99% / 0.92%
+     - 0.99% / 0.88%
+   * - Insertion delay, clk_core / clk_half / clk_qtr, SS
+     - 338.7 / 359.5 / 379.5 ps
+     - 337.4 / 345.8 / 379.4 ps
+   * - Worst skew at a crossing, SS
+     - 69.9 ps over every launching register
+     - 61.4 ps over every launching register (11,305 pairs)
+   * - Port registers from their mean arrival, shift, SS
+     - 20.8 ps
+     - 18.7 ps
+   * - Clock slew at TT
+     - 55.3 ps
+     - 57.3 ps (limit 60 ps)
+   * - Mutants caught, all modules / control
+     - 30 of 30 / 17 of 20
+     - 30 of 30 / 18 of 20
+
+The power of both releases is an estimate for the macros' share, which rests on the abstract SRAM model.
+
+Building the release
+~~~~~~~~~~~~~~~~~~~~
+
+In a clean checkout of commit ed0eadc or later, ``make final`` builds the release 1.4 layout in ``build/fxdm/final/`` (build ``r14`` was made at 8 threads), ``make handoff`` the views, ``make handoff-reports`` the tables Divider edges after every reset, Slack between clock domains and Slack of the SRAM macro paths, and ``make signoff`` the whole sign-off with the project's own checks after it (``make own-checks``).
+Release 1.3 builds the same way in a clean checkout of commit 6445c38, and releases 1.2 and 1.1 in a clean checkout of commit ef02d82 (``eco/README.rst``).
+
+Verification and sign-off
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The whole sign-off of build ``r14`` took 1 hour 49 minutes after the layout and printed ``SIGNOFF OPEN fxdm (not signed off): 27 passed; open: goals; not applicable: frozen, antenna, rebuilt, levels, faults, record``.
+The one listed open item is the cell target, 123,634 cells at synthesis against 96,000 (``signoff/pending``), and the line lists no other item as failed or open.
+Worst setup is +84.9 ps (functional mode, SS, into ``more_free`` of a client buffer bank), and worst hold at FF is +6.3 ps in both modes, on a scan path between two queue registers of the client buffer.
+The equivalence check passed (6 of 6 items), the bench passed its twelve runs, coverage reached 99.3% of lines and 98.6% of branches, the mutant check caught 30 of 30 and 18 of 20 with survivors 97 and 107 (design review, section Mutants that survive), and the DRC check ran its deck on 141 of the 703 windows, with no marker beyond a stock block's rules.
+
+The project's own checks on build ``r14`` passed: the clock report (every limit met), the macro path report (every macro path meets setup and hold at the constrained derate, as estimated on the typical-only views, the least +9.1 ps of input hold at FF), the slack report between domains, the four-state reset check and the divider edge check on the RTL and the final netlist, and the scan shift check through all 16 chains with 24,033 flops.
+The view check of ``make handoff`` passed, with the views within 8.1 ps of flat timing at SS and 4.1 ps at FF against 10 ps.
+``make signoff`` in the clean checkout rebuilt the same final DEF and netlist, byte for byte, as the build that the own checks read.
+
+Release 1.4 is **not signed off**, because the cell target is missed.
+
+Open items of release 1.4
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Figure
+     - Cause
+   * - Cells at synthesis
+     - 123,634 against the release target of 96,000, in ``signoff/pending``
+     - As in release 1.1, per register (section Open items of release 1.1), and the HIGH_WATER registers and the calendar tables add the rest.
+   * - Client withheld on a five-slot bank pattern (design review, case R3-1)
+     - As in release 1.0
+     - The client buffer's scheduler is unchanged.
+   * - Table input changes more often than every five quarter-rate cycles
+     - Not reached by any source, and not tested
+     - The tables are copied only after five quarter-rate cycles without a change, so a long run of such changes would hold the old tables and keep ``STATUS[13]`` low (design review, section Release 1.4 findings).
+   * - Macro path slack
+     - Estimates, at least +9.1 ps (input hold at FF), on the macro path report of build ``r14``
+     - The SRAM views are characterized at tt_1.0_25.0 (process 1, 0.7 V, 25 C) only and are read unchanged at SS and FF.
+   * - DRC sampling and dynamic IR drop
+     - The whole run checked 141 of the 703 windows
+     - The sign-off's DRC check runs its deck on a sample of windows, and only the static drop is checked.
+
 Release 1.3
 -----------
 
 Release 1.3 switches the group calendar at a multiframe start only to a calendar that has been rebuilt whole from one set of inputs.
-A write to ``CLIENT_NUM``, a calendar update from the overhead or a change of instance order near a multiframe start no longer splits that multiframe between the old and the new client numbers, and a change that lands while the tables are rebuilt for a multiframe start takes effect one multiframe later (design review, finding R6-1).
+A write to ``CLIENT_NUM``, a calendar update from the overhead or a change of instance order near a multiframe start no longer splits that multiframe between the old and the new client numbers, and a change that lands while the tables are rebuilt for a multiframe start takes effect one multiframe later (design review, finding R6-1), which release 1.4 replaces (finding R7-1).
 While the group is aligned, the group calendar keeps the instance order of the last realignment and stays ready with equal instance numbers, so new instance numbers from the far end no longer misroute or delete whole multiframes (design review, finding R5-5).
 ``STATUS[13]`` (group calendar ready) therefore stays set while the group is aligned and both calendars are valid, whatever instance numbers arrive (interface description, sections Registers and Where requests meet).
 Nothing else at the ports changes: latency, throughput, egress order and every other register stay as in release 1.2.
@@ -100,7 +202,7 @@ Open items of release 1.3
    * - Client withheld on a five-slot bank pattern (design review, case R3-1)
      - As in release 1.0
      - The client buffer's scheduler is unchanged.
-   * - Order change just before a realignment (design review, finding R6-2)
+   * - Order change just before a realignment (design review, finding R6-2, mended in release 1.4)
      - The first multiframe after the realignment is deleted
      - The instance order changes while the group is not aligned, and the group realigns while the tables are rebuilt for that change, so the first multiframe start copies a calendar that is not ready. Keeping the old table instead would misroute that multiframe. The case ``d just before realignment`` of ``tests/unit/run_calendar.sh`` stays in as a listed miss.
    * - Macro path slack

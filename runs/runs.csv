@@ -57,3 +57,6 @@ release_eco1f,release bars,20.2,0.0,6.0,,0,121859,20355,,33_release_eco1f.rst
 calendar_switch,simulation,,,,,,123078,,,34_calendar_switch.rst
 layout_r13,routed repair,72.7,0.0,6.0,,0,123078,,53.9,35_layout_r13.rst
 signoff_r13,sign-off,72.7,0.0,5.8,,0,123078,20622,,36_signoff_r13.rst
+calendar_copy,simulation,,,,,,123634,,,37_calendar_copy.rst
+layout_r14,routed repair,84.9,0.0,6.2,,0,123634,,54.1,38_layout_r14.rst
+signoff_r14,sign-off,84.9,0.0,6.3,,0,123634,20533,,39_signoff_r14.rst
