@@ -83,4 +83,4 @@ Not run
 
 The release bars (``--release``) were not run: with the cell target open they cannot pass.
 The DRC deck drew one sample of windows, and no dynamic IR drop was analysed.
-The ``tool:`` row of the release 1.2 configuration was not tried again in this session; it stands as recorded in ``runs/36_signoff_r13.rst``.
+The ``tool:`` row of the release 1.2 configuration was tried again: on build ``eco1f`` as ``make eco1`` had rebuilt it at commit ef02d82, ``signoff run signoff/fxdm_eco1.toml -j 4 --only equiv`` with sign-off 1.6d took 2 minutes 37 seconds and still printed ``1 of 23741 registers' next states are undecided: u_cbuf.g_bank[5].u_bank.more_free``, so the row stays.

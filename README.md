@@ -77,7 +77,7 @@ The test command, which CI runs, is:
     make ci
 
 It runs, in three lanes side by side, the bench patch applied to a copy and the sign-off command's function checks on it (lock, design, bench, mutants, coverage), every unit testbench and the Python tests (including the tests that show each of the project's own checks failing on a bad input), and the flow from synthesis through placement with the flow checks, equivalence and the floorplan check, followed by the scan shift check on the placed netlist and the early sign-off checks on the placed design.
-It ends with a line `ci: N passed, M failed`. From a clean checkout of commit ed0eadc, with the whole sign-off sharing the machine, it printed `ci: 16 passed, 0 failed` in 19 minutes 49 seconds. It first checks that 10 GB are free, since a run on a full disk stops part way with write errors (`CI_NEED_GB` sets the figure).
+It ends with a line `ci: N passed, M failed`. From a clean checkout of commit ea8bf3a (the last commit before this line changed), it printed `ci: 16 passed, 0 failed` in 21 minutes 3 seconds; commit ed0eadc, with the whole sign-off sharing the machine, took 19 minutes 49 seconds. It first checks that 10 GB are free, since a run on a full disk stops part way with write errors (`CI_NEED_GB` sets the figure).
 
 Other targets:
 
